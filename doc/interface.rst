@@ -1,0 +1,536 @@
+Line scheduler interface
+========================
+
+This page defines what is seen at the pins and through the register ring of
+``line_scheduler``. It is written so that the block can be verified from it
+alone. Times are in cycles of ``clk`` (1.25 ns) unless a ring cycle (10 ns) is
+named. ``NUM_DIES`` is the number of flash dies served (32 in the current
+build), and ``DIE_BITS`` is its base-2 logarithm rounded up.
+
+Ports
+-----
+
+Every port is synchronous to the clock in the last column and sampled on its
+rising edge. Valid/ready channels transfer when valid and ready are both high
+at an edge. Valid, once high, and its data stay unchanged until the transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     -
+     - Core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     -
+     - Core reset, active low, asynchronous assertion
+   * - ``ring_clk``
+     - in
+     -
+     - Register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     -
+     - Ring reset, active low, asynchronous assertion
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - ``clk``
+     - Request channel handshake
+   * - ``req_line[39:0]``
+     - in
+     - ``clk``
+     - Line address (64-byte lines)
+   * - ``req_tag[11:0]``
+     - in
+     - ``clk``
+     - Request tag, returned with the completion; any value is legal
+   * - ``req_deadline[11:0]``
+     - in
+     - ``clk``
+     - Deadline in ticks of the time base
+   * - ``cpl_valid``, ``cpl_ready``
+     - out, in
+     - ``clk``
+     - Completion channel handshake
+   * - ``cpl_data[255:0]``
+     - out
+     - ``clk``
+     - Half of a line: bytes 0 to 31 in beat 0, bytes 32 to 63 in beat 1
+   * - ``cpl_tag[11:0]``
+     - out
+     - ``clk``
+     - Tag of the request that the beat completes
+   * - ``cpl_beat``
+     - out
+     - ``clk``
+     - Beat number, 0 then 1
+   * - ``cpl_error``
+     - out
+     - ``clk``
+     - The beat carries no good data (see Errors)
+   * - ``cmd_valid``
+     - out
+     - ``clk``
+     - One command word this cycle
+   * - ``cmd_data[63:0]``
+     - out
+     - ``clk``
+     - Command word
+   * - ``cmd_credit``
+     - in
+     - ``clk``
+     - One pulse (one cycle high) returns one command credit
+   * - ``data_valid``
+     - in
+     - ``clk``
+     - One data beat this cycle
+   * - ``data_payload[255:0]``
+     - in
+     - ``clk``
+     - Beat data
+   * - ``data_id[6:0]``
+     - in
+     - ``clk``
+     - Transfer id of the column read that the beat answers
+   * - ``data_beat``
+     - in
+     - ``clk``
+     - Beat number, 0 then 1
+   * - ``data_error``
+     - in
+     - ``clk``
+     - The channel could not correct the beat
+   * - ``data_credit``
+     - out
+     - ``clk``
+     - One pulse grants one beat of input buffer space
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - in
+     - ``ring_clk``
+     - Ring words from the previous node
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - out
+     - ``ring_clk``
+     - Ring words to the next node
+   * - ``test_mode``
+     - in
+     - static
+     - Test mode: bypasses the reset synchronizers; 0 in functional use
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable; 0 in functional use
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - see text
+     - Scan chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
+   * - ``mbist_start``
+     - in
+     - async
+     - A rising edge starts memory BIST (synchronized inside)
+   * - ``mbist_done``
+     - out
+     - ``clk``
+     - BIST has finished; held until the next start
+   * - ``mbist_fail[9:0]``
+     - out
+     - ``clk``
+     - One bit per macro that failed; valid with ``mbist_done``
+
+``scan_out`` is driven low until the scan chains are stitched in the layout.
+
+Requests
+--------
+
+A request carries the line address, a tag and a deadline. The block accepts at
+most one request a cycle. ``req_ready`` is low while the core is in reset,
+while its configuration is not valid (see Resets), while the MSHR file or the
+group table is full, and for single cycles in which the group-table lookup
+yields a bank to the issue picker or the column sequencer.
+
+The line address is split by the address map, whose shift ``S = 8 +
+ADDRESS_MAP[3:0]`` comes from the ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits of ``req_line``
+   * - column (line within the 16 KB page)
+     - ``[7:0]``
+   * - plane
+     - ``[S+1:S]``
+   * - die
+     - ``[S+DIE_BITS+1:S+2]``
+   * - row
+     - ``{[39:S+DIE_BITS+2], [S-1:8]}`` (the low part is empty when ``S = 8``)
+
+At 32 dies the row has 25 bits. A request is in range when its die is below
+``NUM_DIES`` and its row, zero-extended to 32 bits, is below ``ROW_LIMIT``.
+Die ``d`` is on channel ``d mod 4`` as die ``d / 4`` of that channel. For
+example, with ``S = 8`` and 32 dies, line ``0x00_0001_2345`` has column
+``0x45``, plane 3, die 8 (channel 0, die 2) and row ``0x48``.
+
+Deadlines and the time base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The time base ``now`` is a 12-bit count that starts at 0 when the core reset
+ends and advances by one every ``TICK_DIVIDER + 1`` cycles (100 ns with the
+reset value). The distance ``d = (req_deadline - now) mod 4096`` of an arriving
+deadline is read in the window ``now - 1024`` to ``now + 3071``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - Reading
+     - Stored deadline
+   * - 0 to 2047
+     - in the future
+     - ``req_deadline``
+   * - 2048 to 3071
+     - far in the future
+     - ``now + 2047``
+   * - 3072 to 4095
+     - already late
+     - ``req_deadline``
+
+Slack is ``(deadline - now) mod 4096`` read as a signed 12-bit number. A group
+is due when the least slack of its requests is at most ``ISSUE_MARGIN``. A
+group becomes overdue when that slack first reaches zero, and stays overdue
+until it is issued, however long the block is held back. Overdue groups rank
+ahead of every other group, oldest deadline first. ``now`` is sampled when the
+request is accepted.
+
+Grouping and issue
+------------------
+
+Requests for one die, plane and row join one group while the group is open.
+A group is open from its first request until it is picked for issue, or until a
+request for another row of the same die-plane opens a newer group, which closes
+the older one. A closed group takes no more requests.
+
+A die is idle when it has no read in progress. An idle die issues when the head
+group of one of its plane queues is eligible: it is due, overdue or closed, or
+fewer than ``LOW_ENTRIES`` MSHR entries or ``LOW_GROUPS`` groups are free.
+Each plane queue is ranked by the most urgent group anywhere in it, not only by
+its head, so an urgent group behind a relaxed head pulls its die forward (the
+head is then issued, and the urgent group next). Among eligible dies the one
+with the least ranking slack issues first (overdue first); ties go to the lower
+die number.
+
+One issue is a multi-plane page read: the lead plane's head group, joined by
+the head groups of the die's other planes whose rows equal the lead row in
+every bit that ``PLANE_MASK`` sets. It leaves as one page read word per plane,
+in increasing plane order, as consecutive words of the command channel (no
+other word between them), the last one marked. The die is then
+busy: ``READ_TIME`` cycles after the last page read word has left, its page
+registers are ready, and the column sequencer sends one column read per
+request of the joined groups. The critical request of each joined group (the
+one with the least slack, negative slack counted as zero, ties to the earliest
+accepted) goes first, then the rest of each group. The die is idle again once
+its last column read has left. Ready dies are served in deadline order, one
+column read a cycle at most in total.
+
+Each column read takes a transfer id (0 to 127) that also reserves one line of
+the return buffer, so at most 128 column reads are outstanding. The id is free
+again once the line's beat 1 has left on the completion channel.
+
+Command channel
+---------------
+
+``cmd_valid`` sends one word when the block holds a credit, and uses it. The
+credit count is 0 after the core reset; the channel sequencers grant credits by
+pulses on ``cmd_credit`` and must not have more than 63 outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Page read (opcode 1)
+     - Column read (opcode 2)
+   * - ``[63:60]``
+     - ``4'h1``
+     - ``4'h2``
+   * - ``[59:54]``
+     - die
+     - die
+   * - ``[53:52]``
+     - plane
+     - plane
+   * - ``[48]``
+     - last word of the multi-plane read
+     - 0
+   * - ``[46:40]``
+     - 0
+     - transfer id
+   * - ``[39:32]``
+     - 0
+     - column
+   * - ``[31:0]``
+     - row, zero-extended
+     - 0
+
+Other bits are 0. A column read names a plane that the die's last page read
+included.
+
+Data channel and completions
+----------------------------
+
+After the core reset ends the block grants eight data credits, one pulse a
+cycle, and then one credit for each beat that leaves its input buffer. The
+sequencer sends a beat only with a credit. A sequencer that launches a beat
+at most four cycles after the credit pulse that it uses keeps the channel at
+one beat a cycle. The two beats of a line arrive in order, beat 0 then beat 1,
+and no beat of another transfer comes between them.
+
+Each beat picks up the tag of its transfer id and leaves on the completion
+channel in arrival order, so the two beats of a line leave together and in
+order. ``cpl_error`` is set on a beat that arrived with ``data_error``. With
+the return buffer empty and the completion channel ready, a beat that is on
+the data pins at edge ``t`` is on the completion pins after edge ``t + 4``
+(four cycles, within the five allowed). ``cpl_ready`` may be low for any time;
+no beat is lost.
+
+Errors
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Request out of range
+     - Accepted; completed by two beats with ``cpl_error`` set, the request's
+       tag and zero data, in order with the other completions; counted in
+       ``RANGE_ERRORS``
+   * - Beat with ``data_error``
+     - Completed as usual with ``cpl_error`` set on that beat
+   * - Beat whose transfer id is not outstanding
+     - Dropped with no completion, since no tag belongs to it; counted in
+       ``STRAY_BEATS`` and flagged in ``STATUS``
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two requests for one line
+     - Two completions, each with its own tag and the line's data; each has
+       its own column read; their order is free
+   * - A request that merges into a group opened the cycle before
+     - It joins the group: a burst of requests to one page, one a cycle, gives
+       one page read while the group stays open
+   * - A request for a group that is being picked
+     - It joins the picked group or opens a new one, so it is served by that
+       read or a later one; either way it completes once with its line
+   * - Requests for other planes of a busy die
+     - They wait in their plane queues and issue with a later read of the die
+   * - Completion order across groups, dies and channels
+     - Free, in data arrival order; the beats of one line stay together
+   * - A group index freed and reused for another die-plane
+     - Only requests for the new die, plane and row join it
+   * - A ring write during traffic
+     - Takes effect in the core within 16 ring cycles of the write frame's
+       last word. A request uses either the old or the new value of each field,
+       and the whole new configuration arrives at once. Change the address map
+       only while no request is outstanding.
+   * - Credits across a core reset
+     - The command credit count returns to 0 and the eight data credits are
+       granted again; the sequencers share the core reset, so both sides start
+       empty
+   * - BIST started during traffic
+     - The functional logic is held in reset at once: every port closes and
+       outstanding requests are lost without completions. After
+       ``mbist_done`` it stays in reset until the next ``rst_n`` pulse, which
+       the sequencers share
+   * - Deadline wrap and overdue groups
+     - See Deadlines and the time base
+   * - Out-of-range addresses and unknown transfer ids
+     - See Errors
+
+Register ring
+-------------
+
+The ring carries frames of two words, a header and a data word, on
+consecutive ``ring_clk`` cycles with ``ring_in_valid`` high. Nodes are
+addressed by position: the header holds a hop count, which every node that
+does not take the frame decrements on the way through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[15:14]``
+     - kind: 0 write, 1 read, 2 write acknowledge, 3 read data
+   * - ``[13:8]``
+     - hop count
+   * - ``[7:0]``
+     - register address
+
+A node forwards every word one ``ring_clk`` cycle after it arrives. A write or
+read with hop count 0 is taken: a write updates the register and leaves as a
+write acknowledge with the same data; a read leaves as read data with the
+register's value in its data word. A write or read with a non-zero hop count
+leaves with the count less one. Acknowledges and read data pass unchanged.
+Writes to read-only or missing registers are acknowledged and change nothing;
+reads of missing registers return 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x4C53
+     - Block identifier
+   * - 0x04
+     - ``TICK_DIVIDER``
+     - RW
+     - 79
+     - Cycles per time base tick, less one
+   * - 0x05
+     - ``READ_TIME``
+     - RW
+     - 40000
+     - Array read time in cycles
+   * - 0x06
+     - ``ISSUE_MARGIN[11:0]``
+     - RW
+     - 256
+     - Slack in ticks at which a group is due
+   * - 0x07
+     - ``ADDRESS_MAP[3:0]``
+     - RW
+     - 0
+     - Position of the plane and die fields, ``S - 8``
+   * - 0x08, 0x09
+     - ``ROW_LIMIT``
+     - RW
+     - 0xFFFF, 0xFFFF
+     - Rows at or above this are out of range (low, high half)
+   * - 0x0A, 0x0B
+     - ``PLANE_MASK``
+     - RW
+     - 0xFFFF, 0xFFFF
+     - Row bits that must match to join planes (low, high half)
+   * - 0x0C
+     - ``LOW_ENTRIES[9:0]``
+     - RW
+     - 32
+     - Free MSHR entries below which groups issue without waiting
+   * - 0x0D
+     - ``LOW_GROUPS[8:0]``
+     - RW
+     - 16
+     - Free groups below which groups issue without waiting
+   * - 0x10
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] core configuration valid, [1] stray beat seen, [2] out-of-range
+       request seen, [3] BIST done, [4] BIST failed
+   * - 0x11
+     - ``FREE_ENTRIES[9:0]``
+     - RO
+     - 512
+     - Free MSHR entries
+   * - 0x12
+     - ``FREE_GROUPS[8:0]``
+     - RO
+     - 256
+     - Free groups
+   * - 0x13
+     - ``MBIST_FAIL[9:0]``
+     - RO
+     - 0
+     - Copy of ``mbist_fail``
+   * - 0x14
+     - ``STRAY_BEATS``
+     - RO
+     - 0
+     - Beats dropped for an unknown transfer id, saturating
+   * - 0x15
+     - ``RANGE_ERRORS``
+     - RO
+     - 0
+     - Out-of-range requests, saturating
+
+Read-only values are copies of the core's state, at most 16 ring cycles old.
+They and the sticky ``STATUS`` bits return to their reset values only with the
+core reset. Reset values of the read-write registers are those listed, except
+after a ring reset alone (see below).
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+its own domain. While ``rst_n`` is low (or the core is held in reset by
+BIST), ``req_ready``, ``cpl_valid``, ``cmd_valid`` and ``data_credit`` are low
+from the moment of assertion. While ``ring_rst_n`` is low, ``ring_out_valid``
+is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 4 ring cycles (32 cycles)
+     - Clears every request, group, credit and transfer. The core's copy of
+       the configuration becomes invalid, and the ring side sends its
+       registers again; ``req_ready`` rises once they have arrived, within 64
+       ring cycles of the release. Ring accesses continue throughout.
+   * - ``ring_rst_n`` alone
+     - 4 ring cycles (32 cycles)
+     - Clears the ring node. The core's configuration and traffic are
+       unchanged; the ring registers are loaded back from the core's copy, so
+       reads after the reset return the values in use.
+   * - both
+     - 4 ring cycles
+     - Every register takes its reset value, and the core receives them as
+       after ``rst_n`` alone.
+
+``ring_clk`` and ``clk`` must both run during a reset. A ring frame that is
+in flight when either reset asserts may be lost. The first request after
+``req_ready`` rises is accepted in that cycle.
+
+Memory BIST
+-----------
+
+A rising edge on ``mbist_start`` (held high for at least 4 cycles) runs March
+C- on all ten macros at the core clock, with ``test_mode`` low. The functional
+logic is held in reset from the start. ``mbist_done`` rises within 20,000
+cycles; ``mbist_fail`` then has one bit per failing macro. Both hold until the
+next start. The functional logic stays in reset until the next ``rst_n`` pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mbist_fail`` bit
+     - Macro
+   * - 0, 1
+     - Group table bank 0, low and high half
+   * - 2, 3
+     - Group table bank 1, low and high half
+   * - 4, 5
+     - MSHR entries 0 to 255 and 256 to 511
+   * - 6 to 9
+     - Return buffer macros 0 to 3
