@@ -1,0 +1,142 @@
+// Command channel output. Page and column words wait in one holding register
+// each; an arbiter moves one a cycle into the output register while a credit
+// is held, alternating between the two sources when both wait. Once a page
+// word without the last-word bit has left, only page words go until the last
+// one, so a multi-plane read stays consecutive on cmd_data.
+module command_port
+  import line_scheduler_pkg::*;
+(
+  input  logic clk,
+  input  logic reset_n,
+  input  logic scan_enable,
+
+  input  logic page_valid,
+  input  logic [63:0] page_word,
+  output logic page_ready,
+
+  input  logic column_valid,
+  input  logic [63:0] column_word,
+  output logic column_ready,
+
+  output logic cmd_valid,
+  output logic [63:0] cmd_data,
+  input  logic cmd_credit
+);
+
+  // Credit count
+  logic credit_returned;
+  logic [5:0] credits;
+  logic credit_held;
+
+  assign credit_held = credits != 6'd0;
+
+  // Arbitration
+  logic page_held;
+  logic column_held;
+  logic multi_plane_open;
+  logic column_last;
+  logic send_page;
+  logic send_column;
+  logic send;
+
+  always_comb begin
+    send_page = 1'b0;
+    send_column = 1'b0;
+    if (credit_held) begin
+      if (multi_plane_open) begin
+        send_page = page_held;
+      end else if (page_held & column_held) begin
+        send_page = column_last;
+        send_column = ~column_last;
+      end else begin
+        send_page = page_held;
+        send_column = column_held;
+      end
+    end
+  end
+
+  assign send = send_page | send_column;
+
+  // Holding registers
+  logic page_load;
+  logic column_load;
+  logic page_clk;
+  logic column_clk;
+  logic [63:0] page_held_word;
+  logic [63:0] column_held_word;
+
+  assign page_ready = ~page_held | send_page;
+  assign column_ready = ~column_held | send_column;
+  assign page_load = page_valid & page_ready;
+  assign column_load = column_valid & column_ready;
+
+  clock_gate u_page_gate (
+    .clk        (clk),
+    .enable     (page_load),
+    .reset_n    (reset_n),
+    .scan_enable(scan_enable),
+    .gated_clk  (page_clk)
+  );
+
+  always_ff @(posedge page_clk) begin
+    page_held_word <= page_word;
+  end
+
+  clock_gate u_column_gate (
+    .clk        (clk),
+    .enable     (column_load),
+    .reset_n    (reset_n),
+    .scan_enable(scan_enable),
+    .gated_clk  (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
+    column_held_word <= column_word;
+  end
+
+  // Output register
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (send),
+    .reset_n    (reset_n),
+    .scan_enable(scan_enable),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    cmd_data <= send_page ? page_held_word : column_held_word;
+  end
+
+  // Control state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_returned <= 1'b0;
+      credits <= '0;
+      page_held <= 1'b0;
+      column_held <= 1'b0;
+      multi_plane_open <= 1'b0;
+      column_last <= 1'b0;
+      cmd_valid <= 1'b0;
+    end else begin
+      credit_returned <= cmd_credit;
+      credits <= credits + {5'd0, credit_returned} - {5'd0, send};
+      page_held <= page_load | (page_held & ~send_page);
+      column_held <= column_load | (column_held & ~send_column);
+      if (send_page) begin
+        multi_plane_open <= ~page_held_word[CMD_LAST_BIT];
+        column_last <= 1'b0;
+      end else if (send_column) begin
+        column_last <= 1'b1;
+      end
+      cmd_valid <= send;
+    end
+  end
+
+  // Invariants
+  assert property (@(posedge clk) disable iff (!reset_n) !(credits == 6'd63 && credit_returned && !send));
+  assert property (@(posedge clk) disable iff (!reset_n) !(send_page && send_column));
+  assert property (@(posedge clk) disable iff (!reset_n) multi_plane_open |-> !send_column);
+
+endmodule
