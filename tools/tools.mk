@@ -1,0 +1,18 @@
+# Commands of the flow's tools with their fixed options
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_THREADS := 4
+
+# Place and route, which runs OpenROAD's Tcl
+PNR_THREADS := 4
+PNR := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+# Simulation
+SIM_THREADS := 4
+SIM := poppy sim --threads $(SIM_THREADS)
+
+# Equivalence
+EQUIV := eqcheck
+EQUIV_THREADS := 4
+EQUIV_BUDGET_S := 3600
