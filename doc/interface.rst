@@ -4,8 +4,9 @@ Line scheduler interface
 This page defines what is seen at the pins and through the register ring of
 ``line_scheduler``. It is written so that the block can be verified from it
 alone. Times are in cycles of ``clk`` (1.25 ns) unless a ring cycle (10 ns) is
-named. ``NUM_DIES`` is the number of flash dies served (32 in the current
-build), and ``DIE_BITS`` is its base-2 logarithm rounded up.
+named. ``NUM_DIES`` is the number of flash dies served (24 in the current
+build, six on each of the four channels), and ``DIE_BITS`` is its base-2
+logarithm rounded up (5 at 24 dies).
 
 Ports
 -----
@@ -137,7 +138,7 @@ at an edge. Valid, once high, and its data stay unchanged until the transfer.
    * - ``mbist_done``
      - out
      - ``clk``
-     - BIST has finished; held until the next start
+     - BIST has finished; held until the next start or ``rst_n``
    * - ``mbist_fail[9:0]``
      - out
      - ``clk``
@@ -171,11 +172,11 @@ ADDRESS_MAP[3:0]`` comes from the ring:
    * - row
      - ``{[39:S+DIE_BITS+2], [S-1:8]}`` (the low part is empty when ``S = 8``)
 
-At 32 dies the row has 25 bits. A request is in range when its die is below
+At 24 or 32 dies the row has 25 bits. A request is in range when its die is below
 ``NUM_DIES`` and its row, zero-extended to 32 bits, is below ``ROW_LIMIT``.
 Die ``d`` is on channel ``d mod 4`` as die ``d / 4`` of that channel. For
 example, with ``S = 8`` and 32 dies, line ``0x00_0001_2345`` has column
-``0x45``, plane 3, die 8 (channel 0, die 2) and row ``0x48``.
+``0x45``, plane 3, die 8 (channel 0, die 2) and row ``0x2``.
 
 Deadlines and the time base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,7 +206,9 @@ Slack is ``(deadline - now) mod 4096`` read as a signed 12-bit number. A group
 is due when the least slack of its requests is at most ``ISSUE_MARGIN``. A
 group becomes overdue when that slack first reaches zero, and stays overdue
 until it is issued, however long the block is held back. Overdue groups rank
-ahead of every other group, oldest deadline first. ``now`` is sampled when the
+ahead of every other group, oldest deadline first; groups more than 2047
+ticks late rank among themselves by die number. A request that is already late
+when it arrives makes its group overdue at once. ``now`` is sampled when the
 request is accepted.
 
 Grouping and issue
@@ -231,7 +234,8 @@ every bit that ``PLANE_MASK`` sets. It leaves as one page read word per plane,
 in increasing plane order, as consecutive words of the command channel (no
 other word between them), the last one marked. The die is then
 busy: ``READ_TIME`` cycles after the last page read word has left, its page
-registers are ready, and the column sequencer sends one column read per
+registers are ready (so ``READ_TIME`` must cover the channel's command latency
+as well as the array read), and the column sequencer sends one column read per
 request of the joined groups. The critical request of each joined group (the
 one with the least slack, negative slack counted as zero, ties to the earliest
 accepted) goes first, then the rest of each group. The die is idle again once
@@ -283,19 +287,23 @@ included.
 Data channel and completions
 ----------------------------
 
-After the core reset ends the block grants eight data credits, one pulse a
-cycle, and then one credit for each beat that leaves its input buffer. The
-sequencer sends a beat only with a credit. A sequencer that launches a beat
-at most four cycles after the credit pulse that it uses keeps the channel at
-one beat a cycle. The two beats of a line arrive in order, beat 0 then beat 1,
+The block grants eight data credits, one pulse a cycle, once its
+configuration is valid after the core reset (at least 8 cycles after the
+release), and then one credit for each beat that leaves its input buffer. The
+sequencer sends a beat only with a credit. If a credit pulse is sampled at
+edge ``t`` and the beat that uses it is sampled at edge ``t + 4`` or earlier,
+the channel runs at one beat a cycle. The block ignores ``cmd_credit`` while
+the core is in reset, so a sequencer must not grant command credits until 4
+cycles after the release of its own copy of the core reset. The two beats of a line arrive in order, beat 0 then beat 1,
 and no beat of another transfer comes between them.
 
 Each beat picks up the tag of its transfer id and leaves on the completion
 channel in arrival order, so the two beats of a line leave together and in
 order. ``cpl_error`` is set on a beat that arrived with ``data_error``. With
-the return buffer empty and the completion channel ready, a beat that is on
-the data pins at edge ``t`` is on the completion pins after edge ``t + 4``
-(four cycles, within the five allowed). ``cpl_ready`` may be low for any time;
+the return buffer empty and the completion channel ready, a beat that is
+sampled on the data pins at edge ``t`` is on the completion pins from edge
+``t + 3``, so the host samples it at edge ``t + 4`` (four cycles, within the
+five allowed). ``cpl_ready`` may be low for any time;
 no beat is lost.
 
 Errors
@@ -315,6 +323,39 @@ Errors
    * - Beat whose transfer id is not outstanding
      - Dropped with no completion, since no tag belongs to it; counted in
        ``STRAY_BEATS`` and flagged in ``STATUS``
+
+Throughput and latency
+----------------------
+
+These are the measured figures of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Figure
+     - Bound
+     - Conditions
+   * - ``requests_per_kcycle``
+     - at least 1000
+     - 256 requests offered on consecutive cycles into an idle block, spread
+       evenly over every die and plane (at 24 dies, two or three to each of
+       the 96 die-planes), all requests of a die-plane to one row, deadlines
+       more than ``ISSUE_MARGIN`` ahead. The figure is
+       ``1000 * 256 / N`` for ``N`` cycles from the first offer to the last
+       acceptance, so every request is accepted in the cycle it is offered.
+   * - ``lines_per_kcycle``
+     - at least 500
+     - The peak workload (a request offered every cycle, spread over all
+       dies, several lines to a page, ``READ_TIME`` = 64, the completion
+       channel always ready), counted over its steady state. The completion
+       channel's two beats a line make 500 the most it can carry.
+   * - ``return_latency_cycles``
+     - at most 5
+     - Edges from the edge that samples a beat on the data pins to the edge
+       at which the host samples it on the completion pins, with the return
+       buffer empty, the completion channel ready and a credit available. The
+       design gives 4.
 
 Where requests meet
 -------------------
@@ -510,7 +551,10 @@ is low.
 
 ``ring_clk`` and ``clk`` must both run during a reset. A ring frame that is
 in flight when either reset asserts may be lost. The first request after
-``req_ready`` rises is accepted in that cycle.
+``req_ready`` rises is accepted in that cycle. Each reset ends inside the
+block two edges of its own clock after the pin rises, when its synchronizer
+releases it: a ring frame whose header is sampled at the third ``ring_clk``
+edge after ``ring_rst_n`` rises, or later, is taken.
 
 Memory BIST
 -----------
@@ -519,7 +563,8 @@ A rising edge on ``mbist_start`` (held high for at least 4 cycles) runs March
 C- on all ten macros at the core clock, with ``test_mode`` low. The functional
 logic is held in reset from the start. ``mbist_done`` rises within 20,000
 cycles; ``mbist_fail`` then has one bit per failing macro. Both hold until the
-next start. The functional logic stays in reset until the next ``rst_n`` pulse.
+next start or the next ``rst_n``, so they are read before the reset that ends
+the BIST hold. The functional logic stays in reset until the next ``rst_n`` pulse.
 
 .. list-table::
    :header-rows: 1

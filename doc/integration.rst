@@ -1,0 +1,177 @@
+Line scheduler integration notes
+================================
+
+``line_scheduler`` is a hard block of 250 x 125 um. The controller holds four
+identical copies, and each copy serves four flash channels of eight dies. A
+copy sits with the host-side cache to its west and its four channel
+sequencers abutting its east edge. Requests and completions use the west
+edge, commands and channel data the east edge, and the register ring and the
+test ports the north edge, with the clock and reset pins at its centre. Pins
+are on M4 on the west and east edges and on M5 on the north edge. Signals in
+the block use M1 to M7, and M8 and M9 carry its power grid.
+
+Port behaviour is defined in *Line scheduler interface*, and the design in
+*Line scheduler specification*. These notes give what the chip must provide
+around each copy.
+
+Power and bumps
+---------------
+
+The block's grid is fed only from VDD and VSS bumps on a 50 um checkerboard
+whose phase is fixed to the outline. A VDD bump sits at the block's centre,
+and the rows are at 12.5, 62.5 and 112.5 um from the south edge, the columns
+at 25, 75, 125, 175 and 225 um from the west edge:
+
+============  =====  =====  =====  =====  =====
+Row y (um)    x 25   x 75   x 125  x 175  x 225
+============  =====  =====  =====  =====  =====
+112.5         VSS    VDD    VSS    VDD    VSS
+62.5          VDD    VSS    VDD    VSS    VDD
+12.5          VSS    VDD    VSS    VDD    VSS
+============  =====  =====  =====  =====  =====
+
+The chip's bump array must therefore be placed so that each copy's origin is
+25 um west and 12.5 um south of a VSS bump, which puts a VDD bump at the
+copy's centre. Each bump lands on the block's M9 straps under a 16 um square
+pad. An array of another phase loses a row of bumps over the block and about
+doubles its drop.
+
+The block holds its static drop within 3% per rail at 1.25 times its peak
+workload's power, measured from these bumps. Drops add up through the levels
+of the chip, so the package, the bumps and the chip's own distribution need a
+share of their own on top of that 3%. The block draws an estimated 100 to
+130 mW at its peak workload.
+
+Clocks
+------
+
+=============  ===========  ==================================================
+Clock          Frequency    Source
+=============  ===========  ==================================================
+``clk``        800 MHz      controller fabric clock, 10 ns in scan shift
+``ring_clk``   100 MHz      register ring clock, asynchronous to ``clk``
+=============  ===========  ==================================================
+
+Port budgets count from the mean arrival of the clock at the block's port
+registers. The block's Liberty views give the insertion delay from the
+``clk`` and ``ring_clk`` pins to those registers, and the chip's tree must
+bring the neighbours' registers into step with them. Any skew between the two
+sides comes out of the budgets below.
+
+Port budgets
+------------
+
+==================================  =========  ============================================
+Edge and ports                      Budget     What the neighbour must meet
+==================================  =========  ============================================
+West, ``req_*`` and ``cpl_*``       600 ps     The host cache's register to pin plus the
+                                               wire, and the wire plus its pin to register,
+                                               each within 600 ps
+East, ``cmd_*`` and ``data_*``      450 ps     The same for the channel sequencers, which
+                                               abut, so the wire is short and the budget is
+                                               almost all theirs
+North, ``ring_*``                   4 ns       The previous and next ring nodes, each with
+                                               its wire, within 4 ns
+North, test ports                   40%        40% of the port's clock (500 ps at 800 MHz,
+                                               4 ns in scan shift)
+==================================  =========  ============================================
+
+The block registers each port next to its pin, so its own part of each path
+is a buffer and a short wire.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
+low, asserted asynchronously, and must stay low for at least 4 ring cycles
+(40 ns) with both clocks running.
+
+Each copy's ``rst_n`` is shared with its four channel sequencers. Credits are
+granted by each receiver after its reset, so both sides must leave reset in
+the same ``clk`` cycle. The block releases ``rst_n`` through a two-stage
+synchronizer on ``clk``, and the sequencers must do the same. The chip must
+release ``rst_n`` synchronously to ``clk``, reaching the block and its
+sequencers within one period. Two two-stage synchronizers that sample an
+asynchronous release can come out a cycle apart, and the side that comes out
+later misses the other's first credit pulse for good.
+
+A core reset alone clears all traffic of the copy. The configuration then
+comes back from the ring without help from software. A ring reset alone
+leaves the core and its traffic running. After memory BIST the core stays in
+reset until the next ``rst_n`` pulse, which the sequencers share, so the
+credits of both sides start again together.
+
+Channel sequencers
+------------------
+
+The block has one command channel and one data channel for its four flash
+channels, and the sequencers share them. They must keep to the following:
+
+* Command credits are 0 after the core reset. A sequencer grants them by
+  pulses on ``cmd_credit`` and holds at most 63 outstanding. With single-line
+  groups the command channel carries a word in each cycle at the full line
+  rate, so the credits granted must cover the sequencers' own loop from a
+  command word to its returned credit.
+* ``READ_TIME`` counts from the last page read word leaving the block. A
+  column read can therefore reach a die whose array read has not finished,
+  and the sequencer must hold it until the die is ready.
+* The block grants eight data credits after the core reset and one for each
+  beat that leaves its input buffer. A beat is sent only with a credit, and
+  at most four cycles after the credit pulse that it uses. The input buffer
+  covers up to six, which leaves two cycles of margin.
+* The two beats of a line come in order, beat 0 then beat 1, with no beat of
+  another transfer between them.
+* To keep one line per two cycles with 128 transfer ids, a line must come
+  back within about 245 cycles (300 ns) of its column read on average.
+
+Register ring
+-------------
+
+Ring nodes are addressed by position. A frame carries a hop count, which each
+node that does not take the frame decrements. Counting the nodes after the
+ring master from 0, node ``k`` takes a frame sent with a hop count of ``k``.
+The four copies need no strap pins and are told apart only by where they sit
+in the chain. Each node forwards a word one ring cycle after it arrives, so a
+node adds one ring cycle to the ring's latency. The hop count has six bits,
+which allows 64 nodes after the master.
+
+Test access
+-----------
+
+=====================================  =================================================
+Ports                                  Use
+=====================================  =================================================
+``test_mode``                          1 in scan, which bypasses the reset synchronizers
+``scan_en``                            1 during shift
+``scan_in[14:0]``, ``scan_out[14:0]``  chains 0 to 14, on ``clk``
+``scan_in[15]``, ``scan_out[15]``      chain 15, on ``ring_clk``
+``mbist_start``                        a rising edge starts BIST, held high 4 cycles
+``mbist_done``, ``mbist_fail[9:0]``    results, held until the next start
+=====================================  =================================================
+
+Both clocks shift at 100 MHz. ``test_mode`` and ``scan_en`` are static in
+each mode and 0 in functional use. BIST runs at the full core clock with
+``test_mode`` low and ends within 20,000 cycles. Its results can also be read
+over the ring (``STATUS`` and ``MBIST_FAIL``).
+
+Hand-off views
+--------------
+
+These views go to chip integration. The Makefile builds them from a clean
+checkout, and none of them has been built yet:
+
+==========  ========================================================================
+View        Contents
+==========  ========================================================================
+GDS         The routed block with its macros merged in
+LEF         Abstract with pins, obstructions and the M9 supply straps under the bumps
+Liberty     Timing at the slow corner (SS, 0.63 V, 100 C) and the fast corner
+            (FF, 0.77 V, 0 C)
+Netlist     The final Verilog netlist, scan chains stitched
+SPEF        Parasitics extracted from the final layout, at both corners
+SDC         The constraints of each mode (func, shift, mbist)
+==========  ========================================================================
+
+The macros have typical-only timing models, so timing through them in the
+Liberty views is derated by 10% and is an estimate, as are the macro power
+figures.
