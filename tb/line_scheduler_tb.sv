@@ -1,0 +1,1692 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of the line scheduler
+module line_scheduler_tb;
+  import bench_pkg::*;
+  import reference_model_pkg::*;
+
+  // Clocks and resets
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  // Request and completion channels
+  logic         req_valid;
+  logic         req_ready;
+  logic [39:0]  req_line;
+  logic [11:0]  req_tag;
+  logic [11:0]  req_deadline;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [255:0] cpl_data;
+  logic [11:0]  cpl_tag;
+  logic         cpl_beat;
+  logic         cpl_error;
+
+  // Command and data channels
+  logic         cmd_valid;
+  logic [63:0]  cmd_data;
+  logic         cmd_credit;
+  logic         data_valid;
+  logic [255:0] data_payload;
+  logic [6:0]   data_id;
+  logic         data_beat;
+  logic         data_error;
+  logic         data_credit;
+
+  // Ring and test
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         mbist_start;
+  logic         mbist_done;
+  logic [9:0]   mbist_fail;
+
+  logic bist_closed = 1'b0;
+
+  line_scheduler dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_line(req_line),
+    .req_tag(req_tag),
+    .req_deadline(req_deadline),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .cpl_tag(cpl_tag),
+    .cpl_beat(cpl_beat),
+    .cpl_error(cpl_error),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_credit(cmd_credit),
+    .data_valid(data_valid),
+    .data_payload(data_payload),
+    .data_id(data_id),
+    .data_beat(data_beat),
+    .data_error(data_error),
+    .data_credit(data_credit),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  host_agent u_host (
+    .clk(clk),
+    .closed(!rst_n || bist_closed),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_line(req_line),
+    .req_tag(req_tag),
+    .req_deadline(req_deadline),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .cpl_tag(cpl_tag),
+    .cpl_beat(cpl_beat),
+    .cpl_error(cpl_error)
+  );
+
+  channel_model u_channel (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_credit(cmd_credit),
+    .data_valid(data_valid),
+    .data_payload(data_payload),
+    .data_id(data_id),
+    .data_beat(data_beat),
+    .data_error(data_error),
+    .data_credit(data_credit)
+  );
+
+  ring_master u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  scoreboard u_scoreboard (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_line(req_line),
+    .req_tag(req_tag),
+    .req_deadline(req_deadline),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .cpl_tag(cpl_tag),
+    .cpl_beat(cpl_beat),
+    .cpl_error(cpl_error),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_credit(cmd_credit),
+    .data_valid(data_valid),
+    .data_payload(data_payload),
+    .data_id(data_id),
+    .data_beat(data_beat),
+    .data_error(data_error),
+    .data_credit(data_credit),
+    .mbist_start(mbist_start)
+  );
+
+  // Run state
+  string test_name;
+  reference_model model;
+  settings_t programmed;
+  random_source random;
+  longint cycle_limit = 40000;
+  bit finishing = 1'b0;
+
+  // The ring clock's phase to clk follows the seed
+  initial begin
+    clk = 1'b0;
+    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    int phase_seed;
+    real phase;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    phase = 0.3 + real'(mix32(32'(phase_seed)) % 32'd900) / 100.0;
+    ring_clk = 1'b0;
+    #(phase);
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > cycle_limit && !finishing) begin
+      fail_check($sformatf("watchdog: run %s still going after %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+    if (error_count > max_errors && !finishing) begin
+      $display("stopping after %0d errors", error_count);
+      finish_run();
+    end
+  end
+
+  // Core reset and BIST both lose the block's requests, and the channel
+  // model shares the core reset
+  always @(negedge rst_n) begin
+    u_host.drop_outstanding();
+  end
+
+  always @(posedge rst_n) begin
+    bist_closed = 1'b0;
+    time_base_start = cycle + 2;
+    time_base_offset = 0;
+    time_base_divider = int'(programmed.tick_divider);
+  end
+
+  always @(posedge mbist_start) begin
+    if (rst_n) bist_closed = 1'b1;
+  end
+
+  // Ring access
+  function automatic void note_write(logic [7:0] address, logic [15:0] value);
+    case (address)
+      REG_TICK_DIVIDER: begin
+        time_base_offset = now_ticks();
+        time_base_start = cycle;
+        time_base_divider = int'(value);
+        programmed.tick_divider = value;
+      end
+      REG_READ_TIME: programmed.read_time = value;
+      REG_ISSUE_MARGIN: programmed.issue_margin = value[11:0];
+      REG_ADDRESS_MAP: programmed.address_map = value[3:0];
+      REG_ROW_LIMIT_LOW: programmed.row_limit[15:0] = value;
+      REG_ROW_LIMIT_HIGH: programmed.row_limit[31:16] = value;
+      REG_PLANE_MASK_LOW: programmed.plane_mask[15:0] = value;
+      REG_PLANE_MASK_HIGH: programmed.plane_mask[31:16] = value;
+      REG_LOW_ENTRIES: programmed.low_entries = value[9:0];
+      REG_LOW_GROUPS: programmed.low_groups = value[8:0];
+      default: ;
+    endcase
+    model.register_written(address, value, u_ring.last_word_core_cycle);
+  endfunction
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] value);
+    logic [15:0] reply;
+    bit lost;
+    u_ring.transact(RING_WRITE, 6'd0, address, value, reply, lost);
+    check(!lost, $sformatf("ring write of register 0x%02x was lost", address));
+    note_write(address, value);
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] value);
+    bit lost;
+    u_ring.transact(RING_READ, 6'd0, address, 16'h0000, value, lost);
+    check(!lost, $sformatf("ring read of register 0x%02x was lost", address));
+  endtask
+
+  task automatic ring_expect(logic [7:0] address, logic [15:0] expected, string what);
+    logic [15:0] value;
+    ring_read(address, value);
+    check(value === expected, $sformatf("%s: register 0x%02x reads 0x%04x, 0x%04x expected", what, address, value, expected));
+  endtask
+
+  function automatic logic [15:0] register_of(settings_t settings, logic [7:0] address);
+    case (address)
+      REG_TICK_DIVIDER: return settings.tick_divider;
+      REG_READ_TIME: return settings.read_time;
+      REG_ISSUE_MARGIN: return 16'(settings.issue_margin);
+      REG_ADDRESS_MAP: return 16'(settings.address_map);
+      REG_ROW_LIMIT_LOW: return settings.row_limit[15:0];
+      REG_ROW_LIMIT_HIGH: return settings.row_limit[31:16];
+      REG_PLANE_MASK_LOW: return settings.plane_mask[15:0];
+      REG_PLANE_MASK_HIGH: return settings.plane_mask[31:16];
+      REG_LOW_ENTRIES: return 16'(settings.low_entries);
+      REG_LOW_GROUPS: return 16'(settings.low_groups);
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  localparam logic [7:0] SETTING_REGISTERS[10] = '{
+    REG_TICK_DIVIDER, REG_READ_TIME, REG_ISSUE_MARGIN, REG_ADDRESS_MAP, REG_ROW_LIMIT_LOW,
+    REG_ROW_LIMIT_HIGH, REG_PLANE_MASK_LOW, REG_PLANE_MASK_HIGH, REG_LOW_ENTRIES, REG_LOW_GROUPS
+  };
+
+  task automatic program_settings(settings_t settings);
+    foreach (SETTING_REGISTERS[index]) begin
+      if (register_of(settings, SETTING_REGISTERS[index]) != register_of(programmed, SETTING_REGISTERS[index])) begin
+        ring_write(SETTING_REGISTERS[index], register_of(settings, SETTING_REGISTERS[index]));
+      end
+    end
+  endtask
+
+  task automatic check_settings(settings_t settings, string what);
+    foreach (SETTING_REGISTERS[index]) begin
+      ring_expect(SETTING_REGISTERS[index], register_of(settings, SETTING_REGISTERS[index]), what);
+    end
+  endtask
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (req_ready !== 1'b1 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(req_ready === 1'b1, $sformatf("%s: req_ready still low %0d cycles after the reset ended", what, limit));
+  endtask
+
+  task automatic wait_accepted(longint count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (u_host.accepted < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(u_host.accepted >= count, $sformatf("%s: %0d of %0d requests accepted after %0d cycles",
+                                              what, u_host.accepted, count, limit));
+  endtask
+
+  task automatic wait_drained(int limit, string what);
+    int waited;
+    waited = 0;
+    while ((model.outstanding() > 0 || !u_host.idle()) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(model.outstanding() == 0 && u_host.idle(),
+          $sformatf("%s: %0d requests still outstanding after %0d cycles", what, model.outstanding(), limit));
+  endtask
+
+  // Groups that are neither due nor closed issue once free entries are low
+  task automatic drain(int limit, string what);
+    logic [9:0] low_entries;
+    low_entries = programmed.low_entries;
+    ring_write(REG_LOW_ENTRIES, 16'd512);
+    wait_drained(limit, what);
+    ring_write(REG_LOW_ENTRIES, 16'(low_entries));
+  endtask
+
+  // Bring-up
+  function automatic settings_t test_settings();
+    settings_t settings;
+    settings = RESET_SETTINGS;
+    settings.read_time = 16'd64;
+    return settings;
+  endfunction
+
+  task automatic start_block(settings_t settings);
+    real release_phase;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_start = 1'b0;
+    bist_closed = 1'b0;
+    programmed = RESET_SETTINGS;
+    model.set_settings(RESET_SETTINGS);
+    wait_ring_cycles(6);
+    #(1.3);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(2);
+    program_settings(settings);
+    wait_ring_cycles(2);
+    release_phase = 0.1 + real'(random.below(100)) / 100.0;
+    @(posedge clk);
+    #(release_phase);
+    rst_n = 1'b1;
+    model.set_settings(programmed);
+    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "first reset");
+  endtask
+
+  // Requests
+  function automatic logic [39:0] line_of(int die, int plane, logic [31:0] row, int column);
+    return join_line(die, plane, row, column, programmed.address_map);
+  endfunction
+
+  function automatic logic [31:0] random_row();
+    logic [31:0] row;
+    row = random.next() & ((32'd1 << ROW_BITS) - 1);
+    if (programmed.row_limit != 32'hFFFF_FFFF) row = row % programmed.row_limit;
+    return row;
+  endfunction
+
+  // Streams of requests, each walking the lines of one page
+  task automatic offer_streams(int total, int stream_count, int lines_low, int lines_high,
+                               int distance_low, int distance_high, int shared_row_per_thousand,
+                               longint stop_cycle = -1, bit follow_traffic_flag = 1'b0);
+    int stream_die[$];
+    int stream_plane[$];
+    logic [31:0] stream_row[$];
+    int stream_column[$];
+    int stream_left[$];
+    logic [31:0] die_row[NUM_DIES];
+    int pick;
+    int pushed;
+    foreach (die_row[die]) die_row[die] = random_row();
+    for (int stream = 0; stream < stream_count; stream++) begin
+      stream_die.push_back(0);
+      stream_plane.push_back(0);
+      stream_row.push_back(0);
+      stream_column.push_back(0);
+      stream_left.push_back(0);
+    end
+    pushed = 0;
+    while (pushed < total && (stop_cycle < 0 || cycle < stop_cycle) && (traffic_on || !follow_traffic_flag)) begin
+      while (u_host.queue.size() >= 2 && (traffic_on || !follow_traffic_flag)) @(posedge clk);
+      if (follow_traffic_flag && !traffic_on) break;
+      pick = random.below(stream_count);
+      if (stream_left[pick] == 0) begin
+        stream_die[pick] = random.below(NUM_DIES);
+        stream_plane[pick] = random.below(PLANES);
+        if (!random.chance(shared_row_per_thousand)) die_row[stream_die[pick]] = random_row();
+        stream_row[pick] = die_row[stream_die[pick]];
+        stream_column[pick] = random.below(256);
+        stream_left[pick] = random.between(lines_low, lines_high);
+      end
+      u_host.push(line_of(stream_die[pick], stream_plane[pick], stream_row[pick], stream_column[pick]),
+                  random.between(distance_low, distance_high));
+      stream_column[pick] = (stream_column[pick] + 1) % 256;
+      stream_left[pick]--;
+      pushed++;
+    end
+  endtask
+
+  // Counters and free resources at the end of every run
+  task automatic final_checks();
+    logic [15:0] value;
+    logic [15:0] status;
+    wait_ring_cycles(24);
+    check(model.transfers_outstanding() == 0,
+          $sformatf("%0d transfer ids outstanding with no request left", model.transfers_outstanding()));
+    check(u_channel.columns_waiting() == 0,
+          $sformatf("the channel still holds %0d column reads with no request left", u_channel.columns_waiting()));
+    ring_expect(REG_FREE_ENTRIES, 16'd512, "end of run");
+    ring_expect(REG_FREE_GROUPS, 16'd256, "end of run");
+    ring_expect(REG_STRAY_BEATS, 16'((model.stray_since_reset > 65535) ? 65535 : model.stray_since_reset), "end of run");
+    if (!model.range_uncertain) begin
+      ring_expect(REG_RANGE_ERRORS, 16'((model.range_since_reset > 65535) ? 65535 : model.range_since_reset), "end of run");
+    end
+    ring_read(REG_STATUS, status);
+    check(status[0] == 1'b1, "STATUS bit 0 (configuration valid) is clear at the end of the run");
+    check(status[1] == (model.stray_since_reset > 0),
+          $sformatf("STATUS bit 1 (stray beat) is %0d after %0d stray beats", status[1], model.stray_since_reset));
+    if (!model.range_uncertain) begin
+      check(status[2] == (model.range_since_reset > 0),
+            $sformatf("STATUS bit 2 (out-of-range request) is %0d after %0d such requests", status[2], model.range_since_reset));
+    end
+    check(status[4:3] == {mbist_done === 1'b1 && mbist_fail !== 10'd0, mbist_done === 1'b1},
+          $sformatf("STATUS bits 4:3 are %b with mbist_done %b and mbist_fail %b", status[4:3], mbist_done, mbist_fail));
+    check(status[15:5] == '0, $sformatf("STATUS reads 0x%04x, bits 15:5 must be 0", status));
+  endtask
+
+  function automatic void summary();
+    $display("SUMMARY test %s seed %0d: %0d requests, %0d completions, %0d page reads, %0d column reads, %0d data beats, %0d stray beats, %0d ring frames, %0d cycles, %0d checks, %0d errors",
+             test_name, seed, model.accepted_total, model.lines_total, model.reads_total, model.column_reads_total,
+             model.beats_total, model.strays_total, u_ring.frames_sent, cycle, check_count, error_count);
+  endfunction
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    summary();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0 && check_count > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Runs
+
+  // Background traffic that the reset and ring runs interrupt
+  bit traffic_on = 1'b0;
+  int traffic_running = 0;
+
+  task automatic background_traffic(int distance_low, int distance_high, int shared_row_per_thousand);
+    traffic_running++;
+    traffic_on = 1'b1;
+    while (traffic_on) begin
+      offer_streams(16, 12, 1, 6, distance_low, distance_high, shared_row_per_thousand, -1, 1'b1);
+    end
+    traffic_running--;
+  endtask
+
+  task automatic wait_traffic_stopped();
+    while (traffic_running > 0) @(posedge clk);
+  endtask
+
+  // Ring reads beside the core traffic, which a ring reset may lose
+  bit ring_traffic_on = 1'b0;
+  int ring_traffic_running = 0;
+
+  task automatic background_ring_reads(bit loss_allowed);
+    logic [15:0] reply;
+    bit lost;
+    ring_traffic_running++;
+    ring_traffic_on = 1'b1;
+    while (ring_traffic_on) begin
+      u_ring.transact(RING_READ, 6'd0, REG_ID, 16'h0000, reply, lost);
+      if (!lost) begin
+        check(reply == BLOCK_ID, $sformatf("ID reads 0x%04x beside the traffic", reply));
+      end else begin
+        check(loss_allowed, "a ring read was lost while the ring was not in reset");
+      end
+    end
+    ring_traffic_running--;
+  endtask
+
+  task automatic wait_ring_traffic_stopped();
+    while (ring_traffic_running > 0) @(posedge ring_clk);
+  endtask
+
+  // Return latency monitor, for one line in flight at a time
+  bit measure_latency = 1'b0;
+  longint beat_arrival[2] = '{0, 0};
+  int latency_worst = -1;
+  int latency_best = 1000;
+  bit completion_shown = 1'b0;
+
+  always @(posedge clk) begin
+    if (measure_latency && rst_n) begin
+      if (data_valid) beat_arrival[data_beat] = cycle;
+      if (cpl_valid === 1'b1 && !completion_shown) begin
+        if (cycle - beat_arrival[cpl_beat] > latency_worst) latency_worst = int'(cycle - beat_arrival[cpl_beat]);
+        if (cycle - beat_arrival[cpl_beat] < latency_best) latency_best = int'(cycle - beat_arrival[cpl_beat]);
+      end
+      completion_shown = cpl_valid === 1'b1 && !cpl_ready;
+    end
+  end
+
+  // Waits for the next page read of a die, plane and row
+  task automatic wait_page_read(int die, int plane, logic [31:0] row, int limit, output longint at);
+    int waited;
+    longint reads_seen;
+    reads_seen = model.page_reads_of(die, plane, row);
+    waited = 0;
+    at = -1;
+    while (model.page_reads_of(die, plane, row) == reads_seen && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.page_reads_of(die, plane, row) > reads_seen) at = model.last_page_read_of(die, plane, row);
+  endtask
+
+  // Peak workload, for the throughput figures and the activity for power
+  task automatic run_workload();
+    logic [31:0] burst_row[NUM_DIES * PLANES];
+    longint burst_accepted;
+    longint sustained_start;
+    longint lines_at_start;
+    int burst_cycles;
+    int die_plane;
+    cycle_limit = 24000;
+    start_block(test_settings());
+
+    // 256 requests back to back into the idle block, two lines on every
+    // die-plane, none of them due
+    foreach (burst_row[index]) burst_row[index] = random_row();
+    u_host.first_offer_cycle = -1;
+    burst_accepted = u_host.accepted;
+    for (int index = 0; index < 256; index++) begin
+      die_plane = index % (NUM_DIES * PLANES);
+      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, burst_row[die_plane], 16 + 2 * (index / 128)),
+                  int'(programmed.issue_margin) + 444);
+    end
+    wait_accepted(burst_accepted + 256, 4000, "burst");
+    burst_cycles = int'(u_host.last_accept_cycle - u_host.first_offer_cycle + 1);
+    $display("FIGURE requests_per_kcycle %0d", 1000 * 256 / burst_cycles);
+    check(burst_cycles == 256, $sformatf("the 256-request burst into the idle block took %0d cycles", burst_cycles));
+
+    // A request is offered every cycle, in streams of 8 to 16 lines per
+    // page. Lines are counted over cycles 2000 to 12000 of this run, after
+    // the start-up.
+    sustained_start = cycle;
+    fork
+      begin
+        traffic_running++;
+        offer_streams(1000000, 48, 8, 16, 32, 400, 600, sustained_start + 12000);
+        traffic_running--;
+      end
+    join_none
+    wait_cycles(2000);
+    lines_at_start = u_host.lines_received;
+    $display("FIGURE steady_start_ns %0d", longint'($realtime));
+    wait_cycles(10000);
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    $display("FIGURE lines_per_kcycle %0d", (u_host.lines_received - lines_at_start) * 1000 / 10000);
+    wait_traffic_stopped();
+    drain(8000, "workload");
+    final_checks();
+  endtask
+
+  // One line at a time from the data pins to the completion pins
+  task automatic run_latency();
+    cycle_limit = 30000;
+    start_block(test_settings());
+    measure_latency = 1'b1;
+    for (int trial = 0; trial < 6; trial++) begin
+      u_host.push(line_of((trial * 5) % NUM_DIES, trial % PLANES, random_row(), trial * 9), 40);
+      wait_drained(2000, "latency trial");
+      wait_cycles(40);
+    end
+    measure_latency = 1'b0;
+    $display("FIGURE return_latency_cycles %0d", latency_worst);
+    $display("return latency %0d to %0d cycles", latency_best, latency_worst);
+    check(latency_worst >= 1 && latency_worst <= RETURN_LATENCY,
+          $sformatf("return latency is %0d cycles, the interface states %0d", latency_worst, RETURN_LATENCY));
+
+    // Completion back-pressure and gaps between channel beats
+    u_host.ready_mode = READY_RANDOM;
+    u_host.ready_per_thousand = 300;
+    u_channel.gap_per_thousand = 200;
+    offer_streams(300, 16, 1, 6, 20, 200, 300);
+    wait_drained(20000, "random cpl_ready");
+    u_host.ready_mode = READY_BURSTS;
+    u_host.burst_on = 3;
+    u_host.burst_off = 7;
+    u_host.gap_per_thousand = 300;
+    offer_streams(200, 16, 1, 6, 20, 200, 300);
+    wait_drained(20000, "cpl_ready bursts");
+    u_host.ready_mode = READY_ALWAYS;
+    u_host.gap_per_thousand = 0;
+    u_channel.gap_per_thousand = 0;
+    final_checks();
+  endtask
+
+  // Merges and races
+
+  // A same-page stream at one request per cycle opens exactly one group
+  task automatic merge_one_group();
+    logic [31:0] row;
+    longint start;
+    int stream_cycles;
+    row = random_row();
+    u_host.first_offer_cycle = -1;
+    start = u_host.accepted;
+    for (int column = 0; column < 64; column++) u_host.push(line_of(3, 1, row, column), 1500);
+    wait_accepted(start + 64, 1000, "same-page stream");
+    stream_cycles = int'(u_host.last_accept_cycle - u_host.first_offer_cycle + 1);
+    check(stream_cycles == 64, $sformatf("a same-page stream of 64 requests took %0d cycles", stream_cycles));
+    wait_ring_cycles(24);
+    ring_expect(REG_FREE_GROUPS, 16'd255, "one same-page stream of 64 requests");
+    ring_expect(REG_FREE_ENTRIES, 16'(ENTRIES - 64), "one same-page stream of 64 requests");
+    check(model.page_reads_of(3, 1, row) == 0, "a group that is neither due nor closed was read");
+
+    // A request for another row closes the group, which then issues
+    u_host.push(line_of(3, 1, row ^ 32'h100, 0), 1500);
+    wait_accepted(start + 65, 100, "closing request");
+    for (int waited = 0; waited < 3000 && model.outstanding() > 1; waited++) @(posedge clk);
+    check(model.outstanding() == 1, $sformatf("%0d requests of the closed group are still outstanding", model.outstanding() - 1));
+    check(model.page_reads_of(3, 1, row) == 1,
+          $sformatf("the same-page stream gave %0d page reads, one expected", model.page_reads_of(3, 1, row)));
+    drain(3000, "same-page stream");
+  endtask
+
+  // Groups picked while their stream goes on. A racing request joins the
+  // picked group or opens a new one, and completes once either way.
+  task automatic merge_pick_races();
+    logic [31:0] row;
+    logic [31:0] other_row;
+    int die;
+    int plane;
+    longint start;
+    for (int trial = 0; trial < 8; trial++) begin
+      die = 8 + trial;
+      plane = trial % PLANES;
+      row = random_row();
+      other_row = row ^ 32'h40;
+      start = u_host.accepted;
+      wait_cycles(trial * 11);
+      for (int column = 0; column < 120; column++) begin
+        if (trial % 2 == 1 && column >= 60 && column < 80) begin
+          u_host.push(line_of(die, plane, other_row, column), int'(programmed.issue_margin) + 1);
+        end else begin
+          u_host.push(line_of(die, plane, row, column), int'(programmed.issue_margin) + 1 + trial % 2);
+        end
+      end
+      wait_accepted(start + 120, 2000, "pick race stream");
+    end
+    drain(8000, "pick races");
+  endtask
+
+  // A freed group index reused for another die-plane with the same row
+  task automatic merge_index_reuse();
+    logic [31:0] row;
+    int die;
+    int plane;
+    int previous_die;
+    int previous_plane;
+    row = random_row();
+    previous_die = 0;
+    previous_plane = 0;
+    for (int step = 0; step < 16; step++) begin
+      die = (step * 5 + 1) % NUM_DIES;
+      plane = step % PLANES;
+      u_host.push(line_of(die, plane, row, step), 20);
+      wait_drained(1500, "index reuse");
+      u_host.push(line_of((die + 7) % NUM_DIES, (plane + 1) % PLANES, row, 100 + step), 20);
+      u_host.push(line_of(die, plane, row, 150 + step), 20);
+      u_host.push(line_of(previous_die, previous_plane, row, 200 + step), 20);
+      wait_drained(1500, "index reuse");
+      previous_die = die;
+      previous_plane = plane;
+    end
+  endtask
+
+  // One page read at a time for a single eligible die, and the joins that
+  // PLANE_MASK allows
+  task automatic merge_single_die();
+    logic [31:0] row;
+    longint reads_before;
+    longint start;
+    row = random_row() & ~32'hF;
+    start = u_host.accepted;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int column = 0; column < 3; column++) u_host.push(line_of(20, plane, row + 32'(plane), column), 1500);
+    end
+    wait_accepted(start + 12, 200, "single eligible die");
+    drain(4000, "single eligible die");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      check(model.page_reads_of(20, plane, row + 32'(plane)) == 1,
+            $sformatf("die 20 plane %0d got %0d page reads, one expected", plane, model.page_reads_of(20, plane, row + 32'(plane))));
+    end
+
+    // Rows that differ only in bit 0 join once PLANE_MASK clears it
+    ring_write(REG_PLANE_MASK_LOW, 16'hFFFE);
+    wait_ring_cycles(20);
+    row = random_row() & ~32'hF;
+    reads_before = model.reads_total;
+    u_host.push(line_of(21, 0, row, 1), 1500);
+    u_host.push(line_of(21, 0, row, 2), 1500);
+    u_host.push(line_of(21, 1, row | 32'd1, 3), 1500);
+    u_host.push(line_of(21, 2, row | 32'd2, 4), 1500);
+    u_host.push(line_of(21, 3, row, 5), 1500);
+    wait_cycles(100);
+    drain(3000, "plane joins");
+    check(model.reads_total - reads_before == 2,
+          $sformatf("die 21 took %0d reads for planes 0, 1 and 3 (one row under PLANE_MASK) and plane 2, two expected",
+                    model.reads_total - reads_before));
+    ring_write(REG_PLANE_MASK_LOW, 16'hFFFF);
+    wait_ring_cycles(20);
+  endtask
+
+  // A long same-page stream while other dies stream their groups back
+  task automatic merge_bank_stream();
+    logic [31:0] row;
+    longint start;
+    longint lines_before;
+    longint window;
+    longint rate;
+    for (int die = 0; die < 4; die++) begin
+      row = random_row();
+      for (int column = 0; column < 48; column++) u_host.push(line_of(24 + die, die, row, column), 10);
+    end
+    lines_before = model.lines_total;
+    for (int waited = 0; waited < 3000 && model.lines_total < lines_before + 20; waited++) @(posedge clk);
+    row = random_row();
+    start = cycle;
+    lines_before = u_host.lines_received;
+    for (int column = 0; column < 256; column++) u_host.push(line_of(30, 2, row, column), 1500);
+    for (int waited = 0; waited < 1000 && !u_host.idle(); waited++) @(posedge clk);
+    window = cycle - start;
+    rate = (u_host.lines_received - lines_before) * 1000 / window;
+    $display("merge: %0d lines per 1000 cycles over %0d cycles of a same-page stream", rate, window);
+    check(window <= 300, $sformatf("the same-page stream of 256 requests took %0d cycles", window));
+    check(rate >= 450, $sformatf("only %0d lines per 1000 cycles returned while a same-page stream merged", rate));
+    drain(4000, "bank stream");
+  endtask
+
+  task automatic run_merge();
+    cycle_limit = 60000;
+    start_block(test_settings());
+    merge_one_group();
+    merge_pick_races();
+    merge_index_reuse();
+    merge_single_die();
+    merge_bank_stream();
+    final_checks();
+  endtask
+
+  // Deadlines
+
+  // Learns the block's time base from the cycle in which a probe becomes
+  // due. The probe is set far enough ahead that it is never due at once.
+  task automatic calibrate_time_base(int die);
+    logic [31:0] row;
+    logic [11:0] deadline;
+    longint at;
+    row = random_row();
+    deadline = 12'(now_ticks() + int'(programmed.issue_margin) + 300);
+    u_host.push_deadline(line_of(die, 0, row, 0), deadline);
+    wait_page_read(die, 0, row, 8000, at);
+    check(at >= 0, "the time base probe was never read");
+    if (at >= 0) begin
+      time_base_offset = (int'(deadline) - int'(programmed.issue_margin) + 4096) % 4096;
+      time_base_start = at - 4;
+      time_base_divider = int'(programmed.tick_divider);
+    end
+    wait_drained(2000, "time base probe");
+  endtask
+
+  function automatic longint ticks_to_cycles(int ticks);
+    return longint'(ticks) * (programmed.tick_divider + 1);
+  endfunction
+
+  // Completions held past 2048 ticks: the overdue group still issues
+  // ahead of a group that is only due
+  task automatic deadline_wrap();
+    logic [31:0] row[3];
+    longint first;
+    longint second;
+    foreach (row[index]) row[index] = random_row();
+    u_host.ready_mode = READY_HELD;
+    for (int column = 0; column < 160; column++) u_host.push(line_of(5, 0, row[0], column), 5);
+    for (int waited = 0; waited < 4000 && model.transfers_outstanding() < TRANSFERS; waited++) @(posedge clk);
+    check(model.transfers_outstanding() == TRANSFERS,
+          $sformatf("%0d transfer ids in use with completions held back, %0d expected", model.transfers_outstanding(), TRANSFERS));
+    u_host.push(line_of(5, 1, row[1], 7), 10);
+    wait_cycles(ticks_to_cycles(10 + 2200 - 500));
+    u_host.push(line_of(5, 2, row[2], 9), 540);
+    wait_cycles(ticks_to_cycles(500));
+    check(model.page_reads_of(5, 1, row[1]) == 0 && model.page_reads_of(5, 2, row[2]) == 0,
+          "die 5 issued a read while its column reads waited for transfer ids");
+    u_host.ready_mode = READY_ALWAYS;
+    wait_page_read(5, 1, row[1], 4000, first);
+    for (int waited = 0; waited < 4000 && model.page_reads_of(5, 2, row[2]) == 0; waited++) @(posedge clk);
+    first = model.first_page_read_of(5, 1, row[1]);
+    second = model.first_page_read_of(5, 2, row[2]);
+    check(first >= 0 && second >= 0 && first < second,
+          $sformatf("the group overdue for 2200 ticks was read at cycle %0d, the due group at %0d; overdue must go first",
+                    first, second));
+    wait_drained(6000, "deadline wrap");
+  endtask
+
+  // A deadline 2048 to 3071 ticks ahead is far in the future, and one
+  // 3072 or more ahead is already late
+  task automatic deadline_arrival();
+    logic [31:0] row[4];
+    longint at;
+    foreach (row[index]) row[index] = random_row();
+    u_host.push(line_of(6, 0, row[0], 1), 2500);
+    u_host.push(line_of(7, 0, row[1], 1), 3040);
+    u_host.push(line_of(9, 1, row[2], 3), -200);
+    wait_page_read(9, 1, row[2], 300, at);
+    check(at >= 0, "a request that arrived 200 ticks late was not read within 300 cycles");
+    u_host.push(line_of(10, 2, row[3], 3), 3100);
+    wait_page_read(10, 2, row[3], 300, at);
+    check(at >= 0, "a request that arrived 996 ticks late was not read within 300 cycles");
+    wait_cycles(1500);
+    check(model.page_reads_of(6, 0, row[0]) == 0,
+          "a request with a deadline 2500 ticks ahead was read as late or due");
+    check(model.page_reads_of(7, 0, row[1]) == 0,
+          "a request with a deadline 3040 ticks ahead was read as late or due");
+    drain(3000, "arrival window");
+  endtask
+
+  // The critical request of a group (least slack, late counted as zero,
+  // ties to the earliest accepted) has the first column read
+  task automatic deadline_critical_first();
+    logic [31:0] row;
+    logic [31:0] blocker_row;
+    longint at;
+    model_request critical;
+    int distances[3][3] = '{'{300, 90, 200}, '{-50, -80, -20}, '{100, -30, 80}};
+    int expected_first[3] = '{1, 0, 1};
+    for (int group = 0; group < 3; group++) begin
+      row = random_row();
+
+      // A read of plane 3 keeps the die busy while the members arrive
+      blocker_row = random_row();
+      u_host.push(line_of(12 + group, 3, blocker_row, 0), 5);
+      wait_page_read(12 + group, 3, blocker_row, 1000, at);
+      for (int member = 0; member < 3; member++) begin
+        u_host.push(line_of(12 + group, group, row, 10 + member), distances[group][member]);
+      end
+      u_host.push(line_of(12 + group, group, row ^ 32'h1000, 0), 1500);
+      for (int waited = 0; waited < 3000 && model.page_reads_of(12 + group, group, row) == 0; waited++) @(posedge clk);
+      wait_cycles(int'(programmed.read_time) + 64);
+      critical = model.request_with_line(line_of(12 + group, group, row, 10 + expected_first[group]));
+      check(critical != null && critical.column_read && critical.column_rank == 0,
+            $sformatf("group %0d: the critical request was not the first column read of its read", group));
+    end
+    drain(4000, "critical first");
+  endtask
+
+  // An urgent group behind a relaxed head pulls its die forward. The bound
+  // is three reads of die 31, each READ_TIME plus its lines plus the pick
+  // allowance: the read in progress, the head's and the urgent group's own.
+  task automatic deadline_urgent_behind_relaxed();
+    logic [31:0] relaxed_row;
+    logic [31:0] urgent_row;
+    longint accepted_at;
+    longint at;
+    longint bound;
+    int plane;
+    ring_write(REG_ISSUE_MARGIN, 16'd256);
+    wait_ring_cycles(20);
+    traffic_on = 1'b1;
+    fork
+      begin
+        traffic_running++;
+        plane = 1;
+        while (traffic_on) begin
+          u_host.push(line_of(31, plane, random_row(), 0), 200);
+          plane = (plane == 3) ? 1 : plane + 1;
+          wait_cycles(60);
+        end
+        traffic_running--;
+      end
+    join_none
+    wait_cycles(300);
+    relaxed_row = random_row();
+    urgent_row = random_row();
+    u_host.push(line_of(31, 0, relaxed_row, 0), 1500);
+    u_host.push(line_of(31, 0, relaxed_row, 1), 1500);
+    u_host.push(line_of(31, 0, urgent_row, 5), 30);
+    for (int waited = 0; waited < 500 && model.request_with_line(line_of(31, 0, urgent_row, 5)) == null; waited++) begin
+      @(posedge clk);
+    end
+    accepted_at = cycle;
+    bound = 3 * (longint'(programmed.read_time) + 4 + PICK_ALLOWANCE);
+    wait_page_read(31, 0, urgent_row, 3000, at);
+    check(at >= 0 && at - accepted_at <= bound,
+          $sformatf("the urgent group behind a relaxed head was read %0d cycles after it arrived, bound %0d",
+                    (at < 0) ? -1 : at - accepted_at, bound));
+    check(model.page_reads_of(31, 0, relaxed_row) == 1, "the relaxed head was not read before the urgent group");
+    traffic_on = 1'b0;
+    wait_traffic_stopped();
+    drain(6000, "urgent behind relaxed");
+  endtask
+
+  task automatic run_deadline();
+    settings_t settings;
+    cycle_limit = 60000;
+    settings = test_settings();
+    settings.tick_divider = 16'd1;
+    settings.issue_margin = 12'd64;
+    start_block(settings);
+    calibrate_time_base(0);
+    deadline_wrap();
+    deadline_arrival();
+    deadline_critical_first();
+    deadline_urgent_behind_relaxed();
+    final_checks();
+  endtask
+
+  // Resources
+
+  task automatic wait_stuck(int cycles, int limit, string what);
+    int stuck;
+    int waited;
+    stuck = 0;
+    waited = 0;
+    while (stuck < cycles && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      stuck = (req_valid && req_ready !== 1'b1) ? stuck + 1 : 0;
+    end
+    check(stuck >= cycles, $sformatf("%s: req_ready did not stay low", what));
+  endtask
+
+  // No group issues while exactly LOW_GROUPS groups are free, and one more
+  // group makes them eligible
+  task automatic resources_low_groups();
+    logic [31:0] row;
+    longint reads_before;
+    longint start;
+    ring_write(REG_LOW_ENTRIES, 16'd0);
+    ring_write(REG_LOW_GROUPS, 16'd200);
+    wait_ring_cycles(20);
+    start = u_host.accepted;
+    reads_before = model.reads_total;
+    for (int group = 0; group < GROUPS - 200; group++) begin
+      u_host.push(line_of(group % NUM_DIES, group / NUM_DIES, random_row(), 0), 1500);
+    end
+    wait_accepted(start + GROUPS - 200, 500, "low groups");
+    wait_cycles(400);
+    check(model.reads_total == reads_before, "a group issued while LOW_GROUPS groups were still free");
+    u_host.push(line_of(GROUPS - 200, 1, random_row(), 0), 1500);
+    for (int waited = 0; waited < 300 && model.reads_total == reads_before; waited++) @(posedge clk);
+    check(model.reads_total > reads_before, "no group issued once fewer than LOW_GROUPS groups were free");
+    drain(4000, "low groups");
+    ring_write(REG_LOW_GROUPS, 16'd0);
+  endtask
+
+  // The same for LOW_ENTRIES, then the MSHR file filled to its 512 entries
+  task automatic resources_entries();
+    logic [31:0] rows[NUM_DIES * PLANES];
+    longint reads_before;
+    longint start;
+    logic [15:0] value;
+    int die_plane;
+    foreach (rows[index]) rows[index] = random_row();
+    ring_write(REG_LOW_ENTRIES, 16'd64);
+    wait_ring_cycles(20);
+    start = u_host.accepted;
+    reads_before = model.reads_total;
+    for (int entry = 0; entry < ENTRIES - 64; entry++) begin
+      die_plane = entry % 112;
+      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, rows[die_plane], entry / 112), 1500);
+    end
+    wait_accepted(start + ENTRIES - 64, 1000, "low entries");
+    wait_cycles(400);
+    check(model.reads_total == reads_before, "a group issued while LOW_ENTRIES entries were still free");
+    u_host.push(line_of(112 % NUM_DIES, 112 / NUM_DIES, rows[112], 0), 1500);
+    for (int waited = 0; waited < 300 && model.reads_total == reads_before; waited++) @(posedge clk);
+    check(model.reads_total > reads_before, "no group issued once fewer than LOW_ENTRIES entries were free");
+    wait_cycles(300);
+
+    // Fill every entry with requests that join the open groups
+    ring_write(REG_LOW_ENTRIES, 16'd0);
+    wait_ring_cycles(20);
+    for (int entry = 0; entry < 640; entry++) begin
+      die_plane = entry % 112;
+      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, rows[die_plane], 8 + entry / 112), 1500);
+    end
+    wait_stuck(300, 3000, "full MSHR file");
+    check(model.unpicked_requests() <= ENTRIES && model.waiting_column_reads() >= ENTRIES,
+          $sformatf("req_ready stayed low with %0d to %0d MSHR entries in use, %0d expected",
+                    model.unpicked_requests(), model.waiting_column_reads(), ENTRIES));
+    wait_ring_cycles(24);
+    ring_expect(REG_FREE_ENTRIES, 16'd0, "full MSHR file");
+    ring_write(REG_LOW_ENTRIES, 16'd32);
+    drain(8000, "full MSHR file");
+    ring_write(REG_LOW_ENTRIES, 16'd0);
+  endtask
+
+  // Every group in use while no command credit is left
+  task automatic resources_groups();
+    logic [31:0] base_row;
+    base_row = random_row() & ~32'h3FF;
+    u_channel.credit_hold = 1'b1;
+    for (int die = 0; die < 16; die++) u_host.push(line_of(die, 3, random_row(), 1), 10);
+    for (int waited = 0; waited < 1000 && model.block_credits > 0; waited++) @(posedge clk);
+    check(model.block_credits == 0, $sformatf("the block still holds %0d command credits", model.block_credits));
+    for (int group = 0; group < 300; group++) begin
+      u_host.push(line_of(group % NUM_DIES, (group / NUM_DIES) % 3, base_row + 32'(group / 96), group % 256), 1500);
+    end
+    wait_stuck(300, 3000, "full group table");
+
+    // Groups walked inside the block may wait for a credit there, so the
+    // pins give only bounds on the groups in use
+    check(model.unpicked_groups() <= GROUPS && model.groups_in_use() >= GROUPS,
+          $sformatf("req_ready stayed low with %0d to %0d groups in use, %0d expected",
+                    model.unpicked_groups(), model.groups_in_use(), GROUPS));
+    wait_ring_cycles(24);
+    ring_expect(REG_FREE_GROUPS, 16'd0, "full group table");
+    u_channel.credit_hold = 1'b0;
+    drain(8000, "full group table");
+  endtask
+
+  // Completions held for thousands of cycles, with 128 transfers in use and no more
+  task automatic resources_transfers();
+    longint column_reads;
+    u_host.ready_mode = READY_HELD;
+    for (int request = 0; request < 200; request++) begin
+      u_host.push(line_of(request % NUM_DIES, (request / NUM_DIES) % PLANES, random_row(), request), 10);
+    end
+    for (int waited = 0; waited < 4000 && model.transfers_outstanding() < TRANSFERS; waited++) @(posedge clk);
+    check(model.transfers_outstanding() == TRANSFERS,
+          $sformatf("%0d transfer ids in use with completions held back, %0d expected", model.transfers_outstanding(), TRANSFERS));
+    column_reads = model.column_reads_total;
+    wait_cycles(3000);
+    check(model.column_reads_total == column_reads, "a column read left while every transfer id was in use");
+    check(model.arrivals.size() == 2 * TRANSFERS,
+          $sformatf("%0d beats held in the return path, %0d expected", model.arrivals.size(), 2 * TRANSFERS));
+    u_host.ready_mode = READY_RANDOM;
+    u_host.ready_per_thousand = 400;
+    wait_drained(8000, "held completions");
+    u_host.ready_mode = READY_ALWAYS;
+  endtask
+
+  // Two and three requests for one line: own completions and tags
+  task automatic resources_same_line();
+    logic [39:0] line;
+    for (int pair = 0; pair < 8; pair++) begin
+      line = line_of(pair * 3, pair % PLANES, random_row(), pair * 17);
+      for (int copy = 0; copy < 2 + pair % 2; copy++) u_host.push(line, 10 + 40 * copy);
+      u_host.push(line_of(pair * 3 + 1, 0, random_row(), 0), 10);
+    end
+    wait_drained(4000, "same line");
+  endtask
+
+  task automatic run_resources();
+    cycle_limit = 60000;
+    u_channel.credit_pool = 16;
+    start_block(test_settings());
+    resources_low_groups();
+    resources_entries();
+    resources_groups();
+    resources_transfers();
+    resources_same_line();
+    ring_write(REG_LOW_ENTRIES, 16'd32);
+    ring_write(REG_LOW_GROUPS, 16'd16);
+    final_checks();
+  endtask
+
+  // Errors
+
+  task automatic run_errors();
+    settings_t settings;
+    logic [31:0] limit;
+    logic [31:0] row;
+    int injected;
+    int id;
+    cycle_limit = 40000;
+    settings = test_settings();
+    settings.row_limit = 32'h0010_0000;
+    start_block(settings);
+    u_channel.error_per_thousand = 50;
+    u_host.ready_mode = READY_RANDOM;
+    u_host.ready_per_thousand = 700;
+    limit = programmed.row_limit;
+    for (int batch = 0; batch < 6; batch++) begin
+      if (batch == 0) begin
+        u_host.push(line_of(1, 1, limit - 1, 1), 20);
+        u_host.push(line_of(2, 2, limit, 2), 20);
+      end
+      for (int request = 0; request < 40; request++) begin
+        if (random.chance(200)) begin
+          row = limit + (random.next() % ((32'd1 << ROW_BITS) - limit));
+        end else begin
+          row = random.next() % limit;
+        end
+        u_host.push(line_of(random.below(NUM_DIES), random.below(PLANES), row, random.below(256)), random.between(20, 200));
+      end
+
+      // With every column read sent and no request waiting, an idle
+      // transfer id can only be a stray
+      for (int waited = 0; waited < 4000 && (!u_host.idle() || model.waiting_column_reads() > 0); waited++) @(posedge clk);
+      check(u_host.idle() && model.waiting_column_reads() == 0, "errors: column reads still due after 4000 cycles");
+      injected = 0;
+      id = random.below(TRANSFERS);
+      for (int step = 0; step < TRANSFERS && injected < 3; step++) begin
+        id = (id + 1) % TRANSFERS;
+        if (model.transfer_idle(id, 16)) begin
+          if (injected == 1) begin
+            u_channel.inject_stray(id, 1'b1);
+          end else begin
+            u_channel.inject_stray(id, 1'b0);
+            if (injected == 2) u_channel.inject_stray(id, 1'b1);
+          end
+          injected++;
+        end
+      end
+      wait_drained(6000, "errors batch");
+    end
+
+    // A limit that needs both halves of ROW_LIMIT
+    ring_write(REG_ROW_LIMIT_HIGH, 16'h0001);
+    ring_write(REG_ROW_LIMIT_LOW, 16'h2345);
+    wait_ring_cycles(20);
+    u_host.push(line_of(4, 0, 32'h0001_2344, 7), 20);
+    u_host.push(line_of(5, 1, 32'h0001_2345, 8), 20);
+    u_host.push(line_of(6, 2, 32'h0001_FFFF, 9), 20);
+    u_host.push(line_of(7, 3, 32'h0000_FFFF, 10), 20);
+    wait_drained(4000, "two-half row limit");
+    u_host.ready_mode = READY_ALWAYS;
+    u_channel.error_per_thousand = 0;
+    wait_cycles(100);
+    check(u_channel.strays_sent > 0, "errors: no stray beat was sent");
+    check(u_channel.errors_sent > 0, "errors: no data_error beat was sent");
+    final_checks();
+  endtask
+
+  // Register ring
+
+  localparam logic [7:0] MISSING_REGISTERS[9] = '{8'h01, 8'h02, 8'h03, 8'h0E, 8'h0F, 8'h16, 8'h20, 8'h80, 8'hFF};
+
+  function automatic logic [15:0] register_mask(logic [7:0] address);
+    case (address)
+      REG_ISSUE_MARGIN: return 16'h0FFF;
+      REG_ADDRESS_MAP: return 16'h000F;
+      REG_LOW_ENTRIES: return 16'h03FF;
+      REG_LOW_GROUPS: return 16'h01FF;
+      default: return 16'hFFFF;
+    endcase
+  endfunction
+
+  task automatic ring_reset_values();
+    check_settings(RESET_SETTINGS, "reset value");
+    ring_expect(REG_ID, BLOCK_ID, "reset value");
+    wait_ring_cycles(24);
+    ring_expect(REG_STATUS, 16'h0001, "reset value");
+    ring_expect(REG_FREE_ENTRIES, 16'd512, "reset value");
+    ring_expect(REG_FREE_GROUPS, 16'd256, "reset value");
+    ring_expect(REG_MBIST_FAIL, 16'h0000, "reset value");
+    ring_expect(REG_STRAY_BEATS, 16'h0000, "reset value");
+    ring_expect(REG_RANGE_ERRORS, 16'h0000, "reset value");
+    foreach (MISSING_REGISTERS[index]) ring_expect(MISSING_REGISTERS[index], 16'h0000, "missing register");
+  endtask
+
+  task automatic ring_patterns(settings_t settings);
+    logic [7:0] address;
+    foreach (SETTING_REGISTERS[index]) begin
+      address = SETTING_REGISTERS[index];
+      ring_write(address, 16'hFFFF);
+      ring_expect(address, register_mask(address), "all ones written");
+      ring_write(address, 16'hA5A5);
+      ring_expect(address, 16'hA5A5 & register_mask(address), "0xA5A5 written");
+      ring_write(address, register_of(settings, address));
+    end
+    check_settings(settings, "restored");
+  endtask
+
+  task automatic ring_read_only();
+    logic [15:0] reply;
+    bit lost;
+    logic [7:0] read_only[7] = '{REG_ID, REG_STATUS, REG_FREE_ENTRIES, REG_FREE_GROUPS, REG_MBIST_FAIL,
+                                 REG_STRAY_BEATS, REG_RANGE_ERRORS};
+    foreach (read_only[index]) ring_write(read_only[index], 16'h1234);
+    foreach (MISSING_REGISTERS[index]) ring_write(MISSING_REGISTERS[index], 16'h5678);
+    wait_ring_cycles(24);
+    ring_expect(REG_ID, BLOCK_ID, "read-only after a write");
+    ring_expect(REG_STATUS, 16'h0001, "read-only after a write");
+    ring_expect(REG_FREE_ENTRIES, 16'd512, "read-only after a write");
+    ring_expect(REG_FREE_GROUPS, 16'd256, "read-only after a write");
+    ring_expect(REG_MBIST_FAIL, 16'h0000, "read-only after a write");
+    ring_expect(REG_STRAY_BEATS, 16'h0000, "read-only after a write");
+    ring_expect(REG_RANGE_ERRORS, 16'h0000, "read-only after a write");
+    foreach (MISSING_REGISTERS[index]) ring_expect(MISSING_REGISTERS[index], 16'h0000, "missing register after a write");
+  endtask
+
+  // Frames for other nodes leave with the hop count less one, and replies pass unchanged
+  task automatic ring_hops();
+    logic [15:0] reply;
+    bit lost;
+    logic [15:0] margin;
+    margin = 16'(programmed.issue_margin);
+    u_ring.transact(RING_WRITE, 6'd1, REG_ISSUE_MARGIN, 16'h0123, reply, lost);
+    check(!lost, "hop frame lost");
+    u_ring.transact(RING_WRITE, 6'd63, REG_READ_TIME, 16'h0007, reply, lost);
+    check(!lost, "hop frame lost");
+    u_ring.transact(RING_READ, 6'd5, REG_ID, 16'hBEEF, reply, lost);
+    check(!lost, "hop frame lost");
+    u_ring.transact(RING_WRITE_ACK, 6'd0, REG_ISSUE_MARGIN, 16'h0456, reply, lost);
+    check(!lost, "acknowledge frame lost");
+    u_ring.transact(RING_READ_DATA, 6'd9, REG_TICK_DIVIDER, 16'h0789, reply, lost);
+    check(!lost, "read data frame lost");
+    ring_expect(REG_ISSUE_MARGIN, margin, "after frames for other nodes");
+    ring_expect(REG_READ_TIME, programmed.read_time, "after frames for other nodes");
+  endtask
+
+  task automatic ring_during_traffic();
+    logic [15:0] value;
+    longint stop;
+    fork
+      background_traffic(20, 200, 300);
+    join_none
+    stop = cycle + 4000;
+    while (cycle < stop) begin
+      foreach (SETTING_REGISTERS[index]) begin
+        ring_expect(SETTING_REGISTERS[index], register_of(programmed, SETTING_REGISTERS[index]), "during traffic");
+      end
+      ring_expect(REG_ID, BLOCK_ID, "during traffic");
+      ring_read(REG_STATUS, value);
+      check(value == 16'h0001, $sformatf("STATUS reads 0x%04x during traffic", value));
+      ring_read(REG_FREE_ENTRIES, value);
+      check(value <= 16'd512, $sformatf("FREE_ENTRIES reads %0d during traffic", value));
+      ring_read(REG_FREE_GROUPS, value);
+      check(value <= 16'd256, $sformatf("FREE_GROUPS reads %0d during traffic", value));
+      if (cycle > stop - 3000 && programmed.read_time == 16'd64) ring_write(REG_READ_TIME, 16'd300);
+      if (cycle > stop - 1500 && programmed.read_time == 16'd300) ring_write(REG_READ_TIME, 16'd64);
+    end
+    traffic_on = 1'b0;
+    wait_traffic_stopped();
+    wait_drained(6000, "ring during traffic");
+  endtask
+
+  // A larger ISSUE_MARGIN makes waiting groups due
+  task automatic ring_issue_margin();
+    logic [31:0] rows[8];
+    longint reads_before;
+    foreach (rows[index]) rows[index] = random_row();
+    reads_before = model.reads_total;
+    foreach (rows[index]) u_host.push(line_of(index, index % PLANES, rows[index], 3), 500);
+    wait_cycles(600);
+    check(model.reads_total == reads_before, "a group 500 ticks from its deadline issued with ISSUE_MARGIN 256");
+    ring_write(REG_ISSUE_MARGIN, 16'd1024);
+    for (int waited = 0; waited < CONFIG_EFFECT_CYCLES + 300 && model.reads_total < reads_before + 8; waited++) begin
+      @(posedge clk);
+    end
+    check(model.reads_total == reads_before + 8,
+          $sformatf("%0d of 8 groups issued after ISSUE_MARGIN rose to 1024", model.reads_total - reads_before));
+    wait_drained(3000, "issue margin");
+    ring_write(REG_ISSUE_MARGIN, 16'd256);
+  endtask
+
+  task automatic run_ring();
+    cycle_limit = 60000;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_start = 1'b0;
+    programmed = RESET_SETTINGS;
+    model.set_settings(RESET_SETTINGS);
+    wait_ring_cycles(6);
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(2);
+    #(0.4);
+    rst_n = 1'b1;
+    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "first reset");
+    ring_reset_values();
+    ring_patterns(test_settings());
+    ring_read_only();
+    ring_hops();
+    ring_during_traffic();
+    ring_issue_margin();
+    final_checks();
+  endtask
+
+  // Resets
+
+  function automatic settings_t unusual_settings();
+    settings_t settings;
+    settings.tick_divider = 16'd39;
+    settings.read_time = 16'd48;
+    settings.issue_margin = 12'd300;
+    settings.address_map = 4'd5;
+    settings.row_limit = 32'h0100_0000;
+    settings.plane_mask = 32'hFFFF_FFF0;
+    settings.low_entries = 10'd40;
+    settings.low_groups = 9'd20;
+    return settings;
+  endfunction
+
+  typedef enum int {
+    AT_REQUEST_TRANSFER,
+    AT_REQUEST_WAITING,
+    AT_COMPLETION_WAITING,
+    AT_COMPLETION_BEATS,
+    AT_PAGE_WORDS,
+    AT_COMMAND_CREDIT,
+    AT_DATA_BEATS,
+    AT_DATA_CREDIT,
+    AT_ANY_CYCLE
+  } reset_point_t;
+
+  function automatic bit reset_point_reached(reset_point_t point);
+    case (point)
+      AT_REQUEST_TRANSFER: return req_valid && req_ready === 1'b1;
+      AT_REQUEST_WAITING: return req_valid && req_ready === 1'b0;
+      AT_COMPLETION_WAITING: return cpl_valid === 1'b1 && !cpl_ready;
+      AT_COMPLETION_BEATS: return cpl_valid === 1'b1 && cpl_ready && cpl_beat === 1'b0;
+      AT_PAGE_WORDS: return cmd_valid === 1'b1 && cmd_data[63:60] == OPCODE_PAGE_READ && !cmd_data[48];
+      AT_COMMAND_CREDIT: return cmd_credit;
+      AT_DATA_BEATS: return data_valid && !data_beat;
+      AT_DATA_CREDIT: return data_credit === 1'b1;
+      default: return random.chance(5);
+    endcase
+  endfunction
+
+  // Asserts rst_n between edges and holds it for the given cycles
+  task automatic pulse_core_reset(int length);
+    #(0.1 + real'(random.below(100)) / 100.0);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    #(0.1 + real'(random.below(100)) / 100.0);
+    rst_n = 1'b1;
+    model.set_settings(programmed);
+  endtask
+
+  // The first request that req_ready allows is taken in that cycle
+  task automatic check_first_access(string what);
+    longint ready_at;
+    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, what);
+    ready_at = cycle;
+    #(0.01);
+    check(u_host.last_accept_cycle == ready_at,
+          $sformatf("%s: the request held across the reset was not taken in the first cycle of req_ready", what));
+    wait_cycles(16);
+    check(u_channel.credits_since_reset == DATA_CREDITS,
+          $sformatf("%s: %0d data credits granted after the reset, %0d expected", what,
+                    u_channel.credits_since_reset, DATA_CREDITS));
+  endtask
+
+  task automatic run_reset_core();
+    reset_point_t point;
+    int reached;
+    cycle_limit = 60000;
+    start_block(unusual_settings());
+    u_host.ready_mode = READY_RANDOM;
+    u_host.ready_per_thousand = 500;
+    for (int trial = 0; trial < 9; trial++) begin
+      point = reset_point_t'(trial);
+      fork
+        background_traffic(20, 250, 800);
+      join_none
+      wait_cycles(200 + random.below(300));
+      reached = 0;
+      for (int waited = 0; waited < 4000 && !reached; waited++) begin
+        @(posedge clk);
+        reached = reset_point_reached(point);
+      end
+      check(reached, $sformatf("reset point %s never came", point.name()));
+      traffic_on = 1'b0;
+      fork
+        background_ring_reads(1'b0);
+      join_none
+      pulse_core_reset((trial % 2 == 0) ? MIN_RESET_CYCLES : MIN_RESET_CYCLES + random.below(40));
+      if (!req_valid && u_host.queue.size() == 0) begin
+        u_host.push(line_of(random.below(NUM_DIES), random.below(PLANES), random_row(), 5), 100);
+      end
+      check_first_access($sformatf("core reset at %s", point.name()));
+      ring_traffic_on = 1'b0;
+      wait_ring_traffic_stopped();
+      wait_traffic_stopped();
+      fork
+        background_traffic(20, 250, 800);
+      join_none
+      wait_cycles(300);
+      traffic_on = 1'b0;
+      wait_traffic_stopped();
+      wait_drained(6000, "after core reset");
+    end
+    u_host.ready_mode = READY_ALWAYS;
+    final_checks();
+  endtask
+
+  task automatic run_reset_ring();
+    logic [15:0] reply;
+    bit lost;
+    longint accepted_before;
+    cycle_limit = 40000;
+    start_block(unusual_settings());
+    u_host.ready_mode = READY_RANDOM;
+    u_host.ready_per_thousand = 600;
+    fork
+      background_traffic(20, 250, 800);
+    join_none
+    for (int trial = 0; trial < 4; trial++) begin
+      fork
+        background_ring_reads(1'b1);
+      join_none
+      wait_cycles(300 + random.below(500));
+      @(posedge ring_clk);
+      #(0.5 + real'(random.below(800)) / 100.0);
+      ring_traffic_on = 1'b0;
+      ring_rst_n = 1'b0;
+      accepted_before = u_host.accepted;
+      wait_ring_cycles((trial % 2 == 0) ? 4 : 4 + random.below(6));
+      #(0.5 + real'(random.below(800)) / 100.0);
+      check(u_host.accepted > accepted_before, "no request was accepted while the ring alone was in reset");
+      wait_ring_traffic_stopped();
+      ring_rst_n = 1'b1;
+
+      // The node's synchronizer releases it two ring edges after the pin, so
+      // the first frame is sampled at the third edge
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+
+      // The first ring cycle after the reset reads the value in use
+      if (trial % 2 == 0) begin
+        u_ring.transact(RING_READ, 6'd0, REG_ADDRESS_MAP, 16'h0000, reply, lost, 1'b1);
+        check(!lost && reply == 16'(programmed.address_map),
+              $sformatf("first ring read after the ring reset returned ADDRESS_MAP 0x%04x, 0x%04x is in use",
+                        reply, programmed.address_map));
+      end else begin
+        u_ring.transact(RING_WRITE, 6'd0, REG_ISSUE_MARGIN, 16'(programmed.issue_margin) + 16'd10, reply, lost, 1'b1);
+        check(!lost, "first ring write after the ring reset was lost");
+        note_write(REG_ISSUE_MARGIN, 16'(programmed.issue_margin) + 16'd10);
+      end
+      check_settings(programmed, "after a ring reset");
+    end
+    traffic_on = 1'b0;
+    wait_traffic_stopped();
+    wait_drained(6000, "ring reset");
+    u_host.ready_mode = READY_ALWAYS;
+    final_checks();
+  endtask
+
+  // Each reset at its minimum length, swept over a ring-to-core transfer
+  task automatic run_reset_random();
+    settings_t settings;
+    logic [15:0] old_limit;
+    logic [15:0] new_limit;
+    logic [15:0] in_use;
+    int frame;
+    int kind;
+    int order;
+    real gap;
+    cycle_limit = 60000;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    mbist_start = 1'b0;
+    programmed = RESET_SETTINGS;
+    model.set_settings(RESET_SETTINGS);
+
+    // Random bench state during the first reset
+    u_host.junk_mode = 1'b1;
+    u_ring.junk_mode = 1'b1;
+    wait_ring_cycles(4 + random.below(8));
+    u_host.junk_mode = 1'b0;
+    u_ring.junk_mode = 1'b0;
+    wait_ring_cycles(1);
+    order = random.below(3);
+    #(0.2 + real'(random.below(900)) / 100.0);
+    if (order != 1) ring_rst_n = 1'b1;
+    if (order != 0) rst_n = 1'b1;
+    wait_ring_cycles(random.below(8));
+    ring_rst_n = 1'b1;
+    #(0.3);
+    rst_n = 1'b1;
+    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "first reset from a random state");
+    settings = test_settings();
+    settings.row_limit = 32'h0000_8000;
+    program_settings(settings);
+    wait_ring_cycles(20);
+    model.set_settings(programmed);
+
+    for (int point = 0; point < 24; point++) begin
+      kind = point % 3;
+      old_limit = programmed.row_limit[15:0];
+      new_limit = (old_limit == 16'h8000) ? 16'h9000 : 16'h8000;
+
+      // The reset starts some ring cycles after the write frame's last word
+      frame = u_ring.post(RING_WRITE, 6'd0, REG_ROW_LIMIT_LOW, new_limit);
+      while (u_ring.send_queue.size() > 0) @(posedge ring_clk);
+      wait_ring_cycles(point / 3 * 3 + kind);
+      #(0.2 + real'(random.below(900)) / 100.0);
+      if (kind != 1) rst_n = 1'b0;
+      if (kind != 0) ring_rst_n = 1'b0;
+      gap = real'(MIN_RESET_CYCLES) * CLK_PERIOD;
+      #(gap);
+      if (kind != 1) rst_n = 1'b1;
+      if (kind != 0) ring_rst_n = 1'b1;
+      for (int waited = 0; waited < 64 && !u_ring.settled(frame); waited++) @(posedge ring_clk);
+      check(u_ring.settled(frame), "the write frame of the reset sweep never settled");
+
+      // The value in use after the reset
+      if (kind == 2) begin
+        programmed = RESET_SETTINGS;
+        model.set_settings(RESET_SETTINGS);
+        wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "both resets");
+        wait_ring_cycles(2);
+        check_settings(RESET_SETTINGS, "after both resets");
+        settings.row_limit[15:0] = old_limit;
+        program_settings(settings);
+      end else begin
+        if (kind == 0) wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "core reset alone");
+        wait_ring_cycles(20);
+        ring_read(REG_ROW_LIMIT_LOW, in_use);
+        if (kind == 0) begin
+          check(in_use == new_limit, $sformatf("after a core reset ROW_LIMIT_LOW reads 0x%04x, 0x%04x was written", in_use, new_limit));
+        end else begin
+          check(in_use == old_limit || in_use == new_limit,
+                $sformatf("after a ring reset ROW_LIMIT_LOW reads 0x%04x, neither 0x%04x nor 0x%04x", in_use, old_limit, new_limit));
+        end
+        programmed.row_limit[15:0] = in_use;
+        check_settings(programmed, "after a reset in a configuration transfer");
+      end
+      wait_ring_cycles(20);
+      model.set_settings(programmed);
+
+      // Requests between the two limits follow the value in use
+      u_host.push(line_of(point % NUM_DIES, point % PLANES, 32'h0000_8800, point), 20);
+      u_host.push(line_of((point + 9) % NUM_DIES, (point + 1) % PLANES, 32'h0000_0100, point), 20);
+      u_host.push(line_of((point + 17) % NUM_DIES, (point + 2) % PLANES, 32'h0000_9100, point), 20);
+      wait_drained(3000, "after a reset in a configuration transfer");
+    end
+    offer_streams(200, 12, 1, 6, 20, 200, 500);
+    wait_drained(6000, "traffic after the reset sweep");
+    final_checks();
+  endtask
+
+  // Memory BIST
+
+  function automatic logic [9:0] expected_bist_fail();
+    string name;
+    if (!$value$plusargs("mem_fault=%s", name)) return 10'h000;
+    case (name)
+      "fakeregfile_128x64": return 10'h00F;
+      "fakeram_256x64": return 10'h030;
+      "fakeram7_64x256": return 10'h3C0;
+      default: begin
+        fail_check($sformatf("no macro named %s", name));
+        return 10'h000;
+      end
+    endcase
+  endfunction
+
+  task automatic run_bist(logic [9:0] expected, string what);
+    longint start;
+    int waited;
+    logic [15:0] status;
+    @(posedge clk);
+    #(0.2 + real'(random.below(80)) / 100.0);
+    mbist_start = 1'b1;
+    start = cycle;
+    wait_cycles(8);
+    mbist_start = 1'b0;
+    check(mbist_done !== 1'b1, $sformatf("%s: mbist_done still high after a new start", what));
+    waited = 8;
+    while (mbist_done !== 1'b1 && waited < MBIST_CYCLES + 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("%s: BIST finished after %0d cycles", what, cycle - start);
+    check(mbist_done === 1'b1 && cycle - start <= MBIST_CYCLES,
+          $sformatf("%s: mbist_done not high %0d cycles after the start", what, MBIST_CYCLES));
+    check(mbist_fail === expected, $sformatf("%s: mbist_fail is %b, %b expected", what, mbist_fail, expected));
+    u_host.drop_outstanding();
+    u_host.clear_queue();
+
+    // Results are read before the rst_n pulse that ends the BIST hold
+    wait_ring_cycles(24);
+    ring_expect(REG_MBIST_FAIL, 16'(expected), what);
+    ring_read(REG_STATUS, status);
+    check(status[4:3] == {|expected, 1'b1} && status[15:5] == '0,
+          $sformatf("%s: STATUS reads 0x%04x after BIST, bits 4:3 must be %b", what, status, {|expected, 1'b1}));
+    wait_cycles(200);
+    check(req_ready === 1'b0, $sformatf("%s: req_ready rose after BIST without an rst_n pulse", what));
+    check(mbist_done === 1'b1 && mbist_fail === expected,
+          $sformatf("%s: mbist_done %b and mbist_fail %b did not hold until rst_n", what, mbist_done, mbist_fail));
+    pulse_core_reset(MIN_RESET_CYCLES);
+    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, what);
+    check(mbist_done === 1'b0 && mbist_fail === 10'd0,
+          $sformatf("%s: mbist_done %b and mbist_fail %b still held after rst_n", what, mbist_done, mbist_fail));
+  endtask
+
+  task automatic run_mbist(bit with_fault);
+    logic [9:0] expected;
+    cycle_limit = 2 * MBIST_CYCLES + 20000;
+    start_block(test_settings());
+    expected = expected_bist_fail();
+    if (!with_fault) begin
+      offer_streams(100, 12, 1, 6, 20, 200, 500);
+      wait_drained(4000, "before BIST");
+    end
+    run_bist(expected, with_fault ? "BIST with a fault" : "BIST at idle");
+    if (with_fault) begin
+      final_checks();
+      return;
+    end
+
+    // BIST started in mid-traffic
+    offer_streams(100, 12, 1, 6, 20, 200, 500);
+    wait_drained(4000, "after BIST");
+    u_host.ready_mode = READY_RANDOM;
+    u_host.ready_per_thousand = 500;
+    fork
+      background_traffic(20, 200, 500);
+    join_none
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    run_bist(expected, "BIST in mid-traffic");
+    wait_traffic_stopped();
+    u_host.ready_mode = READY_ALWAYS;
+    offer_streams(200, 12, 1, 6, 20, 200, 500);
+    wait_drained(6000, "after BIST in mid-traffic");
+    final_checks();
+  endtask
+
+  initial begin
+    string period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%s", period)) $display("period_ns %s given, clk runs at %0.2f ns", period, CLK_PERIOD);
+    random = new(seed, 0);
+    u_host.reseed();
+    u_channel.reseed();
+    u_ring.reseed();
+    model = u_scoreboard.model;
+    programmed = RESET_SETTINGS;
+    $display("run %s, seed %0d", test_name, seed);
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "merge": run_merge();
+      "deadline": run_deadline();
+      "resources": run_resources();
+      "errors": run_errors();
+      "ring": run_ring();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_random": run_reset_random();
+      "mbist": run_mbist(1'b0);
+      "mbist_fault": run_mbist(1'b1);
+      default: fail_check($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
