@@ -1,10 +1,11 @@
 // Return path from the channel data pins to the completion pins. A beat is
-// registered at the east edge, checked against the outstanding transfer ids,
-// and then either bypasses to a two-beat completion queue in mid-die or is
-// written to the 256-beat FIFO in the four buffer macros, from which it is
-// read back in arrival order. Error completions from ingress join the queue
-// between lines. The west output register has a skid register behind it, so
-// nothing upstream of the queue ever waits on cpl_ready.
+// registered at the east edge, checked against the outstanding transfer ids
+// on its way into the commit register, and then either bypasses to a two-beat
+// completion queue in mid-die or is written to the 256-beat FIFO in the four
+// buffer macros, from which it is read back in arrival order. Error
+// completions from ingress join the queue between lines. The west output
+// register has a skid register behind it, so nothing upstream of the queue
+// ever waits on cpl_ready.
 module return_path
   import line_scheduler_pkg::*;
 (
@@ -102,40 +103,43 @@ module return_path
     end
   end
 
-  // Outstanding check
+  // Outstanding check and commit register
+  // A bypassed beat passes four registers from the data pins to the completion
+  // pins (input, commit, queue and output), which is the latency that the
+  // interface states, so no stage may be added on that path.
   logic [TRANSFERS-1:0] outstanding;
   logic input_accepted;
-  logic check_valid;
-  logic check_stray;
-  logic check_clk;
-  logic [BEAT_BITS-1:0] check_payload;
-  logic [TRANSFER_BITS-1:0] check_id;
-  logic check_beat;
-  logic check_error;
+  logic commit_valid;
+  logic commit_clk;
+  logic [BEAT_BITS-1:0] commit_payload;
+  logic [TRANSFER_BITS-1:0] commit_id;
+  logic commit_beat;
+  logic commit_error;
+  logic stray_arrived;
 
   assign input_accepted = input_valid & outstanding[input_id];
 
-  clock_gate u_check_gate (
+  clock_gate u_commit_gate (
     .clk        (clk),
     .enable     (input_accepted),
     .reset_n    (reset_n),
     .scan_enable(scan_enable),
-    .gated_clk  (check_clk)
+    .gated_clk  (commit_clk)
   );
 
-  always_ff @(posedge check_clk) begin
-    check_payload <= input_payload;
-    check_id <= input_id;
-    check_beat <= input_beat;
-    check_error <= input_error;
+  always_ff @(posedge commit_clk) begin
+    commit_payload <= input_payload;
+    commit_id <= input_id;
+    commit_beat <= input_beat;
+    commit_error <= input_error;
   end
 
   // An id is outstanding from its column read until its beat 1 arrives
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding <= '0;
-      check_valid <= 1'b0;
-      check_stray <= 1'b0;
+      commit_valid <= 1'b0;
+      stray_arrived <= 1'b0;
     end else begin
       if (transfer_take) begin
         outstanding[transfer_id] <= 1'b1;
@@ -143,47 +147,16 @@ module return_path
       if (input_accepted & input_beat) begin
         outstanding[input_id] <= 1'b0;
       end
-      check_valid <= input_accepted;
-      check_stray <= input_valid & ~outstanding[input_id];
+      commit_valid <= input_accepted;
+      stray_arrived <= input_valid & ~outstanding[input_id];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       stray_beats <= '0;
-    end else if (check_stray & (stray_beats != '1)) begin
+    end else if (stray_arrived & (stray_beats != '1)) begin
       stray_beats <= stray_beats + 16'd1;
-    end
-  end
-
-  // Commit stage
-  logic commit_valid;
-  logic commit_clk;
-  logic [BEAT_BITS-1:0] commit_payload;
-  logic [TRANSFER_BITS-1:0] commit_id;
-  logic commit_beat;
-  logic commit_error;
-
-  clock_gate u_commit_gate (
-    .clk        (clk),
-    .enable     (check_valid),
-    .reset_n    (reset_n),
-    .scan_enable(scan_enable),
-    .gated_clk  (commit_clk)
-  );
-
-  always_ff @(posedge commit_clk) begin
-    commit_payload <= check_payload;
-    commit_id <= check_id;
-    commit_beat <= check_beat;
-    commit_error <= check_error;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      commit_valid <= 1'b0;
-    end else begin
-      commit_valid <= check_valid;
     end
   end
 
