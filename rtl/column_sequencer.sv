@@ -1,8 +1,10 @@
 // Column reads for dies whose page registers are ready
 // Ready dies are ranked by deadline through a pipelined tree. The fetch stage reads the group records
-// of the chosen die, while the serve stage sends the critical line of every joined group and then
-// walks each group's list, one MSHR entry a cycle, skipping the critical entries. Every entry is freed
-// as the walk passes it, and every group once its walk ends.
+// of the chosen die while the serve stage works on the previous one. The serve stage sends the
+// critical line of every joined group, whose entry the record holds, and then walks each group's list,
+// one MSHR entry a cycle. The first list read goes out during the critical words and each list end
+// reads the next list's head at once, so a die costs one cycle per line and one between dies. Every
+// entry is freed as its word is queued, and every group once its last word is queued.
 module column_sequencer
   import line_scheduler_pkg::*;
 #(
@@ -66,6 +68,11 @@ module column_sequencer
     return result;
   endfunction
 
+  // Planes above a given one
+  function automatic logic [3:0] above(input logic [1:0] plane);
+    return 4'b1110 << plane;
+  endfunction
+
   // Ranking tree
   logic best_valid;
   logic [11:0] unused_best_slack;
@@ -102,7 +109,7 @@ module column_sequencer
   logic [3:0][ENTRY_BITS-1:0] fetch_critical;
   logic [3:0][7:0] fetch_column;
   logic [3:0][TAG_BITS-1:0] fetch_tag;
-  logic [3:0] fetch_multiple;
+  logic [3:0] fetch_listed;
 
   logic [3:0] fetch_unsent;
   logic [1:0] fetch_plane;
@@ -111,14 +118,17 @@ module column_sequencer
   logic [3:0][ENTRY_BITS-1:0] fetch_critical_now;
   logic [3:0][7:0] fetch_column_now;
   logic [3:0][TAG_BITS-1:0] fetch_tag_now;
-  logic [3:0] fetch_multiple_now;
+  logic [3:0] fetch_listed_now;
   logic fetch_done;
   logic handoff;
   logic take_die;
+  logic best_ready;
+  logic last_take;
+  logic [DIE_BITS-1:0] last_take_die;
 
   // Serve stage
   logic serve_busy;
-  logic serve_serial;
+  logic serve_end;
   logic [DIE_BITS-1:0] serve_die;
   logic [3:0] serve_critical_left;
   logic [3:0] serve_walk_left;
@@ -127,7 +137,6 @@ module column_sequencer
   logic [3:0][ENTRY_BITS-1:0] serve_critical;
   logic [3:0][7:0] serve_column;
   logic [3:0][TAG_BITS-1:0] serve_tag;
-  logic [3:0] serve_multiple;
 
   // Output queue of column words
   logic [1:0] queue_count;
@@ -135,7 +144,6 @@ module column_sequencer
   logic [1:0][1:0] queue_plane;
   logic [1:0][7:0] queue_column;
   logic [1:0][TAG_BITS-1:0] queue_tag;
-  logic [1:0] queue_serial;
   logic [1:0] queue_last;
   logic queue_space;
   logic queue_push;
@@ -145,7 +153,22 @@ module column_sequencer
   logic [TAG_BITS-1:0] push_tag;
   logic push_last;
 
-  assign take_die = best_valid & die_ready[best_die] & (~fetch_busy | handoff);
+  // The tree drops dies that are no longer ready at each stage, and only a take ends a die's ready
+  // state, so the tree's winner is still ready unless it was taken in the last cycle.
+  assign best_ready = ~(last_take & (last_take_die == best_die));
+  assign take_die = best_valid & best_ready & ~fetch_busy;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_take <= 1'b0;
+    end else begin
+      last_take <= take_die;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_take_die <= best_die;
+  end
   assign service_start_valid = take_die;
   assign service_start_die = best_die;
 
@@ -157,16 +180,18 @@ module column_sequencer
   assign fetch_arriving = fetch_data_pending ? (4'b0001 << fetch_data_plane) : 4'b0000;
   assign fetch_done = fetch_busy & ((fetch_have | fetch_arriving) == fetch_mask);
 
-  // The last record can go to the serve stage in the cycle it arrives
+  // The last record can go to the serve stage in the cycle it arrives. A count above one means that
+  // the group has a list besides its critical entry.
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
       fetch_head_now[plane] = fetch_arriving[plane] ? sequencer_read_head : fetch_head[plane];
       fetch_critical_now[plane] = fetch_arriving[plane] ? sequencer_read_critical : fetch_critical[plane];
       fetch_column_now[plane] = fetch_arriving[plane] ? sequencer_read_critical_column : fetch_column[plane];
       fetch_tag_now[plane] = fetch_arriving[plane] ? sequencer_read_critical_tag : fetch_tag[plane];
-      fetch_multiple_now[plane] = fetch_arriving[plane] ? (sequencer_read_count > 10'd1) : fetch_multiple[plane];
+      fetch_listed_now[plane] = fetch_arriving[plane] ? (sequencer_read_count != 10'd1) : fetch_listed[plane];
     end
   end
+
   assign handoff = fetch_done & ~serve_busy;
 
   always_ff @(posedge clk) begin
@@ -206,28 +231,31 @@ module column_sequencer
       fetch_critical[fetch_data_plane] <= sequencer_read_critical;
       fetch_column[fetch_data_plane] <= sequencer_read_critical_column;
       fetch_tag[fetch_data_plane] <= sequencer_read_critical_tag;
-      fetch_multiple[fetch_data_plane] <= sequencer_read_count > 10'd1;
+      fetch_listed[fetch_data_plane] <= sequencer_read_count != 10'd1;
     end
   end
 
   // Serve stage control
   logic critical_phase;
-  logic walk_phase;
   logic [1:0] critical_plane;
+  logic critical_push;
   logic [1:0] walk_plane;
-  logic single_entry;
-  logic walk_active;
+  logic [3:0] walk_later;
+  logic [1:0] walk_later_plane;
+  logic walk_phase;
 
   assign critical_phase = serve_busy & (|serve_critical_left);
-  assign walk_phase = serve_busy & ~(|serve_critical_left) & (|serve_walk_left);
   assign critical_plane = lowest_plane(serve_critical_left);
+  assign critical_push = critical_phase & queue_space;
   assign walk_plane = lowest_plane(serve_walk_left);
-  assign single_entry = walk_phase & ~serve_multiple[walk_plane];
-  assign walk_active = walk_phase & serve_multiple[walk_plane];
+  assign walk_later = serve_walk_left & above(walk_plane);
+  assign walk_later_plane = lowest_plane(walk_later);
+  assign walk_phase = serve_busy & ~(|serve_critical_left) & (|serve_walk_left);
 
   // List walk
-  // The read data of one entry gives the next read address in the same cycle. When the output queue is
-  // full the entry is held in flops, so the group table's writes may reuse the MSHR macro meanwhile.
+  // The read data of one entry gives the next read address in the same cycle. An entry that cannot be
+  // queued at once is held in flops, because the MSHR macro may be written in the next cycle. After a
+  // yield the same address is read again.
   logic walk_started;
   logic walk_pending;
   logic walk_held;
@@ -244,34 +272,45 @@ module column_sequencer
   logic [TAG_BITS-1:0] entry_tag;
   logic [ENTRY_BITS-1:0] entry_next;
   logic entry_next_valid;
-  logic entry_critical;
   logic entry_consume;
   logic entry_hold;
   logic walk_follow;
+  logic walk_jump;
   logic walk_first;
   logic walk_granted;
-  logic group_end;
-  logic plane_end;
-  logic serve_end;
+  logic list_end;
+  logic last_list_end;
 
   assign entry_present = walk_pending | walk_held;
   assign entry_column = walk_pending ? walk_column : held_column;
   assign entry_tag = walk_pending ? walk_tag : held_tag;
   assign entry_next = walk_pending ? walk_next : held_next;
   assign entry_next_valid = walk_pending ? walk_next_valid : held_next_valid;
-  assign entry_critical = walk_index == serve_critical[walk_plane];
-  assign entry_consume = walk_active & entry_present & (entry_critical | queue_space);
-  assign entry_hold = walk_active & walk_pending & ~entry_consume;
+  assign entry_consume = walk_phase & entry_present & queue_space;
+  assign entry_hold = walk_pending & ~entry_consume;
 
+  assign list_end = entry_consume & ~entry_next_valid;
+  assign last_list_end = list_end & (walk_later == 4'b0000);
+
+  // The first list of a die is read while its critical words go out
+  assign walk_first = serve_busy & (|serve_walk_left) & ~walk_started & ~walk_retry;
   assign walk_follow = entry_consume & entry_next_valid;
-  assign walk_first = walk_active & ~walk_started;
-  assign walk_read_valid = walk_follow | walk_first | (walk_active & walk_retry);
-  assign walk_read_address = walk_follow ? entry_next : (walk_first ? serve_head[walk_plane] : walk_retry_address);
-  assign walk_granted = walk_read_valid & ~walk_yield;
+  assign walk_jump = list_end & (walk_later != 4'b0000);
+  assign walk_read_valid = walk_first | walk_follow | walk_jump | walk_retry;
 
-  assign group_end = entry_consume & ~entry_next_valid;
-  assign plane_end = single_entry | group_end;
-  assign serve_end = plane_end & (serve_walk_left == (4'b0001 << walk_plane));
+  always_comb begin
+    if (walk_follow) begin
+      walk_read_address = entry_next;
+    end else if (walk_jump) begin
+      walk_read_address = serve_head[walk_later_plane];
+    end else if (walk_retry) begin
+      walk_read_address = walk_retry_address;
+    end else begin
+      walk_read_address = serve_head[walk_plane];
+    end
+  end
+
+  assign walk_granted = walk_read_valid & ~walk_yield;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -281,7 +320,7 @@ module column_sequencer
       walk_retry <= 1'b0;
     end else begin
       walk_pending <= walk_granted;
-      if (plane_end) begin
+      if (last_list_end || handoff) begin
         walk_started <= 1'b0;
       end else if (walk_first) begin
         walk_started <= 1'b1;
@@ -310,21 +349,36 @@ module column_sequencer
     end
   end
 
-  // Frees
-  assign entry_free_valid = entry_consume | single_entry;
-  assign entry_free_index = single_entry ? serve_critical[walk_plane] : walk_index;
-  assign group_free_valid = plane_end;
-  assign group_free_index = serve_groups[walk_plane];
+  // Frees, registered. A critical entry leaves with its word, and so does a group without a list.
+  logic critical_listed;
+
+  assign critical_listed = serve_walk_left[critical_plane];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_free_valid <= 1'b0;
+      group_free_valid <= 1'b0;
+    end else begin
+      entry_free_valid <= critical_push | entry_consume;
+      group_free_valid <= (critical_push & ~critical_listed) | list_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_free_index <= critical_push ? serve_critical[critical_plane] : walk_index;
+    group_free_index <= critical_push ? serve_groups[critical_plane] : serve_groups[walk_plane];
+  end
 
   // Serve stage registers
+  assign serve_end = critical_push ? ((serve_critical_left == (4'b0001 << critical_plane)) & (serve_walk_left == 4'b0000))
+                                   : last_list_end;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       serve_busy <= 1'b0;
-      serve_serial <= 1'b0;
     end else begin
       if (handoff) begin
         serve_busy <= 1'b1;
-        serve_serial <= ~serve_serial;
       end else if (serve_end) begin
         serve_busy <= 1'b0;
       end
@@ -335,18 +389,17 @@ module column_sequencer
     if (handoff) begin
       serve_die <= fetch_die;
       serve_critical_left <= fetch_mask;
-      serve_walk_left <= fetch_mask;
+      serve_walk_left <= fetch_mask & fetch_listed_now;
       serve_groups <= fetch_groups;
       serve_head <= fetch_head_now;
       serve_critical <= fetch_critical_now;
       serve_column <= fetch_column_now;
       serve_tag <= fetch_tag_now;
-      serve_multiple <= fetch_multiple_now;
     end else begin
-      if (critical_phase && queue_space) begin
+      if (critical_push) begin
         serve_critical_left[critical_plane] <= 1'b0;
       end
-      if (plane_end) begin
+      if (list_end) begin
         serve_walk_left[walk_plane] <= 1'b0;
       end
     end
@@ -354,30 +407,19 @@ module column_sequencer
 
   // Words into the output queue
   assign queue_space = queue_count != 2'd2;
-  assign queue_push = (critical_phase & queue_space) | (entry_consume & ~entry_critical);
+  assign queue_push = critical_push | entry_consume;
   assign push_plane = critical_phase ? critical_plane : walk_plane;
   assign push_column = critical_phase ? serve_column[critical_plane] : entry_column;
   assign push_tag = critical_phase ? serve_tag[critical_plane] : entry_tag;
-  assign push_last = serve_end & queue_push;
+  assign push_last = serve_end;
 
-  // The die is idle once its last word has left. When the walk ends on a skipped critical entry, the
-  // newest queued word of this die takes the last mark instead, or the die is released at once.
+  // The die is idle once its last word has left
   logic queue_pop_last;
-  logic mark_needed;
   logic [1:0] remaining_count;
-  logic newest_slot;
-  logic newest_is_ours;
-  logic mark_newest;
-  logic release_now;
 
   assign queue_pop = transfer_take;
   assign queue_pop_last = queue_pop & queue_last[0];
-  assign mark_needed = serve_end & ~queue_push;
   assign remaining_count = queue_count - {1'b0, queue_pop};
-  assign newest_slot = queue_count == 2'd2;
-  assign newest_is_ours = (remaining_count != 2'd0) & (queue_serial[newest_slot] == serve_serial);
-  assign mark_newest = mark_needed & newest_is_ours;
-  assign release_now = mark_needed & ~newest_is_ours;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -393,15 +435,7 @@ module column_sequencer
       queue_plane[0] <= queue_plane[1];
       queue_column[0] <= queue_column[1];
       queue_tag[0] <= queue_tag[1];
-      queue_serial[0] <= queue_serial[1];
       queue_last[0] <= queue_last[1];
-    end
-    if (mark_newest) begin
-      if (queue_pop) begin
-        queue_last[0] <= 1'b1;
-      end else begin
-        queue_last[newest_slot] <= 1'b1;
-      end
     end
     if (queue_push) begin
       if (remaining_count == 2'd0) begin
@@ -409,14 +443,12 @@ module column_sequencer
         queue_plane[0] <= push_plane;
         queue_column[0] <= push_column;
         queue_tag[0] <= push_tag;
-        queue_serial[0] <= serve_serial;
         queue_last[0] <= push_last;
       end else begin
         queue_die[1] <= serve_die;
         queue_plane[1] <= push_plane;
         queue_column[1] <= push_column;
         queue_tag[1] <= push_tag;
-        queue_serial[1] <= serve_serial;
         queue_last[1] <= push_last;
       end
     end
@@ -441,20 +473,24 @@ module column_sequencer
     if (!reset_n) begin
       service_done_valid <= 1'b0;
     end else begin
-      service_done_valid <= queue_pop_last | release_now;
+      service_done_valid <= queue_pop_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    service_done_die <= queue_pop_last ? queue_die[0] : serve_die;
+    service_done_die <= queue_die[0];
   end
 
   // Checks
-  one_release: assert property (@(posedge clk) disable iff (!reset_n)
-    !(queue_pop_last && release_now));
+  take_of_ready_die: assert property (@(posedge clk) disable iff (!reset_n)
+    take_die |-> die_ready[best_die]);
   push_has_space: assert property (@(posedge clk) disable iff (!reset_n)
     queue_push |-> queue_space);
   served_die_has_groups: assert property (@(posedge clk) disable iff (!reset_n)
     handoff |-> fetch_mask != 4'b0000);
+  walk_data_used: assert property (@(posedge clk) disable iff (!reset_n)
+    walk_pending |-> serve_busy);
+  one_push_source: assert property (@(posedge clk) disable iff (!reset_n)
+    !(critical_push && entry_consume));
 
 endmodule

@@ -2,8 +2,9 @@
 // Every die-plane has a queue of groups (head and a link per group) with the deadline of its most
 // urgent group and a sticky overdue flag. Queue events from the group table update that minimum in a
 // two-stage pipeline, and a sweep walks one queue at a time through the group table to rebuild it after
-// a dequeue and to set the sticky overdue bit of every queued group. A scanner visits one die a cycle
-// and registers its best eligible queue for the issue picker and its service key for the sequencer.
+// a dequeue and to set the sticky overdue bit of every queued group. A dequeue reads the group's link
+// in its first cycle and changes the queue in its second. A scanner visits one die a cycle and
+// registers its best eligible queue for the issue picker and its service key for the sequencer.
 module die_tracker
   import line_scheduler_pkg::*;
 #(
@@ -28,6 +29,7 @@ module die_tracker
   input  logic queue_event_previous_valid,
   input  logic [GROUP_BITS-1:0] queue_event_previous,
   input  logic [11:0] queue_event_deadline,
+  input  logic queue_event_late,
 
   // Issue picker
   input  logic pick_valid,
@@ -69,7 +71,6 @@ module die_tracker
   localparam int QUEUES = NUM_DIES * PLANES;
   localparam int QUEUE_BITS = DIE_BITS + PLANE_BITS;
   localparam logic [11:0] SLACK_FLOOR = 12'h800;
-  localparam logic [11:0] SLACK_CEILING = 12'h7FF;
 
   typedef enum logic [2:0] {
     DIE_IDLE,
@@ -94,6 +95,11 @@ module die_tracker
 
   function automatic logic [11:0] step_down(input logic [11:0] slack, input logic step);
     return (step && slack != SLACK_FLOOR) ? slack - 12'd1 : slack;
+  endfunction
+
+  // Deadline less the time base of the next cycle, as one adder with the tick in its carry
+  function automatic logic [11:0] slack_ahead(input logic [11:0] deadline, input logic [11:0] base, input logic step);
+    return 12'(({deadline, 1'b1} + {~base, ~step}) >> 1);
   endfunction
 
   config_t unused_config;
@@ -148,22 +154,33 @@ module die_tracker
   logic [GROUPS-1:0] link_valid;
   logic [GROUPS-1:0] group_overdue;
 
-  // Dequeue signals
-  logic [QUEUE_BITS-1:0] dequeue_queue;
+  // Dequeue, read stage and update stage
   logic [GROUP_BITS-1:0] link_address;
   logic [GROUP_BITS-1:0] link_read;
   logic link_read_valid;
+  logic [GROUP_BITS-1:0] link_forwarded;
+  logic link_forwarded_valid;
+  logic dequeue_pending;
+  logic [QUEUE_BITS-1:0] dequeue_queue;
+  logic [DIE_BITS-1:0] dequeued_die;
+  logic [1:0] dequeued_plane;
+  logic [GROUP_BITS-1:0] dequeued_group;
+  logic [GROUP_BITS-1:0] dequeue_successor;
   logic dequeue_last;
   logic successor_linked;
+  logic dequeue_linked;
+  logic [QUEUE_BITS-1:0] linked_queue;
 
   // Event stage 1: slacks in the time frame of the next cycle
   logic [QUEUE_BITS-1:0] arriving_queue;
   logic [11:0] arriving_slack;
   logic [11:0] arriving_queue_slack;
+  logic arriving_nonempty;
 
   // Event stage 2
   logic event_valid;
   logic event_open;
+  logic event_late;
   logic [QUEUE_BITS-1:0] event_queue;
   logic [GROUP_BITS-1:0] event_group;
   logic event_previous_valid;
@@ -181,6 +198,7 @@ module die_tracker
   logic event_keeps_queue;
   logic event_fresh;
   logic event_more_urgent;
+  logic event_deadline_write;
   logic link_write;
 
   // Sweep
@@ -191,7 +209,9 @@ module die_tracker
   logic sweep_arrived;
   logic sweep_arrived_last;
   logic [GROUP_BITS-1:0] sweep_arrived_group;
+  logic sweep_arrived_overdue;
   logic [11:0] sweep_arrived_deadline;
+  logic [11:0] sweep_arrived_difference;
   logic sweep_use_pending;
   logic [QUEUE_BITS-1:0] sweep_queue;
   logic [QUEUE_BITS-1:0] sweep_round_robin;
@@ -201,12 +221,24 @@ module die_tracker
   logic [11:0] sweep_held_slack;
   logic [11:0] sweep_held_deadline;
   logic sweep_finish;
-  logic [11:0] sweep_result_slack;
+  logic take_group;
+  logic take_event;
+  logic event_of_sweep;
+  logic [11:0] sweep_result_step;
+  logic sweep_result_late;
   logic [11:0] sweep_result_deadline;
+  logic sweep_write_valid;
+  logic [QUEUE_BITS-1:0] sweep_write_queue;
+  logic [11:0] sweep_write_slack;
+  logic sweep_write_overdue;
+  logic [11:0] sweep_write_deadline;
+  logic sweep_write_cancel;
+  logic sweep_write_effective;
+  logic event_nonempty;
 
   assign arriving_queue = {queue_event_die, queue_event_plane};
-  assign arriving_slack = queue_event_deadline - now - {11'd0, tick};
-  assign arriving_queue_slack = pinned_slack(least_deadline[arriving_queue] - now - {11'd0, tick}, queue_overdue[arriving_queue]);
+  assign arriving_slack = slack_ahead(queue_event_deadline, now, tick);
+  assign arriving_queue_slack = pinned_slack(slack_ahead(least_deadline[arriving_queue], now, tick), queue_overdue[arriving_queue]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -219,6 +251,7 @@ module die_tracker
   // A write of the same queue in this cycle is forwarded, so stage 2 compares with the newest minimum.
   always_ff @(posedge clk) begin
     event_open <= queue_event_open;
+    event_late <= queue_event_late;
     event_queue <= arriving_queue;
     event_group <= queue_event_group;
     event_previous_valid <= queue_event_previous_valid;
@@ -229,13 +262,28 @@ module die_tracker
     event_after_event <= event_valid & (event_queue == arriving_queue) & (event_fresh | (event_keeps_queue & event_more_urgent));
     event_after_fresh <= event_valid & (event_queue == arriving_queue) & event_fresh;
     event_prior_slack <= event_slack - {11'd0, tick};
-    event_after_sweep <= sweep_finish & (sweep_queue == arriving_queue);
-    event_sweep_slack <= sweep_result_slack - {11'd0, tick};
+    event_after_sweep <= (sweep_finish & (sweep_queue == arriving_queue))
+                       | (sweep_write_effective & (sweep_write_queue == arriving_queue));
+    event_sweep_slack <= sweep_finish ? sweep_result_step : step_down(sweep_write_slack, tick);
+    event_nonempty <= arriving_nonempty;
+    event_dequeued <= dequeue_valid & ({dequeue_die, dequeue_plane} == arriving_queue) & ~link_forwarded_valid;
   end
 
-  assign event_overdue = not_positive(event_slack);
-  assign event_dequeued = dequeue_valid & (dequeue_queue == event_queue) & dequeue_last;
-  assign event_keeps_queue = nonempty[event_queue] & ~event_dequeued;
+  // The queue's nonempty flag as it will be in stage 2, with this cycle's changes folded in. A dequeue
+  // in its read stage reaches its update stage together with the event, so its check is registered too.
+  always_comb begin
+    arriving_nonempty = nonempty[arriving_queue];
+    if (dequeue_pending && dequeue_last && dequeue_queue == arriving_queue) begin
+      arriving_nonempty = 1'b0;
+    end
+    if (event_fresh && event_queue == arriving_queue) begin
+      arriving_nonempty = 1'b1;
+    end
+  end
+
+  // The group table marks a request that was late on arrival, so its group is overdue at once.
+  assign event_overdue = event_late | not_positive(event_slack);
+  assign event_keeps_queue = event_nonempty & ~event_dequeued;
   assign event_fresh = event_valid & event_open & ~event_keeps_queue;
 
   always_comb begin
@@ -250,15 +298,48 @@ module die_tracker
 
   assign link_write = event_valid & event_open & event_keeps_queue;
 
-  // Dequeue
-  assign dequeue_queue = {dequeue_die, dequeue_plane};
+  // The link port serves the dequeue's read stage first, then the sweep. A link written in the same
+  // cycle is forwarded, so the update stage sees the successor that the event appends.
   assign link_address = dequeue_valid ? dequeue_group : sweep_group;
   assign link_read = link[link_address];
   assign link_read_valid = link_valid[link_address];
-  assign dequeue_last = ~link_read_valid;
-  assign successor_linked = link_valid[link_read];
+  assign link_forwarded = (link_write && event_previous == link_address) ? event_group : link_read;
+  assign link_forwarded_valid = link_read_valid | (link_write & (event_previous == link_address));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      dequeue_pending <= 1'b0;
+    end else begin
+      dequeue_pending <= dequeue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dequeued_die <= dequeue_die;
+    dequeued_plane <= dequeue_plane;
+    dequeued_group <= dequeue_group;
+    dequeue_successor <= link_forwarded;
+    dequeue_last <= ~link_forwarded_valid;
+  end
+
+  assign dequeue_queue = {dequeued_die, dequeued_plane};
+  assign successor_linked = link_valid[dequeue_successor] | (link_write & (event_previous == dequeue_successor));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      dequeue_linked <= 1'b0;
+    end else begin
+      dequeue_linked <= dequeue_pending & ~dequeue_last & successor_linked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    linked_queue <= dequeue_queue;
+  end
 
   // Pending rebuilds and a round robin over all queues take turns
+  logic search_found;
+  logic [QUEUE_BITS-1:0] search_index;
   logic pending_found;
   logic [QUEUE_BITS-1:0] pending_index;
   logic [QUEUES-1:0] unused_pending_one_hot;
@@ -277,39 +358,64 @@ module die_tracker
     .WIDTH(QUEUES)
   ) u_pending (
     .bits(rebuild_pending),
-    .found(pending_found),
-    .index(pending_index),
+    .found(search_found),
+    .index(search_index),
     .one_hot(unused_pending_one_hot)
   );
+
+  // The search result is a cycle old. A queue started from it has its bit cleared before the next
+  // pending start, because pending and round-robin starts take turns.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_found <= 1'b0;
+    end else begin
+      pending_found <= search_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_index <= search_index;
+  end
 
   assign sweep_start = ~sweep_active;
   assign sweep_start_pending = sweep_use_pending & pending_found;
   assign sweep_start_queue = sweep_start_pending ? pending_index : sweep_round_robin;
-  assign sweep_start_active = nonempty[sweep_start_queue] & ~(dequeue_valid & (dequeue_queue == sweep_start_queue));
+  assign sweep_start_active = nonempty[sweep_start_queue] & ~(dequeue_pending & (dequeue_queue == sweep_start_queue));
 
   // The sweep shares the link read port and gives way to a dequeue.
-  assign sweep_abort = sweep_active & dequeue_valid & (dequeue_queue == sweep_queue);
-  assign sweep_tail_reached = ~link_read_valid;
+  assign sweep_abort = sweep_active & dequeue_pending & (dequeue_queue == sweep_queue);
+  assign sweep_tail_reached = ~link_forwarded_valid;
   assign sweep_read_request = sweep_active & sweep_more & ~dequeue_valid;
   assign sweep_read_group = sweep_group;
 
-  // Read data is registered before use, which takes the macro out of the compare path.
-  assign sweep_difference = sweep_arrived_deadline - now;
+  // Read data is registered with its slack in the next cycle's time frame, which takes the macro and
+  // the subtraction out of the compare path.
+  assign sweep_difference = sweep_arrived_difference;
   assign sweep_group_late = not_positive(sweep_difference);
-  assign sweep_group_slack = pinned_slack(sweep_difference, group_overdue[sweep_arrived_group]);
+  assign sweep_group_slack = pinned_slack(sweep_difference, sweep_arrived_overdue);
   assign sweep_data_used = sweep_active & sweep_arrived & ~sweep_abort;
   assign sweep_finish = sweep_data_used & sweep_arrived_last;
 
+  // Least of the held minimum, the arriving group and an event of the same queue. The three compares
+  // run side by side, and the stepped slacks for the next cycle are chosen by the same selects.
+  assign event_of_sweep = event_valid & (event_queue == sweep_queue);
+  assign take_group = sweep_data_used & (~sweep_held_valid | less(sweep_group_slack, sweep_held_slack));
+  assign take_event = event_of_sweep & (take_group ? less(event_slack, sweep_group_slack)
+                                                   : (sweep_held_valid & less(event_slack, sweep_held_slack)));
+
   always_comb begin
-    sweep_result_slack = sweep_held_slack;
-    sweep_result_deadline = sweep_held_deadline;
-    if (sweep_data_used && (!sweep_held_valid || less(sweep_group_slack, sweep_result_slack))) begin
-      sweep_result_slack = sweep_group_slack;
-      sweep_result_deadline = sweep_arrived_deadline;
-    end
-    if (event_valid && event_queue == sweep_queue && less(event_slack, sweep_result_slack)) begin
-      sweep_result_slack = event_slack;
+    if (take_event) begin
+      sweep_result_step = step_down(event_slack, tick);
+      sweep_result_late = not_positive(step_down(event_slack, tick));
       sweep_result_deadline = event_deadline;
+    end else if (take_group) begin
+      sweep_result_step = step_down(sweep_group_slack, tick);
+      sweep_result_late = not_positive(step_down(sweep_group_slack, tick));
+      sweep_result_deadline = sweep_arrived_deadline;
+    end else begin
+      sweep_result_step = step_down(sweep_held_slack, tick);
+      sweep_result_late = not_positive(step_down(sweep_held_slack, tick));
+      sweep_result_deadline = sweep_held_deadline;
     end
   end
 
@@ -335,10 +441,33 @@ module die_tracker
     end
   end
 
+  // The rebuilt minimum is written to its queue in the next cycle, from registers. A dequeue of the
+  // queue in that cycle cancels it, and a more urgent event of the queue in that cycle wins over it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweep_write_valid <= 1'b0;
+    end else begin
+      sweep_write_valid <= sweep_finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sweep_write_queue <= sweep_queue;
+    sweep_write_slack <= sweep_result_step;
+    sweep_write_overdue <= sweep_result_late;
+    sweep_write_deadline <= sweep_result_deadline;
+  end
+
+  assign sweep_write_cancel = dequeue_pending & (dequeue_queue == sweep_write_queue);
+  assign sweep_write_effective = sweep_write_valid & ~sweep_write_cancel
+                               & ~(event_deadline_write & (event_queue == sweep_write_queue));
+
   always_ff @(posedge clk) begin
     sweep_arrived_last <= sweep_data_last;
     sweep_arrived_group <= sweep_data_group;
+    sweep_arrived_overdue <= group_overdue[sweep_data_group] | (event_valid & event_overdue & (event_group == sweep_data_group));
     sweep_arrived_deadline <= sweep_read_deadline;
+    sweep_arrived_difference <= slack_ahead(sweep_read_deadline, now, tick);
     if (sweep_start) begin
       sweep_queue <= sweep_start_queue;
       sweep_group <= head[sweep_start_queue];
@@ -346,12 +475,12 @@ module die_tracker
       sweep_held_valid <= 1'b0;
     end else begin
       sweep_held_valid <= sweep_held_valid | sweep_data_used;
-      sweep_held_slack <= step_down(sweep_result_slack, tick);
+      sweep_held_slack <= sweep_result_step;
       sweep_held_deadline <= sweep_result_deadline;
       if (sweep_read_request && sweep_read_grant) begin
         sweep_data_group <= sweep_group;
         sweep_data_last <= sweep_tail_reached;
-        sweep_group <= link_read;
+        sweep_group <= link_forwarded;
         sweep_more <= ~sweep_tail_reached;
       end
     end
@@ -363,8 +492,8 @@ module die_tracker
   logic [3:0] scan_nonempty;
   logic [3:0] scan_multiple;
   logic [3:0][11:0] scan_deadline;
+  logic [3:0][11:0] scan_difference;
   logic [3:0] scan_overdue;
-  logic [11:0] scan_service_deadline;
   logic scan_service_overdue;
   logic [3:0] scan_fresh;
   logic scan_service_fresh;
@@ -401,32 +530,71 @@ module die_tracker
     end
   end
 
+  // Copy stage
+  logic [DIE_BITS-1:0] copy_die;
+  logic [3:0] copy_nonempty;
+  logic [3:0] copy_multiple;
+  logic [3:0][11:0] copy_deadline;
+  logic [3:0] copy_overdue;
+  logic [11:0] copy_service_deadline;
+  logic copy_service_overdue;
+  logic [3:0] copy_fresh;
+  logic copy_service_fresh;
+  logic [3:0] scan_copy_fresh;
+  logic scan_copy_service_fresh;
+
   always_ff @(posedge clk) begin
-    scan_stage_die <= scan_die;
+    copy_die <= scan_die;
     for (int plane = 0; plane < PLANES; plane++) begin
-      scan_nonempty[plane] <= nonempty[{scan_die, 2'(plane)}];
-      scan_multiple[plane] <= multiple[{scan_die, 2'(plane)}];
-      scan_deadline[plane] <= least_deadline[{scan_die, 2'(plane)}];
-      scan_overdue[plane] <= queue_overdue[{scan_die, 2'(plane)}];
+      copy_nonempty[plane] <= nonempty[{scan_die, 2'(plane)}];
+      copy_multiple[plane] <= multiple[{scan_die, 2'(plane)}];
+      copy_deadline[plane] <= least_deadline[{scan_die, 2'(plane)}];
+      copy_overdue[plane] <= queue_overdue[{scan_die, 2'(plane)}];
     end
-    scan_service_deadline <= service_deadline[scan_die];
-    scan_service_overdue <= service_overdue[scan_die];
+    copy_service_deadline <= service_deadline[scan_die];
+    copy_service_overdue <= service_overdue[scan_die];
     last_event_write <= event_fresh | (event_valid & event_keeps_queue & event_more_urgent);
     last_event_queue <= event_queue;
-    last_sweep_write <= sweep_finish;
-    last_sweep_queue <= sweep_queue;
+    last_sweep_write <= sweep_write_valid & ~sweep_write_cancel;
+    last_sweep_queue <= sweep_write_queue;
     last_pick <= pick_valid;
     last_pick_die <= pick_die;
   end
 
-  // A queue rewritten while its copy was taken is left for the next visit.
+  // A queue written in the cycle of its copy or in the next one is left for the next visit.
+  for (genvar plane = 0; plane < PLANES; plane++) begin : copy_checks
+    assign copy_fresh[plane] = ~(last_event_write & (last_event_queue == {copy_die, 2'(plane)}))
+                             & ~(last_sweep_write & (last_sweep_queue == {copy_die, 2'(plane)}));
+  end
+
+  assign copy_service_fresh = ~(last_pick & (last_pick_die == copy_die));
+
+  // Slack stage. The slacks take this cycle's time base, at most one tick older than the scan
+  // stage's own, which does not matter for a scanner that is a round of the dies behind anyway.
+  always_ff @(posedge clk) begin
+    scan_stage_die <= copy_die;
+    scan_nonempty <= copy_nonempty;
+    scan_multiple <= copy_multiple;
+    scan_deadline <= copy_deadline;
+    scan_overdue <= copy_overdue;
+    scan_copy_fresh <= copy_fresh;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      scan_difference[plane] <= copy_deadline[plane] - now;
+    end
+    scan_service_difference <= copy_service_deadline - now;
+    scan_service_overdue <= copy_service_overdue;
+    scan_copy_service_fresh <= copy_service_fresh;
+  end
+
+  // Scan stage
   for (genvar plane = 0; plane < PLANES; plane++) begin : scan_planes
     logic [11:0] difference;
     logic due;
 
-    assign scan_fresh[plane] = ~(last_event_write & (last_event_queue == {scan_stage_die, 2'(plane)}))
+    assign scan_fresh[plane] = scan_copy_fresh[plane]
+                             & ~(last_event_write & (last_event_queue == {scan_stage_die, 2'(plane)}))
                              & ~(last_sweep_write & (last_sweep_queue == {scan_stage_die, 2'(plane)}));
-    assign difference = scan_deadline[plane] - now;
+    assign difference = scan_difference[plane];
     assign scan_late[plane] = not_positive(difference);
     assign scan_slack[plane] = pinned_slack(difference, scan_overdue[plane]);
     assign due = scan_slack[plane][11] | ({1'b0, scan_slack[plane][10:0]} <= config_values.issue_margin);
@@ -458,8 +626,7 @@ module die_tracker
     .winner_payload({scan_best_deadline, scan_best_plane})
   );
 
-  assign scan_service_fresh = ~(last_pick & (last_pick_die == scan_stage_die));
-  assign scan_service_difference = scan_service_deadline - now;
+  assign scan_service_fresh = scan_copy_service_fresh & ~(last_pick & (last_pick_die == scan_stage_die));
   assign scan_service_late = not_positive(scan_service_difference);
   assign scan_service_key = pinned_slack(scan_service_difference, scan_service_overdue);
 
@@ -486,15 +653,23 @@ module die_tracker
       pending_next[sweep_start_queue] = 1'b0;
     end
 
-    // Dequeue
-    if (dequeue_valid) begin
+    // Dequeue. The new head's own successor is known a cycle later, and until then the queue counts as
+    // holding one group, which can only delay an issue of a die that is busy anyway.
+    if (dequeue_pending) begin
       if (dequeue_last) begin
         nonempty_next[dequeue_queue] = 1'b0;
-        multiple_next[dequeue_queue] = 1'b0;
       end else begin
-        multiple_next[dequeue_queue] = successor_linked;
         pending_next[dequeue_queue] = 1'b1;
       end
+      multiple_next[dequeue_queue] = 1'b0;
+    end
+    if (dequeue_linked) begin
+      multiple_next[linked_queue] = 1'b1;
+    end
+
+    // Rebuilt minimum
+    if (sweep_write_valid && !sweep_write_cancel) begin
+      overdue_next[sweep_write_queue] = sweep_write_overdue;
     end
 
     // Enqueue or merge. When the only group leaves in this cycle the new group becomes the head.
@@ -506,14 +681,11 @@ module die_tracker
       if (event_open) begin
         multiple_next[event_queue] = 1'b1;
       end
-      if (event_more_urgent) begin
-        overdue_next[event_queue] = event_overdue;
+      // A late request makes its queue overdue whether or not it is the most urgent. A request that
+      // is more urgent than an overdue queue is late itself, so the urgency compare is not needed here.
+      if (event_overdue) begin
+        overdue_next[event_queue] = 1'b1;
       end
-    end
-
-    // Rebuilt minimum
-    if (sweep_finish) begin
-      overdue_next[sweep_queue] = not_positive(sweep_result_slack);
     end
   end
 
@@ -532,22 +704,22 @@ module die_tracker
   end
 
   // Head and least deadline, behind a clock gate per queue
-  logic event_deadline_write;
-
   assign event_deadline_write = event_fresh | (event_valid & event_keeps_queue & event_more_urgent);
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : queues
     logic fresh_here;
     logic head_write;
     logic sweep_here;
+    logic event_here;
     logic deadline_write;
     logic head_clock;
     logic deadline_clock;
 
     assign fresh_here = event_fresh & (event_queue == QUEUE_BITS'(queue));
-    assign head_write = fresh_here | (dequeue_valid & ~dequeue_last & (dequeue_queue == QUEUE_BITS'(queue)));
-    assign sweep_here = sweep_finish & (sweep_queue == QUEUE_BITS'(queue));
-    assign deadline_write = sweep_here | (event_deadline_write & (event_queue == QUEUE_BITS'(queue)));
+    assign head_write = fresh_here | (dequeue_pending & ~dequeue_last & (dequeue_queue == QUEUE_BITS'(queue)));
+    assign sweep_here = sweep_write_valid & ~sweep_write_cancel & (sweep_write_queue == QUEUE_BITS'(queue));
+    assign event_here = event_deadline_write & (event_queue == QUEUE_BITS'(queue));
+    assign deadline_write = sweep_here | event_here;
 
     clock_gate u_head_gate (
       .clk(clk),
@@ -569,11 +741,11 @@ module die_tracker
     logic [11:0] deadline_value;
 
     always_ff @(posedge head_clock) begin
-      head_value <= fresh_here ? event_group : link_read;
+      head_value <= fresh_here ? event_group : dequeue_successor;
     end
 
     always_ff @(posedge deadline_clock) begin
-      deadline_value <= sweep_here ? sweep_result_deadline : event_deadline;
+      deadline_value <= event_here ? event_deadline : sweep_write_deadline;
     end
 
     assign head[queue] = head_value;
@@ -642,9 +814,24 @@ module die_tracker
   logic [NUM_DIES-1:0][11:0] service_key;
   logic [NUM_DIES-1:0][3:0] joined_mask_value;
   logic [NUM_DIES-1:0][3:0][GROUP_BITS-1:0] joined_group_value;
+  logic [15:0] read_time_ahead;
+  logic [15:0] issue_count;
   logic [15:0] issue_ready_time;
 
-  assign issue_ready_time = cycle_count + config_values.read_time;
+  // The ready time of a read that completes in this cycle, computed a cycle ahead. The adder has its
+  // own copy of the cycle count, because the count itself drives every die's compare.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_count <= '0;
+    end else begin
+      issue_count <= issue_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_time_ahead <= config_values.read_time + 16'd1;
+    issue_ready_time <= issue_count + read_time_ahead;
+  end
 
   for (genvar die = 0; die < NUM_DIES; die++) begin : dies
     logic picked;
@@ -659,7 +846,7 @@ module die_tracker
     assign issued = issue_done_valid & (issue_done_die == DIE_BITS'(die));
     assign started = service_start_valid & (service_start_die == DIE_BITS'(die));
     assign finished = service_done_valid & (service_done_die == DIE_BITS'(die));
-    assign dequeued = dequeue_valid & (dequeue_die == DIE_BITS'(die));
+    assign dequeued = dequeue_pending & (dequeued_die == DIE_BITS'(die));
     assign scanned = rank_stage_die == DIE_BITS'(die);
     assign visited = scan_stage_die == DIE_BITS'(die);
 
@@ -770,7 +957,7 @@ module die_tracker
       if (picked) begin
         joined_mask_value[die] <= '0;
       end else if (dequeued) begin
-        joined_mask_value[die][dequeue_plane] <= 1'b1;
+        joined_mask_value[die][dequeued_plane] <= 1'b1;
       end
     end
 
@@ -779,7 +966,7 @@ module die_tracker
 
       clock_gate u_gate (
         .clk(clk),
-        .enable(dequeued & (dequeue_plane == 2'(plane))),
+        .enable(dequeued & (dequeued_plane == 2'(plane))),
         .reset_n(reset_n),
         .scan_enable(scan_enable),
         .gated_clk(joined_clock)
@@ -788,7 +975,7 @@ module die_tracker
       logic [GROUP_BITS-1:0] group_value;
 
       always_ff @(posedge joined_clock) begin
-        group_value <= dequeue_group;
+        group_value <= dequeued_group;
       end
 
       assign joined_group_value[die][plane] = group_value;
@@ -820,7 +1007,7 @@ module die_tracker
   picked_die_idle: assert property (@(posedge clk) disable iff (!reset_n)
     pick_valid |-> state[pick_die] == DIE_IDLE);
   dequeue_matches_head: assert property (@(posedge clk) disable iff (!reset_n)
-    dequeue_valid |-> nonempty[dequeue_queue] && head[dequeue_queue] == dequeue_group);
+    dequeue_pending |-> nonempty[dequeue_queue] && head[dequeue_queue] == dequeued_group);
   append_names_tail: assert property (@(posedge clk) disable iff (!reset_n)
     link_write |-> event_previous_valid && !link_valid[event_previous]);
   service_of_ready_die: assert property (@(posedge clk) disable iff (!reset_n)

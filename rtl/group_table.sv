@@ -2,7 +2,8 @@
 // In L a request reads its die-plane's open-group pointer and, unless a forward applies, the group
 // record. In C it compares die, plane and row, taking the group from the two requests ahead of it
 // (youngest first) when they share the die-plane, so a stream to one page merges at one request a
-// cycle. In U it writes the group record and its MSHR entry. U merges only if the group has not been
+// cycle. In U it writes the group record and the MSHR entry of whichever request leaves the critical
+// place, so a group's list never holds its critical entry. U merges only if the group has not been
 // dequeued since the lookup, and otherwise opens a new group.
 module group_table
   import line_scheduler_pkg::*;
@@ -15,6 +16,11 @@ module group_table
   input  logic reset_n,
   input  logic scan_enable,
   input  logic [11:0] time_now,
+
+  // Admission at the request pins
+  input  logic request_accept,
+  input  logic error_accept,
+  output logic request_space,
 
   // Lookup channel from ingress
   input  logic lookup_valid,
@@ -30,14 +36,16 @@ module group_table
   input  logic [9:0] free_entries,
   output logic [8:0] free_groups,
 
-  // MSHR entry of the request in U
+  // MSHR entry of the request in U, and the entry that U writes
   output logic allocate_valid,
-  output logic [7:0] allocate_column,
-  output logic [TAG_BITS-1:0] allocate_tag,
-  output logic [DEADLINE_BITS-1:0] allocate_deadline,
-  output logic [ENTRY_BITS-1:0] allocate_next,
-  output logic allocate_next_valid,
   input  logic [ENTRY_BITS-1:0] allocate_index,
+  output logic entry_write_valid,
+  output logic [ENTRY_BITS-1:0] entry_write_address,
+  output logic [7:0] entry_write_column,
+  output logic [TAG_BITS-1:0] entry_write_tag,
+  output logic [DEADLINE_BITS-1:0] entry_write_deadline,
+  output logic [ENTRY_BITS-1:0] entry_write_next,
+  output logic entry_write_next_valid,
 
   // Queue events to the die tracker
   output logic queue_event_valid,
@@ -48,6 +56,7 @@ module group_table
   output logic queue_event_previous_valid,
   output logic [GROUP_BITS-1:0] queue_event_previous,
   output logic [DEADLINE_BITS-1:0] queue_event_deadline,
+  output logic queue_event_late,
 
   // Dequeues from the issue picker
   input  logic dequeue_valid,
@@ -114,6 +123,10 @@ module group_table
     return slack[11] ? 12'd0 : slack;
   endfunction
 
+  function automatic logic not_positive(input logic [11:0] slack);
+    return slack[11] | (slack == 12'd0);
+  endfunction
+
   // Time base step since the last cycle
   logic [11:0] previous_now;
   logic ticked;
@@ -154,9 +167,16 @@ module group_table
   logic u_follows;
   logic u_has_target;
   logic [GROUP_BITS-1:0] u_target;
+  logic u_target_dequeued;
   record_t u_old;
   logic [11:0] u_old_group_slack;
   logic [11:0] u_old_critical_slack;
+  logic [GROUP_BITS-1:0] update_target;
+  logic do_merge;
+
+  // The dequeue of the last cycle
+  logic recent_valid;
+  logic [GROUP_BITS-1:0] recent_group;
 
   logic w_valid;
   logic w_open;
@@ -166,20 +186,39 @@ module group_table
   logic w_previous_valid;
   logic [GROUP_BITS-1:0] w_previous;
   logic [DEADLINE_BITS-1:0] w_deadline;
+  logic w_late;
   record_t w_record;
   logic [11:0] w_group_slack;
   logic [11:0] w_critical_slack;
 
-  // Resources and yield
-  logic yield;
-  logic groups_available;
-  logic entries_available;
-  logic [1:0] in_flight;
+  // Admission
+  // Every request taken at the pins reserves an entry and a group until it reaches U or leaves as an
+  // error, because ingress can hold three requests that the lookup has not seen. The spare counts use
+  // the registered free counts, which lag a free by a cycle and never a use.
+  logic [2:0] reserved;
+  logic [9:0] spare_entries;
+  logic [9:0] spare_groups;
+  logic space_after_accept;
+  logic space_without_accept;
 
-  assign in_flight = {1'b0, c_valid} + {1'b0, u_valid};
-  assign groups_available = free_groups > {7'd0, in_flight};
-  assign entries_available = free_entries > {8'd0, in_flight};
-  assign lookup_ready = ~yield & groups_available & entries_available;
+  assign spare_entries = free_entries - {7'd0, reserved};
+  assign spare_groups = 10'(free_groups) - {7'd0, reserved};
+  assign space_without_accept = (spare_entries != 10'd0) & (spare_groups != 10'd0);
+  assign space_after_accept = (spare_entries > 10'd1) & (spare_groups > 10'd1);
+  assign request_space = request_accept ? space_after_accept : space_without_accept;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + {2'd0, request_accept} - {2'd0, u_valid} - {2'd0, error_accept};
+    end
+  end
+
+  // A reserved request always finds its entry and group, so only a yield stops the lookup.
+  logic yield;
+
+  assign lookup_ready = ~yield;
 
   // Stage L
   logic accept;
@@ -227,6 +266,7 @@ module group_table
   logic table_match;
   logic c_merge;
   record_t c_old;
+  logic [GROUP_BITS-1:0] c_target;
   logic [DIE_BITS-1:0] c_die;
   logic [1:0] c_plane;
   logic [11:0] c_slack;
@@ -246,7 +286,22 @@ module group_table
   end
 
   assign c_old = c_from_previous ? w_record : table_record;
+  assign c_target = c_from_previous ? w_group : c_group;
   assign c_slack = c_deadline - time_now;
+
+  // Dequeues of the target in the two cycles before U, found here so that U only reads a flag. A
+  // request that follows the one in U takes that request's target if it merges, which a dequeue in
+  // this cycle may hit. The older dequeue was checked by that request's own U.
+  logic c_target_dequeued;
+
+  always_comb begin
+    if (c_from_update) begin
+      c_target_dequeued = do_merge & dequeue_valid & (dequeue_group == update_target);
+    end else begin
+      c_target_dequeued = (dequeue_valid & (dequeue_group == c_target))
+                        | (recent_valid & (recent_group == c_target));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -267,21 +322,17 @@ module group_table
     u_merge <= c_merge;
     u_follows <= c_from_update;
     u_has_target <= c_from_update | c_from_previous | c_pointer_valid;
-    u_target <= c_from_previous ? w_group : c_group;
+    u_target <= c_target;
+    u_target_dequeued <= c_target_dequeued;
     u_old <= c_old;
     u_old_group_slack <= c_old.group_deadline - time_now;
     u_old_critical_slack <= c_old.critical_deadline - time_now;
   end
 
   // Stage U
-  logic [GROUP_BITS-1:0] update_target;
   record_t update_old;
   logic [11:0] old_group_slack;
   logic [11:0] old_critical_slack;
-  logic [1:0] recent_valid;
-  logic [1:0][GROUP_BITS-1:0] recent_group;
-  logic dequeued_since;
-  logic do_merge;
   logic do_open;
   logic [GROUP_BITS-1:0] spare_group;
   logic [GROUP_BITS-1:0] final_group;
@@ -299,8 +350,7 @@ module group_table
   assign old_group_slack = u_follows ? w_group_slack : u_old_group_slack;
   assign old_critical_slack = u_follows ? w_critical_slack : u_old_critical_slack;
 
-  assign dequeued_since = (recent_valid[0] & (recent_group[0] == update_target)) | (recent_valid[1] & (recent_group[1] == update_target));
-  assign do_merge = u_valid & u_merge & ~dequeued_since;
+  assign do_merge = u_valid & u_merge & ~u_target_dequeued;
   assign do_open = u_valid & ~do_merge;
   assign final_group = do_merge ? update_target : spare_group;
 
@@ -310,12 +360,20 @@ module group_table
   assign critical_better = less(clamp(u_slack), clamp(old_critical_slack));
   assign keep_critical = do_merge & ~critical_better;
 
+  // A merge prepends one entry to the list: the new request, or the old critical request when the new
+  // one takes its place. The old critical request is written whole from the record.
+  logic list_nonempty;
+  logic [ENTRY_BITS-1:0] listed_entry;
+
+  assign list_nonempty = update_old.entry_count != 10'd1;
+  assign listed_entry = keep_critical ? allocate_index : update_old.critical_entry;
+
   always_comb begin
     new_record = '0;
     new_record.row = 25'(u_row);
     new_record.die = 6'(u_queue[QUEUE_BITS-1:PLANE_BITS]);
     new_record.plane = u_queue[PLANE_BITS-1:0];
-    new_record.list_head = allocate_index;
+    new_record.list_head = do_merge ? listed_entry : '0;
     new_record.entry_count = do_merge ? update_old.entry_count + 10'd1 : 10'd1;
     new_record.group_deadline = keep_deadline ? update_old.group_deadline : u_deadline;
     if (keep_critical) begin
@@ -359,13 +417,15 @@ module group_table
     end
   end
 
-  // A merge prepends the MSHR entry, so it points at the old list head
+  // MSHR entry
   assign allocate_valid = u_valid;
-  assign allocate_column = u_column;
-  assign allocate_tag = u_tag;
-  assign allocate_deadline = u_deadline;
-  assign allocate_next = update_old.list_head;
-  assign allocate_next_valid = do_merge;
+  assign entry_write_valid = do_merge;
+  assign entry_write_address = listed_entry;
+  assign entry_write_column = keep_critical ? u_column : update_old.critical_column;
+  assign entry_write_tag = keep_critical ? u_tag : update_old.critical_tag;
+  assign entry_write_deadline = keep_critical ? u_deadline : update_old.critical_deadline;
+  assign entry_write_next = update_old.list_head;
+  assign entry_write_next_valid = list_nonempty;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -383,6 +443,7 @@ module group_table
     w_previous_valid <= u_has_target;
     w_previous <= update_target;
     w_deadline <= u_deadline;
+    w_late <= not_positive(u_slack);
     w_record <= new_record;
     w_group_slack <= new_group_slack;
     w_critical_slack <= new_critical_slack;
@@ -396,22 +457,24 @@ module group_table
   assign queue_event_previous_valid = w_previous_valid;
   assign queue_event_previous = w_previous;
   assign queue_event_deadline = w_deadline;
+  assign queue_event_late = w_late;
 
-  // An open in U wins over a dequeue of the older group
+  // Pointer clear on a dequeue. Each pointer compares its own group, so no wide multiplexer sits in
+  // the dequeue path. An open in U wins over a dequeue of the older group.
   logic [QUEUE_BITS-1:0] dequeue_queue;
+  logic [QUEUES-1:0] pointer_clear;
 
   assign dequeue_queue = {dequeue_die, dequeue_plane};
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : pointer_clears
+    assign pointer_clear[queue] = dequeue_valid & (dequeue_queue == QUEUE_BITS'(queue)) & (open_group[queue] == dequeue_group);
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       open_valid <= '0;
     end else begin
-      if (dequeue_valid && open_group[dequeue_queue] == dequeue_group) begin
-        open_valid[dequeue_queue] <= 1'b0;
-      end
-      if (do_open) begin
-        open_valid[u_queue] <= 1'b1;
-      end
+      open_valid <= (open_valid & ~pointer_clear) | (do_open ? (QUEUES'(1) << u_queue) : '0);
     end
   end
 
@@ -436,17 +499,20 @@ module group_table
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      recent_valid <= '0;
+      recent_valid <= 1'b0;
     end else begin
-      recent_valid <= {recent_valid[0], dequeue_valid};
+      recent_valid <= dequeue_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    recent_group <= {recent_group[0], dequeue_group};
+    recent_group <= dequeue_group;
   end
 
   // Free groups
+  // The search result waits in a candidate register before it joins the two ready groups. The
+  // candidate moves only when a ready place is free at the start of the cycle, so the open in U, which
+  // is late, never reaches the 256-bit map.
   logic [GROUPS-1:0] free_map;
   logic [1:0][GROUP_BITS-1:0] ready_index;
   logic [1:0] ready_count;
@@ -454,7 +520,10 @@ module group_table
   logic search_found;
   logic [GROUP_BITS-1:0] search_index;
   logic [GROUPS-1:0] search_one_hot;
-  logic refill;
+  logic candidate_valid;
+  logic [GROUP_BITS-1:0] candidate_index;
+  logic candidate_moves;
+  logic candidate_room;
 
   lowest_set_bit #(
     .WIDTH(GROUPS)
@@ -465,7 +534,14 @@ module group_table
     .one_hot(search_one_hot)
   );
 
-  assign refill = search_found & (ready_count != 2'd2);
+  // Both counts are ready before U decides, so the open only selects one.
+  logic [8:0] free_groups_kept;
+  logic [8:0] free_groups_after_open;
+
+  assign free_groups_kept = free_groups + {8'd0, group_free_valid};
+  assign free_groups_after_open = free_groups_kept - 9'd1;
+  assign candidate_moves = candidate_valid & (ready_count != 2'd2);
+  assign candidate_room = ~candidate_valid | candidate_moves;
   assign refill_slot = ready_count[0] ^ do_open;
   assign spare_group = ready_index[0];
 
@@ -473,20 +549,25 @@ module group_table
     if (!reset_n) begin
       free_map <= '1;
       ready_count <= '0;
+      candidate_valid <= 1'b0;
       free_groups <= 9'(GROUPS);
     end else begin
-      free_map <= (free_map & ~(refill ? search_one_hot : '0)) | (group_free_valid ? (GROUPS'(1) << group_free_index) : '0);
-      ready_count <= ready_count + {1'b0, refill} - {1'b0, do_open};
-      free_groups <= free_groups + {8'd0, group_free_valid} - {8'd0, do_open};
+      free_map <= (free_map & ~(search_one_hot & {GROUPS{candidate_room}})) | (group_free_valid ? (GROUPS'(1) << group_free_index) : '0);
+      ready_count <= ready_count + {1'b0, candidate_moves} - {1'b0, do_open};
+      candidate_valid <= (candidate_valid & ~candidate_moves) | (search_found & candidate_room);
+      free_groups <= do_open ? free_groups_after_open : free_groups_kept;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (candidate_room) begin
+      candidate_index <= search_index;
+    end
     if (do_open) begin
       ready_index[0] <= ready_index[1];
     end
-    if (refill) begin
-      ready_index[refill_slot] <= search_index;
+    if (candidate_moves) begin
+      ready_index[refill_slot] <= candidate_index;
     end
   end
 

@@ -115,14 +115,31 @@ module issue_picker
   logic handoff;
 
   // Pick
+  // The tree drops dies that are no longer idle at each stage, and only a pick ends a die's idle state,
+  // so the winner is idle unless it was picked in the last cycle. Its lead queue cannot empty while the
+  // die is idle.
   logic [3:0] pick_nonempty;
   logic [3:0][GROUP_BITS-1:0] pick_heads;
+  logic last_pick;
+  logic [DIE_BITS-1:0] last_pick_die;
 
   assign pick_nonempty = queue_nonempty[best_die];
   assign pick_heads = queue_head[best_die];
   assign handoff = read_done & ~send_busy;
-  assign pick_valid = best_valid & die_idle[best_die] & pick_nonempty[best_plane] & (~read_busy | handoff);
+  assign pick_valid = best_valid & ~(last_pick & (last_pick_die == best_die)) & (~read_busy | handoff);
   assign pick_die = best_die;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_pick <= 1'b0;
+    end else begin
+      last_pick <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_pick_die <= best_die;
+  end
 
   // Head row reads, up to one in each bank a cycle
   assign read_unsent = read_mask & ~read_sent;
@@ -152,8 +169,10 @@ module issue_picker
     end
   end
 
+  // Rows are joined from registers only, which costs a cycle per pick and keeps the macro's read data
+  // out of the join and of the pick.
   assign read_have_now = read_have | read_arriving;
-  assign read_done = read_busy & (read_have_now == read_mask);
+  assign read_done = read_busy & (read_have == read_mask);
 
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
@@ -167,11 +186,11 @@ module issue_picker
   end
 
   // Plane join
-  assign lead_row = read_rows_now[read_lead];
+  assign lead_row = read_rows[read_lead];
 
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
-      join_mask[plane] = read_mask[plane] & ((2'(plane) == read_lead) | (((read_rows_now[plane] ^ lead_row) & config_values.plane_mask[ROW_FIELD_BITS-1:0]) == '0));
+      join_mask[plane] = read_mask[plane] & ((2'(plane) == read_lead) | (((read_rows[plane] ^ lead_row) & config_values.plane_mask[ROW_FIELD_BITS-1:0]) == '0));
     end
   end
 
@@ -237,7 +256,7 @@ module issue_picker
       send_die <= read_die;
       send_remaining <= join_mask;
       send_heads <= read_heads;
-      send_rows <= read_rows_now;
+      send_rows <= read_rows;
     end else if (page_load) begin
       send_remaining[send_plane] <= 1'b0;
     end
@@ -261,6 +280,8 @@ module issue_picker
   end
 
   // Checks
+  pick_of_idle_die: assert property (@(posedge clk) disable iff (!reset_n)
+    pick_valid |-> die_idle[best_die] && pick_nonempty[best_plane]);
   read_only_when_needed: assert property (@(posedge clk) disable iff (!reset_n)
     (!picker_read_request[0] || (read_mask[read_plane[0]] && !read_sent[read_plane[0]]))
     && (!picker_read_request[1] || (read_mask[read_plane[1]] && !read_sent[read_plane[1]])));

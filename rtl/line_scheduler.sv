@@ -6,7 +6,7 @@
 module line_scheduler
   import line_scheduler_pkg::*;
 #(
-  parameter int NUM_DIES = 32
+  parameter int NUM_DIES = 24
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -142,7 +142,9 @@ module line_scheduler
   logic error_ready;
   logic [TAG_BITS-1:0] error_tag;
   logic [15:0] range_errors;
+  logic request_space;
 
+  // The group table's admission count closes the request pins through ingress's ready register.
   ingress #(
     .NUM_DIES(NUM_DIES)
   ) u_ingress (
@@ -150,7 +152,7 @@ module line_scheduler
     .reset_n            (core_reset_n),
     .scan_enable        (scan_en),
     .config_values      (config_values),
-    .config_values_valid(config_values_valid),
+    .config_values_valid(config_values_valid & request_space),
     .time_now           (time_now),
     .req_valid          (req_valid),
     .req_ready          (req_ready_ingress),
@@ -177,12 +179,14 @@ module line_scheduler
   logic [9:0] free_entries;
   logic [8:0] free_groups;
   logic allocate_valid;
-  logic [OFFSET_BITS-1:0] allocate_column;
-  logic [TAG_BITS-1:0] allocate_tag;
-  logic [DEADLINE_BITS-1:0] allocate_deadline;
-  logic [ENTRY_BITS-1:0] allocate_next;
-  logic allocate_next_valid;
   logic [ENTRY_BITS-1:0] allocate_index;
+  logic entry_write_valid;
+  logic [ENTRY_BITS-1:0] entry_write_address;
+  logic [OFFSET_BITS-1:0] entry_write_column;
+  logic [TAG_BITS-1:0] entry_write_tag;
+  logic [DEADLINE_BITS-1:0] entry_write_deadline;
+  logic [ENTRY_BITS-1:0] entry_write_next;
+  logic entry_write_next_valid;
   logic queue_event_valid;
   logic queue_event_open;
   logic [DIE_BITS-1:0] queue_event_die;
@@ -191,6 +195,7 @@ module line_scheduler
   logic queue_event_previous_valid;
   logic [GROUP_BITS-1:0] queue_event_previous;
   logic [DEADLINE_BITS-1:0] queue_event_deadline;
+  logic queue_event_late;
   logic dequeue_valid;
   logic [DIE_BITS-1:0] dequeue_die;
   logic [PLANE_BITS-1:0] dequeue_plane;
@@ -228,6 +233,9 @@ module line_scheduler
     .reset_n                       (core_reset_n),
     .scan_enable                   (scan_en),
     .time_now                      (time_now),
+    .request_accept                (req_valid & req_ready_ingress),
+    .error_accept                  (error_valid & error_ready),
+    .request_space                 (request_space),
     .lookup_valid                  (lookup_valid),
     .lookup_die                    (lookup_die),
     .lookup_plane                  (lookup_plane),
@@ -239,12 +247,14 @@ module line_scheduler
     .free_entries                  (free_entries),
     .free_groups                   (free_groups),
     .allocate_valid                (allocate_valid),
-    .allocate_column               (allocate_column),
-    .allocate_tag                  (allocate_tag),
-    .allocate_deadline             (allocate_deadline),
-    .allocate_next                 (allocate_next),
-    .allocate_next_valid           (allocate_next_valid),
     .allocate_index                (allocate_index),
+    .entry_write_valid             (entry_write_valid),
+    .entry_write_address           (entry_write_address),
+    .entry_write_column            (entry_write_column),
+    .entry_write_tag               (entry_write_tag),
+    .entry_write_deadline          (entry_write_deadline),
+    .entry_write_next              (entry_write_next),
+    .entry_write_next_valid        (entry_write_next_valid),
     .queue_event_valid             (queue_event_valid),
     .queue_event_open              (queue_event_open),
     .queue_event_die               (queue_event_die),
@@ -253,6 +263,7 @@ module line_scheduler
     .queue_event_previous_valid    (queue_event_previous_valid),
     .queue_event_previous          (queue_event_previous),
     .queue_event_deadline          (queue_event_deadline),
+    .queue_event_late              (queue_event_late),
     .dequeue_valid                 (dequeue_valid),
     .dequeue_die                   (dequeue_die),
     .dequeue_plane                 (dequeue_plane),
@@ -303,13 +314,16 @@ module line_scheduler
   mshr_file u_mshr_file (
     .clk                (clk),
     .reset_n            (core_reset_n),
+    .scan_enable        (scan_en),
     .allocate_valid     (allocate_valid),
-    .allocate_column    (allocate_column),
-    .allocate_tag       (allocate_tag),
-    .allocate_deadline  (allocate_deadline),
-    .allocate_next      (allocate_next),
-    .allocate_next_valid(allocate_next_valid),
     .allocate_index     (allocate_index),
+    .write_valid        (entry_write_valid),
+    .write_address      (entry_write_address),
+    .write_column       (entry_write_column),
+    .write_tag          (entry_write_tag),
+    .write_deadline     (entry_write_deadline),
+    .write_next         (entry_write_next),
+    .write_next_valid   (entry_write_next_valid),
     .walk_read_valid    (walk_read_valid),
     .walk_read_address  (walk_read_address),
     .walk_yield         (walk_yield),
@@ -365,6 +379,7 @@ module line_scheduler
     .queue_event_previous_valid(queue_event_previous_valid),
     .queue_event_previous      (queue_event_previous),
     .queue_event_deadline      (queue_event_deadline),
+    .queue_event_late          (queue_event_late),
     .pick_valid                (pick_valid),
     .pick_die                  (pick_die),
     .dequeue_valid             (dequeue_valid),

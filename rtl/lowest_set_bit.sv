@@ -1,4 +1,4 @@
-// Lowest set bit of a wide vector, found through 16-bit chunks
+// Lowest set bit of a vector of up to 256 bits, found through 16-bit chunks with prefix-OR trees
 module lowest_set_bit #(
   parameter int WIDTH = 256,
   localparam int INDEX_BITS = $clog2(WIDTH)
@@ -12,12 +12,35 @@ module lowest_set_bit #(
   localparam int CHUNK = 16;
   localparam int CHUNKS = (WIDTH + CHUNK - 1) / CHUNK;
   localparam int PADDED = CHUNKS * CHUNK;
-  localparam int CHUNK_INDEX_BITS = $clog2(CHUNKS);
+  localparam int CHUNK_INDEX_BITS = (CHUNKS > 1) ? $clog2(CHUNKS) : 1;
+
+  // First set bit of a vector of up to 16 bits, by a prefix OR of four levels
+  function automatic logic [CHUNK-1:0] first_of(input logic [CHUNK-1:0] value);
+    logic [CHUNK-1:0] prefix;
+    logic [CHUNK-1:0] below;
+    prefix = value;
+    for (int step = 1; step < CHUNK; step = step * 2) begin
+      prefix = prefix | (prefix << step);
+    end
+    below = prefix << 1;
+    return value & ~below;
+  endfunction
+
+  function automatic logic [3:0] position_of(input logic [CHUNK-1:0] one_hot_value);
+    logic [3:0] result;
+    result = '0;
+    for (int bit_index = 0; bit_index < CHUNK; bit_index++) begin
+      if (one_hot_value[bit_index]) begin
+        result = result | 4'(bit_index);
+      end
+    end
+    return result;
+  endfunction
 
   logic [PADDED-1:0] padded;
   logic [CHUNKS-1:0][CHUNK-1:0] chunk_bits;
-  logic [CHUNKS-1:0] chunk_any;
-  logic [CHUNKS-1:0] chunk_first;
+  logic [CHUNK-1:0] chunk_any;
+  logic [CHUNK-1:0] chunk_first;
   logic [CHUNKS-1:0][CHUNK-1:0] local_first;
   logic [CHUNKS-1:0][3:0] local_index;
   logic [CHUNK_INDEX_BITS-1:0] chunk_index;
@@ -32,22 +55,17 @@ module lowest_set_bit #(
   assign chunk_bits = padded;
 
   // First bit inside each chunk
-  for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : chunks
-    assign chunk_any[chunk] = |chunk_bits[chunk];
-    assign local_first[chunk] = chunk_bits[chunk] & (~chunk_bits[chunk] + 16'd1);
-
-    always_comb begin
-      local_index[chunk] = '0;
-      for (int bit_index = 0; bit_index < CHUNK; bit_index++) begin
-        if (local_first[chunk][bit_index]) begin
-          local_index[chunk] = local_index[chunk] | 4'(bit_index);
-        end
-      end
+  always_comb begin
+    chunk_any = '0;
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      chunk_any[chunk] = |chunk_bits[chunk];
+      local_first[chunk] = first_of(chunk_bits[chunk]);
+      local_index[chunk] = position_of(local_first[chunk]);
     end
   end
 
   // First chunk
-  assign chunk_first = chunk_any & (~chunk_any + CHUNKS'(1));
+  assign chunk_first = first_of(chunk_any);
 
   always_comb begin
     chunk_index = '0;
