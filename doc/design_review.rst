@@ -5,20 +5,22 @@ The architecture plan of the line scheduler was reviewed before design work
 began, by working concrete cases through it and recomputing its budgets. Each
 finding below is a case that fails under the plan as it stood. The plan was
 fixed where a finding was adopted, and the specification carries the result.
-Later changes to the architecture get the same review, and their cases follow
-the first round.
+Findings made later, during design and verification, follow with the same
+columns, and so do plan items that the design changed.
 
-Tests named ``+test=NAME`` are testbench runs. Sign-off runs are named by
+Tests named ``+test=NAME`` are testbench runs, and sign-off runs are named by
 their check. The message model and the pipeline model are run by ``make
-model``. A status of planned means that the test or run has not been run on
-the design yet.
+model``, and *Protocol models* records their results. A status of planned
+means that the test or run has not been run on the design yet. While the
+bench is being reworked (P7), a bench run is marked "runs in the bench;
+result in runs/" until its pass is recorded there.
 
 Plan review
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 27 19 8
+   :widths: 5 30 8 28 19 10
 
    * - ID
      - Failing case
@@ -31,11 +33,13 @@ Plan review
        pointer before the two ahead of it have written, so each opens its own
        group, and 256 misses to one page take 256 groups and 256 page reads.
      - high
-     - C forwards the die-plane's group and page from U and U+1, youngest
-       first, and a new group's index is allocated in C.
-     - ``+test=merge`` (one group and one page read, 1,000 requests per
-       1,000 cycles), the pipeline model
-     - planned
+     - C forwards the die-plane's group and row from U and W (the stage past
+       U), youngest first. A request that follows one in U takes the group
+       that U chose, opened or merged.
+     - ``+test=merge`` (one group and one page read for a 64-request
+       stream), ``+test=workload`` (1,000 requests per 1,000 cycles), the
+       pipeline model
+     - runs in the bench; result in runs/
    * - R2
      - A plane queue holds only group H. The picker dequeues H in the cycle
        that U enqueues a new group N behind it, the queue is left with a tail
@@ -44,79 +48,85 @@ Plan review
      - The die tracker owns the queues. When the only group of a queue is
        dequeued in the cycle that another is enqueued, the new group becomes
        the head.
-     - ``+test=merge`` (a pick in mid-stream, all requests complete), the
-       pipeline model
-     - planned
+     - ``+test=merge`` (picks in mid-stream, all requests complete), the
+       pipeline model (CEX-P5)
+     - runs in the bench; result in runs/
    * - R3
      - Group H of one die-plane is freed and reused for another die-plane
        with the same row. A request for the first die-plane follows the old
        pointer, matches the row and completes with the other die's data.
      - high
-     - The picker clears the pointer when it picks a group, and C compares
-       die and plane as well as the row.
+     - The dequeue clears the pointer of every group that it takes, and C
+       compares die and plane as well as the row.
      - ``+test=merge`` (reuse of a freed index), the pipeline model
-     - planned
+     - runs in the bench; result in runs/
    * - R4
      - The picker's first stage still shows a die as idle in the cycle after
        the second stage picked it, so the die is picked again. A page read
        goes to a busy die and a group is walked twice.
      - medium
-     - Dies picked in flight are masked, and each candidate is qualified by
-       its current idle state.
-     - Testbench assertion that no page read goes to a busy die,
-       ``+test=deadline`` with a single eligible die
-     - planned
+     - Every tree stage drops dies that are no longer idle, and the die
+       picked in the cycle before is masked.
+     - ``+test=merge`` with a single eligible die, the bench's and the RTL's
+       assertions that no page read goes to a busy die, the pipeline model
+       (CEX-P8)
+     - runs in the bench; result in runs/
    * - R5
      - A long stream of merges into one group reads its bank in each cycle
        although the forward serves it. A ready die whose group is in that
        bank waits about 256 cycles and loses about 128 line slots.
      - medium
-     - L reads no macro word when a forward applies, and picker and
-       sequencer reads wait at most two cycles for a bank.
-     - ``+test=merge`` with a second die streaming from the same bank
-       (lines per 1,000 cycles)
-     - planned
+     - L reads no group word when a forward applies. A picker or sequencer
+       read refused twice makes the lookup yield for a cycle.
+     - ``+test=merge`` (a 256-request same-page stream while four dies
+       return lines, lines per 1,000 cycles)
+     - runs in the bench; result in runs/
    * - R6
      - A group with deadline 1000 is held back until ``now = 3049``. Its
        slack reads +2047, so it stops being due and ranks last, and the
        critical entry is chosen wrongly across the wrap.
      - high
-     - A sticky overdue bit ranked first, the critical entry chosen by slack
-       clamped at zero, and a stated arrival window.
-     - ``+test=deadline`` (back-pressure past 2048 ticks, a request that
-       arrives late)
-     - planned
+     - Sticky overdue flags per queue and per group, pinned at -2048 once the
+       slack wraps, the critical entry chosen by slack clamped at zero, and a
+       stated arrival window.
+     - ``+test=deadline`` (completions held past 2048 ticks, a request that
+       arrives late, critical line first)
+     - runs in the bench; result in runs/
    * - R7
      - The ring has set a non-default address map, then ``rst_n`` pulses
        alone. The core's copy returns to its defaults while the ring sends
        nothing, and the first request is mapped wrongly.
      - high
      - A configuration-valid flag holds ``req_ready`` low until the ring
-       side has resent the configuration. A ring reset alone keeps the
-       core's copy, and the minimum reset lengths cover the crossings.
-     - ``+test=reset_core``, ``+test=reset_ring``
-     - planned
+       side has resent the configuration. A ring reset alone keeps the ring
+       registers and the core's copy, and the minimum reset lengths cover the
+       crossings.
+     - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_random``
+     - runs in the bench; result in runs/
    * - R8
      - BIST starts in mid-traffic. Live writes are lost in the BIST
        multiplexers, BIST patterns leave on ``cpl_data`` under live tags,
        and case analysis holds the select constant in both at-speed modes, so
        its own transitions are not timed.
      - medium
-     - BIST holds the functional logic in reset, and the select is left
-       free in the ``mbist`` mode so that both paths are timed at 1.25 ns.
-     - ``+test=mbist``, sign-off slack check in ``mbist``
-     - planned
+     - BIST holds the functional logic in reset until ``rst_n``, and the
+       select is left free in the ``mbist`` mode so that both paths are timed
+       at 1.25 ns.
+     - ``+test=mbist`` (BIST in mid-traffic), sign-off slack check in
+       ``mbist``
+     - bench: runs in the bench; result in runs/. Sign-off: planned
    * - R9
      - With a four-beat input buffer the credit loop (beat in at edge 0,
        credit out at 2, sequencer counts at 3 and sends at 4) uses all four
        credits. One more cycle anywhere gives 0.8 beats a cycle, or 400
        lines per 1,000 cycles.
      - medium
-     - Eight beats. The specification derives the loop, and the integration
-       notes state the sequencer's latency.
-     - ``+test=workload`` with the sequencer model one cycle slower than the
+     - Eight credits, backed by the input register and the FIFO (P1). The
+       loop is 3 + L cycles, so eight credits hold one beat a cycle up to a
+       sequencer latency L of 5, one more than the interface allows.
+     - ``+test=workload`` with the channel model one cycle slower than the
        stated latency (lines per 1,000 cycles)
-     - planned
+     - runs in the bench; result in runs/
    * - R10
      - ``rst_n`` falls between two edges. The synchronously reset
        ``req_ready`` flop is still 1 at the next edge, and a request is
@@ -124,16 +134,16 @@ Plan review
      - medium
      - The five handshake outputs are gated by the asynchronously asserted
        reset.
-     - ``+test=reset_random`` (reset in each cycle of a transfer, no
-       handshake completes in reset), ``+test=reset_core``
-     - planned
+     - ``+test=reset_random`` (resets at their minimum length, in each cycle
+       of a transfer), ``+test=reset_core``
+     - runs in the bench; result in runs/
    * - R11
      - A bump array started at (25, 25) has rows at 25 and 75 um only. That
        is 10 bumps, corners 90 um from the nearest VDD bump and about 2.35%
        drop in the top metal alone.
      - high
-     - The array is centred on the outline (rows at 12.5, 62.5 and 112.5 um,
-       15 bumps), and the integration notes state its phase.
+     - The array is centred on the outline with a VDD bump at the centre
+       (three rows, 15 bumps), and the integration notes state its phase.
      - Sign-off ir check with the bumps as the only sources, the IR map
      - planned
    * - R12
@@ -153,18 +163,18 @@ Plan review
        times, lets synthesis reach 144,000 cells.
      - medium
      - Not adopted. The limit is a ceiling against runaway synthesis. The
-       target of about 48,000 is held by the project's own count at the
-       first synthesis and by ``NUM_DIES``, and the README reports it.
-     - Cell count of the trial synthesis and the chosen ``NUM_DIES``,
-       sign-off size check
-     - planned
+       size is held by the project's own count and by ``NUM_DIES``. Trial
+       synthesis gave 68,027 cells at 32 dies, so ``NUM_DIES`` is 24
+       (60,944 cells), and the target of about 48,000 stays open.
+     - Trial synthesis at 32, 28 and 24 dies, sign-off size check
+     - trial run, record in runs/. Target open, size check planned
 
 Later review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 27 19 8
+   :widths: 5 30 8 28 19 10
 
    * - ID
      - Failing case
@@ -177,11 +187,12 @@ Later review
        the same word. The macro's read data is undefined, and the page read
        can carry a wrong row.
      - high
-     - Picker, sequencer and sweep reads do not read a group-table word in
-       the cycle that U writes it.
-     - ``+test=merge`` (a pick during a same-page stream, against the macro
-       model's corrupted read), the pipeline model
-     - planned
+     - No reader reads the word that U writes. A picker, sequencer or sweep
+       read of U's merge target takes U's record instead and uses no bank,
+       and an assertion checks that no read meets the written word.
+     - ``+test=merge`` (picks during same-page streams, against the macro
+       model's corrupted read), the pipeline model (CEX-P3, CEX-P4)
+     - runs in the bench; result in runs/
    * - L2
      - BIST resets the block's credit counters but not the sequencers'.
        Afterwards the block holds no command credits that the sequencers
@@ -189,8 +200,8 @@ Later review
      - high
      - After BIST the core stays in reset until the next ``rst_n`` pulse,
        which the sequencers share.
-     - ``+test=mbist``
-     - planned
+     - ``+test=mbist`` (traffic after each BIST run)
+     - runs in the bench; result in runs/
    * - L3
      - A beat with a transfer id that is not outstanding ends in an error
        completion. It takes the tag last recorded for that id, which can
@@ -198,8 +209,8 @@ Later review
      - high
      - The beat is dropped with no completion, counted in ``STRAY_BEATS``
        and flagged in ``STATUS``, and its credit is returned.
-     - ``+test=errors``, the message model
-     - planned
+     - ``+test=errors``, the message model (CEX-M3)
+     - runs in the bench; result in runs/
    * - L4
      - A deadline 2048 to 3071 ticks ahead is stored as it is. Its slack
        reads negative, so the group is treated as overdue and issues ahead
@@ -207,7 +218,7 @@ Later review
      - medium
      - A deadline that far ahead is clamped to ``now + 2047``.
      - ``+test=deadline``
-     - planned
+     - runs in the bench; result in runs/
    * - L5
      - An urgent group is queued behind a relaxed head on its plane. The
        picker ranks the queue by its head, so the urgent group waits until
@@ -216,10 +227,94 @@ Later review
      - Each plane queue is ranked by its most urgent group. The head issues
        first and the urgent group next.
      - ``+test=deadline``
-     - planned
+     - runs in the bench; result in runs/
 
 Project findings
 ----------------
 
-Findings made during design and verification are added here with the same
-columns, numbered P1 onwards.
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - P1
+     - The plan's eight-beat credited input buffer would never hold a beat.
+       A FIFO write never stalls, a read that meets a write waits instead,
+       and every outstanding transfer id has its two slots in the FIFO (128
+       ids x 2 = 256 slots), so nothing behind the input register ever
+       waits. The eight stored beats would be about 2,100 flops with no
+       function.
+     - low
+     - Plan item changed. The eight credits are backed by the input register
+       and the FIFO, and the buffer is left out. The specification derives
+       the credit loop.
+     - ``+test=workload`` (channel model one cycle slower than stated),
+       ``+test=resources`` (128 ids held, 256 beats in the return path)
+     - runs in the bench; result in runs/
+   * - P2
+     - The block and a sequencer release the shared ``rst_n`` through their
+       own synchronizers, which can come out a cycle apart. If the block
+       grants a data credit in its first cycle out of reset, a sequencer
+       still in reset misses it, and the data channel is one credit short
+       for good.
+     - medium
+     - The data credits wait for the configuration after a core reset, many
+       cycles after the release. The sequencers wait 4 cycles after their own
+       release before the first command credit (interface, section Data
+       channel and completions).
+     - ``+test=reset_core`` (eight data credits after each reset),
+       ``+test=reset_random``
+     - runs in the bench; result in runs/
+   * - P3
+     - With the MSHR file nearly full, 515 requests were accepted into its
+       512 entries. The lookup's resource check counted the requests in C
+       and U, but ingress can hold three more (pin, skid and output
+       registers).
+     - high
+     - Every request reserves an entry and a group from its acceptance at
+       the pins until U, and ``req_ready`` follows the reserved count.
+     - ``+test=resources`` (MSHR file and group table filled)
+     - runs in the bench; result in runs/
+   * - P4
+     - The workload returned 475 lines per 1,000 cycles against 500. The
+       column sequencer was the limit, through skipped critical entries,
+       bubbles before the first list read, a walk cycle per single-entry
+       group, MSHR walk yields (1,058 in 10,000 cycles) and fetch waits.
+     - high
+     - Lists no longer hold the critical entry, the first list read goes out
+       during the critical words, a list end reads the next list's head at
+       once, and MSHR writes wait in a per-bank slot (about 2 yields in
+       10,000 cycles). The rate is now 500.
+     - ``+test=workload`` (``lines_per_kcycle``)
+     - runs in the bench; result in runs/
+   * - P5
+     - The bench measured five edges from the data pins to the host's
+       sample, against the four that the interface states. One register
+       stage of the return path held no logic.
+     - medium
+     - The empty check stage was merged into the commit stage, which gives
+       four edges.
+     - ``+test=latency``
+     - runs in the bench; result in runs/
+   * - P6
+     - The bench sent a ring frame at the first ``ring_clk`` edge after
+       ``ring_rst_n`` rose. The node's synchronizer releases two edges after
+       the pin, so the frame was lost.
+     - low
+     - The interface states that a frame whose header is sampled at the
+       third edge or later is taken, and the bench waits for it.
+     - ``+test=reset_ring``
+     - runs in the bench; result in runs/
+   * - P7
+     - The bench's reference model lost entries in Verilator, which the
+       sign-off bench check runs. That simulator drops a ``push_back`` on an
+       element of an array of queues held in a class, so the model's expectations were incomplete and the bench could not judge the design.
+     - high
+     - The reference model is being rewritten without that construct.
+     - Every bench run (the sign-off bench check)
+     - open, bench being rewritten

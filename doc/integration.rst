@@ -1,17 +1,20 @@
 Line scheduler integration notes
 ================================
 
-``line_scheduler`` is a hard block of 250 x 125 um. The controller holds four
-identical copies, and each copy serves four flash channels of eight dies. A
-copy sits with the host-side cache to its west and its four channel
-sequencers abutting its east edge. Requests and completions use the west
-edge, commands and channel data the east edge, and the register ring and the
-test ports the north edge, with the clock and reset pins at its centre. Pins
-are on M4 on the west and east edges and on M5 on the north edge. Signals in
-the block use M1 to M7, and M8 and M9 carry its power grid.
+``line_scheduler`` is a hard block. The controller holds four identical
+copies, and each copy tracks 24 flash dies, six on each of its four channels
+(die ``d`` is on channel ``d mod 4``). A copy sits with the host-side cache to
+its west and its four channel sequencers abutting its east edge. Requests and
+completions use the west edge, commands and channel data the east edge, and
+the register ring and the test ports the north edge, with the clock and reset
+pins at its centre. Pins alternate between M4 and M6 on the west and east
+edges and between M5 and M7 on the north edge. Signals in the block use M1 to
+M7, and M8 and M9 carry its power grid.
 
-Port behaviour is defined in *Line scheduler interface*, and the design in
-*Line scheduler specification*. These notes give what the chip must provide
+The outline is fixed at RTL freeze from the measured cell area. The estimate
+at 24 dies is 263.52 x 131.76 um (*Line scheduler specification*, section
+Outline), and the LEF view gives the frozen figure. Port behaviour is defined
+in *Line scheduler interface*. These notes give what the chip must provide
 around each copy.
 
 Power and bumps
@@ -19,22 +22,22 @@ Power and bumps
 
 The block's grid is fed only from VDD and VSS bumps on a 50 um checkerboard
 whose phase is fixed to the outline. A VDD bump sits at the block's centre,
-and the rows are at 12.5, 62.5 and 112.5 um from the south edge, the columns
-at 25, 75, 125, 175 and 225 um from the west edge:
+and the array spans two columns either side and one row above and below. On
+the estimated outline the bumps lie at these positions from the block's
+south-west corner:
 
-============  =====  =====  =====  =====  =====
-Row y (um)    x 25   x 75   x 125  x 175  x 225
-============  =====  =====  =====  =====  =====
-112.5         VSS    VDD    VSS    VDD    VSS
-62.5          VDD    VSS    VDD    VSS    VDD
-12.5          VSS    VDD    VSS    VDD    VSS
-============  =====  =====  =====  =====  =====
+============  =======  =======  ========  ========  ========
+Row y (um)    x 31.76  x 81.76  x 131.76  x 181.76  x 231.76
+============  =======  =======  ========  ========  ========
+115.88        VSS      VDD      VSS       VDD       VSS
+65.88         VDD      VSS      VDD       VSS       VDD
+15.88         VSS      VDD      VSS       VDD       VSS
+============  =======  =======  ========  ========  ========
 
-The chip's bump array must therefore be placed so that each copy's origin is
-25 um west and 12.5 um south of a VSS bump, which puts a VDD bump at the
-copy's centre. Each bump lands on the block's M9 straps under a 16 um square
-pad. An array of another phase loses a row of bumps over the block and about
-doubles its drop.
+The chip's bump array must therefore be placed so that a VDD bump falls on
+each copy's centre. Each bump lands on the block's M9 straps under a 16 um
+square pad. An array of another phase loses a row of bumps over the block and
+about doubles its drop.
 
 The block holds its static drop within 3% per rail at 1.25 times its peak
 workload's power, measured from these bumps. Drops add up through the levels
@@ -84,22 +87,25 @@ Resets
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
 low, asserted asynchronously, and must stay low for at least 4 ring cycles
-(40 ns) with both clocks running.
+(40 ns) with both clocks running. Either may be released at any time, and the
+block releases each through a two-stage synchronizer of its own clock.
 
-Each copy's ``rst_n`` is shared with its four channel sequencers. Credits are
-granted by each receiver after its reset, so both sides must leave reset in
-the same ``clk`` cycle. The block releases ``rst_n`` through a two-stage
-synchronizer on ``clk``, and the sequencers must do the same. The chip must
-release ``rst_n`` synchronously to ``clk``, reaching the block and its
-sequencers within one period. Two two-stage synchronizers that sample an
-asynchronous release can come out a cycle apart, and the side that comes out
-later misses the other's first credit pulse for good.
+Each copy's ``rst_n`` is shared with its four channel sequencers, which
+release it through synchronizers of their own. Two such synchronizers can
+come out of reset a cycle apart, and the credits of both channels are built
+to allow it. The block grants its data credits only once its configuration
+has come back from the ring, many cycles after its release, so a sequencer
+that comes out a cycle later still sees every pulse. In the other direction a
+sequencer must wait 4 cycles after its own release before its first
+``cmd_credit`` pulse, because the block ignores the pin while it is still in
+reset.
 
 A core reset alone clears all traffic of the copy. The configuration then
 comes back from the ring without help from software. A ring reset alone
-leaves the core and its traffic running. After memory BIST the core stays in
-reset until the next ``rst_n`` pulse, which the sequencers share, so the
-credits of both sides start again together.
+leaves the core and its traffic running, and the ring registers keep the
+values in use. After memory BIST the core stays in reset until the next
+``rst_n`` pulse, which the sequencers share, so the credits of both sides
+start again together.
 
 Channel sequencers
 ------------------
@@ -108,19 +114,24 @@ The block has one command channel and one data channel for its four flash
 channels, and the sequencers share them. They must keep to the following:
 
 * Command credits are 0 after the core reset. A sequencer grants them by
-  pulses on ``cmd_credit`` and holds at most 63 outstanding. With single-line
-  groups the command channel carries a word in each cycle at the full line
-  rate, so the credits granted must cover the sequencers' own loop from a
-  command word to its returned credit.
-* ``READ_TIME`` counts from the last page read word leaving the block. A
-  column read can therefore reach a die whose array read has not finished,
-  and the sequencer must hold it until the die is ready.
+  pulses on ``cmd_credit``, from 4 cycles after its reset ends, and holds at
+  most 63 outstanding. With single-line groups the command channel carries a
+  word in each cycle at the full line rate, so the credits granted must cover
+  the sequencers' own loop from a command word to its returned credit.
+* ``READ_TIME`` counts from the block's handover of the last page read word,
+  not from the start of the array read. A column read can therefore reach a
+  die whose array read has not finished, and the sequencer must hold it until
+  the die is ready.
 * The block grants eight data credits after the core reset and one for each
-  beat that leaves its input buffer. A beat is sent only with a credit, and
-  at most four cycles after the credit pulse that it uses. The input buffer
-  covers up to six, which leaves two cycles of margin.
-* The two beats of a line come in order, beat 0 then beat 1, with no beat of
-  another transfer between them.
+  beat that reaches its input register, stray beats included. A beat is sent
+  only with a credit. If the sequencer samples a credit pulse at edge ``t``,
+  the block must sample the beat that uses it at edge ``t + 4`` or earlier.
+  The block keeps one beat a cycle up to ``t + 5``, which is one cycle of
+  margin.
+* The two beats of a line come in order, beat 0 then beat 1, on consecutive
+  beats of the data channel with no beat of another transfer between them.
+  The return path takes the beat number from its buffer slot and relies on
+  this.
 * To keep one line per two cycles with 128 transfer ids, a line must come
   back within about 245 cycles (300 ns) of its column read on average.
 
@@ -133,7 +144,9 @@ ring master from 0, node ``k`` takes a frame sent with a hop count of ``k``.
 The four copies need no strap pins and are told apart only by where they sit
 in the chain. Each node forwards a word one ring cycle after it arrives, so a
 node adds one ring cycle to the ring's latency. The hop count has six bits,
-which allows 64 nodes after the master.
+which allows 64 nodes after the master. After ``ring_rst_n`` rises, the first
+frame that a node takes is the one whose header it samples at the third
+``ring_clk`` edge or later.
 
 Test access
 -----------
@@ -146,13 +159,16 @@ Ports                                  Use
 ``scan_in[14:0]``, ``scan_out[14:0]``  chains 0 to 14, on ``clk``
 ``scan_in[15]``, ``scan_out[15]``      chain 15, on ``ring_clk``
 ``mbist_start``                        a rising edge starts BIST, held high 4 cycles
-``mbist_done``, ``mbist_fail[9:0]``    results, held until the next start
+``mbist_done``, ``mbist_fail[9:0]``    results, held until the next start or ``rst_n``
 =====================================  =================================================
 
 Both clocks shift at 100 MHz. ``test_mode`` and ``scan_en`` are static in
 each mode and 0 in functional use. BIST runs at the full core clock with
-``test_mode`` low and ends within 20,000 cycles. Its results can also be read
-over the ring (``STATUS`` and ``MBIST_FAIL``).
+``test_mode`` low. It holds the functional logic in reset from its start and
+ends 4,484 cycles after the first edge that samples ``mbist_start`` high,
+inside the 20,000 that the interface allows. Its results can also be read over
+the ring (``STATUS`` and ``MBIST_FAIL``), and they must be read before the
+``rst_n`` pulse that ends the hold, since that pulse clears them.
 
 Hand-off views
 --------------

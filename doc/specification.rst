@@ -4,190 +4,599 @@ Line scheduler specification
 The line scheduler sits between the host-side cache and the flash channel
 sequencers of a CXL memory-semantic SSD controller. It takes line misses,
 groups them by die, plane and page, sends multi-plane page reads and column
-reads to the sequencers, and returns each line with the tag of its request.
-The controller holds four copies of the block, and each copy serves four
-flash channels of eight dies. The block is ``line_scheduler`` in ASAP7 at
-800 MHz, with about 48,000 cells and ten SRAM macros.
+reads to the sequencers, and returns each line with the tag of its request. The
+controller holds four copies of the block, each serving four flash channels.
+The block is ``line_scheduler`` in ASAP7 at 800 MHz, with ten SRAM macros.
 
-The design is flat. At this size one sign-off run covers the whole block, and
-the return path crosses the full width of the die anyway, so a partition
-would only add a budget on the widest bus. What is seen at the pins and
-through the register ring is fixed in *Line scheduler interface*. This page
-explains how the block meets it and derives the sizes behind it.
+The design is flat. One sign-off run covers the whole block, and the return
+path crosses the full width of the die anyway, so a partition would only add a
+budget on the widest bus. What is seen at the pins and through the register
+ring is fixed in *Line scheduler interface*. This page explains how the block
+meets it and derives the sizes behind it.
 
 Size and NUM_DIES
 -----------------
 
-``NUM_DIES`` is 32 because each copy serves four channels of eight dies. Die
-``d`` is on channel ``d mod 4``, so the parameter must be a multiple of four.
-The number of dies moves the size more than anything else. The die tracker
-keeps about 170 flops per die (state, array-read timer, four plane queues and
-the joined groups), about 5,400 at 32 dies, and the picker's tree grows with
-it. Trial synthesis may use 24 to 48 dies to land near 48,000 cells, but the
-product needs 32. The limits' ceiling of 96,000 cells is only a guard against
-runaway synthesis.
+The number of dies moves the size more than anything else. The plan asked for
+32 dies and about 48,000 cells. Trial synthesis of the whole RTL gave:
 
-Floorplan
+==========  ======  ===========  ===================
+NUM_DIES    Cells   Flops        Cell area (um2)
+==========  ======  ===========  ===================
+32          68,027  19,635       10,926
+28          65,032  18,641       10,351
+24          60,944  17,647       9,724
+==========  ======  ===========  ===================
+
+Each die costs about 1,000 cells. The die tracker holds about 297 flops per
+die, against the 170 planned, because the per-group queue links with their
+valid and overdue bits and the joined groups of each die sit in flops.
+``NUM_DIES`` is therefore 24, the allowed value (24 to 48, a multiple of four)
+nearest the target. Die ``d`` is on channel ``d mod 4``, so each copy serves
+six dies on each of its four channels. The RTL changes since the trial bring
+the count at 24 dies to about 60,300 cells, and the size target of about 48,000
+cells stays open.
+
+Operation
 ---------
 
-Outline
+A request passes ingress and the group table in five stages, which merge it
+into the open group of its die-plane or open a new one. The die tracker keeps
+one queue of groups per die-plane. A scanner visits one die a cycle and
+registers the die's best eligible queue as its candidate. The issue picker
+ranks the candidates of idle dies, reads the head rows of the picked die's
+plane queues, joins the planes whose rows match and sends one page read word
+per joined plane. ``READ_TIME`` cycles later the die is ready. The column
+sequencer then takes the ready dies in deadline order, sends the critical line
+of each joined group first and walks each group's list in the MSHR file, one
+column read a cycle. Each column read takes a transfer id.
+
+Data beats pick up the tag of their transfer id and either bypass to the
+completion pins or pass through the 256-beat FIFO.
+
+Request pipeline
+~~~~~~~~~~~~~~~~
+
+A request is offered and accepted in its ``in`` cycle and then moves one stage
+a cycle:
+
+============  ==========================================================
+Stage         Work
+============  ==========================================================
+I             Pin register. The address map, range check and deadline
+              window run on it.
+L             Ingress output register. The die-plane's open-group pointer
+              (flops) is read and, unless a forward will apply, the group
+              record read is issued.
+C             Die, plane and row are compared against the record or the
+              forward, and merge or open is decided. The request's slack
+              and the old record's slacks are computed.
+U             The group record (all 128 bits) and at most one MSHR entry
+              are written, and the pointer is set on an open.
+W             The registered queue event goes to the die tracker. The
+              record and slacks stay here for the forward.
+============  ==========================================================
+
+Here is a burst of three requests to one page:
+
+::
+
+    cycle        1     2     3     4     5     6     7
+    request P    in    I     L     C     U     W
+    request Q          in    I     L     C     U     W
+    request R                in    I     L     C     U
+
+P opens group ``g`` in U in cycle 5. Q is in C in cycle 5 while P is in U, so Q
+takes P's group. R is in C in cycle 6 with Q in U and P in W, and takes Q's. A
+request in C uses the first of these whose die-plane equals its own:
+
+1. the request in U (the youngest), whose group is only known at the end of U,
+   so the follower finds it in W one cycle later, in its own U
+2. the request in W, with the record and slacks that it left
+3. the pointer read in L and the record from the macro
+
+Both forwards are needed because a request read the pointer in L while the two
+requests ahead of it were in C and U and neither had written yet. L compares
+its die-plane with the requests in C and U and, if either matches, reads no
+group word, which also keeps it off the word that U writes in that cycle. With
+a forward, C compares the row only. With the macro's record it compares die,
+plane and row, because a freed group can be reused for another die-plane.
+
+A group is open only while its die-plane's pointer names it. The pointer is
+cleared when the picker dequeues the group. C records whether the target was
+dequeued in the cycle before or in C's own cycle, and for a follower whether
+the target of the request in U is dequeued in that cycle. U then merges only if
+no such dequeue hit the target, and otherwise opens a new group. A follower of
+a request that opened takes that new group, so a stream that loses a race opens
+exactly one more group (CEX-P2). A merge in the same cycle as the dequeue is
+safe, because the sequencer reads the record only after the array read. When U
+opens a group in the cycle that a dequeue clears the die-plane's pointer, the
+open wins, and a clear whose group no longer matches the pointer is ignored
+(CEX-P6). Requests that alternate between two rows of one die-plane open a
+group each, since a die-plane has one open group at a time.
+
+Units
+-----
+
+ingress
 ~~~~~~~
 
-The outline comes from a 54% starting utilization:
+Ingress is stage I and the output register of stage L. The pin register takes
+the line address, tag and deadline, together with ``now`` as sampled at the
+accept edge. The address map cuts the plane and die fields out at the shift
+``S`` (interface, section Requests). The row is the page address shifted right
+by ``2 + DIE_BITS``, with its low ``S - 8`` bits taken unshifted through a
+mask, so only the mask depends on ``S``. The row is 25 bits at 24 and 32 dies
+and 24 bits at 48.
 
-=====================================================  ===========
-Item                                                   Area (um2)
-=====================================================  ===========
-4 x ``fakeregfile_128x64``, 8.36 x 33.6 um             1,124
-2 x ``fakeram_256x64``, 16.72 x 42.0 um                1,404
-4 x ``fakeram7_64x256``, 33.25 x 46.8 um               6,224
-Macros                                                 8,752
-Standard cells, about 48,000 (estimate)                8,000
-Total                                                  16,752
-Outline at 54%                                         31,022
-=====================================================  ===========
+The output register feeds either the group table (in range) or the return
+path's error input (out of range). A skid register catches the request in
+flight when the output stalls. ``req_ready`` is a flop, high when the skid
+register will be empty, the configuration is valid and the group table reports
+space, so it drops one cycle after a stall begins. The lookup stalls only when
+the group table yields, and the error output stalls while the return path still
+holds the previous error completion.
 
-At a width of twice the height this gives 249 x 124.5 um, which we round to
-250 x 125 um (31,250 um2, 53.6%). The cell area is taken from the trial
-synthesis at RTL freeze, so the outline may still move by a few microns.
+group_table
+~~~~~~~~~~~
 
-The requirements ask for a rectangle about twice as wide as tall, for die
-cost. The shape also suits the data flow, which runs west to east between the
-host cache and the sequencers. Each half of the height (62.5 um) takes one
-row of macros with its logic, and the 50 um bump array fits five columns and
-three rows on it. The 54% leaves room for the swap to scan flops (about
-1,000 um2 on an estimated 14,000 flops, at 0.36 um2 for
-``SDFHx1_ASAP7_75t_R`` against 0.29 um2), the hold buffers and the clock
-tree.
+The group table runs stages L, C, U and W and holds the open-group pointers,
+one per die-plane, in flops behind a clock gate each. A record sits in bank
+``group[0]`` at word ``group[7:1]``, low half in one register file and high
+half in the other:
 
-Lanes
-~~~~~
+==========  =================  ==================================================
+Bits        Field              Content
+==========  =================  ==================================================
+24:0        row                Page row
+30:25       die
+32:31       plane
+44:33       group deadline     Deadline of the request with the least slack,
+                               ties to the earlier
+53:45       list head          First MSHR entry of the list, valid when the
+                               entry count is above 1
+63:54       entry count        Requests in the group, the critical one included
+72:64       critical entry     MSHR index reserved by the critical request
+84:73       critical deadline
+92:85       critical column
+104:93      critical tag
+127:105     zero
+==========  =================  ==================================================
 
-The north half is the request lane and the south half the return lane::
+The critical request is the one with the least slack, clamped at zero, and a
+tie keeps the earlier one. Its column, tag and deadline live in the record, so
+the list never holds it. An open writes no MSHR entry. The request takes an
+entry index, which becomes the critical entry, and only the record is written.
+A merge writes exactly one entry, prepended to the list (its next pointer is
+the old list head):
 
-    north edge: ring and test pins, clk and resets at the centre
-    +------+---------+----------------+-------+---------+--------------+------+
-    | req  | ingress | group table x4 | (clk) | MSHR x2 | die tracker, | cmd  |
-    | pins |         |                |       |         | picker       | pins |
-    |      +---------+----------------+-------+---------+--------------+      |
-    |      |   column sequencer, command port                          |      |
-    |      +---------+----------------------------------+--------------+      |
-    | cpl  | cpl out | return buffer x4 (south edge)    | input stage, | data |
-    | pins | stage   |                                  | tag table    | pins |
-    +------+---------+----------------------------------+--------------+------+
+* the new request, when the old critical request keeps its place
+* the old critical request, rebuilt from the record into its own reserved
+  index, when the new request takes the critical place
 
-Requests run east along the north lane and leave as commands. Channel data
-runs west along the south lane, past the buffer macros, and leaves as
-completions. The column sequencer and the command port fill the rows between
-the lanes.
+Admission works at the pins. Every request accepted there reserves one entry
+and one group until it reaches U or leaves ingress as an error, because ingress
+holds up to three requests (pin, skid and output registers) that the lookup has
+not seen. ``req_ready`` is set for the next cycle only while the free entries
+and the free groups, less the reserved count and this cycle's acceptance, are
+each at least one. The free counts are registered and lag a free by a cycle but
+never a use. Every request in the pipeline then has its entry and group, so the
+lookup has no resource stall, and a 256-request burst that opens a group per
+request still fills the table at one a cycle (CEX-P1).
 
-Macro placement and orientation
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Free groups come from a 256-bit free map through a lowest-set-bit search, a
+candidate register and two ready groups, and U opens with the first ready
+group. The late open in U therefore never reaches the map.
 
-Each macro has all its signal pins on M4 along one vertical side, which is
-the west side in R0. We place the macros in facing pairs. The west macro of a
-pair is mirrored (MY), which puts its pins on its east side, and the east
-macro stays in R0, so both pin sides face one channel.
+The two banks are shared by four readers. Per bank the order is the lookup,
+then the picker (one request per bank), then the sequencer, then the sweep. A
+picker or sequencer read that is refused a second time makes the lookup yield
+in the next cycle, so a picker read waits at most two cycles, and a sequencer
+read too unless the picker takes that bank. The sweep makes the lookup yield
+after waiting three. A read of U's merge target takes the record that U leaves
+in the word and uses no bank. No reader ever reads the word that U writes in
+that cycle (an assertion checks it), because the macro's read of such a word is
+undefined (CEX-P3, CEX-P4).
 
-The group table (two pairs) and the MSHR pair are flush with the north edge,
-with their channels opening south towards the lookup logic. The group table
-sits west of the centre and the MSHR east of it, which leaves the middle of
-the north edge free for the clock and reset pins. The return buffer (two
-pairs) is flush with the south edge, between the output stage in the west
-and the input stage in the east.
-
-Each macro has a halo, and each channel must hold the escape of both macros'
-pins and the hold buffers on their inputs (about 50 ps on each input at both
-corners). The buffer macros set the width, with 523 pins along each 46.8 um
-edge. The macros block M1 to M4 only, so wires can leave a channel on M5 to
-M7 over them. The widths are set in the floorplan script and held by the
-floorplan check. Their derivation will be added with the first routed run.
-
-Pins
-~~~~
-
-=====  ===========  ================================================  =====
-Edge   Part         Ports                                             Pins
-=====  ===========  ================================================  =====
-west   north half   ``req_*``                                         66
-west   south half   ``cpl_*``                                         272
-east   north half   ``cmd_*``                                         66
-east   south half   ``data_*``                                        267
-north  centre       ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``  4
-north  either side  ``ring_*`` (34) and the test ports (46)           80
-=====  ===========  ================================================  =====
-
-Pins sit on M4 on the west and east edges and on M5 on the north edge. The
-densest stretch is ``cpl_*``, at 230 nm per pin, which is about five M4
-tracks. Signals route on M1 to M7, and M8 and M9 carry power only.
-
-Power grid
-----------
-
-The grid uses M1 and M2 rails under the cell rows, M5 and M6 straps over the
-logic, and M7, M8 and M9 straps up to the bumps. VDD and VSS bumps alternate
-in a checkerboard on a 50 um array centred on the outline, with a VDD bump at
-the centre (125, 62.5). The bumps are the grid's only feed. Each is modelled
-as feed points on the M9 straps under a 16 um square pad.
-
-============  =====  =====  =====  =====  =====
-Row y (um)    x 25   x 75   x 125  x 175  x 225
-============  =====  =====  =====  =====  =====
-112.5         VSS    VDD    VSS    VDD    VSS
-62.5          VDD    VSS    VDD    VSS    VDD
-12.5          VSS    VDD    VSS    VDD    VSS
-============  =====  =====  =====  =====  =====
-
-That is 15 bumps, seven VDD and eight VSS, and no point of the outline is more
-than 67 um from a VDD bump. An array started at (25, 25) would give rows at 25
-and 75 um only, ten bumps, corners 90 um from the nearest VDD bump and about
-twice the drop.
-
-IR budget
+mshr_file
 ~~~~~~~~~
 
-The limit is 3% per rail at 1.25 times the peak workload's power. Static drop
-is linear in current, so at the workload's power, which is what sign-off
-computes, the bar is 3% / 1.25 = 2.4%, or 16.8 mV at the typical corner's
-0.7 V. We size the grid for 2.0% at that power, which keeps 0.4 points for
-the estimated macro power and the workload's activity.
+The MSHR file holds 512 entries of 64 bits, entries 0 to 255 in one
+``fakeram_256x64`` and 256 to 511 in the other (index bit 8):
 
-Sign-off takes each macro's power from its Liberty and adds the limits'
-``macro_mw`` on top. The Liberty charges 1.345 pJ on each clock edge, which
-is 2.15 mW per clock pin at 800 MHz, plus 0.013 pJ per data pin toggle. The
-requirements count 2, 2.5 and 3.5 mW per macro, so ``macro_mw`` is that
-figure less the Liberty's clock power, and at least zero:
+=======  ==============  ========================================
+Bits     Field           Content
+=======  ==============  ========================================
+7:0      column          Line within the page
+19:8     tag
+31:20    deadline        Written, not read by the walk
+40:32    next            Next entry of the list
+41       next valid
+63:42    zero
+=======  ==============  ========================================
 
-======================  =====  ========  ==========  ============  ========  =======
-Macro                   Count  Required  Clock pins  Liberty (mW)  macro_mw  Counted
-======================  =====  ========  ==========  ============  ========  =======
-``fakeregfile_128x64``  4      2.0       2           4.30          0         17.2
-``fakeram_256x64``      2      2.5       1           2.15          0.35      5.0
-``fakeram7_64x256``     4      3.5       1           2.15          1.35      14.0
-Total                   10     27.0                                          36.2
-======================  =====  ========  ==========  ============  ========  =======
+Each bank keeps a 256-bit free map, a candidate register and two ready entries,
+refilled one a cycle, so U can take an entry in every cycle. The bank
+alternates while both banks have a ready entry. Entry writes are registered and
+go to their bank in a cycle when the walk does not read it. A write that meets
+the walk waits in a slot of that bank. The walk yields for one cycle to a slot
+that has already waited a cycle, or when a second write for that bank arrives,
+and then reads the same address again. Yields are rare, about two in 10,000
+cycles of the workload. An assertion checks that the walk never reads an entry
+whose write is still waiting.
 
-The register file's two clock pins already exceed 2 mW, so it gets nothing
-added. Macro clock pins are not gated, so their clock power is charged in each
-cycle. Adding the full figures on top of the Liberty would count the clock
-power twice, about 57 mW of macros instead of 36. The counted figures leave
-out the data pin energy, which the workload's activity adds. Our estimate for
-the block is 100 to 130 mW in 0.031 mm2, about 3.5 W/mm2. Macro figures rest
-on typical-only abstracts and are estimates.
+die_tracker
+~~~~~~~~~~~
+
+The die tracker holds the time base ``now``, the plane queues, the sweep, the
+scanner and each die's state.
+
+The queues have no tail pointer. The queue event of an open carries the group
+that the pointer named before, which is the queue's tail, and the new group is
+linked behind it. Per die-plane and per group the tracker keeps:
+
+==================  =====================================================
+State               Content
+==================  =====================================================
+head                First group, behind a clock gate per queue
+nonempty
+multiple            More than one group, so the head is closed
+least deadline      Deadline of the most urgent group, behind a clock
+                    gate per queue
+overdue             Sticky, set when the least slack reaches zero
+rebuild pending     The least deadline must be found again
+link, link valid    Per group, the next group of its queue
+overdue bit         Per group, sticky
+==================  =====================================================
+
+Events update the least deadline in two stages, with a forward of a write to
+the same queue in the cycle before. A request that was late on arrival makes
+its group and its queue overdue at once. A dequeue takes two stages. The first
+reads the group's link (with a forward of a link written in that cycle), and
+the second changes the queue. When the only group of a queue leaves in the
+cycle that a new group is enqueued, the new group becomes the head (CEX-P5).
+The new head's ``multiple`` flag is set a cycle after the dequeue, which can
+only delay the issue of a die that is busy anyway. A dequeue marks the queue
+for a rebuild unless it emptied it.
+
+The sweep walks one queue at a time through the group table. Pending rebuilds
+and a round robin over all queues take turns, and with no rebuild pending every
+start is a round-robin one. A walk reads the group deadline of each group from
+the head to the tail, one a cycle, and takes their minimum, with events of the
+same queue folded in. It writes the minimum and the queue's overdue flag in the
+cycle after the last group's data arrives. A dequeue of the queue aborts the
+walk or cancels the write, and a more urgent event in that cycle wins over it.
+The sweep gives way to a dequeue on the link read port. It also sets the
+overdue bit of every group whose slack it finds at zero or below, and a group
+whose bit is set but whose slack reads positive is over 2048 ticks late and is
+pinned to -2048.
+
+The scanner visits one die a cycle in three stages (copy, slack, scan) and
+registers the die's candidate and its service key. A queue is eligible when it
+is nonempty and its head is closed (``multiple``), its least slack is at most
+``ISSUE_MARGIN`` or negative, or resources are low (fewer than ``LOW_ENTRIES``
+free entries or ``LOW_GROUPS`` free groups, registered). The candidate is the
+eligible queue with the least slack, saturating at -2048, ties to the lower
+plane. A queue written in the cycle of its copy or in the next one is left for
+the next visit, so the stale copy is never used. The scanner also sets a
+queue's overdue flag when it finds the least slack at zero or below. A stored
+candidate stands only while its queue is nonempty.
+
+Each die runs through these states:
+
+========  ==============================================================
+State     Left when
+========  ==============================================================
+IDLE      The picker picks the die
+ISSUE     The command port has taken the last page read word (to READY
+          at once if ``READ_TIME`` is 0)
+READING   ``READ_TIME`` cycles have passed. READY is seen READ_TIME + 2
+          cycles after the handshake of the last page read word. The
+          timer does not see the sequencer's array read, so a column
+          read can reach a die whose array read still runs, and the
+          sequencer must hold it (CEX-M2).
+READY     The column sequencer takes the die
+SERVING   The command port has taken the die's last column read word
+========  ==============================================================
+
+The ready time is computed once into a register from a copy of the cycle count,
+and each reading die compares it with the count. At a pick the die keeps the
+deadline of its candidate as its service deadline, and the scanner refreshes
+the service key (its slack, pinned as above) on each visit.
+
+issue_picker
+~~~~~~~~~~~~
+
+The picker ranks the candidates of idle dies in a pipelined tree, described
+under Sizes and margins. Every tree stage drops a candidate whose die is no
+longer idle, and a pick ends a die's idle state, so the winner is idle unless
+it was picked in the cycle before. The pick is masked in that case, so no die
+is picked twice (CEX-P8). A pick also needs the read stage free or handing over
+in that cycle.
+
+The read stage reads the head row of every nonempty plane of the die, up to one
+read per bank a cycle. Rows are joined from registers only, which costs a cycle
+per pick and keeps the macro's read data out of the join. A plane joins when it
+is the lead plane (the candidate's) or when ``((row ^ lead_row) &
+PLANE_MASK[24:0]) == 0``. The other planes stay queued.
+
+The send stage puts out one page read word per joined plane, in increasing
+plane order, with the last-word bit on the highest. Each group is dequeued in
+the cycle after its word is loaded, and the dequeue clears the group's
+open-group pointer, for joined groups as for the lead (CEX-P7). The die tracker
+records each dequeued group as joined to the die.
+
+column_sequencer
+~~~~~~~~~~~~~~~~
+
+The sequencer ranks ready dies by their service key in a tree like the
+picker's. The fetch stage reads the records of the chosen die's joined groups,
+one a cycle, while the serve stage works on the previous die.
+
+For each die the serve stage sends:
+
+1. the critical line of every joined group, in plane order, from the record
+2. each group's list, in plane order, one entry a cycle, newest entry first,
+   since merges prepend
+
+The first list read goes out while the critical words leave, and a list end
+reads the head of the next list in the same cycle. The read data of an entry
+gives the next read address in that cycle. An entry that cannot be queued at
+once is held in flops, because its macro may be written in the next cycle. A
+die then costs one cycle per line and one cycle between dies.
+
+Words go into a two-word output queue, and each leaves with a transfer id to
+the command port, the tag being written into the tag table. An entry is freed
+as its word is queued, and a group with its last word (its critical word if it
+has no list). The die becomes idle once its last word has been taken. In steady
+state the sequencer waits only for transfer ids.
+
+command_port
+~~~~~~~~~~~~
+
+Page and column words each wait in a one-word register, and the port moves one
+a cycle into the output register while it holds a credit. When both wait it
+alternates between them, except that once a page word without the last-word bit
+has gone, only page words go until the last one, so a multi-plane read is
+consecutive on ``cmd_data``. The credit count starts at 0, rises by one for
+each ``cmd_credit`` pulse (registered first) and never goes above 63. The ready
+signals depend only on the port's own flops.
+
+return_path
+~~~~~~~~~~~
+
+With the FIFO empty and the completion queue free, a beat takes four edges from
+the data pins to the host (edge ``t`` samples it on ``data_*``):
+
+=====  ======================  =======================================================
+Edge   Register                Work in the cycle that follows
+=====  ======================  =======================================================
+t      Input, east pins        Outstanding check of the transfer id
+t+1    Commit, east            Bypass or FIFO write, tag-table read by transfer id
+t+2    Completion queue        Two beats, mid-die, the wire to the west edge
+t+3    Output, west pins       The beat is on ``cpl_*``, with a skid register behind
+t+4                            The host samples it
+=====  ======================  =======================================================
+
+No register may be added on the bypass path, since the interface states four. A
+beat bypasses only if the FIFO is empty, no FIFO read is in flight, the queue
+has room and no error completion holds the queue. Otherwise it is written to
+the FIFO, beat ``n`` into macro ``n mod 4`` at row ``n / 4``. A write never
+stalls. A read waits a cycle when it meets a write to the same macro. A beat
+through the FIFO is read in the cycle after its write at the earliest and
+reaches the host two edges later than a bypassed beat.
+
+Every accepted beat advances the write pointer, also when it bypasses, so the
+two beats of a line share one line record (transfer id and two error bits) in
+an aligned pair of slots. The beat number is taken from the slot's parity. This
+relies on the channel's rule that beat 0 and beat 1 of a transfer come back to
+back (CEX-M4). ``cpl_ready`` gates only the enables of the output and skid
+registers, so nothing upstream of the completion queue waits on it, and a full
+queue sends beats into the FIFO.
+
+A transfer id is outstanding from its column read until its beat 1 passes the
+input register. A beat whose id is not outstanding is dropped with no
+completion, counts in ``STRAY_BEATS`` (saturating) and still returns its credit
+(CEX-M3). The check uses the id's state on arrival, because the id can be
+reissued while a stray beat waits behind others. An id goes back to the free
+pool one cycle after beat 1 of its line has left on ``cpl_*``. The pool finds
+the lowest free id in two levels and keeps two ready, so a column read can take
+one every cycle.
+
+Error completions from ingress wait in a one-entry register and enter the queue
+only between lines (CEX-M1), two beats with ``cpl_error``, zero data and the
+request's tag. When data lines and error completions both wait they alternate.
+
+Eight data credits are owed after the core reset and are paid one a cycle once
+the configuration is valid, then one for each beat that passes the input
+register. The first credits wait for the configuration, which arrives many
+cycles after the reset ends, so a sequencer whose reset synchronizer releases a
+cycle later than the block's still sees every pulse.
+
+ring_node and config_sync
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node has a single output register, so a word spends one ``ring_clk``
+cycle in each node. The data word of a frame is the valid word in the cycle
+right after a valid header. Read-only registers and ``STATUS`` come from the
+status copy that ``config_sync`` keeps on the ring side.
+
+``config_sync`` moves the configuration to ``clk`` and the status back in two
+four-phase request and acknowledge channels, with five ``sync_cell`` instances
+(both requests, both acknowledges and the core's configuration-valid flag). The
+ring sender waits in IDLE until a register has been written (a pending flag) or
+it sees the core's copy invalid, loads its data, raises the request in ARM,
+drops it in REQUEST once the acknowledge is seen, and waits in RELEASE for the
+acknowledge to fall. The data is held from one cycle before the request rises
+until the acknowledge has fallen.
+
+The core takes the configuration on the synchronized request and sets
+``config_values_valid``. A ring write during a transfer sets the pending flag
+and goes in the next one. The core's sender runs continuously with its status
+and its copy of the configuration. The forward data has no reset, so a ring
+reset can never change it while the core is taking it in. In simulation of the
+RTL a ring write reached the core within 7 ring cycles (the interface allows
+16) and ``config_values_valid`` rose at most 13 ring cycles after a core reset
+(64 allowed). The status period is 6 ring cycles, so the ring's copy is at most
+about 9 ring cycles old, an estimate.
+
+mbist_controller
+~~~~~~~~~~~~~~~~
+
+BIST runs March C- with solid backgrounds, one operation a cycle, which is ten
+operations per word (up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1,
+w0), up(r0)). The macros of one type run together, in the order of the
+``mbist_fail`` table, first the four register files (128 words), then the two
+MSHR SRAMs (256) and the four buffer SRAMs (64). That is 10 x (128 + 256 + 64)
+= 4,480 operation cycles, and ``mbist_done`` rises 4,484 cycles after the first
+edge that samples ``mbist_start`` high, well inside the 20,000 allowed.
+Commands are registered before they reach the wrappers, and each wrapper
+compares a read in the cycle after it into a sticky fail bit.
+
+``bist_select`` is high only while a run is active. The hold on the functional
+logic stays until ``rst_n``, which also clears ``mbist_done`` and
+``mbist_fail``. A start held high through a reset does not start a run.
+
+Wrappers
+~~~~~~~~
+
+Each macro, clock gate and synchronizer sits behind a wrapper.
+``regfile_128x64_wrapper``, ``sram_256x64_wrapper`` and ``sram_64x256_wrapper``
+hold each macro with its BIST multiplexer and read compare. ``clock_gate``
+holds ``ICGx1_ASAP7_75t_R`` with its enable forced during reset, ``sync_cell``
+is a two-stage synchronizer, and ``reset_sync`` asserts at once, releases after
+two clocks and is bypassed in test mode. The macros' simulation models return
+corrupted data where a macro leaves a read undefined, so a design that relies
+on such a read fails in simulation. Macro clock pins are not gated, and
+``ce_in`` (``ren_in`` and ``wen_in`` on the register file) qualifies each
+access.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+The request pipeline takes one request a cycle and resolves its hazards by
+forwarding, so it has no stall of its own. ``req_ready`` drops only in reset,
+while the configuration is invalid, when the reserved requests would leave no
+entry or group, for one cycle after each yield of the lookup, and while an
+error completion waits behind another. The burst figure of 1,000 requests per
+1,000 cycles leaves no room for a single yield. Into an idle block no group is
+eligible, so only the sweep competes with the lookup for a bank.
+
+A line leaves as two beats on the 256-bit completion channel, so the full line
+rate is one line per two cycles (500 per 1,000 cycles). That is also the goal,
+so the return path may not lose a slot in steady state. While ``cpl_ready``
+stays high the FIFO stays empty and beats bypass it. The sequencer can send a
+column read every cycle, twice the line rate.
+
+With single-line groups each line needs a page read word and a column read
+word. At one line per two cycles that is one command word a cycle, the full
+rate of the command channel. Groups of more lines leave free cycles on it.
+
+Credit loop
+~~~~~~~~~~~
+
+The plan's eight-beat input buffer holds no beats. Nothing behind the input
+register ever waits, since a FIFO write never stalls and every outstanding
+transfer id has its two beat slots in the FIFO (128 ids x 2 = 256 slots). The
+eight credits are backed by the input register and the FIFO. Eight stored beats
+would be about 2,100 flops with no function.
+
+The loop counts from the edge at which the block samples a beat:
+
+=========  =============================================================
+Edge       Event
+=========  =============================================================
+0          The block samples the beat into the input register
+1          The credit owed for it is counted
+2          The block drives the ``data_credit`` pulse
+3          The sequencer samples the pulse
+3 + L      The block samples the beat that the sequencer sent with it
+=========  =============================================================
+
+The loop is 3 + L cycles, where L is the sequencer's latency from sampling a
+credit to the block sampling the beat. Eight credits keep one beat a cycle
+while the loop is at most 8 cycles, so the largest L is 5. The interface allows
+the sequencers 4, a loop of 7, which leaves one cycle of margin.
+
+Transfer ids
+~~~~~~~~~~~~
+
+A transfer id is held from its column read until beat 1 of its line has left.
+By Little's law, 128 ids carry one line per two cycles while a line takes at
+most 128 / 0.5 = 256 cycles from column read to completion. The block's own
+part is under ten cycles (command port, four edges of return path, the second
+beat and the id's release), so the channels may take about 245 cycles (300 ns)
+on average. Each id reserves two FIFO slots, so a beat always has room, and
+``cpl_ready`` held low stops column reads by holding ids instead of losing
+beats.
+
+MSHR entries and groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry is held from acceptance until its word is queued by the sequencer. At
+one line per two cycles, 512 entries allow an average life of 1,024 cycles, and
+the array read falls inside that life. The line rate is therefore measured with
+``READ_TIME`` = 64. At the reset value of 40,000 cycles the file carries at
+most 512 / 40,000 lines a cycle, about 13 per 1,000 cycles.
+
+The 256 groups are about 2.7 per die-plane at 24 dies (96 die-planes), one open
+and the rest queued or being read. Below ``LOW_ENTRIES`` free entries or
+``LOW_GROUPS`` free groups every nonempty queue is eligible, which avoids a
+deadlock in which all groups wait for their deadlines while the tables stay
+full.
+
+Deadlines
+~~~~~~~~~
+
+The time base ``now`` is 12 bits, held by the die tracker, and ticks every
+``TICK_DIVIDER`` + 1 cycles (100 ns at the reset value, so it wraps after 409.6
+us). Arriving deadlines are read in the window that the interface states
+(section Deadlines and the time base). Stored as it is, a deadline 2048 to 3071
+ticks ahead would read as negative slack and take the overdue rank, hence the
+clamp. Back-pressure can hold a group more than 2048 ticks past its deadline,
+after which its slack wraps to positive. A deadline of 1000 still waiting at
+``now = 3049``, for example, reads as +2047. The sticky overdue flags hold the
+rank across the wrap. A queue's flag is set by the scanner within about one
+round of the dies, and a group's bit by the sweep, by an event, or at once for
+a request that arrives late. Overdue queues rank by slack, most negative first,
+and those pinned at -2048 rank among themselves by die number.
+
+A group's bit must be set before the group is 2048 ticks late, or a rebuild
+after a dequeue could take its wrapped slack as the queue's minimum. Without
+rebuilds, and with its reads granted, a sweep pass over 96 queues and 256
+groups takes at most 256 + 3 x 96 = 544 cycles, three cycles per queue and one
+per group. Rebuilds take every other turn and lengthen the pass. At the reset
+``TICK_DIVIDER`` of 79, 2048 ticks are 163,840 cycles, far beyond any pass. At
+``TICK_DIVIDER`` = 0 the margin rests on short rebuilds and has not been
+measured.
+
+Picker and sequencer trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scanner ranks a die's four planes in an all-pairs compare, which is one
+comparator and a wide AND deep, and registers the candidate. The trees over the
+dies use the same compare. The first stage ranks four dies at a time and is
+registered, and the second takes the rest in one registered stage (six-way at
+24 dies, eight-way at 32). Above 32 dies the tree has three stages (four-way,
+four-way and three-way at 48). The key is the 12-bit signed slack, and ties go
+to the lower die. A newly due group waits up to ``NUM_DIES`` + 4 cycles for the
+scanner's visit, one round more if its queue changed during the copy, and two
+more cycles in the tree. The service key can be as stale.
 
 Clocking
 --------
 
-``clk`` runs at 800 MHz and ``ring_clk`` at 100 MHz, asynchronous to it, and
-both shift at 100 MHz in scan (see Modes). The setup uncertainty is 35 ps on
-``clk`` and 300 ps on ``ring_clk``, and the hold uncertainty 10 ps on both.
-Setup is timed at SS, 0.63 V, 100 C with 5% OCV on cells and wires, and hold
-at SS and FF. The macros have a typical view only, so their delays are
-derated by 10% instead of 5%, which makes their clock-to-output 240 ps.
+``clk`` (800 MHz) and ``ring_clk`` (100 MHz) are asynchronous, and both shift
+at 100 MHz in scan. Setup is timed at SS, 0.63 V, 100 C with 5% OCV, and hold
+at SS and FF. The macros have a typical view only, so their delays are derated
+by 10% instead of 5%, which makes their clock-to-output 240 ps.
 
-Port budgets count from the mean clock arrival at the port registers, and
-each port is registered next to its pin. What the external delay leaves
-inside the block is:
+Port budgets count from the mean clock arrival at the port registers, and each
+port is registered next to its pin. What the external delay leaves inside the
+block is:
 
 ===========================  ==========  ================================
 Ports                        External    Left for pin to register
@@ -201,296 +610,107 @@ Test ports in func           500 ps      715 ps
 That is enough for a buffer and the wire to the pin but not for logic, so no
 port has logic between its pin and its register beyond the reset gate on the
 handshake outputs (see Resets). A path between registers has 1,215 ps less the
-derate, about 1.15 ns. The hard paths are fixed in RTL first. After the
-group-table read (240 ps) the compare, the 2:1 forward and the merge decision
-have roughly 850 ps. The MSHR walk has roughly 800 ps after the macro for the
-next-pointer mux, the macro select and the BIST mux. The others are the
-picker's tree, the read of the 128-entry tag table, and the 256-bit return
-path across the long axis.
+derate, about 1.15 ns. After the group-table read (240 ps) the compare, the
+forward and the merge decision have roughly 850 ps. The MSHR walk has roughly
+800 ps after the macro for the next-pointer multiplexer, the bank select and
+the BIST multiplexer. The others are the picker's trees, the dequeue into every
+queue of the die tracker (split over two stages), the read of the 128-entry tag
+table and the 256-bit return path across the long axis. At 24 dies synthesis's
+own report still shows the free-map searches (-33 and -13 ps) and the return
+path (-61 ps) short.
 
-Crossings between ``clk`` and ``ring_clk`` are request and acknowledge
-handshakes with the data held stable, passed through ``sync_cell``. Their
-data paths are bounded to one core period, which is shorter than the two
-synchronizer stages, so the data has settled before its request is seen.
-
-Units
------
-
-Where a unit's detail is not settled yet, the rule that it must meet is
-given, and the detail will be added with the RTL.
-
-ingress
-~~~~~~~
-
-Ingress holds the input register and a skid register, so ``req_ready`` can be
-registered. It applies the address map, checks the range, and reads the
-arriving deadline against ``now`` (see Deadlines). An out-of-range request is
-accepted, opens no group, and goes to the completion output as two error
-beats. The time base is one counter shared by ingress, the sweep and the
-picker, and which unit holds it is left to the RTL.
-
-group_table
-~~~~~~~~~~~
-
-The group table runs stages L, C and U of the request pipeline. A record of
-128 bits holds at least the group's die, plane and row, the head of its MSHR
-list, its critical entry and its least slack. The open-group pointers (one
-per die-plane) and the group state are flops.
-
-mshr_file
-~~~~~~~~~
-
-The MSHR file holds 512 entries (line offset, tag, deadline, next pointer)
-with the free map in flops. A merge prepends the new entry, whose next pointer
-is the old head, so an append needs no read-modify-write. The write in U must
-go to the macro that the walk does not read in that cycle. The walk's next
-address is known only late in the cycle before, so the allocator keeps a free
-entry ready in each macro. When the other macro has no free entry, the walk
-yields for one cycle.
-
-die_tracker
-~~~~~~~~~~~
-
-For each die the tracker keeps its state (idle, page read, array read,
-columns), the array-read timer, a queue of groups per plane (head, tail and
-links) and the groups joined into its current read. It owns the queues, so
-enqueue and dequeue meet in one place. When the only group of a plane queue
-is dequeued in the cycle that a new group is enqueued, the new group becomes
-the head. The timer starts when the last page read word of the read has left
-the block and runs for ``READ_TIME`` cycles.
-
-issue_picker
-~~~~~~~~~~~~
-
-A die is a candidate when it is idle and a plane queue head is eligible (due,
-overdue, closed, or resources low). The picker registers each die's minimum
-over its four planes, then takes the minimum over the dies in a pipelined
-tree. A die picked in flight is masked, and each candidate is qualified by
-its current idle state, so no die is picked twice. The lead plane is the most
-urgent one, and the heads of the other planes join when their rows equal the
-lead row in all bits that ``PLANE_MASK`` sets. The picker clears the
-open-group pointer of each group that it picks, in the cycle of the pick.
-
-column_sequencer
-~~~~~~~~~~~~~~~~
-
-The column sequencer takes ready dies in deadline order, at most one column
-read a cycle in total. For a die it sends the critical line of each joined
-group first, then walks each list, one entry a cycle, skipping the critical
-entries. The walk's read data gives the next read address in the same cycle,
-and an entry is freed once the walk has passed it. Each column read takes a
-transfer id and writes the request's tag into the tag table.
-
-command_port
-~~~~~~~~~~~~
-
-The command port merges page and column words onto ``cmd_*`` and counts the
-command credits. Once the first page read word of a multi-plane read has
-left, only the rest of that read may follow until its last word. With
-single-line groups the command channel is full at the full line rate (see
-Throughput), so the port must send a word in each cycle in which it holds a
-word and a credit.
-
-return_path
-~~~~~~~~~~~
-
-Beats enter at the east edge against eight data credits. Each either
-bypasses (FIFO empty and completion queue free) or goes through the 256-beat
-FIFO, and picks up its tag by transfer id on its way into a short completion
-queue in mid-die. The west output register has a skid register behind it, so
-nothing upstream waits on ``cpl_ready``. The completion output switches
-between return data and an error completion only between lines, so the two
-beats of a line stay together. A beat whose transfer id is not outstanding is
-dropped. The check uses the id's state when the beat arrives, because an id
-can be reissued while a stray beat waits behind others.
-
-ring_node and config_sync
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ring node passes frames on ``ring_clk``, takes those whose hop count is
-zero, and holds the ring registers. ``config_sync`` copies the whole
-configuration to ``clk`` in one handshake transfer and brings the core's
-status back the same way, with about 600 flops on each side. A ring write
-that arrives while a transfer is busy sets a pending flag and goes in the
-next one. One transfer, from request to acknowledge seen on the ring side,
-must take at most 8 ring cycles, so a write that waits behind one transfer
-still reaches the core within 16. The core keeps a configuration-valid flag,
-cleared by its reset, and holds ``req_ready`` low until a whole configuration
-has arrived after the reset.
-
-mbist_controller
-~~~~~~~~~~~~~~~~
-
-The BIST controller runs March C- (10 operations per word) on the ten macros
-at the core clock and holds the functional logic in reset from the start.
-Tested one after another, the macros take 4 x 1,280 + 2 x 2,560 + 4 x 640 =
-12,800 cycles, inside the 20,000 allowed, so the controller may group them as
-it likes. ``mbist_start`` is synchronized.
-
-Wrappers
-~~~~~~~~
-
-Each macro, clock gate and synchronizer sits behind a wrapper in ``rtl/``.
-``regfile_128x64_wrapper``, ``sram_256x64_wrapper`` and
-``sram_64x256_wrapper`` hold each macro with its BIST multiplexer and read
-compare. ``clock_gate`` holds ``ICGx1_ASAP7_75t_R`` with its enable forced
-during reset, ``sync_cell`` is a two-stage synchronizer, and ``reset_sync``
-asserts at once, releases after two clocks and is bypassed in test mode. The
-macros' simulation models return corrupted data where a macro leaves a
-read undefined, so a design that relies on such a read fails in simulation.
-
-Pipelines
----------
-
-Request pipeline
-~~~~~~~~~~~~~~~~
-
-A request takes four stages. In I it is registered and mapped. In L the
-die-plane's open-group pointer is read and, unless a forward will apply, the
-group-table read is issued. In C the die, plane and page are compared, a new
-group's index is allocated when they differ, and the merge or open is
-decided. In U the group record and the MSHR entry are written. One more
-register, U+1, keeps U's result for the forward. Here is a burst of three
-requests to one page, one a cycle:
-
-::
-
-    cycle        1     2     3     4     5     6
-    request P    I     L     C     U     U+1
-    request Q          I     L     C     U     U+1
-    request R                I     L     C     U
-
-P opens group ``g`` in cycle 3. Q is in C in cycle 4 while P is in U, so Q
-takes ``g`` and its page from the forward and merges. In cycle 5 R is in C
-with Q in U and P in U+1, and takes Q's copy. A request in C uses the first
-of these whose die-plane equals its own:
-
-1. the request in U (the youngest)
-2. the request in U+1
-3. the pointer read in L and the group word from the macro
-
-Both forwards are needed because a request in C read the pointer one cycle
-earlier, when the two requests ahead of it were in C and U and neither had
-written yet. The same forwards cover the macro's read of a word that U writes
-in the same cycle, which is undefined. L sees a forward coming by comparing
-its die-plane with the requests in C and U, and then reads no macro word,
-which leaves the bank free.
-
-A group is open only while its die-plane's pointer names it. The picker clears
-the pointer in the cycle that it picks the group, and U checks the pointer
-again before it merges. In the example, if ``g`` is picked in cycle 5, R
-reaches U in cycle 6, finds that the pointer no longer names ``g`` and opens a
-new group. U must be able to open a group without waiting, so a free index
-must be ready for it in that cycle. The request behind, which took ``g`` from
-the forward, should then join the new group (its die, plane and row are in
-U+1) rather than open a third, and how is still to be settled. A freed group
-can be reused for another die-plane, so C compares die and plane as well as
-the row.
-
-Return path
-~~~~~~~~~~~
-
-With the FIFO empty and the completion queue free, a beat takes four
-cycles from the east pins to the west pins:
-
-::
-
-    edge   t              t+1         t+2           t+3            t+4
-    reg    input          check       commit        completion     output
-           (east pins)    (east)      (east)        queue          (cpl_* pins)
-                                                    (mid-die)
-    work   outstanding    (spare)     bypass or     wire to the    skid register
-           check                      FIFO write,   west edge      behind it
-                                      tag read
-
-A beat that waits in the FIFO is read under the commit stage's control when
-its turn comes and enters the completion queue one cycle later. Work may move
-between these registers, but a register added on the bypass path would break
-the four cycles that the interface gives, one inside the limit of five.
-
-Memories
---------
-
-==================================  =====  ====================================
-Macro                               Count  Organisation
-==================================  =====  ====================================
-``fakeregfile_128x64`` (1R1W)       4      two banks of 128 groups, each a low
-                                           and a high 64-bit half
-``fakeram_256x64`` (1RW)            2      entries 0 to 255 and 256 to 511
-``fakeram7_64x256`` (1RW)           4      beat ``n`` of the FIFO in macro
-                                           ``n mod 4``, row ``n / 4``
-==================================  =====  ====================================
-
-In a cycle the group table serves the lookup read (none when forwarded) and
-U's write, each in one bank. Picker and sequencer reads take the other bank
-or wait at most two cycles, after which the lookup yields and ``req_ready``
-drops for a cycle. Sweep reads take a bank that nothing else uses in that
-cycle and do not make the lookup yield. The MSHR walk read and the allocation write,
-at most one each, go to different macros. The return buffer takes one write
-and one read on different macros, and a conflict stalls the read one cycle.
-
-Macro clock pins are not gated, and ``ce_in`` (``ren_in`` and ``wen_in`` on
-the register file) qualifies each access.
+The only crossings between ``clk`` and ``ring_clk`` are the handshakes of
+``config_sync``. Their data paths are bounded to one core period, shorter than
+the two synchronizer stages, so the data has settled before its request is
+seen.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-``reset_sync`` in its domain. The logic behind it resets synchronously, so all
-other flops can be scan flops. The handshake outputs (``req_ready``,
-``cpl_valid``, ``cmd_valid``, ``data_credit``, ``ring_out_valid``) are gated
-by the asynchronously asserted reset, so no port accepts or offers a transfer
-from the moment of assertion. ``clock_gate`` enables its clock during reset,
-so gated registers reset too.
+``reset_sync`` in its domain. The logic behind it resets synchronously, so
+every other flop can be a scan flop. The handshake outputs (``req_ready``,
+``cpl_valid``, ``cmd_valid``, ``data_credit``, ``ring_out_valid``) are gated by
+the asynchronously asserted reset, so no port accepts or offers a transfer from
+the moment of assertion. ``clock_gate`` enables its clock during reset, so
+gated registers reset too. A reset ends inside the block two edges of its own
+clock after the pin rises.
 
 ====================  ============================================================
 Reset                 Effect
 ====================  ============================================================
-``rst_n`` alone       Clears the core, which waits with ``req_ready`` low until
-                      the ring side has sent the configuration again
-``ring_rst_n`` alone  Clears the ring node and reloads the ring registers from
-                      the core's copy, and traffic goes on
-Both                  All registers take their reset values, sent to the core as
-                      after ``rst_n`` alone
-BIST                  Holds the core in reset until the next ``rst_n`` pulse
+``rst_n`` alone       Clears every core unit, the BIST results and the core's
+                      copy of the configuration. The ring side sees the copy
+                      invalid and sends its registers again. ``req_ready`` and
+                      the data credits wait for them.
+``ring_rst_n`` alone  Clears the ring node's frame state and both ring-side
+                      handshake ends. The ring registers and the status copy are
+                      kept, because the core still runs on those values. They are
+                      reloaded from the second status transfer after the reset,
+                      except fields written since. The core is untouched.
+Both                  The ring registers take their reset values, since they reset
+                      only while the core's copy is also invalid, and the core
+                      receives them.
+BIST                  Holds the functional logic in reset from the start until
+                      ``rst_n``. The status sender keeps running, so the results
+                      reach the ring.
 ====================  ============================================================
+
+The first status transfer after a ring reset may have been loaded before it,
+ahead of a late configuration capture in the core, so the restore uses the
+second. A write that had not reached the core when the ring reset asserted is
+then undone by the restore, so the ring and the core agree on the old value.
+
+A reset in each phase of the configuration transfer ends as follows:
+
+==============  ==============================================  ================================================
+Ring sender     ``rst_n``                                       ``ring_rst_n``
+==============  ==============================================  ================================================
+IDLE            The ring side sees the copy invalid and sends   No transfer was running, and the registers are
+                                                                kept
+ARM, REQUEST    If the request is still high when the core      The request falls. The core takes the held data
+                leaves reset, the core takes the held data.     if it saw the request, and the restore then
+                Otherwise the ring side resends.                returns the new value. Otherwise the restore
+                                                                returns the old one.
+RELEASE         The acknowledge falls with the reset, and the   The sender restarts in RELEASE and waits for the
+                ring side resends                               acknowledge to fall
+==============  ==============================================  ================================================
 
 Minimum length
 ~~~~~~~~~~~~~~
 
-Both resets have a minimum length of 4 ring cycles (40 ns, 32 core cycles).
-That covers the slowest logic that a reset must reach while it lasts:
+Both resets have a minimum length of 4 ring cycles (40 ns, 32 core cycles), set
+by the status and configuration crossings:
 
-==================================================  ==============
-What must see the reset                             Worst case
-==================================================  ==============
-Core logic and gated flops                          2 clk cycles
-Ring node and ring registers                        2 ring cycles
-Ring side of the crossings, for ``rst_n``           3 ring cycles
-Core side of the crossings, for ``ring_rst_n``      3 clk cycles
-==================================================  ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
 
-In its own domain a reset asserts at once, and the gates' enable and the
-synchronous reset take one edge each. The other domain sees it through a
-two-stage ``sync_cell`` and clears its side of the crossings one edge later.
-The third row sets the length. The first ring edge after ``rst_n`` falls may
-catch it in the synchronizer's aperture, so the first clean sample can come a
-cycle later, followed by the second stage and the clearing edge. The fourth
-ring cycle is margin for the uncertainty and the phase between the clocks. A
-shorter pulse could come and go unseen by the ring side, which would then not
-resend, and the core would wait for a configuration that does not come.
+   * - What must happen while the reset lasts
+     - Worst case
+   * - Core logic and gated flops reset (``rst_n``)
+     - 2 clk cycles
+   * - Ring node and ring-side handshake ends reset (``ring_rst_n``)
+     - 2 ring cycles
+   * - A status request cut off by ``rst_n`` can still be taken in by the ring
+       side after it falls, and the core reloads its status word as soon as its
+       reset ends
+     - 3 ring cycles
+   * - With both resets, the core's invalid flag reaches the ring side through
+       its synchronizer before the ring leaves reset, so that the ring
+       registers take their reset values
+     - 3 ring cycles
 
-The configuration round trip follows the release. The core leaves reset 2
-cycles after ``rst_n`` rises, the ring side sees that within 3 ring cycles,
-and one transfer takes at most 8, so the configuration is back within about
-11 ring cycles, well inside the 64 that the interface allows.
+The last two rows take 2 to 3 ring edges through a ``sync_cell`` plus the edge
+that acts. The fourth ring cycle is margin for the phase between the clocks.
+After the release the configuration is back within about 13 ring cycles, inside
+the 64 that the interface allows.
 
-Credits are granted by the receiver after its reset, so the channel
-sequencers share the core reset and its synchronizer depth. Two two-stage
-synchronizers that sample one asynchronous edge can release a cycle apart,
-and the side that releases later would miss the other's first credit pulse.
-The chip must therefore release ``rst_n`` synchronously to ``clk``, as the
-integration notes state.
+The channel sequencers share ``rst_n`` through synchronizers of their own, and
+two two-stage synchronizers that sample one asynchronous edge can release a
+cycle apart. The data credits wait for the configuration (see return_path), and
+since the block ignores ``cmd_credit`` while in reset, the interface asks the
+sequencers to wait 4 cycles after their own release.
 
 Modes
 -----
@@ -512,161 +732,186 @@ Scan and clock gating
 
 The block has full scan in sixteen chains. Chains 0 to 14 hold the ``clk``
 flops, balanced by length, and chain 15 holds the ``ring_clk`` flops, so no
-chain crosses between the clocks. Flops become ``SDFHx1_ASAP7_75t_R`` after
-the floorplan, and the chains are stitched by placement after the first
-global placement. Only the reset synchronizer flops stay out of the chains,
-since they keep their asynchronous reset. In test mode the synchronizers are
-bypassed, so scan capture controls the resets directly.
+chain crosses between the clocks. Flops become ``SDFHx1_ASAP7_75t_R`` after the
+floorplan, and the chains are stitched by placement after the first global
+placement. Only the reset synchronizer flops stay out of the chains, since they
+keep their asynchronous reset. In test mode the synchronizers are bypassed, so
+scan capture controls the resets directly.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``SE`` on
-``scan_en`` so that all chains shift, and the enable forced during reset.
-Which registers are gated is left to the units. The candidates are large
-registers that load rarely, such as the configuration copies, the tag table
-and the die tracker's per-die registers.
+``scan_en`` so that all chains shift, and the enable forced during reset. There
+are 859 at 24 dies. The die tracker has 616 (head and least deadline per queue,
+link per group, ready time, candidate and service deadline per die, joined
+group per die-plane), the return path 134 (128 of them on the tag table), the
+group table 96 (one per open-group pointer), and ingress, the MSHR file, the
+command port and ``config_sync`` the other 13, two of which are on
+``ring_clk``.
 
-Sizes and margins
------------------
+Floorplan
+---------
 
-Throughput
-~~~~~~~~~~
+Outline
+~~~~~~~
 
-The request pipeline takes one request a cycle and resolves its hazards by
-forwarding, so it has no stall of its own. ``req_ready`` drops only in reset,
-while the configuration is invalid, while a table is full, and for single
-cycles in which the lookup yields a bank. A 256-request burst into an idle
-block fits the 512 entries and the 256 groups even if each request opens a
-group. The burst figure of 1,000 requests per 1,000 cycles leaves no room for
-a single yield, so the burst must not meet one.
+The outline follows from the cell area measured at RTL freeze, a 54% starting
+utilization and a width of twice the height, with the height rounded up to a
+multiple of 2.16 um. That step is the least common multiple of the row height
+(0.27 um) and the M4 pitch (0.048 um), so macros flush with either edge have
+their M4 pins on track. With the trial synthesis's cell area at 24 dies the
+derivation is:
 
-A line leaves as two beats on the 256-bit completion channel, one beat a
-cycle, so the full line rate is one line per two cycles (500 per 1,000
-cycles). That is also the goal, so the return path may not lose a slot in
-steady state. While ``cpl_ready`` stays high the FIFO stays empty and beats
-bypass it.
+=====================================================  ===========
+Item                                                   Area (um2)
+=====================================================  ===========
+4 x ``fakeregfile_128x64``, 8.36 x 33.6 um             1,124
+2 x ``fakeram_256x64``, 16.72 x 42.0 um                1,404
+4 x ``fakeram7_64x256``, 33.25 x 46.8 um               6,224
+Macros                                                 8,752
+Standard cells at 24 dies, trial synthesis             9,724
+Total                                                  18,476
+Outline at 54%                                         34,215
+=====================================================  ===========
 
-With single-line groups each line needs a page read word and a column read
-word. At one line per two cycles that is one command word a cycle, the full
-rate of the command channel. Groups of more lines leave free cycles on it.
+The height is then sqrt(34,215 / 2) = 130.8 um, rounded up to 131.76 um, and
+the outline 263.52 x 131.76 um (34,721 um2, 53.2%). At 32 dies the same rule
+gave the placed outline of 272.16 x 136.08 um. The 54% leaves room for the swap
+to scan flops (0.36 um2 for ``SDFHx1_ASAP7_75t_R`` against 0.29 um2 on about
+17,600 flops, some 1,200 um2), the hold buffers and the clock tree. The shape
+suits the data flow, which runs west to east, and each half of the height takes
+one row of macros with its logic.
 
-Credit loop of the input buffer
+Lanes
+~~~~~
+
+The north half is the request lane and the south half the return lane::
+
+    north edge: test pins west, clk and resets at the centre, ring pins east
+    +------+---------+----------------+-------+---------+--------------+------+
+    | req  | ingress | group table x4 | (clk) | MSHR x2 | die tracker, | cmd  |
+    | pins |         |                |       |         | picker       | pins |
+    |      +---------+----------------+-------+---------+--------------+      |
+    |      |   column sequencer, command port                          |      |
+    |      +---------+----------------------------------+--------------+      |
+    | cpl  | cpl out | return buffer x4 (south edge)    | input stage, | data |
+    | pins | stage   |                                  | tag table    | pins |
+    +------+---------+----------------------------------+--------------+------+
+
+Macro placement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===========  ==================================================================
-Edge         Event
-===========  ==================================================================
-0            The block samples a beat into the input buffer
-1            The beat moves on, which owes a credit
-2            The block drives the ``data_credit`` pulse for it
-2 + L        The block samples the beat that the sequencer sent with that credit
-===========  ==================================================================
+Each macro has all its signal pins on M4 along one vertical side, the west side
+in R0. We place the macros in facing pairs, the west one mirrored (MY), so both
+pin sides face one channel. The group table (two pairs) and the MSHR pair are
+flush with the north edge, west and east of a 21.6 um gap at the centre for the
+clock and reset pins. The return buffer (two pairs, back to back) is flush with
+the south edge and centred.
 
-The loop is 2 + L cycles, where L is the sequencer's latency from the credit
-pulse to the beat at our pins. Eight credits keep one beat a cycle while the
-loop is at most 8, so the largest L is 6. The interface allows the sequencers
-4, a loop of 6, which leaves two beats of margin. If L is counted to the edge
-at which the sequencer launches the beat, the loop is 7, still inside 8. A
-stray beat returns its credit too.
+Each macro has a 1.08 um halo. The pin channel of a pair must hold the escape
+of both macros' pins and the hold buffers on their inputs (about 50 ps on each
+input at both corners), so it carries a soft blockage that keeps logic out but
+lets repair and hold buffers in. The channels are 8.64 um for the register
+files and the MSHR SRAMs and 16.2 um for the buffer macros, which have 523 pins
+along each 46.8 um edge. The macros block M1 to M4 only, so wires can leave a
+channel on M5 to M7 over them. The first routed run shows whether the widths
+suffice.
 
-Transfer ids
-~~~~~~~~~~~~
+Pins
+~~~~
 
-A transfer id is held from its column read until beat 1 of its line has left.
-By Little's law, 128 ids carry one line per two cycles while a line takes at
-most 128 / 0.5 = 256 cycles from column read to completion. The block's own
-part is under ten cycles (command port, four cycles of return path and the
-second beat), so the channels may take about 245 cycles (300 ns) on average.
-Each id reserves one buffer line, and 128 lines are 256 beats, or four macros
-of 64 rows. A beat therefore always has room, and ``cpl_ready`` held low
-stops column reads by holding ids instead of losing beats.
+=====  ===========  ================================================  =====
+Edge   Part         Ports                                             Pins
+=====  ===========  ================================================  =====
+west   north half   ``req_*``                                         66
+west   south half   ``cpl_*``                                         272
+east   north half   ``cmd_*``                                         66
+east   south half   ``data_*``                                        267
+north  west part    test ports                                        46
+north  centre gap   ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``  4
+north  east part    ``ring_*``                                        34
+=====  ===========  ================================================  =====
 
-MSHR entries and groups
-~~~~~~~~~~~~~~~~~~~~~~~
+Pins are spread evenly over their part, 2 um in from its ends, and alternate
+between M4 and M6 on the west and east edges and between M5 and M7 on the north
+edge. The densest stretch is ``cpl_*``, 272 pins in 61.9 um, about 230 nm per
+pin and 460 nm per layer. Signals route on M1 to M7, and M8 and M9 carry power
+only.
 
-An entry is held from acceptance until the walk passes it. At one line per two
-cycles, 512 entries allow an average life of 1,024 cycles, and the array read
-time falls inside that life. The line rate is therefore measured with a
-``READ_TIME`` well below 1,024 cycles, and the value is still to be fixed. At
-the reset value of 40,000 cycles the file carries at most 512 / 40,000 lines a
-cycle, about 13 per 1,000 cycles.
+Power grid
+----------
 
-The 256 groups are two per die-plane at 32 dies (128 die-planes), one open and
-one queued or being read. Below ``LOW_ENTRIES`` free entries or ``LOW_GROUPS``
-free groups the picker issues without waiting for the issue margin. That
-avoids a deadlock in which all groups wait for their deadlines while the
-tables stay full.
+The grid uses M1 and M2 rails under the cell rows, M5 and M6 straps over the
+logic, and M7, M8 and M9 straps up to the bumps, with denser straps over the
+macros. VDD and VSS bumps alternate in a checkerboard on a 50 um array centred
+on the outline, with a VDD bump at the centre. The bumps are the grid's only
+feed. Each is modelled as feed points on the M9 straps under a 16 um square
+pad.
 
-Deadlines
+The array has five columns 50 um apart and three rows, and a bump is VDD where
+its column and row offsets from the centre add up to an even multiple of 50 um.
+On the 263.52 x 131.76 um outline the centre is (131.76, 65.88), so the rows
+lie at 15.88, 65.88 and 115.88 um and the columns at 31.76, 81.76, 131.76,
+181.76 and 231.76 um. That is 15 bumps, seven VDD and eight VSS, and no point
+of the outline is more than about 73 um from a VDD bump. An array started in a
+corner at (25, 25) would give two rows only, ten bumps and about twice the
+drop.
+
+IR budget
 ~~~~~~~~~
 
-The time base ``now`` is 12 bits and ticks each ``TICK_DIVIDER`` + 1 cycles
-(100 ns at the reset value, so it wraps after 409.6 us). Slack is the
-deadline minus ``now``, modulo 4096, read as a signed number from -2048 to
-2047. An arriving deadline is read in the window ``now - 1024`` to ``now +
-3071``. For example, at ``now = 100``:
+The limit is 3% per rail at 1.25 times the peak workload's power. Static drop
+is linear in current, so at the workload's power, which is what sign-off
+computes, the bar is 3% / 1.25 = 2.4%, which is 16.8 mV of the typical 0.7 V
+supply. We size the grid for 2.0% at that power, which keeps 0.4 points for the
+estimated macro power and the workload's activity.
 
-===========  =====  ====================  ==========  ===========
-Deadline     d      Reading               Stored      Slack
-===========  =====  ====================  ==========  ===========
-1000         900    future                1000        900
-3000         2900   far future, clamped   2147        2047
-4000         3900   late by 196 ticks     4000        -196
-===========  =====  ====================  ==========  ===========
+Sign-off takes each macro's power from its Liberty and adds the limits'
+``macro_mw`` on top. The Liberty charges 1.345 pJ on each clock edge, which is
+2.15 mW per clock pin at 800 MHz, plus 0.013 pJ per data pin toggle. The
+requirements count 2, 2.5 and 3.5 mW per macro, so ``macro_mw`` is that figure
+less the Liberty's clock power, and at least zero:
 
-Back-pressure can hold a group more than 2048 ticks past its deadline, after
-which its slack wraps to positive. A deadline of 1000 still waiting at ``now =
-3049``, for example, reads as +2047. Each group therefore has a sticky overdue
-bit, set when its slack first reaches zero and kept until the group issues. A
-sweep visits each group at least once every 1024 ticks, half the time from
-zero slack to the wrap, and sets the bit. A request that arrives late can
-carry slack down to -1024, which the next sweep could see as low as -2048, the
-last value before the wrap. U therefore sets the overdue bit itself when the
-request's slack is zero or below. Overdue groups rank oldest deadline first,
-but once a group is more than 2048 ticks late its slack no longer gives its
-age, and the key for that case is still to be fixed.
+======================  =====  ========  ==========  ============  ========  =======
+Macro                   Count  Required  Clock pins  Liberty (mW)  macro_mw  Counted
+======================  =====  ========  ==========  ============  ========  =======
+``fakeregfile_128x64``  4      2.0       2           4.30          0         17.2
+``fakeram_256x64``      2      2.5       1           2.15          0.35      5.0
+``fakeram7_64x256``     4      3.5       1           2.15          1.35      14.0
+Total                   10     27.0                                          36.2
+======================  =====  ========  ==========  ============  ========  =======
 
-At the smallest ``TICK_DIVIDER`` (0) a tick is one cycle, so a pass over the
-256 groups must take at most 1,024 cycles. The sweep needs a group-table read
-every four cycles on average. Outside the short bursts of picker and
-sequencer reads, the bank that the lookup does not use is free for it.
-
-Picker tree
-~~~~~~~~~~~
-
-The picker compares a key of the overdue bit, the slack and the die number,
-so ties go to the lower die. The per-die minimum over four planes takes two
-levels and is registered. The tree over the dies then takes ceil(log2
-``NUM_DIES``) levels, five at 32 dies, which we split over two stages, and six
-at 48 dies, which may need three. Each stage adds a cycle to the pick, and the
-masking of dies in flight covers it.
-
-Hazard rules
-------------
-
-The design must also follow these rules. Each closes a case that fails
-without it.
-
-* Picker, sequencer and sweep reads must not read a group-table word in the
-  cycle that U writes it. The macro's read of such a word is not defined, so
-  a pick during a merge could send a wrong row.
-* A beat whose transfer id is not outstanding is dropped with no completion,
-  counted in ``STRAY_BEATS`` and flagged in ``STATUS``. An error completion
-  would carry the tag of whichever request last held the id, and that request
-  may still be live.
-* After BIST the core stays in reset until ``rst_n``. BIST resets the block's
-  credit counts but not the sequencers', and the shared ``rst_n`` pulse
-  restarts both sides together.
-* A deadline more than 2047 ticks ahead is clamped to ``now + 2047``. Stored
-  as it is, it would read as negative slack and take the overdue rank.
-* A plane queue is ranked by its most urgent group. An urgent group behind a
-  relaxed head would otherwise wait until the head became due.
+The register file's two clock pins already exceed 2 mW, so it gets nothing
+added. Adding the full figures on top of the Liberty would count the clock
+power twice, about 57 mW of macros instead of 36. Our estimate for the block is
+100 to 130 mW in 0.035 mm2, about 3.3 W/mm2. Macro figures rest on typical-only
+abstracts and are estimates.
 
 Protocol models
 ---------------
 
-Two Murphi models are run by ``make model`` at the smallest sizes at which
-requests collide. The message model holds the host, the block and one channel
-sequencer, and a message that a state does not expect is an error in it. The
-pipeline model runs the request pipeline cycle by cycle with its tables and
-only the stalls and forwards stated above. Both check ownership, data, order
-and deadlock. Their results, what they leave out and the choices made in
-writing them will be entered here once both have run.
+Two Murphi models, run by ``make model``, check the ordering and merge rules at
+the smallest size at which requests collide. The message model holds the host,
+the block and one channel sequencer, and a message that a state does not expect
+is an error in it. The pipeline model runs the request pipeline, the die
+tracker and the picker cycle by cycle with their tables. Both are recorded as
+passing (913,416 and 2,122,629 states). Their sizes, what they leave out and
+the charts of each counterexample are in *Protocol models*. The message model
+leaves out ``data_error``, deadlines, a second die, the bypass, resets and the
+ring. The pipeline model leaves out bank conflicts, yields, the sweep,
+deadlines, ranking, critical-line first and four-plane dies.
+
+The rules that the models needed, or that had to be chosen in writing them, are
+stated above, each marked with the counterexample that fails without it. Two
+are built differently in the RTL with the same effect. Groups are allocated in
+U from two ready groups, where the model allocates in C and U, and a read of
+the word that U writes takes U's record, where the model makes the pick wait a
+cycle.
+
+The bench runs follow the rules rather than replay each chart. CEX-M1 and
+CEX-M3 are met in ``+test=errors``, CEX-M4 in ``+test=resources`` (two and
+three requests for one line), with the bench's channel model sending the beats
+of a line back to back, CEX-P1 in ``+test=resources`` (both tables filled to
+the last), and CEX-P2 to CEX-P8 in ``+test=merge`` (picks during same-page
+streams, against the macro model's corrupted read, and a single eligible die).
+The exact charts of CEX-P1 (three groups free, rows B, A, B, A) and CEX-P3 come
+up only if the traffic produces them. CEX-M2 is not run, because the bench's
+channel model has no array-read time.
