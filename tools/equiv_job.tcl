@@ -1,7 +1,67 @@
-# Writes the equivalence job: tclsh tools/equiv_job.tcl JOB STAGES THREADS BUDGET SCAN LIBERTY...
-lassign $argv job stages threads budget scan
-set liberty [lrange $argv 5 end]
+# Writes the equivalence job: tclsh tools/equiv_job.tcl JOB STAGES THREADS BUDGET SCAN FINDINGS LIBERTY...
+lassign $argv job stages threads budget scan findings
+set liberty [lrange $argv 6 end]
 
+# Reviewed x sources of the reference
+# With NUM_DIES = 24 the die index (5 bits) and the die-plane index (7 bits) can pass the end of these
+# arrays, and the RTL gives x there. The job takes every x of the reference as a don't-care, so any other
+# x source, or any finding not read here, stops the job until it has been reviewed.
+set reads_past_end {
+    rtl/group_table.sv {open_valid open_group}
+    rtl/die_tracker.sv {least_deadline queue_overdue nonempty head multiple service_deadline service_overdue}
+    rtl/die_rank_tree.sv {die_available}
+    rtl/issue_picker.sv {queue_nonempty queue_head}
+    rtl/column_sequencer.sv {joined_mask joined_group}
+}
+set x_signals {
+    {Const in line_scheduler}
+    {Index in line_scheduler}
+    u_group_table.pointer_valid
+    u_group_table.pointer_group
+    u_issue_picker.pick_nonempty
+    u_issue_picker.pick_heads
+}
+
+set unreviewed {}
+set file [open $findings]
+foreach line [split [read $file] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    if {![regexp {^(\S+) ?(.*)$} $line -> kind place]} {
+        lappend unreviewed $line
+        continue
+    }
+    switch -- $kind {
+        wire - memory - module - file - box {
+        }
+        x {
+            if {$place ni $x_signals} {
+                lappend unreviewed $line
+            }
+        }
+        warning {
+            if {$scan && $place eq "the output scan_out is left out"} {
+                continue
+            }
+            if {![regexp {^(\S+):[0-9]+: this read of (\S+) can pass the end } $place -> source array]
+                || ![dict exists $reads_past_end $source] || $array ni [dict get $reads_past_end $source]} {
+                lappend unreviewed $line
+            }
+        }
+        default {
+            lappend unreviewed $line
+        }
+    }
+}
+close $file
+if {[llength $unreviewed]} {
+    puts stderr "[llength $unreviewed] findings of the reference are not reviewed as don't-care:"
+    puts stderr [join [lrange $unreviewed 0 19] \n]
+    exit 1
+}
+
+# Job
 set out [open $job w]
 puts $out "input_paths:"
 puts $out "  - \['in/reference.v', 'in/reference.v.boxes'\]"
@@ -10,7 +70,7 @@ puts $out "verilog_design1_top: 'line_scheduler'"
 puts $out "verilog_design2_top: 'line_scheduler'"
 puts $out "liberty_files: \[[join [lmap file $liberty {string cat ' $file '}] {, }]\]"
 puts $out "mode: replace"
-puts $out "golden_x: free"
+puts $out "golden_x: dont_care"
 puts $out "coarse_cells: true"
 puts $out "clock: \['clk', 'ring_clk'\]"
 

@@ -46,7 +46,8 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/line_scheduler.sdc &: $(SYNTH_DIR)/inputs.sha256
 # both designs, since the RTL leaves the chains open.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_SCAN ?= 0
-EQUIV_DIR = build/equiv/$(basename $(notdir $(EQUIV_NETLIST)))
+EQUIV_ROOT ?= build/equiv
+EQUIV_DIR = $(EQUIV_ROOT)/$(basename $(notdir $(EQUIV_NETLIST)))
 EQUIV_INPUTS = $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv_job.tcl tools/strip_outputs.tcl $(SYNTH_FILE_LIST) \
     $(SYNTH_SOURCES)
 EQUIV_REMOVE = $(if $(filter 1,$(EQUIV_SCAN)),scan_out)
@@ -60,14 +61,14 @@ $(EQUIV_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(EQUIV_NETLIST) FORCE
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real folder
 # with its inputs copied one level below.
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
-	rm -rf $(EQUIV_DIR)/in $@
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/job.yaml $@
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top line_scheduler $(addprefix --lib ,$(SYNTH_LIBERTY)) $(addprefix --remove-port ,$(EQUIV_REMOVE)) \
 	    --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(SYNTH_SOURCES)
 	$(if $(EQUIV_REMOVE),tclsh tools/strip_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v line_scheduler \
 	    $(EQUIV_REMOVE),cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v)
 	tclsh tools/equiv_job.tcl $(EQUIV_DIR)/job.yaml $(realpath $(SYNTH_DIR))/stages $(EQUIV_THREADS) \
-	    $(EQUIV_BUDGET_S) $(if $(EQUIV_REMOVE),1,0) $(SYNTH_LIBERTY)
+	    $(EQUIV_BUDGET_S) $(if $(EQUIV_REMOVE),1,0) $(EQUIV_DIR)/in/reference.findings $(SYNTH_LIBERTY)
 	cd $(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 \
 	    || { tail -n 20 eqcheck.out; exit 1; }
 	@grep Verdict $(EQUIV_DIR)/eqcheck.out

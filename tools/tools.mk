@@ -15,4 +15,4 @@ SIM := poppy sim --threads $(SIM_THREADS)
 # Equivalence
 EQUIV := eqcheck
 EQUIV_THREADS := 4
-EQUIV_BUDGET_S := 3600
+EQUIV_BUDGET_S := 600
