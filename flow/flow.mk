@@ -1,10 +1,10 @@
-# Layout stages: make floorplan, place, ci-place, check-floorplan, check-floorplan-cases, bumps
+# Layout stages: make floorplan, place, cts, route, gds, ci-place, check-floorplan, check-floorplan-cases, bumps
 
 ifndef PNR
 include tools/tools.mk
 endif
 
-.PHONY: floorplan place ci-place bumps check-floorplan check-floorplan-cases FORCE
+.PHONY: floorplan place cts route gds ci-place bumps check-floorplan check-floorplan-cases FORCE
 
 FLOW_DIR := build/flow
 FLOW_NETLIST ?= build/synth/line_scheduler.v
@@ -12,6 +12,7 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_SDC_FILES ?= $(FLOW_SDC) constraints/common.sdc
 FLOW_THREADS ?= 4
 PLACE_THREADS ?= 8
+ROUTE_THREADS ?= 8
 OPENROAD ?= openroad
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
@@ -26,7 +27,7 @@ endef
 define run_stage
 	FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(3) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
 	    $(PNR) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(2).log; exit 1; }
-	@grep -h -E '^(floorplan|scan|ci|3_[a-z0-9_]*):' $(FLOW_DIR)/$(2).log || true
+	@grep -h -E '^(floorplan|scan|ci|cts|[3-6]_[a-z0-9_]*):' $(FLOW_DIR)/$(2).log || true
 endef
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -87,6 +88,75 @@ $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash flow/picture.tcl \
 	    > $(FLOW_DIR)/place.png.log 2>&1 || { tail -n 20 $(FLOW_DIR)/place.png.log; exit 1; }
+
+# Clock tree
+cts: $(FLOW_DIR)/4_cts.odb
+
+$(FLOW_DIR)/4_1_cts.sha256: $(FLOW_DIR)/3_place.sha256 FORCE
+	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/cts.tcl flow/post_cts.tcl $(FLOW_SDC_FILES) $(FLOW_COMMON))
+
+$(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/4_1_cts.def &: $(FLOW_DIR)/4_1_cts.sha256 $(FLOW_DIR)/3_place.odb
+	$(call run_stage,flow/cts.tcl,4_1_cts,$(ROUTE_THREADS))
+
+# Repair on the tree
+$(FLOW_DIR)/4_cts.sha256: $(FLOW_DIR)/4_1_cts.sha256 FORCE
+	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/cts_repair.tcl flow/post_cts.tcl $(FLOW_SDC_FILES) \
+	    $(FLOW_COMMON))
+
+$(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.sha256 $(FLOW_DIR)/4_1_cts.odb
+	$(call run_stage,flow/cts_repair.tcl,4_cts,$(ROUTE_THREADS))
+
+# Global route
+route: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/5_1_grt.sha256: $(FLOW_DIR)/4_cts.sha256 FORCE
+	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/route_global.tcl flow/post_cts.tcl $(FLOW_SDC_FILES) \
+	    $(FLOW_COMMON))
+
+$(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_1_grt.def &: $(FLOW_DIR)/5_1_grt.sha256 $(FLOW_DIR)/4_cts.odb
+	$(call run_stage,flow/route_global.tcl,5_1_grt,$(ROUTE_THREADS))
+
+# Detailed route
+$(FLOW_DIR)/5_2_route.sha256: $(FLOW_DIR)/5_1_grt.sha256 FORCE
+	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/route_detail.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.def &: $(FLOW_DIR)/5_2_route.sha256 $(FLOW_DIR)/5_1_grt.odb
+	$(call run_stage,flow/route_detail.tcl,5_2_route,$(ROUTE_THREADS))
+
+# Fill, final database and extracted timing
+$(FLOW_DIR)/6_final.sha256: $(FLOW_DIR)/5_2_route.sha256 FORCE
+	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/route_finish.tcl flow/post_cts.tcl $(FLOW_SDC_FILES) \
+	    $(FLOW_COMMON))
+
+$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
+    $(FLOW_DIR)/6_final.sha256 $(FLOW_DIR)/5_2_route.odb
+	$(call run_stage,flow/route_finish.tcl,6_final,$(ROUTE_THREADS))
+
+# GDS
+# The kit's views are named from the flow's own settings, so that the list of flavours and macros stands once.
+KLAYOUT ?= klayout
+flow_setting = $(shell printf 'source flow/settings.tcl\nputs [join $$%s]\n' $(1) | tclsh)
+GDS_PLATFORM = $(FLOW_HOME)/platforms/asap7
+GDS_MACROS = $(call flow_setting,macro_masters)
+GDS_LEFS = $(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach tag,$(call flow_setting,vt_tags),$(GDS_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+    $(foreach macro,$(GDS_MACROS),$(GDS_PLATFORM)/lef/$(macro).lef)
+GDS_CELLS = $(foreach tag,$(call flow_setting,vt_tags),$(GDS_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+gds: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/6_final.gds.sha256: $(FLOW_DIR)/6_final.sha256 FORCE
+	$(call stage_stamp,$(KLAYOUT) -v,$< flow/gds.py $(GDS_PLATFORM)/KLayout/asap7.lyt $(GDS_LEFS) $(GDS_CELLS))
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.gds.sha256 $(FLOW_DIR)/6_final.def
+	$(KLAYOUT) -zz -r flow/gds.py -rd source_def=$(FLOW_DIR)/6_final.def -rd target_gds=$@ \
+	    -rd lyt=$(GDS_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    -rd macros="$(GDS_MACROS)" > $(FLOW_DIR)/6_final.gds.log 2>&1 || { tail -n 20 $(FLOW_DIR)/6_final.gds.log; exit 1; }
+	@grep -h '^gds:' $(FLOW_DIR)/6_final.gds.log
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash flow/picture.tcl \
+	    > $(FLOW_DIR)/final.png.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final.png.log; exit 1; }
 
 # Synthesis through global placement, with the checks of constraints, macros and supplies
 ci-place: $(FLOW_DIR)/ci_place.pass

@@ -15,4 +15,9 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.2 {*}$options $::env(PICTURE_PNG)
+# Microns per pixel
+set resolution 0.2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

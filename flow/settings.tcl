@@ -97,3 +97,25 @@ set scan_balance 2
 set place_density 0.62
 set repair_setup_margin 10
 set report_paths 5
+
+# Clock tree
+# Clock buffers are LVT to keep the insertion delay, and with it the derated part of every clock path, short.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_slew 60
+set clock_max_skew 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Repair after the tree
+# Slew and load are repaired with a fifth of each limit in hand, since detailed routing detours some nets around
+# the return buffer macros to twice their length.
+set repair_hold_margin 15
+set repair_slew_margin 20
+set repair_cap_margin 20
+
+# Fill
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Extraction
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
