@@ -19,6 +19,11 @@ package bench_pkg;
   localparam real RING_PERIOD = 10.0;
   localparam int RING_RATIO = 8;
 
+  // Test processes resume this long after a clock edge. Background traffic
+  // resumes earlier, so it has made its move before the test looks.
+  localparam real SETTLE_NS = 0.1;
+  localparam real BACKGROUND_SETTLE_NS = 0.05;
+
   // Limits stated by the interface, in core cycles
   localparam int CONFIG_EFFECT_CYCLES = 16 * RING_RATIO;
   localparam int CONFIG_AFTER_RESET_CYCLES = 64 * RING_RATIO;

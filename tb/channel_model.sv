@@ -48,6 +48,8 @@ module channel_model (
   int error_per_thousand = 0;
   int gap_per_thousand = 0;
   bit hold_data = 1'b0;
+  int beat_one_gap = 0;
+  int array_read_cycles = 0;
 
   // Command side
   int start_countdown = START_DELAY;
@@ -56,13 +58,16 @@ module channel_model (
   logic [3:0] page_planes[NUM_DIES];
   logic [31:0] page_row[NUM_DIES][PLANES];
   bit collecting[NUM_DIES];
+  longint array_end[NUM_DIES];
   column_t columns[CHANNELS][$];
 
   // Data side
   longint credit_usable[$];
   bit in_line = 1'b0;
+  longint beat_one_at = 0;
   column_t current;
   stray_t strays[$];
+  int open_transfer = -1;
 
   // Figures for the tests
   longint words_received = 0;
@@ -70,6 +75,7 @@ module channel_model (
   longint strays_sent = 0;
   longint errors_sent = 0;
   longint credits_since_reset = 0;
+  longint columns_in_array_read = 0;
 
   random_source random;
 
@@ -102,6 +108,18 @@ module channel_model (
     return count;
   endfunction
 
+  // A column read whose beats could go at the next edge
+  function automatic bit column_ready();
+    foreach (columns[channel]) begin
+      if (columns[channel].size() > 0 && columns[channel][0].ready <= 64'(cycle + 1)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int credits_held();
+    return credit_usable.size();
+  endfunction
+
   function automatic void clear_state();
     start_countdown = START_DELAY;
     grantable = 0;
@@ -109,10 +127,12 @@ module channel_model (
     foreach (page_planes[die]) begin
       page_planes[die] = '0;
       collecting[die] = 1'b0;
+      array_end[die] = 0;
     end
     foreach (columns[channel]) columns[channel].delete();
     credit_usable.delete();
     in_line = 1'b0;
+    open_transfer = -1;
     strays.delete();
     credits_since_reset = 0;
   endfunction
@@ -176,7 +196,10 @@ module channel_model (
         page_planes[die][plane] = 1'b1;
         page_row[die][plane] = word[31:0];
         collecting[die] = !word[48];
+        if (word[48]) array_end[die] = cycle + array_read_cycles;
       end
+
+      // A column read that meets the die in its array read waits for the end
       OPCODE_COLUMN_READ: begin
         entry.transfer = word[46:40];
         entry.die = 6'(die);
@@ -184,6 +207,10 @@ module channel_model (
         entry.row = page_planes[die][plane] ? page_row[die][plane] : 32'd0;
         entry.column = word[39:32];
         entry.ready = 64'(cycle + answer_latency);
+        if (array_end[die] > cycle) begin
+          entry.ready = 64'(array_end[die] + answer_latency);
+          columns_in_array_read++;
+        end
         columns[die % CHANNELS].push_back(entry);
       end
       default: ;
@@ -195,16 +222,18 @@ module channel_model (
     int channel;
     bit found;
     stray_t stray;
+    logic [255:0] stray_payload;
     data_valid <= 1'b0;
     if (hold_data || credit_usable.size() == 0 || credit_usable[0] > cycle + 1) return;
     if (!in_line && random.chance(gap_per_thousand)) return;
+    if (in_line && cycle + 1 < beat_one_at) return;
     if (in_line) begin
-      send(current.transfer, 1'b1, payload_of(current, 1'b1));
+      send(current.transfer, 1'b1, payload_of(current, 1'b1), 1'b0);
       in_line = 1'b0;
     end else if (strays.size() > 0) begin
       stray = strays.pop_front();
-      send(stray.transfer, stray.beat, {random.next(), random.next(), random.next(), random.next(),
-                                        random.next(), random.next(), random.next(), random.next()});
+      for (int word = 0; word < 8; word++) stray_payload[word*32 +: 32] = random.next();
+      send(stray.transfer, stray.beat, stray_payload, 1'b1);
       strays_sent++;
     end else begin
       found = 1'b0;
@@ -218,14 +247,27 @@ module channel_model (
       end
       if (!found) return;
       current = columns[channel].pop_front();
-      send(current.transfer, 1'b0, payload_of(current, 1'b0));
+      send(current.transfer, 1'b0, payload_of(current, 1'b0), 1'b0);
       in_line = 1'b1;
+      beat_one_at = cycle + 2 + beat_one_gap;
     end
     void'(credit_usable.pop_front());
   endtask
 
-  task automatic send(logic [6:0] transfer, bit beat, logic [255:0] payload);
+  task automatic send(logic [6:0] transfer, bit beat, logic [255:0] payload, bit stray);
     bit error;
+
+    // No other beat may come between the two beats of a line
+    if (stray || !beat) begin
+      assert (open_transfer < 0)
+        else fail_check($sformatf("bench: the channel model sent a beat of transfer %0d between the beats of transfer %0d",
+                                  transfer, open_transfer));
+    end else begin
+      assert (open_transfer == int'(transfer))
+        else fail_check($sformatf("bench: the channel model sent beat 1 of transfer %0d while transfer %0d was open",
+                                  transfer, open_transfer));
+    end
+    if (!stray) open_transfer = beat ? -1 : int'(transfer);
     error = random.chance(error_per_thousand);
     data_valid <= 1'b1;
     data_id <= transfer;

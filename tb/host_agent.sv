@@ -23,6 +23,7 @@ module host_agent (
     int distance;
     bit absolute;
     logic [11:0] deadline;
+    bit gap;
   } pending_t;
 
   // Controls set by the tests
@@ -35,6 +36,7 @@ module host_agent (
   bit junk_mode = 1'b0;
   bit junk_left = 1'b0;
   bit dropping_junk = 1'b0;
+  logic [31:0] junk_line;
 
   // Requests queued by the tests
   pending_t queue[$];
@@ -49,7 +51,10 @@ module host_agent (
   longint last_accept_cycle = -1;
   longint lines_received = 0;
 
+  // The two channels draw from streams of their own, because their
+  // processes run at the same edge in an order that the simulator chooses
   random_source random;
+  random_source ready_random;
   int burst_count = 0;
 
   // Stability of the completion channel
@@ -67,6 +72,7 @@ module host_agent (
 
   initial begin
     random = new(seed, 1);
+    ready_random = new(seed, 4);
     req_valid = 1'b0;
     req_line = '0;
     req_tag = '0;
@@ -77,6 +83,7 @@ module host_agent (
 
   function automatic void reseed();
     random = new(seed, 1);
+    ready_random = new(seed, 4);
   endfunction
 
   function automatic void push(logic [39:0] line, int distance);
@@ -85,6 +92,7 @@ module host_agent (
     entry.distance = distance;
     entry.absolute = 1'b0;
     entry.deadline = '0;
+    entry.gap = 1'b0;
     queue.push_back(entry);
   endfunction
 
@@ -94,7 +102,19 @@ module host_agent (
     entry.distance = 0;
     entry.absolute = 1'b1;
     entry.deadline = deadline;
+    entry.gap = 1'b0;
     queue.push_back(entry);
+  endfunction
+
+  // Cycles with no request offered, to place the next one exactly
+  function automatic void push_gap(int cycles);
+    pending_t entry;
+    entry.line = '0;
+    entry.distance = 0;
+    entry.absolute = 1'b0;
+    entry.deadline = '0;
+    entry.gap = 1'b1;
+    repeat (cycles) queue.push_back(entry);
   endfunction
 
   // Tags of lost requests are free again after a core reset or BIST
@@ -142,7 +162,8 @@ module host_agent (
     dropping_junk = junk_mode || junk_left;
     if (junk_mode) begin
       req_valid <= random.chance(500);
-      req_line <= {random.next(), random.next()};
+      junk_line = random.next();
+      req_line <= {junk_line, random.next()};
       req_tag <= random.next();
       req_deadline <= random.next();
       junk_left = 1'b1;
@@ -153,12 +174,16 @@ module host_agent (
       if (queue.size() > 0 && !hold_requests && !random.chance(gap_per_thousand)) begin
         pending_t entry;
         entry = queue.pop_front();
-        req_valid <= 1'b1;
-        req_line <= entry.line;
-        req_tag <= allocate_tag();
-        req_deadline <= entry.absolute ? entry.deadline : 12'(now_ticks() + entry.distance);
-        offered++;
-        if (first_offer_cycle < 0) first_offer_cycle = cycle + 1;
+        if (entry.gap) begin
+          req_valid <= 1'b0;
+        end else begin
+          req_valid <= 1'b1;
+          req_line <= entry.line;
+          req_tag <= allocate_tag();
+          req_deadline <= entry.absolute ? entry.deadline : 12'(now_ticks() + entry.distance);
+          offered++;
+          if (first_offer_cycle < 0) first_offer_cycle = cycle + 1;
+        end
       end else begin
         req_valid <= 1'b0;
       end
@@ -196,7 +221,7 @@ module host_agent (
     held_error = cpl_error;
     case (ready_mode)
       READY_ALWAYS: cpl_ready <= 1'b1;
-      READY_RANDOM: cpl_ready <= random.chance(ready_per_thousand);
+      READY_RANDOM: cpl_ready <= ready_random.chance(ready_per_thousand);
       READY_HELD: cpl_ready <= 1'b0;
       READY_BURSTS: begin
         burst_count = (burst_count + 1) % (burst_on + burst_off);

@@ -288,20 +288,32 @@ module line_scheduler_tb;
     end
   endtask
 
-  // Waiting
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+  // Waiting. Test processes resume a little after each edge, so that they
+  // see what the edge changed and their own changes reach the next edge,
+  // whichever order the simulator runs the edge's processes in.
+  task automatic next_cycle(real settle = SETTLE_NS);
+    @(posedge clk);
+    #(settle);
+  endtask
+
+  task automatic wait_cycles(int count, real settle = SETTLE_NS);
+    repeat (count) next_cycle(settle);
+  endtask
+
+  task automatic next_ring_cycle();
+    @(posedge ring_clk);
+    #(SETTLE_NS);
   endtask
 
   task automatic wait_ring_cycles(int count);
-    repeat (count) @(posedge ring_clk);
+    repeat (count) next_ring_cycle();
   endtask
 
   task automatic wait_ready(int limit, string what);
     int waited;
     waited = 0;
     while (req_ready !== 1'b1 && waited < limit) begin
-      @(posedge clk);
+      next_cycle();
       waited++;
     end
     check(req_ready === 1'b1, $sformatf("%s: req_ready still low %0d cycles after the reset ended", what, limit));
@@ -311,18 +323,29 @@ module line_scheduler_tb;
     int waited;
     waited = 0;
     while (u_host.accepted < count && waited < limit) begin
-      @(posedge clk);
+      next_cycle();
       waited++;
     end
     check(u_host.accepted >= count, $sformatf("%s: %0d of %0d requests accepted after %0d cycles",
                                               what, u_host.accepted, count, limit));
   endtask
 
+  // Every queued request offered and taken
+  task automatic wait_drained_offers(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!u_host.idle() && waited < limit) begin
+      next_cycle();
+      waited++;
+    end
+    check(u_host.idle(), $sformatf("%s: %0d requests still queued after %0d cycles", what, u_host.queue.size(), limit));
+  endtask
+
   task automatic wait_drained(int limit, string what);
     int waited;
     waited = 0;
     while ((model.outstanding() > 0 || !u_host.idle()) && waited < limit) begin
-      @(posedge clk);
+      next_cycle();
       waited++;
     end
     check(model.outstanding() == 0 && u_host.idle(),
@@ -364,7 +387,7 @@ module line_scheduler_tb;
     program_settings(settings);
     wait_ring_cycles(2);
     release_phase = 0.1 + real'(random.below(100)) / 100.0;
-    @(posedge clk);
+    next_cycle();
     #(release_phase);
     rst_n = 1'b1;
     model.set_settings(programmed);
@@ -405,7 +428,9 @@ module line_scheduler_tb;
     end
     pushed = 0;
     while (pushed < total && (stop_cycle < 0 || cycle < stop_cycle) && (traffic_on || !follow_traffic_flag)) begin
-      while (u_host.queue.size() >= 2 && (traffic_on || !follow_traffic_flag)) @(posedge clk);
+      while (u_host.queue.size() >= 2 && (traffic_on || !follow_traffic_flag)) begin
+        next_cycle(follow_traffic_flag ? BACKGROUND_SETTLE_NS : SETTLE_NS);
+      end
       if (follow_traffic_flag && !traffic_on) break;
       pick = random.below(stream_count);
       if (stream_left[pick] == 0) begin
@@ -452,10 +477,23 @@ module line_scheduler_tb;
     check(status[15:5] == '0, $sformatf("STATUS reads 0x%04x, bits 15:5 must be 0", status));
   endtask
 
+  // Directed cases named after the protocol models' counterexamples
+  string cases = "";
+
+  function automatic void note_case(string name);
+    string listed;
+    listed = {" ", cases, " "};
+    for (int index = 0; index + name.len() + 2 <= listed.len(); index++) begin
+      if (listed.substr(index, index + name.len() + 1) == {" ", name, " "}) return;
+    end
+    cases = (cases == "") ? name : {cases, " ", name};
+  endfunction
+
   function automatic void summary();
-    $display("SUMMARY test %s seed %0d: %0d requests, %0d completions, %0d page reads, %0d column reads, %0d data beats, %0d stray beats, %0d ring frames, %0d cycles, %0d checks, %0d errors",
+    $display("SUMMARY test %s seed %0d: %0d requests, %0d completions, %0d page reads, %0d column reads, %0d data beats, %0d stray beats, %0d ring frames, %0d cycles, %0d checks, %0d errors%s",
              test_name, seed, model.accepted_total, model.lines_total, model.reads_total, model.column_reads_total,
-             model.beats_total, model.strays_total, u_ring.frames_sent, cycle, check_count, error_count);
+             model.beats_total, model.strays_total, u_ring.frames_sent, cycle, check_count, error_count,
+             (cases == "") ? "" : {", cases ", cases});
   endfunction
 
   task automatic finish_run();
@@ -486,7 +524,7 @@ module line_scheduler_tb;
   endtask
 
   task automatic wait_traffic_stopped();
-    while (traffic_running > 0) @(posedge clk);
+    while (traffic_running > 0) next_cycle();
   endtask
 
   // Ring reads beside the core traffic, which a ring reset may lose
@@ -510,7 +548,7 @@ module line_scheduler_tb;
   endtask
 
   task automatic wait_ring_traffic_stopped();
-    while (ring_traffic_running > 0) @(posedge ring_clk);
+    while (ring_traffic_running > 0) next_ring_cycle();
   endtask
 
   // Return latency monitor, for one line in flight at a time
@@ -539,7 +577,7 @@ module line_scheduler_tb;
     waited = 0;
     at = -1;
     while (model.page_reads_of(die, plane, row) == reads_seen && waited < limit) begin
-      @(posedge clk);
+      next_cycle();
       waited++;
     end
     if (model.page_reads_of(die, plane, row) > reads_seen) at = model.last_page_read_of(die, plane, row);
@@ -556,14 +594,15 @@ module line_scheduler_tb;
     cycle_limit = 24000;
     start_block(test_settings());
 
-    // 256 requests back to back into the idle block, two lines on every
-    // die-plane, none of them due
+    // 256 requests back to back into the idle block, two or three lines on
+    // every die-plane, none of them due
     foreach (burst_row[index]) burst_row[index] = random_row();
     u_host.first_offer_cycle = -1;
     burst_accepted = u_host.accepted;
     for (int index = 0; index < 256; index++) begin
       die_plane = index % (NUM_DIES * PLANES);
-      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, burst_row[die_plane], 16 + 2 * (index / 128)),
+      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, burst_row[die_plane],
+                          16 + 2 * (index / (NUM_DIES * PLANES))),
                   int'(programmed.issue_margin) + 444);
     end
     wait_accepted(burst_accepted + 256, 4000, "burst");
@@ -591,6 +630,42 @@ module line_scheduler_tb;
     wait_traffic_stopped();
     drain(8000, "workload");
     final_checks();
+  endtask
+
+  // CEX-M2: the channel's array read outlasts READ_TIME less the command
+  // latency, so column reads reach a die that is still reading its page.
+  // They wait in the channel model, and every line still completes.
+  task automatic latency_cex_m2();
+    u_channel.array_read_cycles = int'(programmed.read_time) + 40;
+    offer_streams(48, 8, 1, 6, 20, 200, 300);
+    wait_drained(6000, "CEX-M2");
+    check(u_channel.columns_in_array_read > 0, "CEX-M2: no column read met a die in its array read");
+    u_channel.array_read_cycles = 0;
+    note_case("CEX-M2");
+  endtask
+
+  // CEX-M4: two requests for one line join one group, and each takes a
+  // column read and a transfer id of its own. The channel model asserts
+  // that the two beats of a line come back to back, and the model checks
+  // that each completion carries its own tag and the line's data.
+  task automatic latency_cex_m4();
+    logic [31:0] row;
+    longint column_reads;
+    longint lines;
+    for (int pair = 0; pair < 4; pair++) begin
+      row = random_row();
+      column_reads = model.column_reads_total;
+      lines = model.lines_total;
+      u_host.push(line_of(pair * 5, pair % PLANES, row, 33), 20);
+      u_host.push(line_of(pair * 5, pair % PLANES, row, 33), 20);
+      wait_drained(2000, "CEX-M4");
+      check(model.page_reads_of(pair * 5, pair % PLANES, row) == 1 && model.column_reads_total == column_reads + 2 &&
+            model.lines_total == lines + 2,
+            $sformatf("CEX-M4: two requests for one line gave %0d page reads, %0d column reads and %0d completions",
+                      model.page_reads_of(pair * 5, pair % PLANES, row), model.column_reads_total - column_reads,
+                      model.lines_total - lines));
+    end
+    note_case("CEX-M4");
   endtask
 
   // One line at a time from the data pins to the completion pins
@@ -624,6 +699,8 @@ module line_scheduler_tb;
     u_host.ready_mode = READY_ALWAYS;
     u_host.gap_per_thousand = 0;
     u_channel.gap_per_thousand = 0;
+    latency_cex_m2();
+    latency_cex_m4();
     final_checks();
   endtask
 
@@ -649,7 +726,7 @@ module line_scheduler_tb;
     // A request for another row closes the group, which then issues
     u_host.push(line_of(3, 1, row ^ 32'h100, 0), 1500);
     wait_accepted(start + 65, 100, "closing request");
-    for (int waited = 0; waited < 3000 && model.outstanding() > 1; waited++) @(posedge clk);
+    for (int waited = 0; waited < 3000 && model.outstanding() > 1; waited++) next_cycle();
     check(model.outstanding() == 1, $sformatf("%0d requests of the closed group are still outstanding", model.outstanding() - 1));
     check(model.page_reads_of(3, 1, row) == 1,
           $sformatf("the same-page stream gave %0d page reads, one expected", model.page_reads_of(3, 1, row)));
@@ -713,33 +790,37 @@ module line_scheduler_tb;
     logic [31:0] row;
     longint reads_before;
     longint start;
+    int die;
+    die = NUM_DIES - 4;
     row = random_row() & ~32'hF;
     start = u_host.accepted;
     for (int plane = 0; plane < PLANES; plane++) begin
-      for (int column = 0; column < 3; column++) u_host.push(line_of(20, plane, row + 32'(plane), column), 1500);
+      for (int column = 0; column < 3; column++) u_host.push(line_of(die, plane, row + 32'(plane), column), 1500);
     end
     wait_accepted(start + 12, 200, "single eligible die");
     drain(4000, "single eligible die");
     for (int plane = 0; plane < PLANES; plane++) begin
-      check(model.page_reads_of(20, plane, row + 32'(plane)) == 1,
-            $sformatf("die 20 plane %0d got %0d page reads, one expected", plane, model.page_reads_of(20, plane, row + 32'(plane))));
+      check(model.page_reads_of(die, plane, row + 32'(plane)) == 1,
+            $sformatf("die %0d plane %0d got %0d page reads, one expected", die, plane,
+                      model.page_reads_of(die, plane, row + 32'(plane))));
     end
 
     // Rows that differ only in bit 0 join once PLANE_MASK clears it
     ring_write(REG_PLANE_MASK_LOW, 16'hFFFE);
     wait_ring_cycles(20);
+    die = NUM_DIES - 3;
     row = random_row() & ~32'hF;
     reads_before = model.reads_total;
-    u_host.push(line_of(21, 0, row, 1), 1500);
-    u_host.push(line_of(21, 0, row, 2), 1500);
-    u_host.push(line_of(21, 1, row | 32'd1, 3), 1500);
-    u_host.push(line_of(21, 2, row | 32'd2, 4), 1500);
-    u_host.push(line_of(21, 3, row, 5), 1500);
+    u_host.push(line_of(die, 0, row, 1), 1500);
+    u_host.push(line_of(die, 0, row, 2), 1500);
+    u_host.push(line_of(die, 1, row | 32'd1, 3), 1500);
+    u_host.push(line_of(die, 2, row | 32'd2, 4), 1500);
+    u_host.push(line_of(die, 3, row, 5), 1500);
     wait_cycles(100);
     drain(3000, "plane joins");
     check(model.reads_total - reads_before == 2,
-          $sformatf("die 21 took %0d reads for planes 0, 1 and 3 (one row under PLANE_MASK) and plane 2, two expected",
-                    model.reads_total - reads_before));
+          $sformatf("die %0d took %0d reads for planes 0, 1 and 3 (one row under PLANE_MASK) and plane 2, two expected",
+                    die, model.reads_total - reads_before));
     ring_write(REG_PLANE_MASK_LOW, 16'hFFFF);
     wait_ring_cycles(20);
   endtask
@@ -753,15 +834,15 @@ module line_scheduler_tb;
     longint rate;
     for (int die = 0; die < 4; die++) begin
       row = random_row();
-      for (int column = 0; column < 48; column++) u_host.push(line_of(24 + die, die, row, column), 10);
+      for (int column = 0; column < 48; column++) u_host.push(line_of(NUM_DIES - 8 + die, die, row, column), 10);
     end
     lines_before = model.lines_total;
-    for (int waited = 0; waited < 3000 && model.lines_total < lines_before + 20; waited++) @(posedge clk);
+    for (int waited = 0; waited < 3000 && model.lines_total < lines_before + 20; waited++) next_cycle();
     row = random_row();
     start = cycle;
     lines_before = u_host.lines_received;
-    for (int column = 0; column < 256; column++) u_host.push(line_of(30, 2, row, column), 1500);
-    for (int waited = 0; waited < 1000 && !u_host.idle(); waited++) @(posedge clk);
+    for (int column = 0; column < 256; column++) u_host.push(line_of(NUM_DIES - 2, 2, row, column), 1500);
+    for (int waited = 0; waited < 1000 && !u_host.idle(); waited++) next_cycle();
     window = cycle - start;
     rate = (u_host.lines_received - lines_before) * 1000 / window;
     $display("merge: %0d lines per 1000 cycles over %0d cycles of a same-page stream", rate, window);
@@ -770,9 +851,316 @@ module line_scheduler_tb;
     drain(4000, "bank stream");
   endtask
 
+  // Protocol model cases at the pins. The models' cycles are abstract, so
+  // each case offers a lead request and, some cycles later, a racing one,
+  // and moves the racer one cycle a trial across a window around the first
+  // page read word of the lead's group. While LOW_ENTRIES is 512 every
+  // group is eligible at once, so an idle die picks the lead's group soon
+  // after the lead is accepted. How soon depends on where the block's own
+  // scan of the dies stands, so each trial starts a fixed number of cycles
+  // after the last trial's page read word, which keeps that delay nearly
+  // the same from trial to trial. A racer that takes a group-table bank can
+  // still hold the pick for a cycle.
+  localparam int RACE_SPACING = 120;
+  typedef enum int {
+    RACE_P2,
+    RACE_P3,
+    RACE_P4,
+    RACE_P5,
+    RACE_P7,
+    RACE_P8
+  } race_case_t;
+
+  task automatic set_register(logic [7:0] address, int value);
+    ring_write(address, 16'(value));
+    wait_ring_cycles(20);
+  endtask
+
+  // One trial on a fresh row. The racer is offered the given number of
+  // cycles after the lead, and its acceptance is returned relative to the
+  // lead group's first page read word.
+  task automatic race_trial(race_case_t which, int die, int plane, int offset, longint start,
+                            output int delay, output int racer_at, output longint word_at, output int racer_reads);
+    logic [31:0] row;
+    logic [31:0] new_row;
+    int other_plane;
+    logic [39:0] lead_line;
+    logic [39:0] racer_line;
+    model_request lead;
+    model_request racer;
+    longint reads;
+    string name;
+    while (cycle < start) next_cycle();
+    row = random_row();
+    new_row = row ^ 32'h55;
+    other_plane = (plane + 1) % PLANES;
+    lead_line = line_of(die, plane, row, 0);
+    name = which.name();
+    name = {"CEX-", name.substr(5, name.len() - 1)};
+    u_host.push(lead_line, 1500);
+    case (which)
+      RACE_P2: begin
+        u_host.push(line_of(die, plane, row, 1), 1500);
+        u_host.push_gap(offset - 2);
+        racer_line = line_of(die, plane, row, 2);
+        u_host.push(racer_line, 1500);
+        u_host.push(line_of(die, plane, row, 3), 1500);
+      end
+      RACE_P3: begin
+        u_host.push(line_of(die, other_plane, row, 1), 1500);
+        u_host.push_gap(offset - 2);
+        racer_line = line_of(die, plane, row, 2);
+        u_host.push(racer_line, 1500);
+      end
+      RACE_P4: begin
+        u_host.push(line_of(die, plane, row, 1), 1500);
+        u_host.push_gap(offset - 2);
+        racer_line = line_of(die, plane, row, 2);
+        u_host.push(racer_line, 1500);
+      end
+      RACE_P5: begin
+        u_host.push(line_of(die, other_plane, row, 1), 1500);
+        u_host.push_gap(offset - 2);
+        racer_line = line_of(die, plane, new_row, 2);
+        u_host.push(racer_line, 1500);
+        u_host.push_gap(3);
+        u_host.push(line_of(die, plane, new_row, 3), 1500);
+      end
+      RACE_P7: begin
+        u_host.push(line_of(die, other_plane, row, 1), 1500);
+        u_host.push_gap(offset - 2);
+        racer_line = line_of(die, other_plane, row, 2);
+        u_host.push(racer_line, 1500);
+      end
+      RACE_P8: begin
+        u_host.push_gap(offset - 1);
+        racer_line = line_of(die, plane, new_row, 1);
+        u_host.push(racer_line, 1500);
+      end
+    endcase
+    wait_drained(2000, name);
+    lead = model.request_with_line(lead_line);
+    racer = model.request_with_line(racer_line);
+    word_at = model.first_page_read_of(die, plane, row);
+    delay = 0;
+    racer_at = 0;
+    racer_reads = 0;
+    if (lead == null || racer == null || word_at < 0) begin
+      fail_check($sformatf("%s: the lead or the racing request was not served", name));
+      return;
+    end
+    delay = int'(word_at - lead.accepted);
+    racer_at = int'(racer.accepted - word_at);
+
+    // Outcomes. The lead's page has one page read, and a racer that missed
+    // the pick adds one more for its own page.
+    reads = model.page_reads_of(die, plane, row);
+    racer_reads = int'((which == RACE_P7) ? model.page_reads_of(die, other_plane, row) : reads);
+    case (which)
+      RACE_P2, RACE_P4: begin
+        check(reads == 1 || reads == 2,
+              $sformatf("%s: a same-page racer %0d cycles from the page read word gave %0d page reads, one or two expected",
+                        name, racer_at, reads));
+      end
+      RACE_P3, RACE_P7: begin
+        check(lead.read_planes == 2,
+              $sformatf("%s: the groups of planes %0d and %0d on one row were not read together", name, plane, other_plane));
+        check(reads == 1 || reads == 2,
+              $sformatf("%s: the lead page gave %0d page reads with a racer %0d cycles from its page read word",
+                        name, reads, racer_at));
+        reads = model.page_reads_of(die, other_plane, row);
+        check(reads == 1 || reads == 2,
+              $sformatf("%s: the joined page gave %0d page reads with a racer %0d cycles from its page read word",
+                        name, reads, racer_at));
+      end
+      default: begin
+        check(reads == 1, $sformatf("%s: the lead page gave %0d page reads, one expected", name, reads));
+        reads = model.page_reads_of(die, plane, new_row);
+        check(reads == 1,
+              $sformatf("%s: the page opened %0d cycles from the lead's page read word gave %0d page reads, one expected",
+                        name, racer_at, reads));
+      end
+    endcase
+  endtask
+
+  // Moves the racer from the first to the last cycle relative to the page
+  // read word, after two trials that measure the delay. A racer can itself
+  // move the pick by a cycle, so a cycle that was missed is tried again
+  // from later starts and nearby offsets. A later start leaves the lead's
+  // pick at the same scan of its die, so the aim moves back by the shift.
+  // At most two cycles of the window may stay unmet. The trials share one
+  // call of race_trial, which keeps the compiled bench small.
+  localparam int RACE_RETRIES = 9;
+
+  task automatic race_sweep(race_case_t which, int die, int plane, int first, int last);
+    int delay;
+    int settled;
+    int offset;
+    int shift;
+    int racer_at;
+    int racer_reads;
+    int sweep_target;
+    int retry_target;
+    int retry;
+    int missed;
+    bit met[int];
+    bit reads_seen[int];
+    longint word_at;
+    string name;
+    name = which.name();
+    name = {"CEX-", name.substr(5, name.len() - 1)};
+    settled = 0;
+    sweep_target = first - 2;
+    retry_target = first;
+    retry = 0;
+    word_at = cycle - RACE_SPACING;
+    for (int trial = 0; ; trial++) begin
+      if (trial < 2) begin
+        offset = 16;
+        shift = 0;
+      end else if (sweep_target <= last + 2) begin
+        offset = sweep_target + settled;
+        shift = 0;
+        sweep_target++;
+      end else begin
+        while (retry_target <= last && (met.exists(retry_target) || retry == RACE_RETRIES)) begin
+          retry_target++;
+          retry = 0;
+        end
+        if (retry_target > last) break;
+        shift = 1 + retry / 3;
+        offset = retry_target + settled - shift + ((retry % 3 == 2) ? -1 : retry % 3);
+        retry++;
+      end
+      race_trial(which, die, plane, offset, word_at + RACE_SPACING + shift, delay, racer_at, word_at, racer_reads);
+      if (trial == 1) settled = delay;
+      if (trial >= 2) begin
+        met[racer_at] = 1'b1;
+        reads_seen[racer_reads] = 1'b1;
+      end
+    end
+    missed = 0;
+    for (int target = first; target <= last; target++) missed += met.exists(target) ? 0 : 1;
+    $display("%s: racers met %0d of the %0d cycles from %0d to %0d of the page read word", name,
+             last - first + 1 - missed, last - first + 1, first, last);
+    check(missed <= 2, $sformatf("%s: the racers missed %0d of the cycles from %0d to %0d of the page read word",
+                                 name, missed, first, last));
+    if (which inside {RACE_P2, RACE_P3, RACE_P4} || (which == RACE_P7 && first < 0)) begin
+      check(reads_seen.exists(1) && reads_seen.exists(2),
+            $sformatf("%s: no racer both joined the picked group and missed it", name));
+    end
+    note_case(name);
+    if (which == RACE_P5) note_case("CEX-P6");
+  endtask
+
+  typedef struct {
+    race_case_t which;
+    int die;
+    int plane;
+    int first;
+    int last;
+  } race_plan_t;
+
+  task automatic merge_pick_cases();
+    logic [9:0] low_entries;
+    logic [15:0] read_time;
+    race_plan_t plans[$];
+    low_entries = programmed.low_entries;
+    read_time = programmed.read_time;
+    set_register(REG_LOW_ENTRIES, ENTRIES);
+    set_register(REG_READ_TIME, 16);
+
+    // Most windows run from the picker's read of the lead group, about ten
+    // cycles before its page read word, to the word itself.
+
+    // CEX-P2: a same-page pair races the pick of the first pair's group,
+    // and the second of them must follow the first into the same group
+    plans.push_back('{RACE_P2, 2, 1, -12, 0});
+
+    // CEX-P3 and CEX-P4: a request merges while the picker reads the
+    // group's word, with a group of the other plane joined or not
+    plans.push_back('{RACE_P3, 4, 0, -12, 0});
+    plans.push_back('{RACE_P4, 5, 3, -12, 0});
+
+    // CEX-P5 and CEX-P6: a request for a new row of the lead plane opens
+    // its group while the pick dequeues the plane's only group. The new
+    // group must stay queued and open, so a second request joins it.
+    plans.push_back('{RACE_P5, 6, 2, -12, 0});
+
+    // CEX-P7: a group joined into another plane's read is closed with it,
+    // so a later request for its page opens a new group. The second window
+    // runs past the walk's read of the joined group, READ_TIME after the
+    // word.
+    plans.push_back('{RACE_P7, 9, 1, -12, 0});
+    plans.push_back('{RACE_P7, 9, 1, int'(programmed.read_time) - 2, int'(programmed.read_time) + 8});
+
+    // CEX-P8: a second group of the die becomes eligible while the first
+    // pick is in flight. The model fails a page read to a busy die.
+    plans.push_back('{RACE_P8, 11, 3, -16, -4});
+
+    foreach (plans[index]) begin
+      race_sweep(plans[index].which, plans[index].die, plans[index].plane, plans[index].first, plans[index].last);
+    end
+    set_register(REG_READ_TIME, int'(read_time));
+    set_register(REG_LOW_ENTRIES, int'(low_entries));
+  endtask
+
+  // CEX-P1: requests that alternate between two rows of one die-plane open
+  // a group each. With three groups free the first three are taken in
+  // consecutive cycles, and the fourth must wait until a group is freed.
+  // Command credits are withheld, so no group can issue and free one.
+  task automatic merge_cex_p1();
+    logic [15:0] free_groups;
+    logic [31:0] base_row;
+    logic [39:0] lines[4];
+    model_request taken[4];
+    int fill;
+    int die_plane;
+    u_channel.credit_hold = 1'b1;
+    for (int die = 0; die < NUM_DIES && model.block_credits > 0; die++) begin
+      u_host.push(line_of(die, PLANES - 1, random_row(), 2), 10);
+      wait_cycles(20);
+    end
+    for (int waited = 0; waited < 1000 && model.block_credits > 0; waited++) next_cycle();
+    check(model.block_credits == 0, $sformatf("CEX-P1: the block still holds %0d command credits", model.block_credits));
+    wait_cycles(200);
+    wait_ring_cycles(24);
+    ring_read(REG_FREE_GROUPS, free_groups);
+
+    // Fill the table to three free groups, several groups to a die-plane
+    base_row = random_row() & ~32'hFF;
+    fill = int'(free_groups) - 3;
+    for (int group = 0; group < fill; group++) begin
+      die_plane = group % (NUM_DIES * PLANES);
+      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, base_row + 32'(group / (NUM_DIES * PLANES)), 1),
+                  1500);
+    end
+    wait_drained_offers(2000, "CEX-P1 fill");
+    wait_ring_cycles(24);
+    ring_expect(REG_FREE_GROUPS, 16'd3, "CEX-P1 fill");
+
+    // B, A, B and A on one die-plane in consecutive cycles
+    for (int index = 0; index < 4; index++) begin
+      lines[index] = line_of(0, 0, base_row + 32'h80 + 32'(index % 2), 8 + index);
+      u_host.push(lines[index], 1500);
+    end
+    wait_cycles(300);
+    foreach (lines[index]) taken[index] = model.request_with_line(lines[index]);
+    check(taken[0] != null && taken[1] != null && taken[2] != null &&
+          taken[1].accepted == taken[0].accepted + 1 && taken[2].accepted == taken[1].accepted + 1,
+          "CEX-P1: the first three requests were not taken in consecutive cycles with three groups free");
+    check(taken[3] == null, "CEX-P1: a fourth group's request was taken with no group free");
+    u_channel.credit_hold = 1'b0;
+    drain(8000, "CEX-P1");
+    check(model.request_with_line(lines[3]) != null, "CEX-P1: the fourth request was never taken");
+    note_case("CEX-P1");
+  endtask
+
   task automatic run_merge();
-    cycle_limit = 60000;
+    cycle_limit = 80000;
     start_block(test_settings());
+    merge_pick_cases();
+    merge_cex_p1();
     merge_one_group();
     merge_pick_races();
     merge_index_reuse();
@@ -815,7 +1203,7 @@ module line_scheduler_tb;
     foreach (row[index]) row[index] = random_row();
     u_host.ready_mode = READY_HELD;
     for (int column = 0; column < 160; column++) u_host.push(line_of(5, 0, row[0], column), 5);
-    for (int waited = 0; waited < 4000 && model.transfers_outstanding() < TRANSFERS; waited++) @(posedge clk);
+    for (int waited = 0; waited < 4000 && model.transfers_outstanding() < TRANSFERS; waited++) next_cycle();
     check(model.transfers_outstanding() == TRANSFERS,
           $sformatf("%0d transfer ids in use with completions held back, %0d expected", model.transfers_outstanding(), TRANSFERS));
     u_host.push(line_of(5, 1, row[1], 7), 10);
@@ -826,7 +1214,7 @@ module line_scheduler_tb;
           "die 5 issued a read while its column reads waited for transfer ids");
     u_host.ready_mode = READY_ALWAYS;
     wait_page_read(5, 1, row[1], 4000, first);
-    for (int waited = 0; waited < 4000 && model.page_reads_of(5, 2, row[2]) == 0; waited++) @(posedge clk);
+    for (int waited = 0; waited < 4000 && model.page_reads_of(5, 2, row[2]) == 0; waited++) next_cycle();
     first = model.first_page_read_of(5, 1, row[1]);
     second = model.first_page_read_of(5, 2, row[2]);
     check(first >= 0 && second >= 0 && first < second,
@@ -877,7 +1265,7 @@ module line_scheduler_tb;
         u_host.push(line_of(12 + group, group, row, 10 + member), distances[group][member]);
       end
       u_host.push(line_of(12 + group, group, row ^ 32'h1000, 0), 1500);
-      for (int waited = 0; waited < 3000 && model.page_reads_of(12 + group, group, row) == 0; waited++) @(posedge clk);
+      for (int waited = 0; waited < 3000 && model.page_reads_of(12 + group, group, row) == 0; waited++) next_cycle();
       wait_cycles(int'(programmed.read_time) + 64);
       critical = model.request_with_line(line_of(12 + group, group, row, 10 + expected_first[group]));
       check(critical != null && critical.column_read && critical.column_rank == 0,
@@ -887,7 +1275,7 @@ module line_scheduler_tb;
   endtask
 
   // An urgent group behind a relaxed head pulls its die forward. The bound
-  // is three reads of die 31, each READ_TIME plus its lines plus the pick
+  // is three reads of the die, each READ_TIME plus its lines plus the pick
   // allowance: the read in progress, the head's and the urgent group's own.
   task automatic deadline_urgent_behind_relaxed();
     logic [31:0] relaxed_row;
@@ -896,6 +1284,8 @@ module line_scheduler_tb;
     longint at;
     longint bound;
     int plane;
+    int die;
+    die = NUM_DIES - 1;
     ring_write(REG_ISSUE_MARGIN, 16'd256);
     wait_ring_cycles(20);
     traffic_on = 1'b1;
@@ -904,9 +1294,9 @@ module line_scheduler_tb;
         traffic_running++;
         plane = 1;
         while (traffic_on) begin
-          u_host.push(line_of(31, plane, random_row(), 0), 200);
+          u_host.push(line_of(die, plane, random_row(), 0), 200);
           plane = (plane == 3) ? 1 : plane + 1;
-          wait_cycles(60);
+          wait_cycles(60, BACKGROUND_SETTLE_NS);
         end
         traffic_running--;
       end
@@ -914,19 +1304,19 @@ module line_scheduler_tb;
     wait_cycles(300);
     relaxed_row = random_row();
     urgent_row = random_row();
-    u_host.push(line_of(31, 0, relaxed_row, 0), 1500);
-    u_host.push(line_of(31, 0, relaxed_row, 1), 1500);
-    u_host.push(line_of(31, 0, urgent_row, 5), 30);
-    for (int waited = 0; waited < 500 && model.request_with_line(line_of(31, 0, urgent_row, 5)) == null; waited++) begin
-      @(posedge clk);
+    u_host.push(line_of(die, 0, relaxed_row, 0), 1500);
+    u_host.push(line_of(die, 0, relaxed_row, 1), 1500);
+    u_host.push(line_of(die, 0, urgent_row, 5), 30);
+    for (int waited = 0; waited < 500 && model.request_with_line(line_of(die, 0, urgent_row, 5)) == null; waited++) begin
+      next_cycle();
     end
     accepted_at = cycle;
     bound = 3 * (longint'(programmed.read_time) + 4 + PICK_ALLOWANCE);
-    wait_page_read(31, 0, urgent_row, 3000, at);
+    wait_page_read(die, 0, urgent_row, 3000, at);
     check(at >= 0 && at - accepted_at <= bound,
           $sformatf("the urgent group behind a relaxed head was read %0d cycles after it arrived, bound %0d",
                     (at < 0) ? -1 : at - accepted_at, bound));
-    check(model.page_reads_of(31, 0, relaxed_row) == 1, "the relaxed head was not read before the urgent group");
+    check(model.page_reads_of(die, 0, relaxed_row) == 1, "the relaxed head was not read before the urgent group");
     traffic_on = 1'b0;
     wait_traffic_stopped();
     drain(6000, "urgent behind relaxed");
@@ -955,7 +1345,7 @@ module line_scheduler_tb;
     stuck = 0;
     waited = 0;
     while (stuck < cycles && waited < limit) begin
-      @(posedge clk);
+      next_cycle();
       waited++;
       stuck = (req_valid && req_ready !== 1'b1) ? stuck + 1 : 0;
     end
@@ -979,34 +1369,36 @@ module line_scheduler_tb;
     wait_accepted(start + GROUPS - 200, 500, "low groups");
     wait_cycles(400);
     check(model.reads_total == reads_before, "a group issued while LOW_GROUPS groups were still free");
-    u_host.push(line_of(GROUPS - 200, 1, random_row(), 0), 1500);
-    for (int waited = 0; waited < 300 && model.reads_total == reads_before; waited++) @(posedge clk);
+    u_host.push(line_of((GROUPS - 200) % NUM_DIES, (GROUPS - 200) / NUM_DIES, random_row(), 0), 1500);
+    for (int waited = 0; waited < 300 && model.reads_total == reads_before; waited++) next_cycle();
     check(model.reads_total > reads_before, "no group issued once fewer than LOW_GROUPS groups were free");
     drain(4000, "low groups");
     ring_write(REG_LOW_GROUPS, 16'd0);
   endtask
 
-  // The same for LOW_ENTRIES, then the MSHR file filled to its 512 entries
+  // The same for LOW_ENTRIES, then the MSHR file filled to its 512 entries.
+  // The last die-plane is kept for the request that crosses the threshold.
   task automatic resources_entries();
     logic [31:0] rows[NUM_DIES * PLANES];
     longint reads_before;
     longint start;
-    logic [15:0] value;
     int die_plane;
+    int spread;
+    spread = NUM_DIES * PLANES - 1;
     foreach (rows[index]) rows[index] = random_row();
     ring_write(REG_LOW_ENTRIES, 16'd64);
     wait_ring_cycles(20);
     start = u_host.accepted;
     reads_before = model.reads_total;
     for (int entry = 0; entry < ENTRIES - 64; entry++) begin
-      die_plane = entry % 112;
-      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, rows[die_plane], entry / 112), 1500);
+      die_plane = entry % spread;
+      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, rows[die_plane], entry / spread), 1500);
     end
     wait_accepted(start + ENTRIES - 64, 1000, "low entries");
     wait_cycles(400);
     check(model.reads_total == reads_before, "a group issued while LOW_ENTRIES entries were still free");
-    u_host.push(line_of(112 % NUM_DIES, 112 / NUM_DIES, rows[112], 0), 1500);
-    for (int waited = 0; waited < 300 && model.reads_total == reads_before; waited++) @(posedge clk);
+    u_host.push(line_of(spread % NUM_DIES, spread / NUM_DIES, rows[spread], 0), 1500);
+    for (int waited = 0; waited < 300 && model.reads_total == reads_before; waited++) next_cycle();
     check(model.reads_total > reads_before, "no group issued once fewer than LOW_ENTRIES entries were free");
     wait_cycles(300);
 
@@ -1014,8 +1406,8 @@ module line_scheduler_tb;
     ring_write(REG_LOW_ENTRIES, 16'd0);
     wait_ring_cycles(20);
     for (int entry = 0; entry < 640; entry++) begin
-      die_plane = entry % 112;
-      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, rows[die_plane], 8 + entry / 112), 1500);
+      die_plane = entry % spread;
+      u_host.push(line_of(die_plane % NUM_DIES, die_plane / NUM_DIES, rows[die_plane], 8 + entry / spread), 1500);
     end
     wait_stuck(300, 3000, "full MSHR file");
     check(model.unpicked_requests() <= ENTRIES && model.waiting_column_reads() >= ENTRIES,
@@ -1028,16 +1420,21 @@ module line_scheduler_tb;
     ring_write(REG_LOW_ENTRIES, 16'd0);
   endtask
 
-  // Every group in use while no command credit is left
+  // Every group in use while no command credit is left. Plane 3 takes the
+  // credits first, and planes 0 to 2 then hold several groups each, on
+  // successive rows.
   task automatic resources_groups();
     logic [31:0] base_row;
+    int die_planes;
+    die_planes = NUM_DIES * (PLANES - 1);
     base_row = random_row() & ~32'h3FF;
     u_channel.credit_hold = 1'b1;
-    for (int die = 0; die < 16; die++) u_host.push(line_of(die, 3, random_row(), 1), 10);
-    for (int waited = 0; waited < 1000 && model.block_credits > 0; waited++) @(posedge clk);
+    for (int die = 0; die < 16; die++) u_host.push(line_of(die, PLANES - 1, random_row(), 1), 10);
+    for (int waited = 0; waited < 1000 && model.block_credits > 0; waited++) next_cycle();
     check(model.block_credits == 0, $sformatf("the block still holds %0d command credits", model.block_credits));
     for (int group = 0; group < 300; group++) begin
-      u_host.push(line_of(group % NUM_DIES, (group / NUM_DIES) % 3, base_row + 32'(group / 96), group % 256), 1500);
+      u_host.push(line_of(group % NUM_DIES, (group / NUM_DIES) % (PLANES - 1), base_row + 32'(group / die_planes),
+                          group % 256), 1500);
     end
     wait_stuck(300, 3000, "full group table");
 
@@ -1059,7 +1456,7 @@ module line_scheduler_tb;
     for (int request = 0; request < 200; request++) begin
       u_host.push(line_of(request % NUM_DIES, (request / NUM_DIES) % PLANES, random_row(), request), 10);
     end
-    for (int waited = 0; waited < 4000 && model.transfers_outstanding() < TRANSFERS; waited++) @(posedge clk);
+    for (int waited = 0; waited < 4000 && model.transfers_outstanding() < TRANSFERS; waited++) next_cycle();
     check(model.transfers_outstanding() == TRANSFERS,
           $sformatf("%0d transfer ids in use with completions held back, %0d expected", model.transfers_outstanding(), TRANSFERS));
     column_reads = model.column_reads_total;
@@ -1100,12 +1497,99 @@ module line_scheduler_tb;
 
   // Errors
 
+  // CEX-M1: an error completion becomes ready while a line is half out.
+  // Beat 1 of each line comes a dozen cycles after beat 0, and the
+  // out-of-range request is accepted at every cycle from before the line's
+  // beat 0 reaches the data pins to after its beat 1. The model fails a
+  // completion that separates the two beats of a line, and the sweep must
+  // see the error completion wait behind the line at least once.
+  task automatic errors_cex_m1();
+    logic [31:0] limit;
+    logic [39:0] line;
+    logic [39:0] bad_line;
+    model_request data_request;
+    model_request error_request;
+    int ahead;
+    int behind;
+    int held;
+    limit = programmed.row_limit;
+    ahead = 0;
+    behind = 0;
+    held = 0;
+    u_channel.beat_one_gap = 12;
+    for (int offset = -6; offset <= 16; offset++) begin
+      line = line_of(3, offset & 3, random.next() % limit, 40 + offset);
+      bad_line = line_of(7, 1, limit + 32'(offset + 6), 90 + offset);
+      u_channel.hold_data = 1'b1;
+      u_host.push(line, 5);
+      for (int waited = 0; waited < 1000 && !u_channel.column_ready(); waited++) next_cycle();
+
+      // The channel drives beat 0 at the next edge, so the data pins
+      // sample it one cycle later
+      if (offset < 0) begin
+        u_host.push(bad_line, 20);
+        wait_cycles(-offset);
+        u_channel.hold_data = 1'b0;
+      end else begin
+        u_channel.hold_data = 1'b0;
+        wait_cycles(offset);
+        u_host.push(bad_line, 20);
+      end
+      wait_drained(1000, "CEX-M1");
+      data_request = model.request_with_line(line);
+      error_request = model.request_with_line(bad_line);
+      if (data_request == null || error_request == null) begin
+        fail_check("CEX-M1: a request of the sweep was not taken");
+        continue;
+      end
+      if (error_request.completed_at < data_request.first_beat_at) ahead++;
+      if (error_request.first_beat_at > data_request.completed_at) behind++;
+      if (error_request.first_beat_at == data_request.completed_at + 1 &&
+          error_request.accepted < data_request.completed_at - 12) held++;
+    end
+    u_channel.beat_one_gap = 0;
+    check(ahead > 0 && behind > 0 && held > 0,
+          $sformatf("CEX-M1: of the error completions %0d came ahead of the line, %0d behind it and %0d waited for its beat 1",
+                    ahead, behind, held));
+    note_case("CEX-M1");
+  endtask
+
+  // CEX-M3: as many stray beats as there are data credits, then ordinary
+  // traffic. Each stray returns its credit, or the channel stops for good.
+  task automatic errors_cex_m3();
+    int injected;
+    longint strays_before;
+    wait_drained(4000, "CEX-M3");
+    wait_cycles(20);
+    strays_before = u_channel.strays_sent;
+    injected = 0;
+    for (int id = 0; id < TRANSFERS && injected < DATA_CREDITS; id++) begin
+      if (model.transfer_idle(id, 16)) begin
+        u_channel.inject_stray(id, 1'(injected % 2));
+        injected++;
+      end
+    end
+    for (int waited = 0; waited < 200 && u_channel.strays_sent < strays_before + injected; waited++) next_cycle();
+    wait_cycles(20);
+    check(injected == DATA_CREDITS && u_channel.strays_sent == strays_before + injected,
+          $sformatf("CEX-M3: %0d of %0d stray beats sent", u_channel.strays_sent - strays_before, DATA_CREDITS));
+    check(u_channel.credits_held() == DATA_CREDITS,
+          $sformatf("CEX-M3: the channel holds %0d of %0d data credits after the stray beats",
+                    u_channel.credits_held(), DATA_CREDITS));
+    offer_streams(40, 8, 1, 4, 20, 200, 300);
+    wait_drained(4000, "CEX-M3 traffic");
+    note_case("CEX-M3");
+  endtask
+
   task automatic run_errors();
     settings_t settings;
     logic [31:0] limit;
     logic [31:0] row;
     int injected;
     int id;
+    int die;
+    int plane;
+    int column;
     cycle_limit = 40000;
     settings = test_settings();
     settings.row_limit = 32'h0010_0000;
@@ -1115,9 +1599,12 @@ module line_scheduler_tb;
     u_host.ready_per_thousand = 700;
     limit = programmed.row_limit;
     for (int batch = 0; batch < 6; batch++) begin
+      // Both edges of the row limit, and every die number that the die
+      // field can carry beyond the last die
       if (batch == 0) begin
         u_host.push(line_of(1, 1, limit - 1, 1), 20);
         u_host.push(line_of(2, 2, limit, 2), 20);
+        for (int die = NUM_DIES; die < (1 << DIE_BITS); die++) u_host.push(line_of(die, die % PLANES, 32'd5, die), 20);
       end
       for (int request = 0; request < 40; request++) begin
         if (random.chance(200)) begin
@@ -1125,12 +1612,19 @@ module line_scheduler_tb;
         end else begin
           row = random.next() % limit;
         end
-        u_host.push(line_of(random.below(NUM_DIES), random.below(PLANES), row, random.below(256)), random.between(20, 200));
+        if (random.chance(100) && NUM_DIES < (1 << DIE_BITS)) begin
+          die = random.between(NUM_DIES, (1 << DIE_BITS) - 1);
+        end else begin
+          die = random.below(NUM_DIES);
+        end
+        plane = random.below(PLANES);
+        column = random.below(256);
+        u_host.push(line_of(die, plane, row, column), random.between(20, 200));
       end
 
       // With every column read sent and no request waiting, an idle
       // transfer id can only be a stray
-      for (int waited = 0; waited < 4000 && (!u_host.idle() || model.waiting_column_reads() > 0); waited++) @(posedge clk);
+      for (int waited = 0; waited < 4000 && (!u_host.idle() || model.waiting_column_reads() > 0); waited++) next_cycle();
       check(u_host.idle() && model.waiting_column_reads() == 0, "errors: column reads still due after 4000 cycles");
       injected = 0;
       id = random.below(TRANSFERS);
@@ -1148,6 +1642,13 @@ module line_scheduler_tb;
       end
       wait_drained(6000, "errors batch");
     end
+
+    u_host.ready_mode = READY_ALWAYS;
+    u_channel.error_per_thousand = 0;
+    errors_cex_m1();
+    errors_cex_m3();
+    u_host.ready_mode = READY_RANDOM;
+    u_channel.error_per_thousand = 50;
 
     // A limit that needs both halves of ROW_LIMIT
     ring_write(REG_ROW_LIMIT_HIGH, 16'h0001);
@@ -1281,7 +1782,7 @@ module line_scheduler_tb;
     check(model.reads_total == reads_before, "a group 500 ticks from its deadline issued with ISSUE_MARGIN 256");
     ring_write(REG_ISSUE_MARGIN, 16'd1024);
     for (int waited = 0; waited < CONFIG_EFFECT_CYCLES + 300 && model.reads_total < reads_before + 8; waited++) begin
-      @(posedge clk);
+      next_cycle();
     end
     check(model.reads_total == reads_before + 8,
           $sformatf("%0d of 8 groups issued after ISSUE_MARGIN rose to 1024", model.reads_total - reads_before));
@@ -1369,8 +1870,10 @@ module line_scheduler_tb;
   task automatic check_first_access(string what);
     longint ready_at;
     wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, what);
+
+    // req_ready has just risen, so the next edge is its first cycle
     ready_at = cycle;
-    #(0.01);
+    next_cycle();
     check(u_host.last_accept_cycle == ready_at,
           $sformatf("%s: the request held across the reset was not taken in the first cycle of req_ready", what));
     wait_cycles(16);
@@ -1382,6 +1885,8 @@ module line_scheduler_tb;
   task automatic run_reset_core();
     reset_point_t point;
     int reached;
+    int die;
+    int plane;
     cycle_limit = 60000;
     start_block(unusual_settings());
     u_host.ready_mode = READY_RANDOM;
@@ -1394,7 +1899,7 @@ module line_scheduler_tb;
       wait_cycles(200 + random.below(300));
       reached = 0;
       for (int waited = 0; waited < 4000 && !reached; waited++) begin
-        @(posedge clk);
+        next_cycle();
         reached = reset_point_reached(point);
       end
       check(reached, $sformatf("reset point %s never came", point.name()));
@@ -1404,7 +1909,9 @@ module line_scheduler_tb;
       join_none
       pulse_core_reset((trial % 2 == 0) ? MIN_RESET_CYCLES : MIN_RESET_CYCLES + random.below(40));
       if (!req_valid && u_host.queue.size() == 0) begin
-        u_host.push(line_of(random.below(NUM_DIES), random.below(PLANES), random_row(), 5), 100);
+        die = random.below(NUM_DIES);
+        plane = random.below(PLANES);
+        u_host.push(line_of(die, plane, random_row(), 5), 100);
       end
       check_first_access($sformatf("core reset at %s", point.name()));
       ring_traffic_on = 1'b0;
@@ -1438,7 +1945,7 @@ module line_scheduler_tb;
         background_ring_reads(1'b1);
       join_none
       wait_cycles(300 + random.below(500));
-      @(posedge ring_clk);
+      next_ring_cycle();
       #(0.5 + real'(random.below(800)) / 100.0);
       ring_traffic_on = 1'b0;
       ring_rst_n = 1'b0;
@@ -1449,12 +1956,11 @@ module line_scheduler_tb;
       wait_ring_traffic_stopped();
       ring_rst_n = 1'b1;
 
-      // The node's synchronizer releases it two ring edges after the pin, so
-      // the first frame is sampled at the third edge
-      @(posedge ring_clk);
-      @(posedge ring_clk);
-
-      // The first ring cycle after the reset reads the value in use
+      // The node leaves its reset two ring edges after the pin rises, and the
+      // first frame's header is driven after the second so that the third
+      // edge samples it. It reads the value in use or writes a new one.
+      next_ring_cycle();
+      next_ring_cycle();
       if (trial % 2 == 0) begin
         u_ring.transact(RING_READ, 6'd0, REG_ADDRESS_MAP, 16'h0000, reply, lost, 1'b1);
         check(!lost && reply == 16'(programmed.address_map),
@@ -1523,7 +2029,7 @@ module line_scheduler_tb;
 
       // The reset starts some ring cycles after the write frame's last word
       frame = u_ring.post(RING_WRITE, 6'd0, REG_ROW_LIMIT_LOW, new_limit);
-      while (u_ring.send_queue.size() > 0) @(posedge ring_clk);
+      while (u_ring.send_queue.size() > 0) next_ring_cycle();
       wait_ring_cycles(point / 3 * 3 + kind);
       #(0.2 + real'(random.below(900)) / 100.0);
       if (kind != 1) rst_n = 1'b0;
@@ -1532,7 +2038,7 @@ module line_scheduler_tb;
       #(gap);
       if (kind != 1) rst_n = 1'b1;
       if (kind != 0) ring_rst_n = 1'b1;
-      for (int waited = 0; waited < 64 && !u_ring.settled(frame); waited++) @(posedge ring_clk);
+      for (int waited = 0; waited < 64 && !u_ring.settled(frame); waited++) next_ring_cycle();
       check(u_ring.settled(frame), "the write frame of the reset sweep never settled");
 
       // The value in use after the reset
@@ -1591,7 +2097,7 @@ module line_scheduler_tb;
     longint start;
     int waited;
     logic [15:0] status;
-    @(posedge clk);
+    next_cycle();
     #(0.2 + real'(random.below(80)) / 100.0);
     mbist_start = 1'b1;
     start = cycle;
@@ -1600,7 +2106,7 @@ module line_scheduler_tb;
     check(mbist_done !== 1'b1, $sformatf("%s: mbist_done still high after a new start", what));
     waited = 8;
     while (mbist_done !== 1'b1 && waited < MBIST_CYCLES + 100) begin
-      @(posedge clk);
+      next_cycle();
       waited++;
     end
     $display("%s: BIST finished after %0d cycles", what, cycle - start);

@@ -29,6 +29,8 @@ package reference_model_pkg;
     int group = -1;
     bit ambiguous = 1'b0;
     bit completed = 1'b0;
+    longint first_beat_at = -1;
+    longint completed_at = -1;
   endclass
 
   class model_group;
@@ -39,6 +41,13 @@ package reference_model_pkg;
     int members[$];
     bit open = 1'b1;
     longint created;
+  endclass
+
+  // Groups of one die-plane, oldest first. Each die-plane keeps its queue in
+  // an object of its own because Verilator 5.046 drops push_back on an
+  // element of a fixed array of queues inside a class.
+  class plane_queue;
+    int groups[$];
   endclass
 
   class model_read;
@@ -133,7 +142,7 @@ package reference_model_pkg;
     int last_with_tag[int];
     int last_with_line[longint];
     model_group groups[int];
-    int plane_queue[NUM_DIES * PLANES][$];
+    plane_queue queues[int];
     int next_request = 0;
     int next_group = 0;
 
@@ -218,7 +227,7 @@ package reference_model_pkg;
       requests.delete();
       tag_owner.delete();
       groups.delete();
-      foreach (plane_queue[index]) plane_queue[index].delete();
+      queues.delete();
       foreach (reads[die]) reads[die] = null;
       sequence_open = 1'b0;
       foreach (transfer_busy[id]) begin
@@ -274,12 +283,19 @@ package reference_model_pkg;
       if (request.range_state != 1) join_group(request);
     endfunction
 
+    function plane_queue queue_of(int die, int plane);
+      int key;
+      key = die * PLANES + plane;
+      if (!queues.exists(key)) queues[key] = new();
+      return queues[key];
+    endfunction
+
     function void join_group(model_request request);
-      int queue_index;
+      plane_queue plane_groups;
       model_group group;
-      queue_index = int'(request.fields.die) * PLANES + int'(request.fields.plane);
-      if (plane_queue[queue_index].size() > 0) begin
-        group = groups[plane_queue[queue_index][$]];
+      plane_groups = queue_of(int'(request.fields.die), int'(request.fields.plane));
+      if (plane_groups.groups.size() > 0) begin
+        group = groups[plane_groups.groups[plane_groups.groups.size() - 1]];
         if (group.open && group.row == request.fields.row) begin
           group.members.push_back(request.number);
           request.group = group.number;
@@ -295,7 +311,7 @@ package reference_model_pkg;
       group.created = cycle;
       group.members.push_back(request.number);
       groups[group.number] = group;
-      plane_queue[queue_index].push_back(group.number);
+      plane_groups.groups.push_back(group.number);
       request.group = group.number;
     endfunction
 
@@ -440,38 +456,38 @@ package reference_model_pkg;
 
     // Page read of one plane, which picks the plane queue's head group
     function int pick_group(int die, int plane, logic [31:0] row);
-      int queue_index;
+      plane_queue plane_groups;
       int position;
       model_group group;
       model_group racers;
       model_request member;
       longint horizon;
       bit was_tail;
-      queue_index = die * PLANES + plane;
-      if (plane_queue[queue_index].size() == 0) begin
+      plane_groups = queue_of(die, plane);
+      if (plane_groups.groups.size() == 0) begin
         fail_check($sformatf("page read for die %0d plane %0d row 0x%0x with no request waiting", die, plane, row));
         return -1;
       end
       position = 0;
-      if (groups[plane_queue[queue_index][0]].row != row) begin
+      if (groups[plane_groups.groups[0]].row != row) begin
         position = -1;
-        foreach (plane_queue[queue_index][index]) begin
-          if (position < 0 && groups[plane_queue[queue_index][index]].row == row) position = index;
+        for (int index = 0; index < plane_groups.groups.size(); index++) begin
+          if (position < 0 && groups[plane_groups.groups[index]].row == row) position = index;
         end
         fail_check($sformatf("page read for die %0d plane %0d row 0x%0x, but the plane queue's head group has row 0x%0x",
-                             die, plane, row, groups[plane_queue[queue_index][0]].row));
+                             die, plane, row, groups[plane_groups.groups[0]].row));
         if (position < 0) return -1;
       end else begin
         pass_check();
       end
-      group = groups[plane_queue[queue_index][position]];
+      group = groups[plane_groups.groups[position]];
       horizon = last_idle - PICK_ALLOWANCE;
 
       // The group may have been the open one when it was picked if the
       // group behind it opened after the horizon.
-      was_tail = (position == plane_queue[queue_index].size() - 1) ||
-                 (groups[plane_queue[queue_index][position + 1]].created > horizon);
-      plane_queue[queue_index].delete(position);
+      was_tail = (position == plane_groups.groups.size() - 1) ||
+                 (groups[plane_groups.groups[position + 1]].created > horizon);
+      plane_groups.groups.delete(position);
       group.open = 1'b0;
       racers = null;
       foreach (group.members[index]) begin
@@ -487,9 +503,9 @@ package reference_model_pkg;
             racers.plane = plane;
             racers.row = row;
             racers.created = member.accepted;
-            racers.open = (plane_queue[queue_index].size() == 0);
+            racers.open = (plane_groups.groups.size() == 0);
             groups[racers.number] = racers;
-            plane_queue[queue_index].push_front(racers.number);
+            plane_groups.groups.push_front(racers.number);
           end
           racers.members.push_back(member.number);
         end
@@ -514,19 +530,24 @@ package reference_model_pkg;
 
     // A member resolved into the picked group leaves the newer group
     function void leave_newer_group(model_request member, int picked_group);
-      int queue_index;
+      plane_queue plane_groups;
+      model_group group;
+      int emptied[$];
       foreach (groups[number]) begin
         if (number == picked_group) continue;
-        for (int index = groups[number].members.size() - 1; index >= 0; index--) begin
-          if (groups[number].members[index] == member.number) groups[number].members.delete(index);
+        group = groups[number];
+        for (int index = group.members.size() - 1; index >= 0; index--) begin
+          if (group.members[index] == member.number) group.members.delete(index);
         end
-        if (groups[number].members.size() == 0) begin
-          queue_index = groups[number].die * PLANES + groups[number].plane;
-          for (int position = plane_queue[queue_index].size() - 1; position >= 0; position--) begin
-            if (plane_queue[queue_index][position] == number) plane_queue[queue_index].delete(position);
-          end
-          groups.delete(number);
+        if (group.members.size() == 0) emptied.push_back(number);
+      end
+      foreach (emptied[index]) begin
+        group = groups[emptied[index]];
+        plane_groups = queue_of(group.die, group.plane);
+        for (int position = plane_groups.groups.size() - 1; position >= 0; position--) begin
+          if (plane_groups.groups[position] == group.number) plane_groups.groups.delete(position);
         end
+        groups.delete(group.number);
       end
       member.ambiguous = 1'b0;
       member.group = picked_group;
@@ -534,16 +555,16 @@ package reference_model_pkg;
 
     // Head groups of other planes whose rows match under PLANE_MASK must join
     function void check_joins(model_read read);
-      int queue_index;
+      plane_queue plane_groups;
       model_group head;
       model_request member;
       bit surely_waiting;
       if (!plane_mask.settled(read.first_word)) return;
       for (int plane = 0; plane < PLANES; plane++) begin
         if (read.planes[plane]) continue;
-        queue_index = read.die * PLANES + plane;
-        if (plane_queue[queue_index].size() == 0) continue;
-        head = groups[plane_queue[queue_index][0]];
+        plane_groups = queue_of(read.die, plane);
+        if (plane_groups.groups.size() == 0) continue;
+        head = groups[plane_groups.groups[0]];
         surely_waiting = 1'b0;
         foreach (head.members[index]) begin
           if (!requests.exists(head.members[index])) continue;
@@ -698,6 +719,7 @@ package reference_model_pkg;
       in_line = 1'b1;
       line_tag = tag;
       line_request = request.number;
+      request.first_beat_at = cycle;
       complete_beat(request, 1'b0, data, error);
     endfunction
 
@@ -767,6 +789,7 @@ package reference_model_pkg;
       model_request request;
       request = requests[line_request];
       request.completed = 1'b1;
+      request.completed_at = cycle;
       tag_owner.delete(int'(request.tag));
       requests.delete(request.number);
       if (line_transfer >= 0) begin
@@ -812,13 +835,16 @@ package reference_model_pkg;
     function int unpicked_groups();
       int count;
       bit real_member;
+      plane_queue plane_groups;
+      model_group group;
       count = 0;
-      foreach (plane_queue[index]) begin
-        foreach (plane_queue[index][position]) begin
+      foreach (queues[key]) begin
+        plane_groups = queues[key];
+        foreach (plane_groups.groups[position]) begin
+          group = groups[plane_groups.groups[position]];
           real_member = 1'b0;
-          foreach (groups[plane_queue[index][position]].members[member]) begin
-            if (requests.exists(groups[plane_queue[index][position]].members[member]) &&
-                !requests[groups[plane_queue[index][position]].members[member]].ambiguous) real_member = 1'b1;
+          foreach (group.members[index]) begin
+            if (requests.exists(group.members[index]) && !requests[group.members[index]].ambiguous) real_member = 1'b1;
           end
           if (real_member) count++;
         end

@@ -38,6 +38,11 @@ module ring_master (
   logic [15:0] frame_reply[int];
   bit junk_mode = 1'b0;
 
+  // The node leaves its reset two edges after ring_rst_n rises, so the
+  // first word that it takes is sampled at the third edge. Words are held
+  // back until then, and none sampled earlier is expected to leave.
+  int release_edges = 0;
+
   longint frames_sent = 0;
   longint last_word_core_cycle = 0;
 
@@ -91,9 +96,11 @@ module ring_master (
     send_queue.push_back(payload);
   endfunction
 
-  // Puts a word on the ring at once, so that the next edge samples it
+  // Puts a word on the ring at once, so that the next edge samples it. It
+  // must be called between edges.
   function automatic void drive_now(outgoing_t entry);
     expected_t expectation;
+    check(release_edges >= 2, "bench: a ring word was driven for an edge at which the node is still in reset");
     ring_in_valid = 1'b1;
     ring_in_data = entry.word;
     expectation.reply = entry.reply;
@@ -125,8 +132,16 @@ module ring_master (
                           output logic [15:0] reply, output bit lost, input bit first_now = 1'b0);
     int frame;
     int waited;
-    while (busy) @(posedge ring_clk);
+    while (busy) begin
+      @(posedge ring_clk);
+      #(SETTLE_NS);
+    end
     busy = 1'b1;
+
+    // The first word is driven after the falling edge, because at a rising
+    // edge this task and the edge process below wake together and either
+    // may run first
+    if (first_now) @(negedge ring_clk);
     frame = next_frame++;
     frame_done[frame] = 1'b0;
     frame_lost[frame] = 1'b0;
@@ -135,6 +150,7 @@ module ring_master (
     waited = 0;
     while (!frame_done[frame] && !frame_lost[frame] && waited < 64) begin
       @(posedge ring_clk);
+      #(SETTLE_NS);
       waited++;
     end
     if (!frame_done[frame] && !frame_lost[frame]) begin
@@ -155,6 +171,7 @@ module ring_master (
     foreach (send_queue[index]) frame_lost[int'(send_queue[index].frame)] = 1'b1;
     expected.delete();
     send_queue.delete();
+    release_edges = 0;
     if ($realtime > 0.0) begin
       #0.05;
       check(ring_out_valid === 1'b0, "ring_out_valid is high just after ring_rst_n fell");
@@ -174,6 +191,8 @@ module ring_master (
         ring_in_valid <= 1'b0;
       end
     end else begin
+      if (release_edges < 3) release_edges++;
+
       // Words leaving the block
       if (expected.exists(ring_cycle)) begin
         expectation = expected[ring_cycle];
@@ -194,8 +213,8 @@ module ring_master (
         fail_check($sformatf("ring word 0x%04x left the block with no word to forward", ring_out_data));
       end
 
-      // Words entering the block
-      if (send_queue.size() > 0) begin
+      // Words entering the block, sampled at the next edge
+      if (send_queue.size() > 0 && release_edges >= 2) begin
         entry = send_queue.pop_front();
         ring_in_valid <= 1'b1;
         ring_in_data <= entry.word;
