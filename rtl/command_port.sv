@@ -20,7 +20,10 @@ module command_port
 
   output logic cmd_valid,
   output logic [63:0] cmd_data,
-  input  logic cmd_credit
+  input  logic cmd_credit,
+
+  output logic issue_done_valid,
+  output logic [CMD_DIE_BITS-1:0] issue_done_die
 );
 
   // Credit count
@@ -119,6 +122,7 @@ module command_port
       multi_plane_open <= 1'b0;
       column_last <= 1'b0;
       cmd_valid <= 1'b0;
+      issue_done_valid <= 1'b0;
     end else begin
       credit_returned <= cmd_credit;
       credits <= credits + {5'd0, credit_returned} - {5'd0, send};
@@ -131,6 +135,16 @@ module command_port
         column_last <= 1'b1;
       end
       cmd_valid <= send;
+      issue_done_valid <= send_page & page_held_word[CMD_LAST_BIT];
+    end
+  end
+
+  // Array read start
+  // The die's read time counts from the cycle in which its last page word is
+  // on the pins, because a word can wait here for a credit.
+  always_ff @(posedge clk) begin
+    if (send_page) begin
+      issue_done_die <= page_held_word[CMD_DIE_LSB +: CMD_DIE_BITS];
     end
   end
 

@@ -26,8 +26,6 @@ module issue_picker
   output logic [DIE_BITS-1:0] dequeue_die,
   output logic [1:0] dequeue_plane,
   output logic [GROUP_BITS-1:0] dequeue_group,
-  output logic issue_done_valid,
-  output logic [DIE_BITS-1:0] issue_done_die,
 
   // Group table reads, one request per bank
   output logic [1:0] picker_read_request,
@@ -234,7 +232,6 @@ module issue_picker
       send_busy <= 1'b0;
       page_valid <= 1'b0;
       dequeue_valid <= 1'b0;
-      issue_done_valid <= 1'b0;
     end else begin
       if (handoff) begin
         send_busy <= 1'b1;
@@ -247,7 +244,6 @@ module issue_picker
         page_valid <= 1'b0;
       end
       dequeue_valid <= page_load;
-      issue_done_valid <= page_valid & page_ready & page_word[CMD_LAST_BIT];
     end
   end
 
@@ -273,9 +269,6 @@ module issue_picker
       dequeue_die <= send_die;
       dequeue_plane <= send_plane;
       dequeue_group <= send_heads[send_plane];
-    end
-    if (page_valid && page_ready) begin
-      issue_done_die <= DIE_BITS'(page_word[CMD_DIE_LSB +: CMD_DIE_BITS]);
     end
   end
 

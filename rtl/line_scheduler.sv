@@ -431,8 +431,6 @@ module line_scheduler
     .dequeue_die        (dequeue_die),
     .dequeue_plane      (dequeue_plane),
     .dequeue_group      (dequeue_group),
-    .issue_done_valid   (issue_done_valid),
-    .issue_done_die     (issue_done_die),
     .picker_read_request(picker_read_request),
     .picker_read_group  (picker_read_group),
     .picker_read_grant  (picker_read_grant),
@@ -494,21 +492,26 @@ module line_scheduler
 
   // Command port
   logic cmd_valid_port;
+  logic [CMD_DIE_BITS-1:0] issue_done_word_die;
 
   command_port u_command_port (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .scan_enable (scan_en),
-    .page_valid  (page_valid),
-    .page_word   (page_word),
-    .page_ready  (page_ready),
-    .column_valid(column_valid),
-    .column_word (column_word),
-    .column_ready(column_ready),
-    .cmd_valid   (cmd_valid_port),
-    .cmd_data    (cmd_data),
-    .cmd_credit  (cmd_credit)
+    .clk             (clk),
+    .reset_n         (core_reset_n),
+    .scan_enable     (scan_en),
+    .page_valid      (page_valid),
+    .page_word       (page_word),
+    .page_ready      (page_ready),
+    .column_valid    (column_valid),
+    .column_word     (column_word),
+    .column_ready    (column_ready),
+    .cmd_valid       (cmd_valid_port),
+    .cmd_data        (cmd_data),
+    .cmd_credit      (cmd_credit),
+    .issue_done_valid(issue_done_valid),
+    .issue_done_die  (issue_done_word_die)
   );
+
+  assign issue_done_die = DIE_BITS'(issue_done_word_die);
 
   assign cmd_valid = cmd_valid_port & core_reset_n;
 
