@@ -30,10 +30,16 @@ mutants:
 early: place
 	signoff run $(CONFIG) --early build/flow/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: mutants ci-place equiv-place early check-floorplan
+ci: mutants ci-place equiv-place early check-floorplan check-floorplan-cases
 
 signoff: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf build/*
+
+# README picture of the placed design, written by flow/picture.tcl
+.PHONY: picture
+picture: $(FLOW_DIR)/3_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.25 \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > build/picture.log 2>&1 || { tail -n 20 build/picture.log; exit 1; }

@@ -324,6 +324,13 @@ Errors
      - Dropped with no completion, since no tag belongs to it; counted in
        ``STRAY_BEATS`` and flagged in ``STATUS``
 
+Error completions take turns with data lines at line boundaries. A waiting
+error completion goes ahead of waiting data lines unless the line before it
+was also an error completion, so when both wait they alternate. With
+``cpl_ready`` high, the completion of an out-of-range request with no other
+error completion ahead of it starts within 16 cycles of its acceptance,
+however many data lines wait in the return buffer.
+
 Throughput and latency
 ----------------------
 

@@ -38,3 +38,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_start"]
+to = ["u_mbist_start_sync.first_stage"]
+reason = "tester input, taken into clk through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_values_valid", "u_config_sync.forward_acknowledge", "u_config_sync.forward_request", "u_config_sync.status_acknowledge", "u_config_sync.status_request"]
+reason = "four-phase requests and acknowledges of the configuration and status transfers, and the core's configuration-valid flag, each through a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.forward_data"]
+to = ["u_config_sync.config_values"]
+reason = "configuration words are loaded one ring cycle before the request rises and held until the acknowledge falls; the core captures them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_data"]
+to = ["u_config_sync.status_copy"]
+reason = "status words are loaded before the request rises and held until the acknowledge falls; the ring side captures them only on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func", "mbist"]
+reason = "core reset pin, asserted asynchronously and released through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+modes = ["func", "mbist"]
+reason = "ring reset pin, asserted asynchronously and released through a two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "the synchronizer's output falls at once through its clear and rises two edges after the pin, so the flops behind it reset synchronously on a released edge; the assertion's delay to them is bounded by set_max_delay in the constraints"

@@ -1,0 +1,57 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, the uncertainty and scan flops and clock gates in,
+and ideal clocks before the clock tree; hold at the fast corner. Overflow is the
+count of routing grid edges over their real capacity in the placement's
+congestion estimate. Records of each run are the files beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth_trial`` (:doc:`synth_trial_num_dies`)
+     - ``3d4183b``
+     - synthesis at 24, 28, 32 dies
+     - layout estimate met
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 60,944 / 65,032 / 68,027 cells
+   * - ``place_32`` (:doc:`place_first`)
+     - ``3d4183b``
+     - detailed placement, 32 dies
+     - +72.5
+     - 0
+     - -8.5 (not repaired)
+     - 0
+     - not routed
+     - 272.16 x 136.08 um, 58.3% used
+   * - ``place_24`` (:doc:`place_first`)
+     - ``148a7f1``
+     - detailed placement, 24 dies
+     - +148.1
+     - 0
+     - -12.2 (not repaired)
+     - 0
+     - not routed
+     - 263.52 x 131.76 um, 58.9% used
+   * - ``route_24`` (:doc:`route_first`)
+     - ``148a7f1``
+     - routed, filled, GDS
+     - +56.2 (sign-off, extracted)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0 router markers; decks not run
+     - 263.52 x 131.76 um, 62% used
