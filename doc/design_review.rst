@@ -11,9 +11,10 @@ columns, and so do plan items that the design changed.
 Tests named ``+test=NAME`` are testbench runs, and sign-off runs are named by
 their check. The message model and the pipeline model are run by ``make
 model``, and *Protocol models* records their results. A status of planned
-means that the test or run has not been run on the design yet. While the
-bench is being reworked (P7), a bench run is marked "runs in the bench;
-result in runs/" until its pass is recorded there.
+means that the test or run has not been run on the design yet. Bench runs
+marked passes passed in sign-off's bench check on commit ``0cdc359`` (16 of
+16 items); sign-off checks marked passes passed on the routed design of
+``runs/route_first``.
 
 Plan review
 -----------
@@ -39,7 +40,7 @@ Plan review
      - ``+test=merge`` (one group and one page read for a 64-request
        stream), ``+test=workload`` (1,000 requests per 1,000 cycles), the
        pipeline model
-     - runs in the bench; result in runs/
+     - passes
    * - R2
      - A plane queue holds only group H. The picker dequeues H in the cycle
        that U enqueues a new group N behind it, the queue is left with a tail
@@ -50,7 +51,7 @@ Plan review
        the head.
      - ``+test=merge`` (picks in mid-stream, all requests complete), the
        pipeline model (CEX-P5)
-     - runs in the bench; result in runs/
+     - passes
    * - R3
      - Group H of one die-plane is freed and reused for another die-plane
        with the same row. A request for the first die-plane follows the old
@@ -59,7 +60,7 @@ Plan review
      - The dequeue clears the pointer of every group that it takes, and C
        compares die and plane as well as the row.
      - ``+test=merge`` (reuse of a freed index), the pipeline model
-     - runs in the bench; result in runs/
+     - passes
    * - R4
      - The picker's first stage still shows a die as idle in the cycle after
        the second stage picked it, so the die is picked again. A page read
@@ -70,7 +71,7 @@ Plan review
      - ``+test=merge`` with a single eligible die, the bench's and the RTL's
        assertions that no page read goes to a busy die, the pipeline model
        (CEX-P8)
-     - runs in the bench; result in runs/
+     - passes
    * - R5
      - A long stream of merges into one group reads its bank in each cycle
        although the forward serves it. A ready die whose group is in that
@@ -80,7 +81,7 @@ Plan review
        read refused twice makes the lookup yield for a cycle.
      - ``+test=merge`` (a 256-request same-page stream while four dies
        return lines, lines per 1,000 cycles)
-     - runs in the bench; result in runs/
+     - passes
    * - R6
      - A group with deadline 1000 is held back until ``now = 3049``. Its
        slack reads +2047, so it stops being due and ranks last, and the
@@ -91,7 +92,7 @@ Plan review
        stated arrival window.
      - ``+test=deadline`` (completions held past 2048 ticks, a request that
        arrives late, critical line first)
-     - runs in the bench; result in runs/
+     - passes
    * - R7
      - The ring has set a non-default address map, then ``rst_n`` pulses
        alone. The core's copy returns to its defaults while the ring sends
@@ -102,7 +103,7 @@ Plan review
        registers and the core's copy, and the minimum reset lengths cover the
        crossings.
      - ``+test=reset_core``, ``+test=reset_ring``, ``+test=reset_random``
-     - runs in the bench; result in runs/
+     - passes
    * - R8
      - BIST starts in mid-traffic. Live writes are lost in the BIST
        multiplexers, BIST patterns leave on ``cpl_data`` under live tags,
@@ -114,7 +115,7 @@ Plan review
        at 1.25 ns.
      - ``+test=mbist`` (BIST in mid-traffic), sign-off slack check in
        ``mbist``
-     - bench: runs in the bench; result in runs/. Sign-off: planned
+     - passes (bench and sign-off slack in ``mbist``)
    * - R9
      - With a four-beat input buffer the credit loop (beat in at edge 0,
        credit out at 2, sequencer counts at 3 and sends at 4) uses all four
@@ -126,7 +127,7 @@ Plan review
        sequencer latency L of 5, one more than the interface allows.
      - ``+test=workload`` with the channel model one cycle slower than the
        stated latency (lines per 1,000 cycles)
-     - runs in the bench; result in runs/
+     - passes
    * - R10
      - ``rst_n`` falls between two edges. The synchronously reset
        ``req_ready`` flop is still 1 at the next edge, and a request is
@@ -136,7 +137,7 @@ Plan review
        reset.
      - ``+test=reset_random`` (resets at their minimum length, in each cycle
        of a transfer), ``+test=reset_core``
-     - runs in the bench; result in runs/
+     - passes
    * - R11
      - A bump array started at (25, 25) has rows at 25 and 75 um only. That
        is 10 bumps, corners 90 um from the nearest VDD bump and about 2.35%
@@ -145,7 +146,8 @@ Plan review
      - The array is centred on the outline with a VDD bump at the centre
        (three rows, 15 bumps), and the integration notes state its phase.
      - Sign-off ir check with the bumps as the only sources, the IR map
-     - planned
+     - open: the ir check cannot run (``signoff/pending``, a tool row); an
+       estimate on the placed design gives at most 1.6%
    * - R12
      - Sign-off adds ``macro_mw`` to each macro's Liberty power, which
        already has 2.15 mW per clock pin. The stated figures are counted
@@ -157,7 +159,8 @@ Plan review
        computes.
      - Sign-off power and ir checks, with the macros' share read from
        ``power/instances.tsv``
-     - planned
+     - open: the power check refuses the locked ``macro_mw`` of 0 for the
+       register file (``signoff/pending``, a tool row)
    * - R13
      - The cells limit of 96,000, with the size check's allowance of 1.5
        times, lets synthesis reach 144,000 cells.
@@ -167,7 +170,7 @@ Plan review
        synthesis gave 68,027 cells at 32 dies, so ``NUM_DIES`` is 24
        (60,944 cells), and the target of about 48,000 stays open.
      - Trial synthesis at 32, 28 and 24 dies, sign-off size check
-     - trial run, record in runs/. Target open, size check planned
+     - trial run in ``runs/``; size check passes; target open
 
 Later review
 ------------
@@ -192,7 +195,7 @@ Later review
        and an assertion checks that no read meets the written word.
      - ``+test=merge`` (picks during same-page streams, against the macro
        model's corrupted read), the pipeline model (CEX-P3, CEX-P4)
-     - runs in the bench; result in runs/
+     - passes
    * - L2
      - BIST resets the block's credit counters but not the sequencers'.
        Afterwards the block holds no command credits that the sequencers
@@ -201,7 +204,7 @@ Later review
      - After BIST the core stays in reset until the next ``rst_n`` pulse,
        which the sequencers share.
      - ``+test=mbist`` (traffic after each BIST run)
-     - runs in the bench; result in runs/
+     - passes
    * - L3
      - A beat with a transfer id that is not outstanding ends in an error
        completion. It takes the tag last recorded for that id, which can
@@ -210,7 +213,7 @@ Later review
      - The beat is dropped with no completion, counted in ``STRAY_BEATS``
        and flagged in ``STATUS``, and its credit is returned.
      - ``+test=errors``, the message model (CEX-M3)
-     - runs in the bench; result in runs/
+     - passes
    * - L4
      - A deadline 2048 to 3071 ticks ahead is stored as it is. Its slack
        reads negative, so the group is treated as overdue and issues ahead
@@ -218,7 +221,7 @@ Later review
      - medium
      - A deadline that far ahead is clamped to ``now + 2047``.
      - ``+test=deadline``
-     - runs in the bench; result in runs/
+     - passes
    * - L5
      - An urgent group is queued behind a relaxed head on its plane. The
        picker ranks the queue by its head, so the urgent group waits until
@@ -227,7 +230,7 @@ Later review
      - Each plane queue is ranked by its most urgent group. The head issues
        first and the urgent group next.
      - ``+test=deadline``
-     - runs in the bench; result in runs/
+     - passes
 
 Project findings
 ----------------
@@ -255,7 +258,7 @@ Project findings
        the credit loop.
      - ``+test=workload`` (channel model one cycle slower than stated),
        ``+test=resources`` (128 ids held, 256 beats in the return path)
-     - runs in the bench; result in runs/
+     - passes
    * - P2
      - The block and a sequencer release the shared ``rst_n`` through their
        own synchronizers, which can come out a cycle apart. If the block
@@ -269,7 +272,7 @@ Project findings
        channel and completions).
      - ``+test=reset_core`` (eight data credits after each reset),
        ``+test=reset_random``
-     - runs in the bench; result in runs/
+     - passes
    * - P3
      - With the MSHR file nearly full, 515 requests were accepted into its
        512 entries. The lookup's resource check counted the requests in C
@@ -279,7 +282,7 @@ Project findings
      - Every request reserves an entry and a group from its acceptance at
        the pins until U, and ``req_ready`` follows the reserved count.
      - ``+test=resources`` (MSHR file and group table filled)
-     - runs in the bench; result in runs/
+     - passes
    * - P4
      - The workload returned 475 lines per 1,000 cycles against 500. The
        column sequencer was the limit, through skipped critical entries,
@@ -291,7 +294,7 @@ Project findings
        once, and MSHR writes wait in a per-bank slot (about 2 yields in
        10,000 cycles). The rate is now 500.
      - ``+test=workload`` (``lines_per_kcycle``)
-     - runs in the bench; result in runs/
+     - passes
    * - P5
      - The bench measured five edges from the data pins to the host's
        sample, against the four that the interface states. One register
@@ -300,7 +303,7 @@ Project findings
      - The empty check stage was merged into the commit stage, which gives
        four edges.
      - ``+test=latency``
-     - runs in the bench; result in runs/
+     - passes
    * - P6
      - The bench sent a ring frame at the first ``ring_clk`` edge after
        ``ring_rst_n`` rose. The node's synchronizer releases two edges after
@@ -309,12 +312,42 @@ Project findings
      - The interface states that a frame whose header is sampled at the
        third edge or later is taken, and the bench waits for it.
      - ``+test=reset_ring``
-     - runs in the bench; result in runs/
+     - passes
    * - P7
      - The bench's reference model lost entries in Verilator, which the
        sign-off bench check runs. That simulator drops a ``push_back`` on an
        element of an array of queues held in a class, so the model's expectations were incomplete and the bench could not judge the design.
      - high
-     - The reference model is being rewritten without that construct.
+     - Each die-plane's queue is an object held in an associative array,
+       which the simulator handles; both simulators now give identical
+       traces.
      - Every bench run (the sign-off bench check)
-     - open, bench being rewritten
+     - passes
+   * - P8
+     - The pipeline model's CEX-P1 case, replayed at the pins with command
+       credits withheld, showed a column read 12 cycles after its die's last
+       page word. The read time had started when the word entered the
+       command port, where it then waited about 1,180 cycles for a credit.
+     - high
+     - The command port reports the last page word in the cycle it is on the
+       pins, and the die tracker starts the read time there.
+     - ``+test=merge`` (CEX-P1)
+     - passes
+   * - P9
+     - The mutation check found that no run noticed an error completion
+       waiting for the whole data backlog, or error completions that never
+       let a data line between them.
+     - medium
+     - The interface states the turn-taking and a 16-cycle bound on an error
+       completion's start; the errors run checks both.
+     - ``+test=errors``, sign-off mutants check
+     - see ``signoff/pending`` and the run table
+   * - P10
+     - The sign-off power check refuses a ``macro_mw`` of zero, which the
+       locked limits give the register file macro, so power and ir cannot
+       run.
+     - high
+     - None in the design. The item stands in ``signoff/pending`` as a tool
+       row; an estimate on the placed design stands in for the drop.
+     - Sign-off power and ir checks
+     - open
