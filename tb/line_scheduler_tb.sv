@@ -479,6 +479,7 @@ module line_scheduler_tb;
 
   // Directed cases named after the protocol models' counterexamples
   string cases = "";
+  string order_findings = "";
 
   function automatic void note_case(string name);
     string listed;
@@ -490,10 +491,10 @@ module line_scheduler_tb;
   endfunction
 
   function automatic void summary();
-    $display("SUMMARY test %s seed %0d: %0d requests, %0d completions, %0d page reads, %0d column reads, %0d data beats, %0d stray beats, %0d ring frames, %0d cycles, %0d checks, %0d errors%s",
+    $display("SUMMARY test %s seed %0d: %0d requests, %0d completions, %0d page reads, %0d column reads, %0d data beats, %0d stray beats, %0d ring frames, %0d cycles, %0d checks, %0d errors%s%s",
              test_name, seed, model.accepted_total, model.lines_total, model.reads_total, model.column_reads_total,
              model.beats_total, model.strays_total, u_ring.frames_sent, cycle, check_count, error_count,
-             (cases == "") ? "" : {", cases ", cases});
+             (cases == "") ? "" : {", cases ", cases}, (order_findings == "") ? "" : {", ", order_findings});
   endfunction
 
   task automatic finish_run();
@@ -1581,6 +1582,184 @@ module line_scheduler_tb;
     note_case("CEX-M3");
   endtask
 
+  // Error completions against a data backlog. The interface lets an error
+  // completion start at most 16 cycles after its acceptance.
+  localparam int ERROR_START_CYCLES = 16;
+  localparam int BACKLOG_LINES = 96;
+  localparam int ERROR_BURST = 16;
+
+  // Four lines on each page, so the buffer fills from page reads on every
+  // die while cpl_ready is held low. Every group issues at once with the
+  // low-entries threshold at 512. Lines beyond the backlog wait for transfer
+  // ids and keep data arriving while the backlog drains.
+  task automatic build_backlog(int lines, string what, output int first_number);
+    logic [9:0] low_entries;
+    logic [31:0] row;
+    int waited;
+    wait_drained(4000, what);
+    first_number = model.next_request;
+    low_entries = programmed.low_entries;
+    u_host.ready_mode = READY_HELD;
+    ring_write(REG_LOW_ENTRIES, 16'd512);
+    for (int index = 0; index < lines; index++) begin
+      if (index % 4 == 0) row = random_row();
+      u_host.push(line_of((index / 4) % NUM_DIES, (index / 4) % PLANES, row, 16 + index % 4), 20);
+    end
+
+    waited = 0;
+    while (model.arrivals.size() < 2 * BACKLOG_LINES && waited < 4000 &&
+           (!u_host.idle() || model.waiting_column_reads() > 0 || u_channel.columns_waiting() > 0)) begin
+      next_cycle();
+      waited++;
+    end
+    wait_cycles(20);
+    ring_write(REG_LOW_ENTRIES, 16'(low_entries));
+    check(model.arrivals.size() >= 2 * BACKLOG_LINES,
+          $sformatf("%s: %0d beats in the block with cpl_ready held low, at least %0d expected", what,
+                    model.arrivals.size(), 2 * BACKLOG_LINES));
+  endtask
+
+  // One out-of-range request accepted while the backlog drains
+  task automatic errors_start_bound();
+    model_request request;
+    int first_number;
+    int number;
+    int backlog;
+    int waiting;
+    longint start;
+    build_backlog(BACKLOG_LINES, "error start", first_number);
+    u_host.ready_mode = READY_ALWAYS;
+    wait_cycles(20);
+
+    number = model.next_request;
+    u_host.push(line_of(9, 2, programmed.row_limit + 32'd77, 33), 20);
+    for (int waited = 0; waited < 100 && !model.history.exists(number); waited++) next_cycle();
+    if (!model.history.exists(number)) begin
+      fail_check("error start: the out-of-range request was not accepted within 100 cycles");
+      return;
+    end
+    request = model.history[number];
+    backlog = model.arrivals.size() / 2;
+    for (int waited = 0; waited < 1000 && request.first_beat_at < 0; waited++) next_cycle();
+    waiting = model.arrivals.size() / 2;
+    start = request.first_beat_at - request.accepted;
+
+    check(request.range_state == 1, "error start: the request was not taken as out of range");
+    check(request.first_beat_at >= 0 && start <= ERROR_START_CYCLES,
+          $sformatf("error start: tag 0x%03x accepted at cycle %0d with %0d lines waiting, completion started %0d cycles later, at most %0d allowed",
+                    request.tag, request.accepted, backlog, start, ERROR_START_CYCLES));
+    check(waiting > 0, "error start: the backlog drained before the error completion started");
+    wait_drained(2000, "error start");
+    order_findings = $sformatf("error start %0d cycles after acceptance with %0d lines waiting", start, backlog);
+  endtask
+
+  // Out-of-range requests back to back while the backlog drains, then the
+  // line order at the completion pins. The choice between lines is made a
+  // few registers before the pins, so both checks leave a margin of the
+  // 16-cycle start bound. A data line counts as waiting behind an error
+  // completion only if its beat 0 reached the data pins 16 cycles before
+  // the error line before it started at the completion pins. An error
+  // completion counts as waiting from 16 cycles after the later of its
+  // acceptance and the end of the error completion before it, and two data
+  // lines only break the rule if the first of them started after that.
+  task automatic errors_alternation();
+    model_request order[$];
+    model_request request;
+    longint next_data_arrival[$];
+    longint waiting_from;
+    longint previous_error_end;
+    int first_number;
+    int errors;
+    int separated;
+    int adjacent_errors;
+    int adjacent_data;
+    int last_error;
+    string first_adjacent_errors;
+    string first_adjacent_data;
+    build_backlog(2 * BACKLOG_LINES, "error alternation", first_number);
+    u_host.ready_mode = READY_ALWAYS;
+    wait_cycles(20);
+
+    for (int index = 0; index < ERROR_BURST; index++) begin
+      u_host.push(line_of(index % NUM_DIES, index % PLANES, programmed.row_limit + 32'(200 + index), 60 + index), 20);
+    end
+    wait_drained(4000, "error alternation");
+
+    // Lines in the order they left
+    for (int number = first_number; number < model.next_request; number++) begin
+      if (model.history.exists(number) && model.history[number].first_beat_at >= 0) order.push_back(model.history[number]);
+    end
+    order.sort(entry) with (entry.first_beat_at);
+    next_data_arrival = {};
+    for (int index = 0; index < order.size(); index++) next_data_arrival.push_back(-1);
+    for (int index = order.size() - 2; index >= 0; index--) begin
+      if (order[index + 1].range_state != 1) begin
+        next_data_arrival[index] = order[index + 1].data_arrived_at;
+      end else begin
+        next_data_arrival[index] = next_data_arrival[index + 1];
+      end
+    end
+
+    // Two error completions in a row with a data line waiting
+    errors = 0;
+    separated = 0;
+    adjacent_errors = 0;
+    last_error = -1;
+    for (int index = 0; index < order.size(); index++) begin
+      if (order[index].range_state != 1) continue;
+      errors++;
+      if (last_error >= 0 && last_error < index - 1) separated++;
+      if (last_error == index - 1 && next_data_arrival[index] >= 0 &&
+          next_data_arrival[index] <= order[last_error].first_beat_at - ERROR_START_CYCLES) begin
+        adjacent_errors++;
+        if (adjacent_errors == 1) begin
+          first_adjacent_errors = $sformatf("tags 0x%03x and 0x%03x left at cycles %0d and %0d while a data line waited from cycle %0d",
+                                            order[last_error].tag, order[index].tag, order[last_error].first_beat_at,
+                                            order[index].first_beat_at, next_data_arrival[index]);
+        end
+      end
+      last_error = index;
+    end
+
+    // Two data lines in a row with an error completion waiting
+    adjacent_data = 0;
+    previous_error_end = -1;
+    for (int index = 0; index + 1 < order.size(); index++) begin
+      if (order[index].range_state == 1) begin
+        previous_error_end = order[index].completed_at;
+        continue;
+      end
+      if (order[index + 1].range_state == 1) continue;
+      request = null;
+      for (int later = index + 2; later < order.size() && request == null; later++) begin
+        if (order[later].range_state == 1) request = order[later];
+      end
+      if (request == null) continue;
+      waiting_from = ((request.accepted > previous_error_end) ? request.accepted : previous_error_end) + ERROR_START_CYCLES;
+      if (order[index].first_beat_at >= waiting_from) begin
+        adjacent_data++;
+        if (adjacent_data == 1) begin
+          first_adjacent_data = $sformatf("tags 0x%03x and 0x%03x left at cycles %0d and %0d while tag 0x%03x waited from cycle %0d",
+                                          order[index].tag, order[index + 1].tag, order[index].first_beat_at,
+                                          order[index + 1].first_beat_at, request.tag, waiting_from);
+        end
+      end
+    end
+
+    check(adjacent_errors == 0,
+          $sformatf("error alternation: %0d pairs of error completions back to back with a data line waiting, first %s",
+                    adjacent_errors, first_adjacent_errors));
+    check(adjacent_data == 0,
+          $sformatf("error alternation: %0d pairs of data lines back to back with an error completion waiting, first %s",
+                    adjacent_data, first_adjacent_data));
+    check(errors == ERROR_BURST, $sformatf("error alternation: %0d of %0d error completions seen", errors, ERROR_BURST));
+    check(last_error >= 0 && next_data_arrival[last_error] >= 0 &&
+          next_data_arrival[last_error] <= order[last_error].first_beat_at - ERROR_START_CYCLES,
+          "error alternation: the backlog drained before the last error completion, so the order was not tested");
+    order_findings = $sformatf("%s, %0d burst errors with %0d data gaps, %0d adjacent errors and %0d adjacent data lines against the order rule",
+                               order_findings, errors, separated, adjacent_errors, adjacent_data);
+  endtask
+
   task automatic run_errors();
     settings_t settings;
     logic [31:0] limit;
@@ -1647,6 +1826,8 @@ module line_scheduler_tb;
     u_channel.error_per_thousand = 0;
     errors_cex_m1();
     errors_cex_m3();
+    errors_start_bound();
+    errors_alternation();
     u_host.ready_mode = READY_RANDOM;
     u_channel.error_per_thousand = 50;
 

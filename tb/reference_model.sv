@@ -31,6 +31,7 @@ package reference_model_pkg;
     bit completed = 1'b0;
     longint first_beat_at = -1;
     longint completed_at = -1;
+    longint data_arrived_at = -1;
   endclass
 
   class model_group;
@@ -125,6 +126,7 @@ package reference_model_pkg;
     logic beat;
     logic error;
     logic [255:0] payload;
+    longint at;
   } arrival_t;
 
   class reference_model;
@@ -679,6 +681,7 @@ package reference_model_pkg;
       arrival.beat = beat;
       arrival.error = error;
       arrival.payload = payload;
+      arrival.at = cycle;
       arrivals.push_back(arrival);
     endfunction
 
@@ -773,6 +776,7 @@ package reference_model_pkg;
         return;
       end
       pass_check();
+      if (!beat) request.data_arrived_at = arrival.at;
       check(error == arrival.error,
             $sformatf("tag 0x%03x beat %0d has cpl_error %0d, its data beat had data_error %0d", request.tag, beat, error, arrival.error));
       if (!arrival.error) begin
