@@ -288,10 +288,10 @@ Each die runs through these states:
 State     Left when
 ========  ==============================================================
 IDLE      The picker picks the die
-ISSUE     The command port has taken the last page read word (to READY
-          at once if ``READ_TIME`` is 0)
+ISSUE     The last page read word is on the command pins (to READY at
+          once if ``READ_TIME`` is 0)
 READING   ``READ_TIME`` cycles have passed. READY is seen READ_TIME + 2
-          cycles after the handshake of the last page read word. The
+          cycles after the last page read word was on the pins. The
           timer does not see the sequencer's array read, so a column
           read can reach a die whose array read still runs, and the
           sequencer must hold it (CEX-M2).
@@ -360,7 +360,12 @@ alternates between them, except that once a page word without the last-word bit
 has gone, only page words go until the last one, so a multi-plane read is
 consecutive on ``cmd_data``. The credit count starts at 0, rises by one for
 each ``cmd_credit`` pulse (registered first) and never goes above 63. The ready
-signals depend only on the port's own flops.
+signals depend only on the port's own flops. The port also reports the last
+page word of a read in the cycle it is on ``cmd_data``, and the die tracker
+starts the die's read time there. A word can wait in the port for a credit,
+so starting the time when the word enters the port would let a column read
+follow the page word too soon (the merge run's CEX-P1 case showed 12 cycles
+against a ``READ_TIME`` of 64).
 
 return_path
 ~~~~~~~~~~~
