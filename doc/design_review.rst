@@ -12,7 +12,7 @@ Tests named ``+test=NAME`` are testbench runs, and sign-off runs are named by
 their check. The message model and the pipeline model are run by ``make
 model``, and *Protocol models* records their results. A status of planned
 means that the test or run has not been run on the design yet. Bench runs
-marked passes passed in sign-off's bench check on commit ``0cdc359`` (16 of
+marked passes passed in sign-off's bench check on commit ``97fcbbf`` (16 of
 16 items); sign-off checks marked passes passed on the routed design of
 ``runs/route_first``.
 

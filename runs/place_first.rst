@@ -2,7 +2,7 @@ First placements of the whole design
 ====================================
 
 The first placement ran the synthesized netlist of the 32-die RTL (commit
-``3d4183b``, 68,027 cells) through the floorplan, scan swap, first global
+``0a1c0c7``, 68,027 cells) through the floorplan, scan swap, first global
 placement, stitching of sixteen chains, timing repair with the slow and fast
 corners and detailed placement, in about 50 s on 8 threads. Synthesis's own
 timing report had shown -752 ps on the dequeue broadcast from the issue picker
@@ -46,7 +46,7 @@ macro views; sign-off's ir check on the routed design decides.
      - 2,156
      - 10.8 / 11.4
 
-The 24-die RTL with the core units' timing fixes (commit ``148a7f1``, 60,330
+The 24-die RTL with the core units' timing fixes (commit ``90d46a8``, 60,330
 cells, 17,854 flops, 859 clock gates) placed at +148.1 ps of setup slack and 0
 TNS in a 263.52 x 131.76 um outline, 58.9% used after repair. The fast-corner
 hold slack before any hold repair is -12.2 ps, on scan inputs; hold is

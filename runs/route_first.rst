@@ -1,7 +1,7 @@
 First clock tree, route and GDS
 ===============================
 
-The placed 24-die design (RTL commit ``148a7f1``) went through the clock
+The placed 24-die design (RTL commit ``90d46a8``) went through the clock
 tree, repair on the tree, global and detailed routing, fill and the GDS
 stream in about three minutes on 8 threads.
 

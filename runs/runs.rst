@@ -20,7 +20,7 @@ congestion estimate. Records of each run are the files beside this table.
      - DRC
      - Area
    * - ``synth_trial`` (:doc:`synth_trial_num_dies`)
-     - ``3d4183b``
+     - ``0a1c0c7``
      - synthesis at 24, 28, 32 dies
      - layout estimate met
      - n/a
@@ -29,7 +29,7 @@ congestion estimate. Records of each run are the files beside this table.
      - n/a
      - 60,944 / 65,032 / 68,027 cells
    * - ``place_32`` (:doc:`place_first`)
-     - ``3d4183b``
+     - ``0a1c0c7``
      - detailed placement, 32 dies
      - +72.5
      - 0
@@ -38,7 +38,7 @@ congestion estimate. Records of each run are the files beside this table.
      - not routed
      - 272.16 x 136.08 um, 58.3% used
    * - ``place_24`` (:doc:`place_first`)
-     - ``148a7f1``
+     - ``90d46a8``
      - detailed placement, 24 dies
      - +148.1
      - 0
@@ -47,7 +47,7 @@ congestion estimate. Records of each run are the files beside this table.
      - not routed
      - 263.52 x 131.76 um, 58.9% used
    * - ``route_24`` (:doc:`route_first`)
-     - ``148a7f1``
+     - ``90d46a8``
      - routed, filled, GDS
      - +56.2 (sign-off, extracted)
      - 0

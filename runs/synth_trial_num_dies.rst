@@ -1,7 +1,7 @@
 Trial synthesis and the choice of NUM_DIES
 ==========================================
 
-The first synthesis of the whole RTL (commit ``3d4183b``) at the slow corner
+The first synthesis of the whole RTL (commit ``0a1c0c7``) at the slow corner
 gave far more cells than the plan's 48,000, almost all of it in registers. We
 synthesized the same RTL at three die counts with the project's synthesis
 script, everything else equal:
