@@ -162,13 +162,17 @@ module return_path
 
   // Buffer FIFO pointers. Every accepted beat takes the next slot, also when
   // it bypasses, so the two beats of a line always share one line record.
+  // The empty and same-macro flags are registered from the next pointers, so that the commit choice and the
+  // 256-bit queue input select behind it start from flops and not from a pointer compare.
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic [POINTER_BITS-1:0] read_pointer_next;
   logic fifo_empty;
+  logic same_macro;
   logic write_read_conflict;
 
-  assign fifo_empty = write_pointer == read_pointer;
-  assign write_read_conflict = commit_valid & (write_pointer[1:0] == read_pointer[1:0]);
+  assign write_read_conflict = commit_valid & same_macro;
 
   // Line records
   logic [TRANSFER_BITS-1:0] line_id [TRANSFERS];
@@ -280,31 +284,35 @@ module return_path
     end
   end
 
+  assign write_pointer_next = write_pointer + POINTER_BITS'(commit_valid);
+  assign read_pointer_next = read_pointer + POINTER_BITS'(committed_data);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      fifo_empty <= 1'b1;
+      same_macro <= 1'b1;
       read_in_flight <= 1'b0;
     end else begin
-      if (commit_valid) begin
-        write_pointer <= write_pointer + POINTER_BITS'(1);
-      end
-      if (committed_data) begin
-        read_pointer <= read_pointer + POINTER_BITS'(1);
-      end
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
+      fifo_empty <= write_pointer_next == read_pointer_next;
+      same_macro <= write_pointer_next[1:0] == read_pointer_next[1:0];
       read_in_flight <= commit_read;
     end
   end
 
-  // Read in flight
-  logic [1:0] read_macro;
+  // Read in flight, with the macro that it reads as a one-hot select
+  logic [3:0] read_select;
   logic read_beat;
   logic read_error;
   logic [TRANSFER_BITS-1:0] read_id;
+  logic [BEAT_BITS-1:0] read_data;
 
   always_ff @(posedge clk) begin
     if (commit_read) begin
-      read_macro <= read_pointer[1:0];
+      read_select <= 4'b0001 << read_pointer[1:0];
       read_beat <= read_pointer[0];
       read_error <= line_error[read_line][read_pointer[0]];
       read_id <= line_id[read_line];
@@ -337,6 +345,13 @@ module return_path
     assign tag_table[entry] = entry_tag;
   end
 
+  always_comb begin
+    read_data = '0;
+    for (int macro = 0; macro < 4; macro++) begin
+      read_data |= buffer_read_data[macro] & {BEAT_BITS{read_select[macro]}};
+    end
+  end
+
   // Queue entry
   completion_t arriving;
   logic arrive;
@@ -349,7 +364,7 @@ module return_path
     arriving.id = lookup_id;
     arriving.tag = tag_table[lookup_id];
     if (read_in_flight) begin
-      arriving.data = buffer_read_data[read_macro];
+      arriving.data = read_data;
       arriving.beat = read_beat;
       arriving.error = read_error;
       arriving.frees_id = read_beat;
