@@ -7,6 +7,7 @@ SYNTH_THREADS := 4
 # Place and route, which runs OpenROAD's Tcl
 PNR_THREADS := 4
 PNR := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+ROUTED_REPAIR_SCRIPT := tools/routed_repair.tcl
 
 # Simulation
 SIM_THREADS := 4
