@@ -26,7 +26,7 @@ endef
 
 define run_stage
 	FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(3) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-	    $(PNR) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(2).log; exit 1; }
+	    ROUTED_REPAIR_SCRIPT=$(ROUTED_REPAIR_SCRIPT) $(PNR) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(2).log; exit 1; }
 	@grep -h -E '^(floorplan|scan|ci|cts|[3-6]_[a-z0-9_]*):' $(FLOW_DIR)/$(2).log || true
 endef
 
@@ -123,13 +123,21 @@ $(FLOW_DIR)/5_2_route.sha256: $(FLOW_DIR)/5_1_grt.sha256 FORCE
 $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.def &: $(FLOW_DIR)/5_2_route.sha256 $(FLOW_DIR)/5_1_grt.odb
 	$(call run_stage,flow/route_detail.tcl,5_2_route,$(ROUTE_THREADS))
 
+# Repair on the extracted routed design
+$(FLOW_DIR)/5_3_repair.sha256: $(FLOW_DIR)/5_2_route.sha256 FORCE
+	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/route_repair.tcl $(ROUTED_REPAIR_SCRIPT) \
+	    flow/post_cts.tcl $(FLOW_SDC_FILES) $(FLOW_COMMON))
+
+$(FLOW_DIR)/5_3_repair.odb $(FLOW_DIR)/5_3_repair.def &: $(FLOW_DIR)/5_3_repair.sha256 $(FLOW_DIR)/5_2_route.odb
+	$(call run_stage,flow/route_repair.tcl,5_3_repair,$(ROUTE_THREADS))
+
 # Fill, final database and extracted timing
-$(FLOW_DIR)/6_final.sha256: $(FLOW_DIR)/5_2_route.sha256 FORCE
+$(FLOW_DIR)/6_final.sha256: $(FLOW_DIR)/5_3_repair.sha256 FORCE
 	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/route_finish.tcl flow/post_cts.tcl $(FLOW_SDC_FILES) \
 	    $(FLOW_COMMON))
 
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef &: \
-    $(FLOW_DIR)/6_final.sha256 $(FLOW_DIR)/5_2_route.odb
+    $(FLOW_DIR)/6_final.sha256 $(FLOW_DIR)/5_3_repair.odb
 	$(call run_stage,flow/route_finish.tcl,6_final,$(ROUTE_THREADS))
 
 # GDS

@@ -36,9 +36,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Detailed route
+# A call that stops with markers left is followed by another, which goes on from its wires.
 lassign $signal_layers bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc [file join $results_dir 5_2_route.drc.rpt] -verbose 1
+set drc_report [file join $results_dir 5_2_route.drc.rpt]
+for {set round 1} {$round <= $route_rounds} {incr round} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report \
+        -verbose 1
+    set channel [open $drc_report]
+    set markers [llength [lsearch -all [split [read $channel] \n] {violation type:*}]]
+    close $channel
+    puts "5_2_route: round $round, $markers router markers"
+    if {$markers == 0} {
+        break
+    }
+}
 
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage

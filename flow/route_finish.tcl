@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] post_cts.tcl]
 
-read_stage 5_2_route
+read_stage 5_3_repair
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires on M1.

@@ -49,17 +49,30 @@ proc connect_port {name net} {
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
-        # The RTL drives the scan outputs from tie cells, which go once their port is taken.
-        if {![llength [$old getBTerms]]} {
-            set loads [lmap pin [$old getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-            if {![llength $loads]} {
-                foreach pin [$old getITerms] {
-                    set driver [$pin getInst]
-                    if {[string match TIE* [[$driver getMaster] getName]]} {
-                        odb::dbInst_destroy $driver
-                    }
+        # The RTL drives the scan outputs from tie cells, often through a port buffer. Once the port is taken,
+        # the buffers and the tie that drove it have no load left, and go.
+        set dead $old
+        while {$dead ne "NULL" && ![llength [$dead getBTerms]]} {
+            set loads [lmap pin [$dead getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+            if {[llength $loads]} {
+                break
+            }
+            set upstream "NULL"
+            foreach pin [$dead getITerms] {
+                set driver [$pin getInst]
+                set master [[$driver getMaster] getName]
+                if {[string match TIE* $master]} {
+                    odb::dbInst_destroy $driver
+                } elseif {[string match BUF* $master] || [string match INV* $master]} {
+                    set inputs [lmap input [$driver getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
+                    set upstream [[lindex $inputs 0] getNet]
+                    odb::dbInst_destroy $driver
                 }
             }
+            if {![llength [$dead getITerms]] && $dead ne $old} {
+                odb::dbNet_destroy $dead
+            }
+            set dead $upstream
         }
         if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
             odb::dbNet_destroy $old
@@ -68,6 +81,9 @@ proc connect_port {name net} {
         }
     }
     $bterm connect $net
+    if {[$bterm getNet] ne $net} {
+        error "scan_stitch: $name is not on the end of its chain"
+    }
 }
 
 proc port_net {name} {
@@ -120,5 +136,10 @@ foreach index [lsort -integer [dict keys $chains]] {
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 close $report
+set stitched 0
+foreach index [dict keys $chains] {
+    incr stitched [llength [lindex [dict get $chains $index] 1]]
+}
+puts "3_2_place_stitch: [dict size $chains] chains, $stitched scan flops"
 
 save_stage 3_2_place_stitch

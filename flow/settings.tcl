@@ -57,8 +57,9 @@ set tap_distance 20
 # Power grid: {layer width pitch offset} of each strap pair, VSS first
 # M5 at half the kit's pitch and 1.5 um M8 and M9 straps every 5 um hold the static drop under 2% at the upper
 # power estimate. The macro straps are denser than the core's, since each macro draws its current from a few
-# pins, but over the return buffer M6 keeps the core's pitch, because the 256-bit return path crosses those
-# macros on M6.
+# pins. Over the return buffers M6 has one strap pair every 16.2 um, three times the core's pitch, because M6 is
+# the only horizontal layer over those macros and the 256-bit return path crosses them on it; each buffer draws
+# about 5 mA.
 set rail_width 0.018
 set core_straps {
     {M5 0.12 2.7 0.3}
@@ -68,7 +69,7 @@ set core_straps {
 }
 set macro_straps(fakeregfile_128x64) {{M5 0.12 1.35 0.9} {M6 0.288 2.7 0.513}}
 set macro_straps(fakeram_256x64) {{M5 0.12 1.35 0.9} {M6 0.288 2.7 0.513}}
-set macro_straps(fakeram7_64x256) {{M5 0.12 1.35 0.9} {M6 0.288 5.4 0.513}}
+set macro_straps(fakeram7_64x256) {{M5 0.12 1.35 0.9} {M6 0.288 16.2 0.513}}
 
 # M9 straps repeat every 5 um from the die centre, a VDD strap 1.25 um west of each bump column and a VSS strap
 # 1.25 um east of it, so that every 16 um bump pad covers three straps of its own net.
@@ -83,6 +84,7 @@ set cut_pitch(M8_M9) 0.114
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set route_adjustment 0.25
+set route_rounds 3
 
 # Scan
 set scan_master SDFHx1_ASAP7_75t_R
@@ -113,6 +115,11 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set repair_hold_margin 15
 set repair_slew_margin 20
 set repair_cap_margin 20
+
+# Repair on the routed design
+# Extracted wires leave no detour unseen, so a small margin serves.
+set routed_slew_margin 5
+set routed_cap_margin 5
 
 # Fill
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
