@@ -9,9 +9,11 @@ SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
 include tools/synth.mk
+include tools/gatesim.mk
 include flow/flow.mk
+include flow/views.mk
 
-.PHONY: all model bench mutants early check-floorplan ci signoff clean
+.PHONY: all model bench mutants early check-floorplan ci own-checks signoff clean
 
 all: place
 
@@ -32,8 +34,18 @@ early: place
 
 ci: mutants ci-place equiv-place early check-floorplan check-floorplan-cases
 
-signoff: place
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+# The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject
+OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases gate-sim gate-cases ir ir-cases
+
+own-checks: $(OWN_CHECKS)
+
+# Every stage from the RTL to GDS and the hand-off views, then the sign-off command and the own checks. The own
+# checks run also when the command fails, and a failure of either fails the target.
+SIGNOFF_ARGS ?=
+
+signoff: gds views
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 clean:
 	rm -rf build/*
