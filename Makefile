@@ -10,10 +10,12 @@ SIGNOFF_JOBS ?= 8
 include tools/tools.mk
 include tools/synth.mk
 include tools/gatesim.mk
+include tools/activity.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/ir.mk
 
-.PHONY: all model bench mutants early check-floorplan ci own-checks signoff clean
+.PHONY: all model bench mutants function early check-floorplan ci own-checks signoff clean
 
 all: place
 
@@ -28,11 +30,15 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
+# Function checks of CI from RTL freeze on: the bench, its coverage and the mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
 # Constraints and taps on the placed design
 early: place
 	signoff run $(CONFIG) --early build/flow/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: mutants ci-place equiv-place early check-floorplan check-floorplan-cases
+ci: function ci-place equiv-place early check-floorplan check-floorplan-cases
 
 # The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject
 OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases gate-sim gate-cases ir ir-cases
