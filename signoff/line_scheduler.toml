@@ -1,4 +1,4 @@
-include = ["signoff/line_scheduler.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/line_scheduler.limits.toml", "signoff/bumps.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]

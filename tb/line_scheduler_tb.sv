@@ -702,7 +702,25 @@ module line_scheduler_tb;
     u_channel.gap_per_thousand = 0;
     latency_cex_m2();
     latency_cex_m4();
+    latency_read_time_zero();
     final_checks();
+  endtask
+
+  // With READ_TIME at 0 a die's page registers are ready as soon as its last
+  // page read word has left, and every die still serves its own lines
+  task automatic latency_read_time_zero();
+    logic [15:0] read_time;
+    logic [31:0] row;
+    read_time = programmed.read_time;
+    ring_write(REG_READ_TIME, 16'd0);
+    wait_ring_cycles(20);
+    for (int die = 0; die < NUM_DIES; die++) begin
+      row = random_row();
+      for (int line = 0; line < 3; line++) u_host.push(line_of(die, die % PLANES, row, 40 + 7 * line), 20);
+    end
+    wait_drained(4000, "READ_TIME 0");
+    ring_write(REG_READ_TIME, read_time);
+    wait_ring_cycles(20);
   endtask
 
   // Merges and races
@@ -1195,6 +1213,150 @@ module line_scheduler_tb;
     return longint'(ticks) * (programmed.tick_divider + 1);
   endfunction
 
+  // Ticks from one time base value to another, across the wrap
+  function automatic int tick_distance(int from, int to);
+    int delta;
+    delta = ((to - from) % 4096 + 4096) % 4096;
+    return (delta >= 2048) ? delta - 4096 : delta;
+  endfunction
+
+  // Cycle at which the block's time base is expected to reach a tick
+  function automatic longint cycle_of_tick(int tick);
+    longint elapsed;
+    longint tick_start;
+    elapsed = cycle - time_base_start;
+    if (elapsed < 0) elapsed = 0;
+    tick_start = time_base_start + elapsed / (time_base_divider + 1) * (time_base_divider + 1);
+    return tick_start + longint'(tick_distance(now_ticks(), tick)) * (time_base_divider + 1);
+  endfunction
+
+  // Every die-plane's group is read once its least slack reaches
+  // ISSUE_MARGIN, and not before. The groups fall due ten ticks apart in a
+  // shuffled order of the die-planes. A quarter of them wait behind an urgent
+  // group of their own die-plane, which is read at once, and half of them take
+  // a second request shortly before they are due, with a later or an earlier
+  // deadline. The window allows for the time base estimate and for the
+  // block's scan of the dies, which may take a second round after a change.
+  localparam int DUE_SPACING = 10;
+  localparam int DUE_LEAD = 200;
+  localparam int MERGE_AHEAD = 40;
+  localparam int DUE_EARLY = PICK_ALLOWANCE;
+  localparam int DUE_LATE = 2 * PICK_ALLOWANCE;
+
+  task automatic deadline_queue_windows();
+    int order[NUM_DIES * PLANES];
+    int die_order[NUM_DIES];
+    int plane_order[NUM_DIES][PLANES];
+    logic [31:0] rows[NUM_DIES * PLANES];
+    int due[NUM_DIES * PLANES];
+    longint due_cycle[NUM_DIES * PLANES];
+    int merge_tick[NUM_DIES * PLANES];
+    int merge_deadline[NUM_DIES * PLANES];
+    bit merge_waiting[NUM_DIES * PLANES];
+    int margin;
+    int base;
+    int pick;
+    int swap;
+    int queue;
+    int merges_left;
+    int unread;
+    int misses;
+    longint at;
+    longint offset;
+    longint earliest;
+    longint latest;
+    margin = int'(programmed.issue_margin);
+
+    // Each round takes one plane of every die, so a die's own groups fall due
+    // NUM_DIES slots apart and never wait for each other
+    foreach (plane_order[die]) begin
+      foreach (plane_order[die][plane]) plane_order[die][plane] = plane;
+      for (int plane = PLANES - 1; plane > 0; plane--) begin
+        pick = random.below(plane + 1);
+        swap = plane_order[die][plane];
+        plane_order[die][plane] = plane_order[die][pick];
+        plane_order[die][pick] = swap;
+      end
+    end
+    for (int round = 0; round < PLANES; round++) begin
+      foreach (die_order[position]) die_order[position] = position;
+      for (int position = NUM_DIES - 1; position > 0; position--) begin
+        pick = random.below(position + 1);
+        swap = die_order[position];
+        die_order[position] = die_order[pick];
+        die_order[pick] = swap;
+      end
+      foreach (die_order[position]) begin
+        order[round * NUM_DIES + position] = die_order[position] * PLANES + plane_order[die_order[position]][round];
+      end
+    end
+
+    base = now_ticks() + DUE_LEAD;
+    merges_left = 0;
+    foreach (order[slot]) begin
+      queue = order[slot];
+      rows[queue] = random_row() & ~32'd1;
+      due[queue] = base + DUE_SPACING * slot;
+      merge_tick[queue] = due[queue] - MERGE_AHEAD;
+      merge_waiting[queue] = 1'b0;
+      if (slot % 4 == 1) u_host.push(line_of(queue / PLANES, queue % PLANES, rows[queue] | 32'd1, 0), 5);
+      u_host.push_deadline(line_of(queue / PLANES, queue % PLANES, rows[queue], 1), 12'(due[queue] + margin));
+      if (slot % 4 == 2) begin
+        merge_deadline[queue] = due[queue] + margin + 150;
+        merge_waiting[queue] = 1'b1;
+        merges_left++;
+      end else if (slot % 4 == 3) begin
+        merge_deadline[queue] = due[queue] + margin - 25;
+        due[queue] -= 25;
+        merge_waiting[queue] = 1'b1;
+        merges_left++;
+      end
+      due_cycle[queue] = cycle_of_tick(due[queue] % 4096);
+    end
+
+    // Second requests, each offered MERGE_AHEAD ticks before its group is due
+    for (int waited = 0; waited < 4000 && merges_left > 0; waited++) begin
+      next_cycle();
+      foreach (merge_waiting[index]) begin
+        if (merge_waiting[index] && tick_distance(now_ticks(), merge_tick[index] % 4096) <= 0) begin
+          u_host.push_deadline(line_of(index / PLANES, index % PLANES, rows[index], 2), 12'(merge_deadline[index]));
+          merge_waiting[index] = 1'b0;
+          merges_left--;
+        end
+      end
+    end
+    check(merges_left == 0, $sformatf("due windows: %0d second requests were never offered", merges_left));
+
+    unread = NUM_DIES * PLANES;
+    for (int waited = 0; waited < 4000 && unread > 0; waited++) begin
+      next_cycle();
+      unread = 0;
+      foreach (rows[index]) unread += (model.first_page_read_of(index / PLANES, index % PLANES, rows[index]) < 0) ? 1 : 0;
+    end
+
+    misses = 0;
+    earliest = 0;
+    latest = 0;
+    foreach (rows[index]) begin
+      at = model.first_page_read_of(index / PLANES, index % PLANES, rows[index]);
+      offset = at - due_cycle[index];
+      if (at >= 0 && offset < earliest) earliest = offset;
+      if (at >= 0 && offset > latest) latest = offset;
+      if (at < 0 || offset < -DUE_EARLY || offset > DUE_LATE) begin
+        misses++;
+        if (misses <= 4) begin
+          fail_check($sformatf("die %0d plane %0d: the group due at tick %0d (cycle %0d) was read at cycle %0d",
+                               index / PLANES, index % PLANES, due[index] % 4096, due_cycle[index], at));
+        end
+      end else begin
+        pass_check();
+      end
+    end
+    $display("due windows: %0d of %0d groups read from %0d to %0d cycles around the estimate of their due cycle",
+             NUM_DIES * PLANES - misses, NUM_DIES * PLANES, earliest, latest);
+    wait_drained(4000, "due windows");
+  endtask
+
   // Completions held past 2048 ticks: the overdue group still issues
   // ahead of a group that is only due
   task automatic deadline_wrap();
@@ -1331,6 +1493,7 @@ module line_scheduler_tb;
     settings.issue_margin = 12'd64;
     start_block(settings);
     calibrate_time_base(0);
+    deadline_queue_windows();
     deadline_wrap();
     deadline_arrival();
     deadline_critical_first();
@@ -1482,6 +1645,103 @@ module line_scheduler_tb;
     wait_drained(4000, "same line");
   endtask
 
+  // Among eligible dies the least ranking slack issues first. In each trial
+  // the block first spends its command credits, so that one read waits for
+  // a credit and the next pick waits behind it. The two trial dies queue
+  // their groups meanwhile and are ranked when credits return. The dies'
+  // candidates are refreshed every NUM_DIES cycles, which is far less than a
+  // tick at this TICK_DIVIDER, so a spread of two ticks stands.
+  localparam int ORDER_DIES[4] = '{3, 6, 7, 9};
+
+  function automatic bit order_die(int die);
+    foreach (ORDER_DIES[index]) if (ORDER_DIES[index] == die) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  int spare_die = 0;
+
+  task automatic die_order_trial(int first_die, int first_plane, int second_die, int second_plane, int spread,
+                                 int fillers);
+    logic [39:0] first_line;
+    logic [39:0] second_line;
+    model_request first_request;
+    model_request second_request;
+    int base;
+    longint first_at;
+    longint second_at;
+    longint released;
+    string what;
+    what = $sformatf("die %0d plane %0d against die %0d plane %0d, %0d ticks later", first_die, first_plane,
+                     second_die, second_plane, spread);
+
+    // Spend every command credit, then fill the picker's read stage
+    u_channel.credit_hold = 1'b1;
+    for (int step = 0; step < 2 * NUM_DIES && model.block_credits > 0; step++) begin
+      while (order_die(spare_die)) spare_die = (spare_die + 1) % NUM_DIES;
+      u_host.push(line_of(spare_die, PLANES - 1, random_row(), 2), 10);
+      spare_die = (spare_die + 1) % NUM_DIES;
+      wait_cycles(20);
+    end
+    for (int waited = 0; waited < 1000 && model.block_credits > 0; waited++) next_cycle();
+    check(model.block_credits == 0, $sformatf("die order: the block still holds %0d command credits", model.block_credits));
+
+    // A credit pulse may still be on its way, so three reads wait
+    for (int read = 0; read < 3; read++) begin
+      while (order_die(spare_die)) spare_die = (spare_die + 1) % NUM_DIES;
+      u_host.push(line_of(spare_die, PLANES - 1, random_row(), 2), 10);
+      spare_die = (spare_die + 1) % NUM_DIES;
+    end
+    wait_cycles(100);
+
+    base = (now_ticks() + 160) & ~7;
+    first_line = line_of(first_die, first_plane, random_row(), 5);
+    second_line = line_of(second_die, second_plane, random_row(), 6);
+    u_host.push_deadline(first_line, 12'(base));
+    u_host.push_deadline(second_line, 12'(base + spread));
+    for (int waited = 0; waited < 200 && model.request_with_line(second_line) == null; waited++) next_cycle();
+    wait_cycles(2 * NUM_DIES + 16);
+    released = cycle;
+    u_channel.credit_hold = 1'b0;
+
+    for (int waited = 0; waited < 2000 && model.outstanding() > fillers; waited++) next_cycle();
+    check(model.outstanding() == fillers, $sformatf("die order, %s: %0d requests still outstanding", what,
+                                                    model.outstanding() - fillers));
+    first_request = model.request_with_line(first_line);
+    second_request = model.request_with_line(second_line);
+    first_at = (first_request == null) ? -1 : first_request.picked;
+    second_at = (second_request == null) ? -1 : second_request.picked;
+    check(first_at < 0 || second_at < 0 || (first_at > released && second_at > released),
+          $sformatf("die order, %s: a trial die was read before command credits returned", what));
+    check(first_at >= 0 && second_at >= 0 && first_at < second_at,
+          $sformatf("die order, %s: the page reads left at cycles %0d and %0d, the earlier deadline must go first",
+                    what, first_at, second_at));
+  endtask
+
+  task automatic resources_die_order();
+    logic [11:0] margin;
+    int fillers;
+    margin = programmed.issue_margin;
+    ring_write(REG_ISSUE_MARGIN, 16'd1024);
+    wait_ring_cycles(20);
+
+    // Groups that are not due on most other die-planes
+    fillers = 0;
+    for (int die = 0; die < NUM_DIES; die++) begin
+      if (order_die(die)) continue;
+      for (int plane = 0; plane < PLANES - 1; plane++) begin
+        u_host.push(line_of(die, plane, random_row(), 1), 1800);
+        fillers++;
+      end
+    end
+    wait_drained_offers(1000, "die order fillers");
+
+    die_order_trial(6, 2, 7, 1, 2, fillers);
+    die_order_trial(9, 3, 3, 1, 240, fillers);
+    die_order_trial(6, 2, 9, 1, 2, fillers);
+    ring_write(REG_ISSUE_MARGIN, 16'(margin));
+    drain(4000, "die order");
+  endtask
+
   task automatic run_resources();
     cycle_limit = 60000;
     u_channel.credit_pool = 16;
@@ -1491,6 +1751,7 @@ module line_scheduler_tb;
     resources_groups();
     resources_transfers();
     resources_same_line();
+    resources_die_order();
     ring_write(REG_LOW_ENTRIES, 16'd32);
     ring_write(REG_LOW_GROUPS, 16'd16);
     final_checks();
@@ -2158,7 +2419,36 @@ module line_scheduler_tb;
     wait_traffic_stopped();
     wait_drained(6000, "ring reset");
     u_host.ready_mode = READY_ALWAYS;
+    reset_ring_test_mode();
     final_checks();
+  endtask
+
+  // Test mode bypasses the reset synchronizers, so the node takes a frame
+  // whose header is sampled at the first ring edge after ring_rst_n rises
+  task automatic reset_ring_test_mode();
+    logic [15:0] reply;
+    bit lost;
+    test_mode = 1'b1;
+    u_ring.release_delay = 0;
+    next_ring_cycle();
+    #(0.5 + real'(random.below(800)) / 100.0);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(4);
+    ring_rst_n = 1'b1;
+    u_ring.transact(RING_READ, 6'd0, REG_ADDRESS_MAP, 16'h0000, reply, lost, 1'b1);
+    check(!lost && reply == 16'(programmed.address_map),
+          $sformatf("test mode: the first ring read after the ring reset returned ADDRESS_MAP 0x%04x, lost %0d, 0x%04x is in use",
+                    reply, lost, programmed.address_map));
+    next_ring_cycle();
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(4);
+    ring_rst_n = 1'b1;
+    u_ring.transact(RING_WRITE, 6'd0, REG_LOW_GROUPS, 16'(programmed.low_groups) + 16'd1, reply, lost, 1'b1);
+    check(!lost, "test mode: the first ring write after the ring reset was lost");
+    note_write(REG_LOW_GROUPS, 16'(programmed.low_groups) + 16'd1);
+    test_mode = 1'b0;
+    u_ring.release_delay = 2;
+    check_settings(programmed, "after a ring reset in test mode");
   endtask
 
   // Each reset at its minimum length, swept over a ring-to-core transfer

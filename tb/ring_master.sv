@@ -40,8 +40,10 @@ module ring_master (
 
   // The node leaves its reset two edges after ring_rst_n rises, so the
   // first word that it takes is sampled at the third edge. Words are held
-  // back until then, and none sampled earlier is expected to leave.
+  // back until then, and none sampled earlier is expected to leave. In test
+  // mode the synchronizer is bypassed and the first edge samples a word.
   int release_edges = 0;
+  int release_delay = 2;
 
   longint frames_sent = 0;
   longint last_word_core_cycle = 0;
@@ -100,7 +102,7 @@ module ring_master (
   // must be called between edges.
   function automatic void drive_now(outgoing_t entry);
     expected_t expectation;
-    check(release_edges >= 2, "bench: a ring word was driven for an edge at which the node is still in reset");
+    check(release_edges >= release_delay, "bench: a ring word was driven for an edge at which the node is still in reset");
     ring_in_valid = 1'b1;
     ring_in_data = entry.word;
     expectation.reply = entry.reply;
@@ -214,7 +216,7 @@ module ring_master (
       end
 
       // Words entering the block, sampled at the next edge
-      if (send_queue.size() > 0 && release_edges >= 2) begin
+      if (send_queue.size() > 0 && release_edges >= release_delay) begin
         entry = send_queue.pop_front();
         ring_in_valid <= 1'b1;
         ring_in_data <= entry.word;
