@@ -150,6 +150,7 @@ module die_tracker
   logic [QUEUES-1:0][11:0] least_deadline;
   logic [QUEUES-1:0] queue_overdue;
   logic [QUEUES-1:0] rebuild_pending;
+  logic [QUEUES-1:0] minimum_stale;
   logic [GROUPS-1:0][GROUP_BITS-1:0] link;
   logic [GROUPS-1:0] link_valid;
   logic [GROUPS-1:0] group_overdue;
@@ -498,6 +499,7 @@ module die_tracker
   logic [3:0] scan_fresh;
   logic scan_service_fresh;
   logic [3:0] scan_late;
+  logic [3:0] scan_stale;
   logic [3:0][11:0] scan_slack;
   logic [3:0] scan_eligible;
   logic [DIE_BITS-1:0] rank_stage_die;
@@ -597,7 +599,10 @@ module die_tracker
     assign difference = scan_difference[plane];
     assign scan_late[plane] = not_positive(difference);
     assign scan_slack[plane] = pinned_slack(difference, scan_overdue[plane]);
-    assign due = scan_slack[plane][11] | ({1'b0, scan_slack[plane][10:0]} <= config_values.issue_margin);
+    // A queue whose minimum awaits its rebuild after a dequeue is not due by that stale minimum.
+    assign scan_stale[plane] = minimum_stale[{scan_stage_die, 2'(plane)}];
+    assign due = ~scan_stale[plane]
+               & (scan_slack[plane][11] | ({1'b0, scan_slack[plane][10:0]} <= config_values.issue_margin));
     assign scan_eligible[plane] = scan_fresh[plane] & scan_nonempty[plane] & (scan_multiple[plane] | due | resources_low);
   end
 
@@ -635,16 +640,18 @@ module die_tracker
   logic [QUEUES-1:0] multiple_next;
   logic [QUEUES-1:0] overdue_next;
   logic [QUEUES-1:0] pending_next;
+  logic [QUEUES-1:0] stale_next;
 
   always_comb begin
     nonempty_next = nonempty;
     multiple_next = multiple;
     overdue_next = queue_overdue;
     pending_next = rebuild_pending;
+    stale_next = minimum_stale;
 
     // Overdue found by the scanner
     for (int plane = 0; plane < PLANES; plane++) begin
-      if (scan_fresh[plane] && scan_late[plane]) begin
+      if (scan_fresh[plane] && scan_late[plane] && !scan_stale[plane]) begin
         overdue_next[{scan_stage_die, 2'(plane)}] = 1'b1;
       end
     end
@@ -655,11 +662,14 @@ module die_tracker
 
     // Dequeue. The new head's own successor is known a cycle later, and until then the queue counts as
     // holding one group, which can only delay an issue of a die that is busy anyway.
+    // The held minimum and overdue flag are the dequeued group's until the rebuild writes them.
     if (dequeue_pending) begin
       if (dequeue_last) begin
         nonempty_next[dequeue_queue] = 1'b0;
+        stale_next[dequeue_queue] = 1'b0;
       end else begin
         pending_next[dequeue_queue] = 1'b1;
+        stale_next[dequeue_queue] = 1'b1;
       end
       multiple_next[dequeue_queue] = 1'b0;
     end
@@ -670,6 +680,7 @@ module die_tracker
     // Rebuilt minimum
     if (sweep_write_valid && !sweep_write_cancel) begin
       overdue_next[sweep_write_queue] = sweep_write_overdue;
+      stale_next[sweep_write_queue] = 1'b0;
     end
 
     // Enqueue or merge. When the only group leaves in this cycle the new group becomes the head.
@@ -677,6 +688,7 @@ module die_tracker
       nonempty_next[event_queue] = 1'b1;
       multiple_next[event_queue] = 1'b0;
       overdue_next[event_queue] = event_overdue;
+      stale_next[event_queue] = 1'b0;
     end else if (event_valid && event_keeps_queue) begin
       if (event_open) begin
         multiple_next[event_queue] = 1'b1;
@@ -694,11 +706,13 @@ module die_tracker
       nonempty <= '0;
       multiple <= '0;
       rebuild_pending <= '0;
+      minimum_stale <= '0;
       queue_overdue <= '0;
     end else begin
       nonempty <= nonempty_next;
       multiple <= multiple_next;
       rebuild_pending <= pending_next;
+      minimum_stale <= stale_next;
       queue_overdue <= overdue_next;
     end
   end
