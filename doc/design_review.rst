@@ -146,8 +146,9 @@ Plan review
      - The array is centred on the outline with a VDD bump at the centre
        (three rows, 15 bumps), and the integration notes state its phase.
      - Sign-off ir check with the bumps as the only sources, the IR map
-     - open: the ir check cannot run (``signoff/pending``, a tool row); an
-       estimate on the placed design gives at most 1.6%
+     - open: the ir check cannot run (``signoff/pending``, a tool row); the
+       project's own estimate on the routed design (``make ir``) gives 1.74%
+       on VDD and 1.89% on VSS at 1.25 times the workload's power
    * - R12
      - Sign-off adds ``macro_mw`` to each macro's Liberty power, which
        already has 2.15 mW per clock pin. The stated figures are counted
@@ -348,6 +349,40 @@ Project findings
        run.
      - high
      - None in the design. The item stands in ``signoff/pending`` as a tool
-       row; an estimate on the placed design stands in for the drop.
-     - Sign-off power and ir checks
-     - open
+       row (still refused by sign-off 1.6d); the project's own estimate on
+       the routed design (``make ir``) stands in for the drop.
+     - Sign-off power and ir checks; ``make ir`` and ``make ir-cases``
+     - open (tool); the estimate passes at 1.89% worst
+   * - P11
+     - About 780 nets of the return lane cross the middle pair of return
+       buffers, where M6 is the only horizontal layer and the macro grid's
+       straps took a seventh of its tracks. Detailed routing left 188 shorts
+       and spacing markers over the buffers, and the nets it took round them
+       broke the slew limit.
+     - high
+     - One M6 strap pair every 16.2 um over the return buffers, repair on the
+       extracted routed design, and in the return path registered empty and
+       same-macro flags with a one-hot read select, so that the 256-bit
+       queue input's select starts from flops.
+     - Routing, sign-off slack and electrical checks (``runs/``, routing
+       across the return buffers)
+     - passes
+   * - P12
+     - The scan outputs, tied low in the RTL, kept their port buffers and
+       tie cell after stitching: 17 cells with no load. A later fix of that
+       connected every scan output back to the tie.
+     - medium
+     - The stitch removes the whole dead driver tree and checks that each
+       scan output ends its chain.
+     - ``make scan-flush`` (16 chains traced and shifted)
+     - passes
+   * - P13
+     - With about 24 rebuilds waiting after a burst of dequeues, die 21 was
+       idle again while its queue still held the dequeued overdue group's
+       minimum. The die was picked and read a group due 1,795 cycles later.
+     - high
+     - Each queue has a stale flag from such a dequeue until its rebuild is
+       written; the scanner counts a stale queue as neither due nor overdue.
+     - ``+test=deadline`` (due-time case: each of the 96 die-planes read
+       within its due window)
+     - passes

@@ -42,8 +42,10 @@ about doubles its drop.
 The block holds its static drop within 3% per rail at 1.25 times its peak
 workload's power, measured from these bumps. Drops add up through the levels
 of the chip, so the package, the bumps and the chip's own distribution need a
-share of their own on top of that 3%. The block draws an estimated 100 to
-130 mW at its peak workload.
+share of their own on top of that 3%. The block draws about 61 mW at its
+peak workload by the project's estimate on the routed design (typical
+corner, the workload's own activity, macros at their stated figures); the
+grid note gives the figures and the drop map.
 
 Clocks
 ------
@@ -173,21 +175,24 @@ the ring (``STATUS`` and ``MBIST_FAIL``), and they must be read before the
 Hand-off views
 --------------
 
-These views go to chip integration. The Makefile builds them from a clean
-checkout, and none of them has been built yet:
+``make views`` builds these views from the routed design into
+``build/views/``, and reads each one back, so a view that does not load
+fails the target. The views document describes how each is written.
 
 ==========  ========================================================================
 View        Contents
 ==========  ========================================================================
-GDS         The routed block with its macros merged in
-LEF         Abstract with pins, obstructions and the M9 supply straps under the bumps
-Liberty     Timing at the slow corner (SS, 0.63 V, 100 C) and the fast corner
-            (FF, 0.77 V, 0 C)
-Netlist     The final Verilog netlist, scan chains stitched
-SPEF        Parasitics extracted from the final layout, at both corners
-SDC         The constraints of each mode (func, shift, mbist)
+GDS         The routed block; the macros are empty cells, since the kit has no
+            layout for them
+LEF         Abstract with pins, obstructions and the supply straps
+Liberty     One timing model at the slow corner (SS, 0.63 V, 100 C) and one at the
+            fast corner (FF, 0.77 V, 0 C), each written with only its corner loaded
+Netlist     The final Verilog netlist with stitched scan chains, with and without
+            supply pins
+SPEF        Parasitics extracted once from the final layout; the kit has one set of
+            extraction rules for both corners
+SDC         The functional constraints as the timer wrote them for the views
 ==========  ========================================================================
 
-The macros have typical-only timing models, so timing through them in the
-Liberty views is derated by 10% and is an estimate, as are the macro power
-figures.
+The macros have typical-only timing models, so every arc through a macro in
+the Liberty views is an estimate, as are the macro power figures.

@@ -245,6 +245,8 @@ least deadline      Deadline of the most urgent group, behind a clock
                     gate per queue
 overdue             Sticky, set when the least slack reaches zero
 rebuild pending     The least deadline must be found again
+stale               Set by a dequeue that leaves groups behind, cleared
+                    when the queue's minimum is written again
 link, link valid    Per group, the next group of its queue
 overdue bit         Per group, sticky
 ==================  =====================================================
@@ -257,7 +259,13 @@ the second changes the queue. When the only group of a queue leaves in the
 cycle that a new group is enqueued, the new group becomes the head (CEX-P5).
 The new head's ``multiple`` flag is set a cycle after the dequeue, which can
 only delay the issue of a die that is busy anyway. A dequeue marks the queue
-for a rebuild unless it emptied it.
+for a rebuild unless it emptied it. Until that rebuild is written, the held
+minimum and overdue flag are still the dequeued group's, so the queue is also
+marked stale, and the scanner neither counts a stale queue as due nor sets
+its overdue flag. With many rebuilds waiting, a die can be idle again before
+its queue is rebuilt; without the stale flag it would issue a relaxed group on
+the old group's urgency (finding P13). A stale queue can still issue when its
+head is closed or resources are low.
 
 The sweep walks one queue at a time through the group table. Pending rebuilds
 and a round robin over all queues take turns, and with no rebuild pending every
@@ -886,9 +894,11 @@ Total                   10     27.0                                          36.
 
 The register file's two clock pins already exceed 2 mW, so it gets nothing
 added. Adding the full figures on top of the Liberty would count the clock
-power twice, about 57 mW of macros instead of 36. Our estimate for the block is
-100 to 130 mW in 0.035 mm2, about 3.3 W/mm2. Macro figures rest on typical-only
-abstracts and are estimates.
+power twice, about 57 mW of macros instead of 36. Before layout our estimate for
+the block was 100 to 130 mW. The estimate on the routed design, with the
+workload's own activity on the final netlist, is 61.1 mW (23.4 mW of cells and
+37.7 mW of macros) in 0.035 mm2, about 1.8 W/mm2; the grid note gives the run.
+Macro figures rest on typical-only abstracts and are estimates.
 
 Protocol models
 ---------------

@@ -19,8 +19,9 @@ set aspect_ratio 2.0
 # that macros flush with either edge have their M4 pins on track.
 set outline_step 2.16
 
-# Empty until the outline is frozen; then {width height} in um
-set frozen_outline {}
+# Frozen at RTL freeze from 9,890.3 um2 of cells and 8,752.5 um2 of macros at the starting utilization, with the
+# height rounded up to the step: {width height} in um, 34,721 um2
+set frozen_outline {263.52 131.76}
 
 # Macros
 set macro_edge(fakeregfile_128x64) north
