@@ -109,8 +109,8 @@ both corners loaded. The GDS is copied and not read back.
 Results
 -------
 
-The figures below come from the routed design of the first routing run, at
-24 dies. The whole target took 15 s with two processes at a time.
+The figures below come from the views that ``make signoff`` built from a clean
+checkout of commit ``78f7347`` (``runs/signoff_full.rst``), at 24 dies.
 
 .. list-table::
    :header-rows: 1
@@ -119,25 +119,21 @@ The figures below come from the routed design of the first routing run, at
      - Slow
      - Fast
    * - Clock-to-output, smallest slew and load (ps)
-     - 256 to 820
-     - 134 to 497
-   * - ``clk`` insertion, min to max (ps)
-     - 202 to 271
-     - 128 to 167
+     - 286 to 754
+     - 155 to 443
    * - Minimum period, ``clk`` / ``ring_clk`` (ps)
-     - 1,219 / 1,336
-     - 978 / 804
+     - 1,235 / 1,395
+     - 883 / 824
    * - Setup / hold WNS of the writing session, no driving cell (ps)
-     - 21.7 / 22.1
-     - 271.6 / 12.1
+     - 15.1 / 19.4
+     - 305.9 / 7.1
    * - Signal pins in LEF and model
      - 755
      - 755
 
-Timing through the macros in these figures is an estimate. The slowest
-clock-to-output is on ``scan_out`` (820 ps at the slow corner, of which about
-270 ps is clock insertion), followed by ``data_credit`` and ``cmd_valid``.
-The plain netlist holds 75,622 instances and the netlist with supplies 506,607.
+Timing through the macros in these figures is an estimate. The plain netlist
+holds 77,003 instances (425,642 fill and tap cells left out) and the netlist
+with supplies 502,645.
 
 .. list-table::
    :header-rows: 1
@@ -145,21 +141,21 @@ The plain netlist holds 75,622 instances and the netlist with supplies 506,607.
    * - File
      - Size (bytes)
    * - ``line_scheduler.gds``
-     - 147,379,732
+     - 150,529,188
    * - ``line_scheduler.lef``
      - 122,239
    * - ``line_scheduler_slow.lib``
-     - 2,034,980
+     - 2,042,372
    * - ``line_scheduler_fast.lib``
-     - 1,978,001
+     - 1,952,870
    * - ``line_scheduler.v``
-     - 10,166,642
+     - 10,304,714
    * - ``line_scheduler.pg.v``
-     - 39,940,302
+     - 39,777,175
    * - ``line_scheduler.spef``
-     - 128,883,927
+     - 132,563,428
    * - ``line_scheduler.sdc``
-     - 292,446
+     - 265,386
 
 No typical-corner model was written, since the flow times only the slow and
 fast corners.

@@ -55,3 +55,39 @@ congestion estimate. Records of each run are the files beside this table.
      - 0
      - 0 router markers; decks not run
      - 263.52 x 131.76 um, 62% used
+   * - ``route_17e6db0`` (:doc:`route_return_lane`)
+     - ``17e6db0``
+     - detailed route, stopped at extraction
+     - -23.6 (global route)
+     - n/a
+     - n/a
+     - 0
+     - 188 router markers over the return buffers
+     - 263.52 x 131.76 um
+   * - ``route_m6`` (:doc:`route_return_lane`)
+     - ``17e6db0``
+     - routed with repair, filled
+     - -107.9 (flow, extracted)
+     - -2,411
+     - +15.1
+     - 0
+     - 0 router markers
+     - 263.52 x 131.76 um
+   * - ``route_onehot`` (:doc:`route_return_lane`)
+     - ``00917ea``
+     - routed, filled, GDS
+     - +18.2 (flow, extracted)
+     - 0
+     - +15.1
+     - 0
+     - 0 router markers
+     - 263.52 x 131.76 um, 63% used
+   * - ``signoff_full`` (:doc:`signoff_full`)
+     - ``2e6f0a1`` (frozen)
+     - whole sign-off from a clean checkout, OPEN (power, ir: tool)
+     - +36.4 (sign-off)
+     - 0
+     - +13.5 (sign-off)
+     - 0
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 62.8% used, 61,488 cells
