@@ -1357,6 +1357,130 @@ module line_scheduler_tb;
     wait_drained(4000, "due windows");
   endtask
 
+  // A relaxed group left alone behind a read overdue head must wait until it
+  // is due. The block updates a queue's minimum some time after the dequeue,
+  // lowest queue number first, so we make the die idle again as early as
+  // possible (READ_TIME 0) while die 0 keeps its own queues ahead in that
+  // order by reading a stack of closed groups. A blocker read holds each die
+  // busy while its queues fill.
+  localparam int STALE_BLOCKER_READ_TIME = 800;
+  localparam int STALE_RELAXED_LEAD = 800;
+  localparam int STALE_LEVELS = 16;
+
+  task automatic stale_minimum_round(int first_die, int last_die);
+    logic [31:0] blocker_rows[NUM_DIES];
+    logic [31:0] head_rows[NUM_DIES];
+    logic [31:0] relaxed_rows[NUM_DIES * PLANES];
+    logic [31:0] level_rows[STALE_LEVELS];
+    model_request relaxed;
+    logic [11:0] relaxed_deadline;
+    longint due_cycle;
+    longint at;
+    int relaxed_tick;
+    int unread;
+    int early;
+    int die;
+    int plane;
+
+    // Blocker reads on die 0 and on the dies under test
+    ring_write(REG_READ_TIME, 16'(STALE_BLOCKER_READ_TIME));
+    wait_ring_cycles(20);
+    foreach (blocker_rows[index]) begin
+      blocker_rows[index] = random_row();
+      if (index == 0 || (index >= first_die && index <= last_die)) begin
+        u_host.push(line_of(index, 0, blocker_rows[index], 0), -20);
+      end
+    end
+    unread = last_die - first_die + 2;
+    for (int waited = 0; waited < 2000 && unread > 0; waited++) begin
+      next_cycle();
+      unread = 0;
+      foreach (blocker_rows[index]) begin
+        if (index == 0 || (index >= first_die && index <= last_die)) begin
+          unread += (model.page_reads_of(index, 0, blocker_rows[index]) == 0) ? 1 : 0;
+        end
+      end
+    end
+    check(unread == 0, $sformatf("stale minimum: %0d blocker reads never left", unread));
+    ring_write(REG_READ_TIME, 16'd0);
+    wait_ring_cycles(20);
+    relaxed_tick = now_ticks() + STALE_RELAXED_LEAD;
+    relaxed_deadline = 12'(relaxed_tick + int'(programmed.issue_margin));
+    due_cycle = cycle_of_tick(relaxed_tick % 4096);
+
+    // Stacked groups of die 0, one row per level on all four planes. Only
+    // the top level stays open.
+    foreach (level_rows[level]) begin
+      level_rows[level] = (random_row() & ~32'h7F) | 32'(level << 1);
+      for (plane = 0; plane < PLANES; plane++) begin
+        u_host.push_deadline(line_of(0, plane, level_rows[level], 5), relaxed_deadline);
+      end
+    end
+
+    // Overdue head and relaxed group on every die-plane under test. The head
+    // row is even and the relaxed row odd, so they are always two groups.
+    for (die = first_die; die <= last_die; die++) begin
+      head_rows[die] = random_row() & ~32'd1;
+      for (plane = 0; plane < PLANES; plane++) begin
+        relaxed_rows[die * PLANES + plane] = random_row() | 32'd1;
+        u_host.push(line_of(die, plane, head_rows[die], 3), -20);
+        u_host.push_deadline(line_of(die, plane, relaxed_rows[die * PLANES + plane], 4), relaxed_deadline);
+      end
+    end
+    wait_drained_offers(1000, "stale minimum");
+
+    // The heads must leave after their relaxed groups were queued behind them
+    unread = (last_die - first_die + 1) * PLANES;
+    for (int waited = 0; waited < 3000 && unread > 0; waited++) begin
+      next_cycle();
+      unread = 0;
+      for (int queue = first_die * PLANES; queue < (last_die + 1) * PLANES; queue++) begin
+        unread += (model.first_page_read_of(queue / PLANES, queue % PLANES, head_rows[queue / PLANES]) < 0) ? 1 : 0;
+      end
+    end
+    check(unread == 0, $sformatf("stale minimum: %0d overdue heads were never read", unread));
+    for (int queue = first_die * PLANES; queue < (last_die + 1) * PLANES; queue++) begin
+      at = model.first_page_read_of(queue / PLANES, queue % PLANES, head_rows[queue / PLANES]);
+      relaxed = model.request_with_line(line_of(queue / PLANES, queue % PLANES, relaxed_rows[queue], 4));
+      check(at >= 0 && relaxed != null && relaxed.accepted < at,
+            $sformatf("stale minimum: die %0d plane %0d read its overdue head at cycle %0d, before its relaxed group was queued",
+                      queue / PLANES, queue % PLANES, at));
+    end
+
+    // Nothing relaxed is read before it is due, the top level of die 0 included
+    while (cycle < due_cycle - DUE_EARLY) next_cycle();
+    early = 0;
+    for (int queue = first_die * PLANES; queue < (last_die + 1) * PLANES; queue++) begin
+      at = model.first_page_read_of(queue / PLANES, queue % PLANES, relaxed_rows[queue]);
+      if (at >= 0 && at < due_cycle - DUE_EARLY) begin
+        early++;
+        fail_check($sformatf("die %0d plane %0d: the relaxed group behind a read overdue head was read at cycle %0d, %0d cycles before it was due",
+                             queue / PLANES, queue % PLANES, at, due_cycle - at));
+      end else begin
+        pass_check();
+      end
+    end
+    for (plane = 0; plane < PLANES; plane++) begin
+      at = model.first_page_read_of(0, plane, level_rows[STALE_LEVELS - 1]);
+      check(at < 0 || at >= due_cycle - DUE_EARLY,
+            $sformatf("die 0 plane %0d: the open top group was read at cycle %0d, %0d cycles before it was due",
+                      plane, at, due_cycle - at));
+    end
+    $display("stale minimum, dies %0d to %0d: %0d of %0d relaxed groups waited for their due cycle %0d behind a read overdue head",
+             first_die, last_die, (last_die - first_die + 1) * PLANES - early, (last_die - first_die + 1) * PLANES, due_cycle);
+    drain(6000, "stale minimum");
+  endtask
+
+  // Die 0 drives the rebuild queue, so its own queues cannot be tested this way
+  task automatic deadline_stale_minimum();
+    logic [15:0] read_time;
+    read_time = programmed.read_time;
+    stale_minimum_round(1, NUM_DIES / 2 - 1);
+    stale_minimum_round(NUM_DIES / 2, NUM_DIES - 1);
+    ring_write(REG_READ_TIME, read_time);
+    wait_ring_cycles(20);
+  endtask
+
   // Completions held past 2048 ticks: the overdue group still issues
   // ahead of a group that is only due
   task automatic deadline_wrap();
@@ -1494,6 +1618,7 @@ module line_scheduler_tb;
     start_block(settings);
     calibrate_time_base(0);
     deadline_queue_windows();
+    deadline_stale_minimum();
     deadline_wrap();
     deadline_arrival();
     deadline_critical_first();
