@@ -544,6 +544,10 @@ module die_tracker
   logic copy_service_fresh;
   logic [3:0] scan_copy_fresh;
   logic scan_copy_service_fresh;
+  logic [NUM_DIES-1:0] die_issuing;
+  logic copy_issuing;
+  logic scan_issuing;
+  logic rank_issuing;
 
   always_ff @(posedge clk) begin
     copy_die <= scan_die;
@@ -555,6 +559,7 @@ module die_tracker
     end
     copy_service_deadline <= service_deadline[scan_die];
     copy_service_overdue <= service_overdue[scan_die];
+    copy_issuing <= die_issuing[scan_die] | (pick_valid & (pick_die == scan_die));
     last_event_write <= event_fresh | (event_valid & event_keeps_queue & event_more_urgent);
     last_event_queue <= event_queue;
     last_sweep_write <= sweep_write_valid & ~sweep_write_cancel;
@@ -586,6 +591,7 @@ module die_tracker
     scan_service_difference <= copy_service_deadline - now;
     scan_service_overdue <= copy_service_overdue;
     scan_copy_service_fresh <= copy_service_fresh;
+    scan_issuing <= copy_issuing | die_issuing[copy_die] | (pick_valid & (pick_die == copy_die));
   end
 
   // Scan stage
@@ -616,6 +622,7 @@ module die_tracker
     rank_slack <= scan_slack;
     rank_payload <= scan_payload;
     rank_service_key <= scan_service_key;
+    rank_issuing <= scan_issuing | (pick_valid & (pick_die == scan_stage_die));
   end
 
   rank_select #(
@@ -941,11 +948,15 @@ module die_tracker
     end
 
     // Candidate and service key, written by the scanner
+    // A pick uses the candidate up. A visit whose copy was taken from the pick to the end of the issue saw the
+    // queues before their dequeues, so it stores no candidate; the next visit does.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         candidate_stored[die] <= 1'b0;
+      end else if (picked) begin
+        candidate_stored[die] <= 1'b0;
       end else if (scanned) begin
-        candidate_stored[die] <= scan_best_valid;
+        candidate_stored[die] <= scan_best_valid & ~rank_issuing;
       end
     end
 
@@ -1008,6 +1019,7 @@ module die_tracker
     // A stored candidate stands only while its queue still holds a group.
     assign candidate_valid[die] = candidate_stored[die] & nonempty[{DIE_BITS'(die), candidate_plane[die]}];
     assign die_idle[die] = state[die] == DIE_IDLE;
+    assign die_issuing[die] = state[die] == DIE_ISSUE;
     assign die_ready[die] = state[die] == DIE_READY;
   end
 
