@@ -147,8 +147,8 @@ Plan review
        (three rows, 15 bumps), and the integration notes state its phase.
      - Sign-off ir check with the bumps as the only sources, the IR map
      - open: the ir check cannot run (``signoff/pending``, a tool row); the
-       project's own estimate on the routed design (``make ir``) gives 1.74%
-       on VDD and 1.89% on VSS at 1.25 times the workload's power
+       project's own estimate on the routed design (``make ir``) gives 1.73%
+       on VDD and 1.87% on VSS at 1.25 times the workload's power
    * - R12
      - Sign-off adds ``macro_mw`` to each macro's Liberty power, which
        already has 2.15 mW per clock pin. The stated figures are counted
@@ -352,7 +352,7 @@ Project findings
        row (still refused by sign-off 1.6d); the project's own estimate on
        the routed design (``make ir``) stands in for the drop.
      - Sign-off power and ir checks; ``make ir`` and ``make ir-cases``
-     - open (tool); the estimate passes at 1.89% worst
+     - open (tool); the estimate passes at 1.87% worst
    * - P11
      - About 780 nets of the return lane cross the middle pair of return
        buffers, where M6 is the only horizontal layer and the macro grid's
@@ -385,4 +385,16 @@ Project findings
        written; the scanner counts a stale queue as neither due nor overdue.
      - ``+test=deadline`` (due-time case: each of the 96 die-planes read
        within its due window)
+     - passes
+   * - P14
+     - The scanner copied die 11's queues between its pick and the dequeue
+       of the picked head. The stored candidate stayed valid until the next
+       visit, the die was idle again before it, and it was picked on the old
+       head's urgency: a relaxed group was read about 885 cycles early (seed
+       11; 34 of seeds 1 to 40 failed).
+     - high
+     - A pick clears the die's stored candidate, and a visit whose copy was
+       taken from a pick to the end of that die's issue stores none
+       (``46b47a1``, after RTL freeze, with the failing run as its reason).
+     - ``+test=deadline`` (stale minimum case, dies 1 to 23), seeds 1 to 40
      - passes

@@ -42,7 +42,7 @@ about doubles its drop.
 The block holds its static drop within 3% per rail at 1.25 times its peak
 workload's power, measured from these bumps. Drops add up through the levels
 of the chip, so the package, the bumps and the chip's own distribution need a
-share of their own on top of that 3%. The block draws about 61 mW at its
+share of their own on top of that 3%. The block draws about 62 mW at its
 peak workload by the project's estimate on the routed design (typical
 corner, the workload's own activity, macros at their stated figures); the
 grid note gives the figures and the drop map.

@@ -33,8 +33,8 @@ The via arrays at the M6 to M7 and M8 to M9 crossings use a cut pitch of
 0.078 um and 0.114 um.
 
 The main sizes follow from the current. At 1.25 times the workload's power
-(77.6 mW, below) each rail carries 77.6 mW / 0.7 V = 111 mA, which is 15.8 mA
-for each of the seven VDD bumps and 13.9 mA for each of the eight VSS bumps.
+(77.0 mW, below) each rail carries 77.0 mW / 0.7 V = 110 mA, which is 15.7 mA
+for each of the seven VDD bumps and 13.8 mA for each of the eight VSS bumps.
 The kit gives M8 and M9 no resistance, so we take M7's 0.401 ohm per square
 for them. One net's straps on M8 then act as a sheet of 0.401 x 5.0 / 1.5 =
 1.34 ohm per square in the east-west direction, and M9 the same north to
@@ -109,7 +109,7 @@ Results
 -------
 
 These figures come from ``make ir`` in the clean-checkout ``make signoff`` of
-commit ``78f7347`` (``runs/signoff_full.rst``), on the routed design of the
+commit ``f2037ee`` (``runs/signoff_full.rst``), on the routed design of the
 frozen RTL. They are estimates, since the macros' power is
 a stated figure and their views are typical only.
 
@@ -117,26 +117,26 @@ a stated figure and their views are typical only.
 Power at the workload                    mW
 =======================================  ==============
 Registers (sequential)                   9.6
-Logic (combinational)                    9.9
+Logic (combinational)                    9.4
 Clock network                            5.0
 Macros, Liberty                          31.6
-Macros, as counted                       37.7
-Total, as counted                        62.1
-Analysed, 1.25 x total                   77.6
+Macros, as counted                       37.6
+Total, as counted                        61.6
+Analysed, 1.25 x total                   77.0
 =======================================  ==============
 
 ====  ==========  ============  =====  =======  ==================================================
 Rail  Worst drop  Of 0.7 V      Limit  Verdict  Worst place
 ====  ==========  ============  =====  =======  ==================================================
-VDD   12.0 mV     1.71%         3%     PASS     ``u_table_bank1_low.u_macro`` at (116.8, 115.1) um
+VDD   12.1 mV     1.73%         3%     PASS     ``u_table_bank1_low.u_macro`` at (116.8, 115.1) um
 VSS   13.1 mV     1.87%         3%     PASS     clock buffer of ``u_table_bank0_low`` at (85.2, 129.6) um
 ====  ==========  ============  =====  =======  ==================================================
 
-At the workload's own power the drops are 9.6 and 10.5 mV (1.37% and 1.50%)
-against sign-off's 2.4%. The average drop is 3.1 mV on VDD and 2.7 mV on VSS.
+At the workload's own power the drops are 9.7 and 10.5 mV (1.38% and 1.50%)
+against sign-off's 2.4%. The average drop is 3.0 mV on VDD and 2.7 mV on VSS.
 The worst drop is local, in the row of register files at the north edge,
 which draw 4.5 mW each on 8.36 um wide macros. With one bump of each net left,
-the same design reports 92.3 mV on VDD and 133.0 mV on VSS, a miss.
+the same design reports 93.1 mV on VDD and 134.0 mV on VSS, a miss.
 
 The pictures show each cell's drop in 1 um bins over the die, with the macro
 outlines and the feed points. The macros stay blank, except for one point at

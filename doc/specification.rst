@@ -288,7 +288,13 @@ eligible queue with the least slack, saturating at -2048, ties to the lower
 plane. A queue written in the cycle of its copy or in the next one is left for
 the next visit, so the stale copy is never used. The scanner also sets a
 queue's overdue flag when it finds the least slack at zero or below. A stored
-candidate stands only while its queue is nonempty.
+candidate stands only while its queue is nonempty. A pick uses the die's
+candidate up, and a visit whose copy was taken from the pick to the end of the
+die's issue stores none, because that copy saw the queues before their
+dequeues (finding P14). The die then waits for a visit whose copy follows its
+issue. The scanner comes round every ``NUM_DIES`` cycles, so a die whose read
+and column reads end sooner than that can wait for up to one round before it
+is picked again.
 
 Each die runs through these states:
 
@@ -896,8 +902,8 @@ The register file's two clock pins already exceed 2 mW, so it gets nothing
 added. Adding the full figures on top of the Liberty would count the clock
 power twice, about 57 mW of macros instead of 36. Before layout our estimate for
 the block was 100 to 130 mW. The estimate on the routed design, with the
-workload's own activity on the final netlist, is 61.1 mW (23.4 mW of cells and
-37.7 mW of macros) in 0.035 mm2, about 1.8 W/mm2; the grid note gives the run.
+workload's own activity on the final netlist, is 61.6 mW (23.9 mW of cells and
+37.6 mW of macros) in 0.035 mm2, about 1.8 W/mm2; the grid note gives the run.
 Macro figures rest on typical-only abstracts and are estimates.
 
 Protocol models

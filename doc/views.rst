@@ -110,7 +110,7 @@ Results
 -------
 
 The figures below come from the views that ``make signoff`` built from a clean
-checkout of commit ``78f7347`` (``runs/signoff_full.rst``), at 24 dies.
+checkout of commit ``f2037ee`` (``runs/signoff_full.rst``), at 24 dies.
 
 .. list-table::
    :header-rows: 1
@@ -119,21 +119,21 @@ checkout of commit ``78f7347`` (``runs/signoff_full.rst``), at 24 dies.
      - Slow
      - Fast
    * - Clock-to-output, smallest slew and load (ps)
-     - 286 to 754
-     - 155 to 443
+     - 318 to 731
+     - 168 to 404
    * - Minimum period, ``clk`` / ``ring_clk`` (ps)
-     - 1,235 / 1,395
-     - 883 / 824
+     - 1,211 / 1,254
+     - 804 / 766
    * - Setup / hold WNS of the writing session, no driving cell (ps)
-     - 15.1 / 19.4
-     - 305.9 / 7.1
+     - 38.9 / 29.4
+     - 386.5 / 16.2
    * - Signal pins in LEF and model
      - 755
      - 755
 
 Timing through the macros in these figures is an estimate. The plain netlist
-holds 77,003 instances (425,642 fill and tap cells left out) and the netlist
-with supplies 502,645.
+holds 78,388 instances (423,239 fill and tap cells left out) and the netlist
+with supplies 501,627.
 
 .. list-table::
    :header-rows: 1
@@ -141,21 +141,21 @@ with supplies 502,645.
    * - File
      - Size (bytes)
    * - ``line_scheduler.gds``
-     - 150,529,188
+     - 144,885,062
    * - ``line_scheduler.lef``
      - 122,239
    * - ``line_scheduler_slow.lib``
-     - 2,042,372
+     - 1,959,241
    * - ``line_scheduler_fast.lib``
-     - 1,952,870
+     - 2,033,518
    * - ``line_scheduler.v``
-     - 10,304,714
+     - 10,417,082
    * - ``line_scheduler.pg.v``
-     - 39,777,175
+     - 39,786,362
    * - ``line_scheduler.spef``
-     - 132,563,428
+     - 124,404,333
    * - ``line_scheduler.sdc``
-     - 265,386
+     - 285,522
 
 No typical-corner model was written, since the flow times only the slow and
 fast corners.

@@ -91,3 +91,12 @@ congestion estimate. Records of each run are the files beside this table.
      - 0
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 62.8% used, 61,488 cells
+   * - ``signoff_full_2`` (:doc:`signoff_full`)
+     - ``46b47a1``
+     - whole sign-off from a clean checkout, OPEN (power, ir: tool)
+     - +55.9 (sign-off)
+     - 0
+     - +15.4 (sign-off)
+     - 0
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 62.9% used, 61,692 cells
