@@ -21,9 +21,9 @@ mode = "func"
 
 # Stated macro power (2, 2.5 and 3.5 mW, each accessed every cycle) less what
 # sign-off already takes from the macros' Liberty: 1.345 pJ per clock edge is
-# 2.15 mW per clock pin at 800 MHz. The regfile's two clock pins exceed 2 mW.
+# 2.15 mW per clock pin at 800 MHz. The register file's two clock pins give
+# 4.3 mW, above its stated 2 mW, so nothing is added for it.
 [power.macro_mw]
-fakeregfile_128x64 = 0.0
 fakeram_256x64 = 0.35
 fakeram7_64x256 = 1.35
 
@@ -95,3 +95,9 @@ min = 500
 [[goal]]
 figure = "bench_return_latency_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: 263.52 x 131.76 um, from the frozen design's
+# 9,890.3 um2 of cells and 8,752.5 um2 of macros at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34722

@@ -82,3 +82,10 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
 reason = "the synchronizer's output falls at once through its clear and rises two edges after the pin, so the flops behind it reset synchronously on a released edge; the assertion's delay to them is bounded by set_max_delay in the constraints"
+
+# Power and IR drop at the peak workload: a request offered every cycle over all dies while lines return at the
+# full rate, between the workload run's start-up and its drain
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
