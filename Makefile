@@ -41,7 +41,8 @@ early: place
 ci: function ci-place equiv-place early check-floorplan check-floorplan-cases
 
 # The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject
-OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases gate-sim gate-cases ir ir-cases
+OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases check-views check-views-cases gate-sim \
+    gate-cases ir ir-cases
 
 own-checks: $(OWN_CHECKS)
 

@@ -1,15 +1,19 @@
-# Functional constraints for the hand-off views, without the input driving cell
+# Constraints of one mode for the hand-off views, without the input driving cell
 
 # A timing model can count the driving cell's delay on the clock port into every arc it writes, which would make
-# the top's hold checks against this block optimistic. The top gives its own drivers anyway, so we read the
-# functional figures and the common constraints here with the set_driving_cell line left out.
+# the top's hold checks against this block optimistic. The top gives its own drivers anyway, so we read the mode's
+# figures and the common constraints here with the set_driving_cell line left out. The functional mode is read
+# unless a file of another mode has set views_mode.
+if {![info exists views_mode]} {
+    set views_mode func
+}
 set constraint_dir [file dirname [info script]]
-foreach constraint_file {func.sdc common.sdc} {
+foreach constraint_file [list $views_mode.sdc common.sdc] {
     set channel [open [file join $constraint_dir $constraint_file]]
     set lines [split [read $channel] \n]
     close $channel
 
-    # Drop the driving cell, and func.sdc's own source of common.sdc, which is read next
+    # Drop the driving cell, and the mode file's own source of common.sdc, which is read next
     set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|source .*common\.sdc)}]
     if {[llength $lines] - [llength $kept] != 1} {
         error "views.sdc: expected exactly one line to drop from $constraint_file"

@@ -7,6 +7,7 @@ database, its extracted parasitics and the streamed GDS, and then reads every
 view back in a fresh session, so a view that does not load fails the target.
 The inputs default to the flow's final results and can be pointed elsewhere
 with ``VIEWS_FROM`` (or ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_GDS``).
+``make check-views`` then compares the timing models with the routed block.
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +17,9 @@ with ``VIEWS_FROM`` (or ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_GDS``).
    * - ``line_scheduler.gds``
      - Layout, a copy of the flow's GDS
    * - ``line_scheduler.lef``
-     - Abstract: outline, signal pins on the edges, one supply pin for each
-       bump with its M9 straps, and every layer from M1 to M9 blocked over
-       the block
+     - Abstract for the chip floorplan: outline, signal pins on the edges,
+       one supply pin for each bump, M1 to M7 blocked over the block, and the
+       supply straps on M8 and M9
    * - ``line_scheduler_slow.lib``
      - Timing model at the slow corner (SS, 0.63 V, 100 C)
    * - ``line_scheduler_fast.lib``
@@ -29,8 +30,40 @@ with ``VIEWS_FROM`` (or ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_GDS``).
      - Netlist with supply connections and every instance, for LVS at the top
    * - ``line_scheduler.spef``
      - Parasitics of the routed block
-   * - ``line_scheduler.sdc``
-     - The functional constraints as the block is timed
+   * - ``line_scheduler_func.sdc``
+     - Functional constraints as the block is timed
+   * - ``line_scheduler_shift.sdc``
+     - Scan shift constraints as the block is timed
+   * - ``line_scheduler_mbist.sdc``
+     - Memory BIST constraints as the block is timed
+
+The abstract
+------------
+
+The abstract gives the chip what it needs to place the block and route over
+it. Signals inside the block use M1 to M7, so these layers are blocked over
+the whole outline (263.52 x 131.76 um). M8 and M9 carry only the power grid,
+and there the abstract holds the straps' own shapes as obstructions, so the
+chip can route in the gaps between them.
+
+=====  ============================================  ============================
+Layer  Pins                                          Obstructions
+=====  ============================================  ============================
+M1-M3  none                                          whole outline
+M4     west and east signal pins                     whole outline
+M5     north signal pins                             whole outline
+M6     west and east signal pins                     whole outline
+M7     north signal pins                             whole outline
+M8     none                                          53 straps, 1.5 um wide
+M9     15 bump pins, three 1.5 x 16 um shapes each   104 straps, 1.5 um wide
+=====  ============================================  ============================
+
+The M8 straps run east to west and the M9 straps north to south, a VSS and a
+VDD strap every 5 um, which leaves a 1 um gap between neighbouring straps.
+Each bump pin (``VDD_bump_0`` to ``_6``, ``VSS_bump_0`` to ``_7``) is the part
+of the M9 straps under its 16 um pad, as the floorplan makes it, so the pins
+lie inside the M9 obstructions. The bump positions are tabled in *Line
+scheduler integration notes*, section Power and bumps.
 
 How they are written
 --------------------
@@ -43,12 +76,21 @@ periods (1,219 and 1,336 ps in place of 978 and 804 ps for ``clk`` and
 fast model's latest clock-to-output and its minimum periods to lie below the
 slow model's.
 
-The models and the SDC are written from ``constraints/views.sdc``, which reads
-the functional constraints without their ``set_driving_cell`` line. A driving
-cell on the clock port can be counted into every arc of a model, which would
-make the top's hold checks against the block optimistic. On the routed design
-below, models written with and without the driving cell came out identical,
-so the filter is a safeguard. The top gives its own drivers and loads.
+Each mode's SDC is also written by a process of its own, at the slow corner,
+with the tree marked built. The SDC then refers each port budget to one
+register clock pin near the mean clock arrival (``-reference_pin``), as the
+block is signed off. ``constraints/views.sdc`` reads the functional
+constraints without their ``set_driving_cell`` line, and
+``constraints/views_shift.sdc`` and ``views_mbist.sdc`` do the same for the
+other two modes. A driving cell on the clock port can be counted into every
+arc of a model, which would make the top's hold checks against the block
+optimistic. On the routed design, models written with and without the driving
+cell came out identical, so the filter is a safeguard. The top gives its own
+drivers and loads.
+
+The abstract is written with every layer in use blocked over the die, and the
+M8 and M9 blockages are then replaced with the supply nets' shapes on those
+layers, taken from the routed database.
 
 The kit has one set of extraction rules, so the flow extracts once and the same
 SPEF serves both corners.
@@ -63,8 +105,8 @@ for scan shift or memory BIST. Each port has arcs to its own clock only
 ``clk``), plus the reset arcs of the gated handshake outputs from ``rst_n`` and
 ``ring_rst_n``.
 
-The model writer leaves out path exceptions that name ``-through`` or ``-to``. In these
-constraints those are the bounds and hold waivers between ``clk`` and
+The model writer leaves out path exceptions that name ``-through`` or ``-to``.
+In these constraints those are the bounds and hold waivers between ``clk`` and
 ``ring_clk``, which act on internal crossings only, so no boundary arc changes.
 
 The arcs count from the block's clock pins, so every clock-to-output delay
@@ -74,13 +116,74 @@ constraints' derates (5% on cells and wires, 10% on the macros). The
 clock-to-output arcs and the clock tree paths are written without them, so
 the top's own derate applies there.
 
-The SDC refers each port budget to one register clock pin near the mean
-clock arrival (``-reference_pin``), as the block is signed off.
+The asynchronous inputs (``rst_n``, ``ring_rst_n`` and ``mbist_start``) are
+bounded inside the block to one period without clock latency. A model folds
+the clock insertion into every check, so it cannot state such a bound. Each
+of these inputs gets one setup arc, which at the slow corner comes out
+looser than the bound by the insertion of its registers (160 ps for
+``rst_n``, 141 ps for ``ring_rst_n`` and 185 ps for ``mbist_start``), and the
+resets' recovery checks at their synchronizers have no arc of their own. The
+block's own sign-off holds these bounds, so the top must not read them from
+the model.
 
 The macros have typical timing only, which the flow reads at both corners.
 Every figure on a path through a macro is therefore an **estimate**, in the
-fast model as much as in the slow one. The GDS holds the three macro masters
-as empty cells, because the kit ships no layout for them.
+fast model as much as in the slow one. The Liberty check below cannot see an
+error there, because both of its sides read the same typical macro views. The
+GDS holds the three macro masters as empty cells, because the kit ships no
+layout for them.
+
+Liberty check
+-------------
+
+``make check-views`` times each corner's model against the routed block,
+each side in a session of its own that loads only that corner. The block side
+reads ``line_scheduler.v``, its SPEF and the cells' and macros' Liberty of the
+corner. The model side reads the model alone and instantiates it as
+``u_block`` in a wrapper whose ports join its pins one to one. Both read
+``line_scheduler_func.sdc``, with two changes, because the wrapper holds no
+register pins, cells or nets of the block:
+
+- every ``-reference_pin`` is left out on both sides, so the port budgets
+  count from the clock port's edge;
+- on the model side, the commands that name the block's pins, cells or nets
+  (the BIST select's case analysis and the macro derates) and
+  ``current_design`` are left out. The model has them built in.
+
+For every input the check takes the worst setup and hold slack of its checks,
+and for every output the latest and earliest arrival, each by path group. A
+figure may differ by **10 ps** between the two sides. That is the hold
+uncertainty of both clocks, the smallest margin in the constraints, and a
+model that is off by more would use it up. The check fails on any figure past
+that, on a port or a figure that one side lacks, on a port that neither side
+times unless it is a clock or held by case analysis, and on any report line,
+constraint warning or figure that it cannot read. The input checks of the
+asynchronous inputs are not compared, for the reason given above. Their reset
+arcs to the outputs are.
+
+Note that the slacks in these tables are not sign-off slacks. With the budgets
+counted from the clock port, an input's hold slack is negative by about the
+clock insertion, on both sides alike.
+
+The largest differences below come from the routed design of commit
+``f2037ee`` (model minus block, in ps). Each corner compares 1,501 figures:
+366 setup and 366 hold slacks, and 387 late and 382 early arrivals.
+
+========  ======  ====================  ==========  ==========  ==========
+Corner    Figure  Port                  Block       Model       Difference
+========  ======  ====================  ==========  ==========  ==========
+slow      setup   ``ring_in_data[13]``  5,281.968   5,281.930   -0.038
+slow      hold    ``data_payload[131]`` -105.415    -105.410    0.005
+slow      late    ``cpl_data[172]``     504.454     505.211     0.757
+slow      early   ``mbist_fail[5]``     523.632     523.260     -0.372
+fast      setup   ``ring_in_data[10]``  5,431.737   5,431.710   -0.027
+fast      hold    ``data_id[4]``        -80.275     -80.270     0.005
+fast      late    ``data_credit``       407.704     408.186     0.482
+fast      early   ``scan_out[8]``       331.370     331.107     -0.263
+========  ======  ====================  ==========  ==========  ==========
+
+The full tables are ``build/views/liberty/liberty_slow.rpt`` and
+``liberty_fast.rpt``.
 
 Checks of the target
 --------------------
@@ -91,26 +194,43 @@ Checks of the target
    * - Session
      - Reads
      - Fails on
+   * - Abstract
+     - the routed database, then in a fresh database the technology LEF and
+       the block's LEF alone
+     - an outline other than the routed die and the frozen 263.52 x
+       131.76 um, any pin missing, added or differing in direction, use,
+       layer or shape, a layer up to M7 not blocked over the outline, M8 or
+       M9 obstructions other than the supply shapes of the layout
    * - One per corner
      - technology, cell and macro LEF, the block's LEF, that corner's model
      - no block in the LEF, signal pins or directions that differ between
        LEF and model, a fast model not faster than the slow one
-   * - Netlists
+   * - One per mode
      - cell Liberty at the slow corner, ``line_scheduler.v``, the SPEF and
-       the SDC, then ``line_scheduler.pg.v``
-     - a netlist that does not link, any warning while the SDC is read, an
-       open supply pin
+       that mode's SDC
+     - any warning while the SDC is read, a setup or hold WNS other than
+       the writing session's
+   * - Netlists
+     - cell Liberty at the slow corner, ``line_scheduler.v`` and the SPEF,
+       then ``line_scheduler.pg.v``
+     - a netlist that does not link, an open supply pin
 
 Each check was seen to fail once on a copy of the views with one fault: a
 renamed pin in the fast model, an SDC line that matches no pin, five supply
 pins left open in the netlist with supplies, and the fast model written with
-both corners loaded. The GDS is copied and not read back.
+both corners loaded. ``make check-views-cases`` repeats four more: the slow
+model with the setup arc of ``req_valid`` raised by 150 ps, which the Liberty
+check reports as a miss of -150.0 ps, and abstracts with ``cmd_credit``
+removed, with ``cmd_credit`` moved 1 um north, and with the outline 0.54 um
+higher, each of which the abstract check rejects. The GDS is copied and not
+read back.
 
 Results
 -------
 
-The figures below come from the views that ``make signoff`` built from a clean
-checkout of commit ``f2037ee`` (``runs/signoff_full.rst``), at 24 dies.
+The figures below come from ``make views`` on the routed design of commit
+``f2037ee``, the one that *Whole sign-off from a clean checkout* signs off, at
+24 dies.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +255,17 @@ Timing through the macros in these figures is an estimate. The plain netlist
 holds 78,388 instances (423,239 fill and tap cells left out) and the netlist
 with supplies 501,627.
 
+Each mode's SDC reads back on the plain netlist with the WNS of its writing
+session, at the slow corner and without the driving cell:
+
+=====  ===============  ==============
+Mode   Setup WNS (ps)   Hold WNS (ps)
+=====  ===============  ==============
+func   38.94            29.42
+shift  4,916.69         29.42
+mbist  38.38            29.42
+=====  ===============  ==============
+
 .. list-table::
    :header-rows: 1
 
@@ -143,7 +274,7 @@ with supplies 501,627.
    * - ``line_scheduler.gds``
      - 144,885,062
    * - ``line_scheduler.lef``
-     - 122,239
+     - 127,955
    * - ``line_scheduler_slow.lib``
      - 1,959,241
    * - ``line_scheduler_fast.lib``
@@ -154,8 +285,12 @@ with supplies 501,627.
      - 39,786,362
    * - ``line_scheduler.spef``
      - 124,404,333
-   * - ``line_scheduler.sdc``
+   * - ``line_scheduler_func.sdc``
      - 285,522
+   * - ``line_scheduler_shift.sdc``
+     - 286,452
+   * - ``line_scheduler_mbist.sdc``
+     - 285,442
 
 No typical-corner model was written, since the flow times only the slow and
 fast corners.

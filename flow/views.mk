@@ -1,10 +1,11 @@
-# Hand-off views and cell checks: make views, check-cells, check-cells-cases
+# Hand-off views, their Liberty check and cell checks: make views, check-views, check-views-cases, check-cells,
+# check-cells-cases
 
 ifndef PNR
 include tools/tools.mk
 endif
 
-.PHONY: views check-cells check-cells-cases
+.PHONY: views check-views check-views-cases check-cells check-cells-cases
 
 FLOW_DIR ?= build/flow
 VIEWS_DESIGN := line_scheduler
@@ -18,18 +19,23 @@ VIEWS_SPEF ?= $(VIEWS_FROM)/6_final.spef
 VIEWS_GDS ?= $(VIEWS_FROM)/6_final.gds
 VIEWS_SDC ?= constraints/views.sdc
 VIEWS_CORNERS ?= slow fast
+VIEWS_MODES ?= func shift mbist
 VIEWS_THREADS ?= 4
 VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl flow/common.tcl
-VIEWS_CONSTRAINTS := $(VIEWS_SDC) constraints/func.sdc constraints/common.sdc
+VIEWS_CONSTRAINTS := $(VIEWS_SDC) constraints/views_shift.sdc constraints/views_mbist.sdc constraints/func.sdc \
+    constraints/shift.sdc constraints/mbist.sdc constraints/common.sdc
 
-VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v .pg.v .spef .sdc \
-    $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
+VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v .pg.v .spef \
+    $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
 
-# Step, log name, constraints, corner
+# Constraints that write each mode's SDC
+views_mode_sdc = $(if $(filter func,$(1)),$(VIEWS_SDC),constraints/views_$(1).sdc)
+
+# Step, log name, constraints, corner, mode
 define run_views
 	@mkdir -p $(VIEWS_DIR)
 	FLOW_RESULTS=$(VIEWS_DIR) FLOW_THREADS=$(VIEWS_THREADS) FLOW_SDC=$(3) VIEWS_DIR=$(VIEWS_DIR) \
-	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_STEP=$(1) VIEWS_CORNER=$(4) \
+	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_STEP=$(1) VIEWS_CORNER=$(4) VIEWS_MODE=$(5) \
 	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/$(2).log; exit 1; }
 	@grep -h '^views:' $(VIEWS_DIR)/$(2).log
 endef
@@ -46,32 +52,143 @@ $(VIEWS_DIR)/$(VIEWS_DESIGN).spef: $(VIEWS_SPEF)
 
 $(VIEWS_DIR)/$(VIEWS_DESIGN).lef $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(VIEWS_DIR)/$(VIEWS_DESIGN).pg.v &: $(VIEWS_ODB) \
     $(VIEWS_SCRIPTS)
-	$(call run_views,layout,layout,,)
+	$(call run_views,layout,layout,,,)
 
-# Each corner's model is written by a process of its own. The slow one also writes the SDC.
-$(VIEWS_DIR)/$(VIEWS_DESIGN)_slow.lib $(VIEWS_DIR)/$(VIEWS_DESIGN).sdc &: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SCRIPTS) \
-    $(VIEWS_CONSTRAINTS)
-	$(call run_views,timing,timing_slow,$(VIEWS_SDC),slow)
-
+# Each corner's model and each mode's SDC are written by a process of their own.
 $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SCRIPTS) $(VIEWS_CONSTRAINTS)
-	$(call run_views,timing,timing_$*,$(VIEWS_SDC),$*)
+	$(call run_views,timing,timing_$*,$(VIEWS_SDC),$*,)
+
+# The slack file holds the writing session's WNS, which the read-back must reproduce.
+$(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc $(VIEWS_DIR)/sdc_%.slack: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SCRIPTS) \
+    $(VIEWS_CONSTRAINTS)
+	$(call run_views,constraints,constraints_$*,$(call views_mode_sdc,$*),slow,$*)
+
+.SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc_$(mode).slack)
 
 # Every view is read back in a fresh session, so a view that does not load fails the target.
-VIEWS_CHECKS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check_$(corner).pass) $(VIEWS_DIR)/check_netlist.pass
+VIEWS_CHECKS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check_$(corner).pass) \
+    $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/check_sdc_$(mode).pass) $(VIEWS_DIR)/check_lef.pass \
+    $(VIEWS_DIR)/check_netlist.pass
 
-$(VIEWS_DIR)/check_netlist.pass: $(VIEWS_FILES)
+$(VIEWS_DIR)/check_lef.pass: $(VIEWS_DIR)/$(VIEWS_DESIGN).lef $(VIEWS_ODB) $(VIEWS_SCRIPTS)
 	rm -f $@
-	$(call run_views,check-netlist,check_netlist,$(VIEWS_DIR)/$(VIEWS_DESIGN).sdc,)
+	$(call run_views,check-lef,check_lef,,,)
+	touch $@
+
+$(VIEWS_DIR)/check_netlist.pass: $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(VIEWS_DIR)/$(VIEWS_DESIGN).pg.v \
+    $(VIEWS_DIR)/$(VIEWS_DESIGN).spef $(VIEWS_SCRIPTS)
+	rm -f $@
+	$(call run_views,check-netlist,check_netlist,,,)
+	touch $@
+
+$(VIEWS_DIR)/check_sdc_%.pass: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.sdc $(VIEWS_DIR)/sdc_%.slack \
+    $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(VIEWS_DIR)/$(VIEWS_DESIGN).spef $(VIEWS_SCRIPTS)
+	rm -f $@
+	$(call run_views,check-constraints,check_sdc_$*,$(VIEWS_DIR)/$(VIEWS_DESIGN)_$*.sdc,,$*)
 	touch $@
 
 $(VIEWS_DIR)/check_%.pass: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib $(VIEWS_DIR)/$(VIEWS_DESIGN)_slow.lib \
     $(VIEWS_DIR)/$(VIEWS_DESIGN).lef $(VIEWS_SCRIPTS)
 	rm -f $@
-	$(call run_views,check-abstract,check_$*,,$*)
+	$(call run_views,check-abstract,check_$*,,$*,)
 	touch $@
 
 $(VIEWS_DIR)/views.pass: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	set -o pipefail; cd $(VIEWS_DIR) && ls -l $(notdir $(VIEWS_FILES)) | tee views.pass
+
+# Liberty check
+# Each corner's model in a wrapper against the routed block, both timed with the functional SDC
+LIBERTY_DIR ?= $(VIEWS_DIR)/liberty
+LIBERTY_SDC ?= $(VIEWS_DIR)/$(VIEWS_DESIGN)_func.sdc
+LIBERTY_SETTINGS ?= flow/settings.tcl
+
+# Step, corner, model and figures; the log goes beside the figures.
+define check_liberty
+	@mkdir -p $(dir $(4))
+	CHECK_STEP=$(1) CHECK_CORNER=$(2) CHECK_MODEL=$(3) CHECK_OUT=$(4) CHECK_DIR=$(dir $(4)) \
+	    CHECK_SETTINGS=$(LIBERTY_SETTINGS) CHECK_VIEWS=$(VIEWS_DIR) CHECK_SDC=$(LIBERTY_SDC) \
+	    $(PNR) scripts/check_liberty.tcl > $(basename $(4)).log 2>&1 \
+	    || { grep -h -E '^(MISS|Error)' $(basename $(4)).log || tail -n 20 $(basename $(4)).log; exit 1; }
+	@grep -h '^liberty:' $(basename $(4)).log
+endef
+
+# Corner, the block's and the model's figures and the report, with the log beside the report
+define compare_liberty
+	CHECK_STEP=compare CHECK_CORNER=$(1) CHECK_BLOCK=$(2) CHECK_MODEL_FIGURES=$(3) CHECK_REPORT=$(4) \
+	    CHECK_SDC=$(LIBERTY_SDC) $(PNR) scripts/check_liberty.tcl 2>&1 | grep -v '^generated-by' \
+	    | tee $(basename $(4)).log
+endef
+
+check-views: $(foreach corner,$(VIEWS_CORNERS),$(LIBERTY_DIR)/liberty_$(corner).pass)
+
+.SECONDARY: $(foreach side,block model,$(foreach corner,$(VIEWS_CORNERS),$(LIBERTY_DIR)/$(side)_$(corner).figures))
+
+$(LIBERTY_DIR)/block_%.figures: $(VIEWS_DIR)/$(VIEWS_DESIGN).v $(VIEWS_DIR)/$(VIEWS_DESIGN).spef $(LIBERTY_SDC) \
+    scripts/check_liberty.tcl $(LIBERTY_SETTINGS)
+	$(call check_liberty,block,$*,,$@)
+
+$(LIBERTY_DIR)/model_%.figures: $(VIEWS_DIR)/$(VIEWS_DESIGN)_%.lib $(LIBERTY_SDC) scripts/check_liberty.tcl
+	$(call check_liberty,model,$*,$<,$@)
+
+$(LIBERTY_DIR)/liberty_%.pass: $(LIBERTY_DIR)/block_%.figures $(LIBERTY_DIR)/model_%.figures
+	rm -f $@
+	set -o pipefail; $(call compare_liberty,$*,$<,$(word 2,$^),$(LIBERTY_DIR)/liberty_$*.rpt)
+	touch $@
+
+# Bad inputs that the checks must reject: the slow model with the setup arc of req_valid raised by 150 ps, and
+# abstracts with the pin cmd_credit removed or moved north by 1 um, or with the outline 0.54 um too high.
+VIEWS_CASE_DIR ?= build/checks/views_cases
+VIEWS_CASE_MODEL = $(VIEWS_CASE_DIR)/model_slow.figures
+VIEWS_CASE_RPT = $(VIEWS_CASE_DIR)/liberty_slow.rpt
+
+define views_arc_edit
+/^    pin\("/ { pin = ($$0 ~ /pin\("req_valid"\)/); arc = 0 }
+pin && /timing_type : / { arc = ($$0 ~ /timing_type : setup_rising;/) }
+arc && /values\(/ { table = 1 }
+table {
+    rest = $$0
+    line = ""
+    while (match(rest, /-?[0-9]+(\.[0-9]+)?/)) {
+        line = line substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) + 150)
+        rest = substr(rest, RSTART + RLENGTH)
+    }
+    $$0 = line rest
+    if ($$0 ~ /\);/) { table = 0 }
+}
+{ print }
+endef
+export views_arc_edit
+
+# Edits of the abstract, and the case name with its edit
+views_pin_removed = /^  PIN cmd_credit$$/ { skip = 1 } !skip { print } /^  END cmd_credit$$/ { skip = 0 }
+views_pin_moved = /^  PIN cmd_credit$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 1; $$5 += 1; pin = 0 } { print }
+views_outline = /^  SIZE / { $$4 += 0.54 } { print }
+
+define views_lef_case
+	mkdir -p $(VIEWS_CASE_DIR)/$(1)
+	awk '$(2)' $(VIEWS_DIR)/$(VIEWS_DESIGN).lef > $(VIEWS_CASE_DIR)/$(1)/$(VIEWS_DESIGN).lef
+	! cmp -s $(VIEWS_DIR)/$(VIEWS_DESIGN).lef $(VIEWS_CASE_DIR)/$(1)/$(VIEWS_DESIGN).lef
+	! FLOW_RESULTS=$(VIEWS_CASE_DIR)/$(1) FLOW_THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_CASE_DIR)/$(1) \
+	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_STEP=check-lef $(PNR) flow/views.tcl > $(VIEWS_CASE_DIR)/$(1)/check_lef.log 2>&1
+	grep -h '^Error' $(VIEWS_CASE_DIR)/$(1)/check_lef.log
+endef
+
+check-views-cases: $(VIEWS_DIR)/$(VIEWS_DESIGN)_slow.lib $(VIEWS_DIR)/$(VIEWS_DESIGN).lef \
+    $(LIBERTY_DIR)/block_slow.figures $(VIEWS_ODB)
+	mkdir -p $(VIEWS_CASE_DIR)
+	awk "$$views_arc_edit" $< > $(VIEWS_CASE_DIR)/arc_edited_slow.lib
+	! cmp -s $< $(VIEWS_CASE_DIR)/arc_edited_slow.lib
+	$(call check_liberty,model,slow,$(VIEWS_CASE_DIR)/arc_edited_slow.lib,$(VIEWS_CASE_MODEL))
+	set -o pipefail; ! $(call compare_liberty,slow,$(LIBERTY_DIR)/block_slow.figures,$(VIEWS_CASE_MODEL),$(VIEWS_CASE_RPT))
+	grep -q '^MISS liberty slow: .* [1-9][0-9]* past 10 ps' $(basename $(VIEWS_CASE_RPT)).log
+	grep -q '^  req_valid setup (clk) differs' $(basename $(VIEWS_CASE_RPT)).log
+	$(call views_lef_case,pin_removed,$(views_pin_removed))
+	grep -q 'cmd_credit is missing' $(VIEWS_CASE_DIR)/pin_removed/check_lef.log
+	$(call views_lef_case,pin_moved,$(views_pin_moved))
+	grep -q 'cmd_credit is INPUT SIGNAL .* in the abstract' $(VIEWS_CASE_DIR)/pin_moved/check_lef.log
+	$(call views_lef_case,outline,$(views_outline))
+	grep -q 'the abstract is .* um, the routed die' $(VIEWS_CASE_DIR)/outline/check_lef.log
+	@echo "check-views-cases: the edited model and all three abstracts were rejected"
 
 # Cell checks
 # SLVT share on the final design, utilization on the placed and the final design
