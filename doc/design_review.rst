@@ -146,9 +146,8 @@ Plan review
      - The array is centred on the outline with a VDD bump at the centre
        (three rows, 15 bumps), and the integration notes state its phase.
      - Sign-off ir check with the bumps as the only sources, the IR map
-     - open: the ir check cannot run (``signoff/pending``, a tool row); the
-       project's own estimate on the routed design (``make ir``) gives 1.73%
-       on VDD and 1.87% on VSS at 1.25 times the workload's power
+     - passes on the layout of f2037ee: 1.19% on VDD and 1.18% on VSS at
+       the peak workload's 61.19 mW, against 2.4%
    * - R12
      - Sign-off adds ``macro_mw`` to each macro's Liberty power, which
        already has 2.15 mW per clock pin. The stated figures are counted
@@ -159,9 +158,10 @@ Plan review
        0.35 and 1.35 mW), and the grid is sized at the power that sign-off
        computes.
      - Sign-off power and ir checks, with the macros' share read from
-       ``power/instances.tsv``
-     - open: the power check refuses the locked ``macro_mw`` of 0 for the
-       register file (``signoff/pending``, a tool row)
+       ``power/instances.tsv`` and the currents of the ir check
+     - passes on the layout of f2037ee: 37.65 mW of macros in 61.19 mW, and
+       each instance carries at least its stated figure (3.63, 2.64 and
+       4.45 mW against 3.5, 2.5 and 2 mW)
    * - R13
      - The cells limit of 96,000, with the size check's allowance of 1.5
        times, lets synthesis reach 144,000 cells.
@@ -344,15 +344,17 @@ Project findings
      - ``+test=errors``, sign-off mutants check
      - passes (mutants 26 of 30, and 15 of 20 in control logic)
    * - P10
-     - The sign-off power check refuses a ``macro_mw`` of zero, which the
-       locked limits give the register file macro, so power and ir cannot
-       run.
+     - The specification's limits gave the register file macro a
+       ``macro_mw`` of zero, and sign-off takes an entry only with a power
+       above zero (its layout help, under power), so the power and ir checks
+       stopped before they ran. The cause was the zero entry in the limits,
+       not the command.
      - high
-     - None in the design. The item stands in ``signoff/pending`` as a tool
-       row (still refused by sign-off 1.6d); the project's own estimate on
-       the routed design (``make ir``) stands in for the drop.
-     - Sign-off power and ir checks; ``make ir`` and ``make ir-cases``
-     - open (tool); the estimate passes at 1.87% worst
+     - The limits now leave the register file out of ``macro_mw``, since its
+       Liberty clock power (4.3 mW) already exceeds the stated 2 mW.
+     - Sign-off power and ir checks
+     - passes on the layout of f2037ee: 61.19 mW, worst drop 1.19%
+       (8.33 mV) on VDD
    * - P11
      - About 780 nets of the return lane cross the middle pair of return
        buffers, where M6 is the only horizontal layer and the macro grid's
