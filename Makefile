@@ -42,7 +42,7 @@ ci: function ci-place equiv-place early check-floorplan check-floorplan-cases
 
 # The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject
 OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases check-views check-views-cases gate-sim \
-    gate-cases ir ir-cases
+    gate-cases
 
 own-checks: $(OWN_CHECKS)
 
@@ -57,8 +57,8 @@ signoff: gds views
 clean:
 	rm -rf build/*
 
-# README picture of the placed design, written by flow/picture.tcl
+# README picture of the final routed design, written by flow/picture.tcl
 .PHONY: picture
-picture: $(FLOW_DIR)/3_place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.25 \
+picture: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.25 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > build/picture.log 2>&1 || { tail -n 20 build/picture.log; exit 1; }

@@ -1,4 +1,4 @@
-# Static IR-drop estimate on the routed design: make ir, ir-cases, ir-doc
+# Static IR-drop estimate on the routed design (make ir, ir-cases), and maps of sign-off's drop (make ir-maps)
 
 ifndef PNR
 include tools/tools.mk
@@ -7,7 +7,7 @@ ifndef ACTIVITY_SAIF
 include tools/activity.mk
 endif
 
-.PHONY: ir ir-cases ir-doc
+.PHONY: ir ir-cases ir-maps
 
 IR_DIR ?= build/ir
 IR_ODB ?= build/flow/6_final.odb
@@ -36,11 +36,23 @@ ir: $(IR_SAIF)
 	    || { tail -n 20 $(IR_DIR)/pictures.log; exit 1; }
 	@grep -h '^ir:' $(IR_DIR)/pictures.log
 
-# Pictures of the last estimate, for the grid note
-ir-doc:
-	test -r $(IR_DIR)/ir_vdd.png && test -r $(IR_DIR)/ir_vss.png
-	cp $(IR_DIR)/ir_vdd.png doc/ir_vdd.png
-	cp $(IR_DIR)/ir_vss.png doc/ir_vss.png
+# Maps of the drop that sign-off's ir check solved, for the grid note. The run's report gives the power and the
+# limit, and its layout the macro outlines. Both maps are drawn first and copied together, so that a failure leaves
+# the note's pair as it was.
+IR_MAP_DIR ?= build/signoff/line_scheduler/ir
+IR_MAP_OUT = $(IR_DIR)/maps
+IR_MAP_LEFS = $(foreach macro,$(shell printf 'source flow/settings.tcl\nputs [join $$macro_masters]\n' | tclsh),\
+    $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+ir-maps:
+	@mkdir -p $(IR_MAP_OUT) && rm -f $(IR_MAP_OUT)/ir_vdd.png $(IR_MAP_OUT)/ir_vss.png
+	$(KLAYOUT) -zz -r flow/ir_signoff_map.py -rd ir_dir=$(IR_MAP_DIR) -rd report_path=$(IR_MAP_DIR)/../report.json \
+	    -rd def_path=$(IR_MAP_DIR)/../layout/final.def -rd "macro_lefs=$(strip $(IR_MAP_LEFS))" \
+	    -rd bumps_path=$(IR_BUMPS) -rd out_dir=$(IR_MAP_OUT) > $(IR_MAP_OUT)/maps.log 2>&1 \
+	    || { tail -n 20 $(IR_MAP_OUT)/maps.log; exit 1; }
+	@grep -h '^ir-maps:' $(IR_MAP_OUT)/maps.log
+	test -s $(IR_MAP_OUT)/ir_vdd.png && test -s $(IR_MAP_OUT)/ir_vss.png
+	cp $(IR_MAP_OUT)/ir_vdd.png $(IR_MAP_OUT)/ir_vss.png doc/
 
 # The bad input keeps the feed points of one bump of each net, which the estimate must report as a miss.
 IR_CASES = $(IR_DIR)/cases
