@@ -1,30 +1,58 @@
 Line scheduler integration notes
 ================================
 
-``line_scheduler`` is a hard block. The controller holds four identical
-copies, and each copy tracks 24 flash dies, six on each of its four channels
-(die ``d`` is on channel ``d mod 4``). A copy sits with the host-side cache to
-its west and its four channel sequencers abutting its east edge. Requests and
-completions use the west edge, commands and channel data the east edge, and
-the register ring and the test ports the north edge, with the clock and reset
-pins at its centre. Pins alternate between M4 and M6 on the west and east
-edges and between M5 and M7 on the north edge. Signals in the block use M1 to
-M7, and M8 and M9 carry its power grid.
+``line_scheduler`` is a hard block of 263.52 x 131.76 um in ASAP7, with its
+origin at the south-west corner. The controller holds four identical copies.
+Each copy serves 24 flash dies, six on each of its four channels, and holds
+ten SRAM macros. A copy has the host-side cache to its west and its four
+channel sequencers abutting its east edge. The core runs on ``clk`` at 800 MHz
+and the register ring on ``ring_clk`` at 100 MHz. The block's grid is fed only
+from a bump array on M9, so its placement on the chip is tied to the chip's
+bump grid.
 
-The outline is fixed at RTL freeze from the measured cell area. The estimate
-at 24 dies is 263.52 x 131.76 um (*Line scheduler specification*, section
-Outline), and the LEF view gives the frozen figure. Port behaviour is defined
-in *Line scheduler interface*. These notes give what the chip must provide
-around each copy.
+These notes give what the chip must provide around each copy. Port behaviour
+is defined in *Line scheduler interface*, and the views that the block hands
+over are described in *Hand-off views*.
+
+Outline and pins
+----------------
+
+The outline was frozen with the RTL, and the abstract has the same size. Pins
+sit on three edges, and the south edge has none, since the return buffer
+macros are flush with it.
+
+=====  ===========  ================================================  =====  ==========
+Edge   Part         Ports                                             Pins   Layers
+=====  ===========  ================================================  =====  ==========
+West   north half   ``req_*``                                         66     M4, M6
+West   south half   ``cpl_*``                                         272    M4, M6
+East   north half   ``cmd_*``                                         66     M4, M6
+East   south half   ``data_*``                                        267    M4, M6
+North  west part    test ports                                        46     M5, M7
+North  centre       ``clk``, ``ring_clk``, ``ring_rst_n``, ``rst_n``  4      M5, M7
+North  east part    ``ring_*``                                        34     M5, M7
+=====  ===========  ================================================  =====  ==========
+
+Pins alternate between the two layers of their edge (*Line scheduler
+specification*, section Floorplan, and the abstract). The clock and reset pins
+lie in a 21.6 um gap between the north macros, ``clk`` at x = 125.15 um and
+``ring_clk`` at x = 129.55 um. Inside the block, signals use M1 to M7, and M8
+and M9 carry only the power grid.
 
 Power and bumps
 ---------------
 
-The block's grid is fed only from VDD and VSS bumps on a 50 um checkerboard
-whose phase is fixed to the outline. A VDD bump sits at the block's centre,
-and the array spans two columns either side and one row above and below. On
-the estimated outline the bumps lie at these positions from the block's
-south-west corner:
+Bump array
+~~~~~~~~~~
+
+The block's bumps form a checkerboard of VDD and VSS on a 50 um pitch in both
+directions, centred on the outline with a VDD bump at the centre. A bump is
+VDD when its column and row offsets from the centre add up to an even number
+of pitches. That gives three rows of five, seven VDD and eight VSS bumps.
+The floorplan script (``flow/floorplan.tcl``, with the pitch and the pad in
+``flow/settings.tcl``) places them at these positions from the block's
+origin, and ``signoff/bumps.toml`` holds the feed points that sign-off takes
+from them:
 
 ============  =======  =======  ========  ========  ========
 Row y (um)    x 31.76  x 81.76  x 131.76  x 181.76  x 231.76
@@ -34,165 +62,363 @@ Row y (um)    x 31.76  x 81.76  x 131.76  x 181.76  x 231.76
 15.88         VSS      VDD      VSS       VDD       VSS
 ============  =======  =======  ========  ========  ========
 
-The chip's bump array must therefore be placed so that a VDD bump falls on
-each copy's centre. Each bump lands on the block's M9 straps under a 16 um
-square pad. An array of another phase loses a row of bumps over the block and
-about doubles its drop.
+The chip's bump grid must match this phase. It needs the same 50 um pitch in x
+and y, with VDD and VSS alternating in both directions, and a VDD bump at
+(131.76, 65.88) um from each copy's origin. A copy whose centre falls on a
+chip VDD site at (X, Y) is therefore placed with its origin at (X - 131.76,
+Y - 65.88). No other bump of the chip's array falls on the outline. The
+nearest ones outside have their pads 10.24 um beyond the west and east edges
+and 26.12 um beyond the north and south edges.
 
-The block holds its static drop within 3% per rail at 1.25 times its peak
-workload's power, measured from these bumps. Drops add up through the levels
-of the chip, so the package, the bumps and the chip's own distribution need a
-share of their own on top of that 3%. The block draws about 62 mW at its
-peak workload by the project's estimate on the routed design (typical
-corner, the workload's own activity, macros at their stated figures); the
-grid note gives the figures and the drop map.
+The phase constrains how the copies sit relative to each other. Their centres
+must be a multiple of 50 um apart in each direction, with an even number of
+pitches in total. For example, two copies side by side can have centres
+300 um apart (a gap of 36.48 um), while two copies one above the other need
+200 um, or 150 um with a 50 um shift east or west. The array is symmetric
+about both centre lines of the block, so a mirrored copy keeps the same phase.
+
+An array of another phase does not fit. Shifted by one pitch, it puts VSS
+bumps over VDD pins and the reverse. An array started at the block's corner,
+at (25, 25) um, leaves only two rows over the block, ten bumps and about
+twice the drop.
+
+Bump pins
+~~~~~~~~~
+
+The abstract has one supply pin per bump, ``VDD_bump_0`` to ``VDD_bump_6`` and
+``VSS_bump_0`` to ``VSS_bump_7``, numbered west to east from the south row.
+Each pin is three M9 rectangles of 1.5 x 16 um, the block's straps of that net
+under the bump's 16 um pad. The M9 straps alternate between the nets at
+2.5 um, so each pad also covers three straps of the other net. The chip's V9
+cuts under a bump must land only on the rectangles of that bump's pin. The
+VDD pad at the centre, for example, lands on the VDD straps at x = 125.51,
+130.51 and 135.51 um and spans the VSS straps at 128.01, 133.01 and
+138.01 um. The block has no other supply pin, and the chip's grid connects to
+it only through these bumps.
+
+Power
+~~~~~
+
+These figures come from the sign-off power and IR run on the routed database
+of commit ``f2037ee``. The run takes the steady part of the testbench's
+workload run (``+test=workload``, 3,087 to 15,587 ns), in which a request is
+offered every cycle over all dies and lines return at the full rate. It runs
+in the functional mode at the typical corner (0.7 V), with switching activity
+annotated on all 328,612 pins.
+
+=========================  ===========
+Part                       Power (mW)
+=========================  ===========
+Sequential cells           9.56
+Combinational cells        9.10
+Clock network              4.87
+Macros                     37.65
+Total                      61.19
+=========================  ===========
+
+By kind, internal power is 42.83 mW, switching power 10.95 mW and leakage
+1.31 mW. These add up to the Liberty power of cells and macros. The remaining
+6.10 mW is the macros' stated power that sign-off adds to their Liberty
+(0.35 mW for each MSHR SRAM and 1.35 mW for each buffer SRAM).
+
+At 0.7 V the total is 87.4 mA per rail, on average about 12.5 mA per VDD bump
+and 10.9 mA per VSS bump, and 1.76 W/mm2 over the outline. The figures are
+estimates for three reasons. The activity comes from a run without cell
+delays, so glitch power is left out. The macros count only what their
+Liberty and their stated figures give. Only the functional mode was analysed,
+not scan shift or memory BIST.
+
+IR drop
+~~~~~~~
+
+The block's limit is a static drop of 3% per rail at 1.25 times the peak
+workload's power. Static drop is linear in current, so sign-off checks 2.4%
+at the workload's own power. The run solves each rail with ideal supplies at
+the feed points under the bumps, three on each strap of a pad, which makes 63
+for VDD and 72 for VSS.
+
+====  ==========  ========  =====  =======  ==============================================
+Rail  Worst drop  Of 0.7 V  Limit  Verdict  Worst place (um)
+====  ==========  ========  =====  =======  ==============================================
+VDD   8.33 mV     1.19%     2.4%   pass     ``u_table_bank1_low.u_macro`` at (116.78, 115.10)
+VSS   8.26 mV     1.18%     2.4%   pass     ``u_table_bank0_low.u_macro`` at (91.42, 114.72)
+====  ==========  ========  =====  =======  ==============================================
+
+Both worst places are in the row of register files at the north edge. At 1.25
+times the power the drop is about 1.5% on each rail, half of the block's 3%.
+
+The 3% is this block's share alone. It is measured from ideal bumps, so the
+drop in the package, in the bumps and in the chip's distribution up to each
+bump adds to it. The chip's drop budget must therefore hold a separate share
+for these on top of the block's 3%. Dynamic drop was not analysed.
+
+Routing over the block
+----------------------
+
+The chip routes no signal over the block. The abstract blocks M1 to M7 over
+the whole outline, so chip signals reach the block only at its edge pins on
+M4 to M7, and nets between other blocks go around it. On M8 and M9 the
+abstract holds the block's own supply straps instead of a full blockage.
+
+M8 and M9 hold the block's top grid and must stay free of chip shapes over
+the outline. The straps below are those of the routed layout, built from the
+part "Power grid" of ``flow/settings.tcl``:
+
+* M8 has 53 horizontal straps, 1.5 um wide, VSS at y = 1.0 + 5k um and VDD at
+  y = 3.5 + 5k um. They run the full width, from the west edge to the east
+  edge, so chip M8 wiring beside those edges needs the layer's spacing from
+  the outline.
+* M9 has 104 vertical straps, 1.5 um wide, VSS at x = 3.01 + 5k um (y from
+  0.25 to 131.75 um) and VDD at x = 5.51 + 5k um (y from 2.75 to 129.25 um).
+  The bump pads land on them as described under Bump pins.
+
+The straps take 60% of each layer over the block. Above M9 the chip places
+only the fifteen bump pads with their V9 cuts.
 
 Clocks
 ------
 
-=============  ===========  ==================================================
-Clock          Frequency    Source
-=============  ===========  ==================================================
-``clk``        800 MHz      controller fabric clock, 10 ns in scan shift
-``ring_clk``   100 MHz      register ring clock, asynchronous to ``clk``
-=============  ===========  ==================================================
+==============  ===================  ===========================  ========================
+Clock           Period               Uncertainty (setup / hold)   Modes
+==============  ===================  ===========================  ========================
+``clk``         1.25 ns (800 MHz)    35 ps / 10 ps                functional, memory BIST
+``clk``         10 ns (100 MHz)      35 ps / 10 ps                scan shift
+``ring_clk``    10 ns (100 MHz)      300 ps / 10 ps               all modes
+==============  ===================  ===========================  ========================
 
-Port budgets count from the mean arrival of the clock at the block's port
-registers. The block's Liberty views give the insertion delay from the
-``clk`` and ``ring_clk`` pins to those registers, and the chip's tree must
-bring the neighbours' registers into step with them. Any skew between the two
-sides comes out of the budgets below.
+The periods and uncertainties are those of ``constraints/common.sdc`` and the
+mode files. ``clk`` and ``ring_clk`` are asynchronous to each other. The chip
+needs no frequency or phase relation between them and need not balance one
+against the other. Each synchronous port belongs to one clock, so no path
+through a port crosses between them.
+
+Inside the block the only crossings are the configuration and status
+transfers of ``config_sync``. Each is a four-phase request and acknowledge
+handshake through two-stage synchronizers, five in all, with the data word
+held stable from before the request until the acknowledge falls. The
+constraints bound the data paths to one core period (1.25 ns), shorter than
+the two synchronizer stages, and drop their hold checks. ``mbist_start`` and
+both resets are synchronized inside as well (see Resets and Memory BIST).
+
+Port budgets count from the mean arrival of each clock at the block's port
+registers. The Liberty views give the insertion delay from the ``clk`` and
+``ring_clk`` pins to those registers as clock tree paths (248 ps for ``clk``
+at the slow corner), and the port registers of ``clk`` lie within 23.9 ps of
+each other (*Whole sign-off from a clean checkout*). The chip's tree must bring
+the neighbours' registers into step with the mean arrival, and any skew
+between the two sides comes out of the budgets below.
 
 Port budgets
 ------------
 
-==================================  =========  ============================================
-Edge and ports                      Budget     What the neighbour must meet
-==================================  =========  ============================================
-West, ``req_*`` and ``cpl_*``       600 ps     The host cache's register to pin plus the
-                                               wire, and the wire plus its pin to register,
-                                               each within 600 ps
-East, ``cmd_*`` and ``data_*``      450 ps     The same for the channel sequencers, which
-                                               abut, so the wire is short and the budget is
-                                               almost all theirs
-North, ``ring_*``                   4 ns       The previous and next ring nodes, each with
-                                               its wire, within 4 ns
-North, test ports                   40%        40% of the port's clock (500 ps at 800 MHz,
-                                               4 ns in scan shift)
-==================================  =========  ============================================
+The budget is the external delay in the mode constraints
+(``constraints/func.sdc``, ``shift.sdc`` and ``mbist.sdc``, which read
+``common.sdc``), and ``signoff/line_scheduler.limits.toml`` states the same
+figures for sign-off. For an input it is the
+time from the clock at the neighbour's register to the block's pin, and for an
+output the time from the pin to the neighbour's register, its setup included.
+The minimum external delay is 0 on all ports, so hold at the boundary assumes
+no skew between the two registers.
 
-The block registers each port next to its pin, so its own part of each path
-is a buffer and a short wire.
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 12 10 20
+
+   * - Ports
+     - Clock
+     - Budget
+     - Load (fF)
+     - Left inside
+   * - West, ``req_*`` and ``cpl_*``
+     - ``clk``
+     - 600 ps
+     - 5
+     - 615 ps
+   * - East, ``cmd_*`` and ``data_*``
+     - ``clk``
+     - 450 ps
+     - 5
+     - 765 ps
+   * - North, ``ring_*``
+     - ``ring_clk``
+     - 4 ns
+     - 10
+     - 5.7 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``,
+       ``mbist_done``, ``mbist_fail``
+     - ``clk``
+     - 500 ps
+     - 10
+     - 715 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ring_clk``
+     - 4 ns
+     - 10
+     - 5.7 ns
+
+The ring and test budgets are 40% of the port's clock. In scan shift all
+ports get 4 ns (40% of 10 ns) and all outputs a load of 10 fF. Memory BIST
+uses the functional budgets. The last column is what the functional budget
+leaves for the block's path at the slow corner, after the clock
+uncertainty (*Line scheduler specification*, section Clocking). Each port is registered next to its pin, so that part is a
+buffer and a short wire.
+
+All inputs, the clocks included, are driven by ``BUFx4_ASAP7_75t_R`` in the
+constraints that the block is signed off with. The outputs were signed off at
+the loads in the table, so a chip net with more load must be timed with the
+Liberty views. The SDC of the views leaves the driving cell out, and the chip
+gives its own drivers and loads.
+
+``rst_n``, ``ring_rst_n`` and ``mbist_start`` have no budget. They are
+asynchronous, and the constraints bound each from its pin to its synchronizer
+within one period of the receiving clock (1.25 ns for ``rst_n`` and
+``mbist_start``, 10 ns for ``ring_rst_n``).
 
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
-low, asserted asynchronously, and must stay low for at least 4 ring cycles
-(40 ns) with both clocks running. Either may be released at any time, and the
-block releases each through a two-stage synchronizer of its own clock.
+=================  ============  ==============================================
+Reset              Released on   Clears
+=================  ============  ==============================================
+``rst_n``          ``clk``       all requests, groups, credits and transfers, the
+                                 BIST results and the core's copy of the
+                                 configuration
+``ring_rst_n``     ``ring_clk``  the ring node and the ring side of the
+                                 configuration transfer, while the ring
+                                 registers keep the values in use
+both               both clocks   all registers, which take their reset values
+=================  ============  ==============================================
+
+The rules below are those of *Line scheduler interface*, section Resets,
+and *Line scheduler specification*, section Resets. Both resets are active
+low. They assert asynchronously and are released
+through a two-stage synchronizer on their clock, two edges after the pin
+rises. Each must stay low for at least 4 ring cycles (40 ns, 32 core cycles),
+with both clocks running. While ``rst_n`` is low, ``req_ready``,
+``cpl_valid``, ``cmd_valid`` and ``data_credit`` are low from the moment it
+falls, and ``ring_out_valid`` likewise while ``ring_rst_n`` is low.
+
+At power-up the chip must:
+
+#. start both clocks,
+#. assert ``rst_n`` and ``ring_rst_n`` together and hold both low for at least
+   40 ns,
+#. release them, in either order, with ``test_mode`` and ``scan_en`` low.
+
+After the core's release the ring side sends its registers again, and
+``req_ready`` rises once they have arrived. The interface allows 64 ring cycles
+for this, and RTL simulation showed at most 13. The block then grants its
+eight data credits, one a cycle.
 
 Each copy's ``rst_n`` is shared with its four channel sequencers, which
-release it through synchronizers of their own. Two such synchronizers can
-come out of reset a cycle apart, and the credits of both channels are built
-to allow it. The block grants its data credits only once its configuration
-has come back from the ring, many cycles after its release, so a sequencer
-that comes out a cycle later still sees every pulse. In the other direction a
-sequencer must wait 4 cycles after its own release before its first
-``cmd_credit`` pulse, because the block ignores the pin while it is still in
-reset.
-
-A core reset alone clears all traffic of the copy. The configuration then
-comes back from the ring without help from software. A ring reset alone
-leaves the core and its traffic running, and the ring registers keep the
-values in use. After memory BIST the core stays in reset until the next
-``rst_n`` pulse, which the sequencers share, so the credits of both sides
-start again together.
-
-Channel sequencers
-------------------
-
-The block has one command channel and one data channel for its four flash
-channels, and the sequencers share them. They must keep to the following:
-
-* Command credits are 0 after the core reset. A sequencer grants them by
-  pulses on ``cmd_credit``, from 4 cycles after its reset ends, and holds at
-  most 63 outstanding. With single-line groups the command channel carries a
-  word in each cycle at the full line rate, so the credits granted must cover
-  the sequencers' own loop from a command word to its returned credit.
-* ``READ_TIME`` counts from the block's handover of the last page read word,
-  not from the start of the array read. A column read can therefore reach a
-  die whose array read has not finished, and the sequencer must hold it until
-  the die is ready.
-* The block grants eight data credits after the core reset and one for each
-  beat that reaches its input register, stray beats included. A beat is sent
-  only with a credit. If the sequencer samples a credit pulse at edge ``t``,
-  the block must sample the beat that uses it at edge ``t + 4`` or earlier.
-  The block keeps one beat a cycle up to ``t + 5``, which is one cycle of
-  margin.
-* The two beats of a line come in order, beat 0 then beat 1, on consecutive
-  beats of the data channel with no beat of another transfer between them.
-  The return path takes the beat number from its buffer slot and relies on
-  this.
-* To keep one line per two cycles with 128 transfer ids, a line must come
-  back within about 245 cycles (300 ns) of its column read on average.
+release it through separate synchronizers. Two synchronizers that sample
+the same edge can release a cycle apart, and the credits of both channels
+allow for it. The block grants data credits only once the configuration is
+back, so a sequencer that comes out a cycle later still sees every pulse. A
+sequencer must wait 4 cycles after its release before its first
+``cmd_credit`` pulse, because the block ignores that pin while it is still in
+reset. The rules of both channels are given in *Line scheduler interface*.
 
 Register ring
 -------------
 
-Ring nodes are addressed by position. A frame carries a hop count, which each
-node that does not take the frame decrements. Counting the nodes after the
-ring master from 0, node ``k`` takes a frame sent with a hop count of ``k``.
-The four copies need no strap pins and are told apart only by where they sit
-in the chain. Each node forwards a word one ring cycle after it arrives, so a
-node adds one ring cycle to the ring's latency. The hop count has six bits,
-which allows 64 nodes after the master. After ``ring_rst_n`` rises, the first
-frame that a node takes is the one whose header it samples at the third
-``ring_clk`` edge or later.
+Ring nodes are addressed by position (*Line scheduler interface*, section
+Register ring). Counting the nodes after the ring master
+from 0, node ``k`` takes a frame sent with a hop count of ``k``, so the four
+copies need no strap pins and are told apart only by their place in the
+chain. Each node adds one ring cycle to the ring's latency, and the six-bit
+hop count allows 64 nodes after the master. ``ring_out_*`` of one node feeds
+``ring_in_*`` of the next, within the 4 ns budget on each side.
 
 Test access
 -----------
 
-=====================================  =================================================
+=====================================  ======================================================
 Ports                                  Use
-=====================================  =================================================
+=====================================  ======================================================
 ``test_mode``                          1 in scan, which bypasses the reset synchronizers
-``scan_en``                            1 during shift
+``scan_en``                            1 during shift, also the clock gates' test enable
 ``scan_in[14:0]``, ``scan_out[14:0]``  chains 0 to 14, on ``clk``
 ``scan_in[15]``, ``scan_out[15]``      chain 15, on ``ring_clk``
-``mbist_start``                        a rising edge starts BIST, held high 4 cycles
-``mbist_done``, ``mbist_fail[9:0]``    results, held until the next start or ``rst_n``
-=====================================  =================================================
+``mbist_start``                        a rising edge starts BIST
+``mbist_done``, ``mbist_fail[9:0]``    BIST results
+=====================================  ======================================================
 
-Both clocks shift at 100 MHz. ``test_mode`` and ``scan_en`` are static in
-each mode and 0 in functional use. BIST runs at the full core clock with
-``test_mode`` low. It holds the functional logic in reset from its start and
-ends 4,484 cycles after the first edge that samples ``mbist_start`` high,
-inside the 20,000 that the interface allows. Its results can also be read over
-the ring (``STATUS`` and ``MBIST_FAIL``), and they must be read before the
-``rst_n`` pulse that ends the hold, since that pulse clears them.
+``test_mode`` and ``scan_en`` are static in each mode and 0 in functional use
+and in memory BIST.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has full scan in sixteen chains, stitched by placement. Chains 0 to
+14 hold the ``clk`` flops, balanced by length, and chain 15 holds the
+``ring_clk`` flops, so no chain crosses between the clocks. The lengths are
+those of the chain list written with the final netlist
+(``build/flow/scan_chains.txt``), and the polarity is the one that the
+gate-level scan flush measured (*Gate-level simulations*, section Scan flush).
+
+============================  ============  ======  ================
+Chains                        Clock         Flops   ``scan_out``
+============================  ============  ======  ================
+0, 2, 4, 6, 8, 10, 12         ``clk``       1,162   true
+1, 3, 5, 7, 9, 11, 13, 14     ``clk``       1,163   inverted
+15                            ``ring_clk``  503     inverted
+============================  ============  ======  ================
+
+That is 17,941 scan flops. The scan flop ``SDFHx1_ASAP7_75t_R`` has only an
+inverted output, so a chain's output is true when its flops and inverters add
+up to an even number. An inverted chain shows at ``scan_out`` the inverse of
+the bit shifted in as many cycles earlier as it has flops.
+
+Both clocks shift at 100 MHz, and since no chain crosses, the two shift clocks
+need no phase relation. In test mode the reset synchronizers are bypassed, so
+``rst_n`` and ``ring_rst_n`` act directly and scan capture controls the
+resets. Sixteen flops stay out of the chains: the four of the two reset
+synchronizers, which keep their asynchronous reset, and the twelve of the
+other synchronizers. The RTL drives ``scan_out`` low, because the chains exist
+only in the final netlist and the views. Scan shift is timed, while capture
+(``test_mode`` high, ``scan_en`` low) has no constraint mode and has not been
+timed.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all ten macros at the full core clock (1.25 ns), with
+``test_mode`` low. ``mbist_start`` is asynchronous and synchronized to
+``clk`` inside, and it must be held high for at least 4 cycles. From the start
+the functional logic is held in reset, so all ports close and outstanding
+requests are lost without completions. ``mbist_done`` rises 4,484 cycles after
+the first edge that samples ``mbist_start`` high, well within the 20,000 that
+the interface allows. The count is derived in *Line scheduler
+specification*, section mbist_controller, and the gate-level BIST run
+measured the same (*Gate-level simulations*, section Reset and BIST). A start held high through a reset does not start a run.
+
+==================  ======================================================
+``mbist_fail`` bit  Macro
+==================  ======================================================
+0, 1                group table bank 0, low and high half
+                    (``fakeregfile_128x64``)
+2, 3                group table bank 1, low and high half
+                    (``fakeregfile_128x64``)
+4, 5                MSHR entries 0 to 255 and 256 to 511 (``fakeram_256x64``)
+6 to 9              return buffer macros 0 to 3 (``fakeram7_64x256``)
+==================  ======================================================
+
+``mbist_done`` and ``mbist_fail`` are valid together and hold until the next
+start or the next ``rst_n``. The results can also be read over the ring, in
+``STATUS`` (bit 3 done, bit 4 failed) and ``MBIST_FAIL`` (address 0x13). After
+BIST the core stays in reset until the next ``rst_n`` pulse, which the
+sequencers share, so the credits of both sides start again together. That
+pulse clears the results, so they must be read before it.
 
 Hand-off views
 --------------
 
-``make views`` builds these views from the routed design into
-``build/views/``, and reads each one back, so a view that does not load
-fails the target. The views document describes how each is written.
-
-==========  ========================================================================
-View        Contents
-==========  ========================================================================
-GDS         The routed block; the macros are empty cells, since the kit has no
-            layout for them
-LEF         Abstract with pins, obstructions and the supply straps
-Liberty     One timing model at the slow corner (SS, 0.63 V, 100 C) and one at the
-            fast corner (FF, 0.77 V, 0 C), each written with only its corner loaded
-Netlist     The final Verilog netlist with stitched scan chains, with and without
-            supply pins
-SPEF        Parasitics extracted once from the final layout; the kit has one set of
-            extraction rules for both corners
-SDC         The functional constraints as the timer wrote them for the views
-==========  ========================================================================
-
-The macros have typical-only timing models, so every arc through a macro in
-the Liberty views is an estimate, as are the macro power figures.
+``make views`` writes the GDS, the abstract, Liberty models at the slow
+corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), the netlist
+with and without supply pins, the SPEF and the constraints into ``build/views/``, as
+described in *Hand-off views*, with an SDC for each mode (``func``, ``shift``
+and ``mbist``). The Liberty models cover the functional mode only, with
+``test_mode`` and ``scan_en`` held at 0, and there is no typical model.
+The macros have typical-only timing and no layout in the kit, so each arc
+through a macro is an estimate and the GDS holds the macros as empty cells.
