@@ -1,0 +1,66 @@
+# Testbenches of the RTL that reach inside the design, outside sign-off's bench: make reset-skew, reset-skew-cases
+
+ifndef SIM
+include tools/tools.mk
+endif
+
+.PHONY: reset-skew reset-skew-cases
+
+RTL_SIM_DIR ?= build/rtlsim
+RTL_FILE_LIST ?= rtl/files.f
+RTL_SIM_TIMEOUT_S ?= 300
+RESET_SKEW_TESTS := reset_skew_ring reset_skew_core
+
+# Four states, zero delay; the clock gate is the kit's cell
+RTL_SIM = timeout $(RTL_SIM_TIMEOUT_S) $(SIM) -nospecify --timescale 1ns/1ps \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/macros/*.sv
+
+# Run $(1) with file list $(2) and more arguments $(3) into log $(4). Only an exit code of 0 together with the
+# testbench's BENCH PASS line passes.
+define reset_skew_run
+	@mkdir -p $(dir $(4))
+	$(RTL_SIM) $(3) -f $(2) tb/bench_pkg.sv tb/ring_master.sv tb/reset_skew_tb.sv --top reset_skew_tb \
+	    +test=$(1) > $(4) 2>&1 || { grep -E '^(ERROR|SUMMARY|BENCH)' $(4) | head -n 20; tail -n 5 $(4); exit 1; }
+	@grep -h '^SUMMARY' $(4)
+	@grep -q '^BENCH PASS' $(4) || { echo "reset-skew: no BENCH PASS line in $(4)"; exit 1; }
+endef
+
+reset-skew: $(addprefix $(RTL_SIM_DIR)/,$(addsuffix .log,$(RESET_SKEW_TESTS)))
+
+$(RTL_SIM_DIR)/%.log: FORCE
+	$(call reset_skew_run,$*,$(RTL_FILE_LIST),,$@)
+
+# Bad inputs: the core's copy only partly cleared by reset, its valid flag left out of reset (from zeros, since
+# an unknown start stops the run at an x assertion first), and no restore of the ring's registers after a ring
+# reset
+RESET_SKEW_CASES = $(RTL_SIM_DIR)/cases
+RESET_SKEW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Case $(1): config_sync edited by tests/cases/$(1).sed
+define reset_skew_case
+	mkdir -p $(RESET_SKEW_CASES)/$(1)
+	sed -f tests/cases/$(1).sed rtl/config_sync.sv > $(RESET_SKEW_CASES)/$(1)/config_sync.sv
+	! cmp -s rtl/config_sync.sv $(RESET_SKEW_CASES)/$(1)/config_sync.sv
+	sed 's|^rtl/config_sync.sv$$|$(RESET_SKEW_CASES)/$(1)/config_sync.sv|' $(RTL_FILE_LIST) \
+	    > $(RESET_SKEW_CASES)/$(1)/files.f
+	grep -q '^$(RESET_SKEW_CASES)/$(1)/config_sync.sv$$' $(RESET_SKEW_CASES)/$(1)/files.f
+endef
+
+reset-skew-cases:
+	rm -rf $(RESET_SKEW_CASES)
+	$(call reset_skew_case,config_part_cleared)
+	! $(RTL_SIM) -f $(RESET_SKEW_CASES)/config_part_cleared/files.f tb/bench_pkg.sv tb/ring_master.sv \
+	    tb/reset_skew_tb.sv --top reset_skew_tb +test=reset_skew_core > $(RESET_SKEW_CASES)/config_part_cleared.log 2>&1
+	grep -q "^ERROR .*core reset, RECEIVER late, .*the core's copy .* is a mix" \
+	    $(RESET_SKEW_CASES)/config_part_cleared.log
+	$(call reset_skew_case,config_valid_kept)
+	! $(RTL_SIM) --x-initial 0 -f $(RESET_SKEW_CASES)/config_valid_kept/files.f tb/bench_pkg.sv tb/ring_master.sv \
+	    tb/reset_skew_tb.sv --top reset_skew_tb +test=reset_skew_core > $(RESET_SKEW_CASES)/config_valid_kept.log 2>&1
+	grep -q '^ERROR .*the reset values are marked valid' $(RESET_SKEW_CASES)/config_valid_kept.log
+	$(call reset_skew_case,config_no_restore)
+	! $(RTL_SIM) -f $(RESET_SKEW_CASES)/config_no_restore/files.f tb/bench_pkg.sv tb/ring_master.sv \
+	    tb/reset_skew_tb.sv --top reset_skew_tb +test=reset_skew_ring > $(RESET_SKEW_CASES)/config_no_restore.log 2>&1
+	grep -q '^ERROR .*ring reset, NODE late, .*register 0x06 reads' $(RESET_SKEW_CASES)/config_no_restore.log
+	@echo "reset-skew-cases: the three bad inputs were rejected"
+
+FORCE:
