@@ -11,6 +11,8 @@ include tools/tools.mk
 include tools/synth.mk
 include tools/gatesim.mk
 include tools/activity.mk
+include tools/rtlsim.mk
+include scripts/units.mk
 include flow/flow.mk
 include flow/views.mk
 include flow/ir.mk
@@ -42,6 +44,7 @@ ci: function ci-place equiv-place early check-floorplan check-floorplan-cases
 
 # The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject
 OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases check-views check-views-cases gate-sim \
+    reset-skew reset-skew-cases \
     gate-cases
 
 own-checks: $(OWN_CHECKS)

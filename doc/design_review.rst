@@ -232,6 +232,28 @@ Later review
        first and the urgent group next.
      - ``+test=deadline``
      - passes
+   * - L6
+     - A reset pin falls just before a clock edge, and the assertion reaches
+       some of a side's flops one edge later than the rest. Zero-delay
+       simulation resets them together. Held off the status sender's flops
+       for one edge while its snapshot clock gate already saw the reset, the
+       core reloaded the status word in the middle of a status transfer, and
+       the ring side captured it 0.8 to 0.95 ns after it changed. On silicon
+       that capture can mix two snapshots, which ring reads of ``STATUS`` and
+       the read-only registers would show until the next transfer.
+     - medium
+     - The snapshot has no reset, so its clock gate no longer takes one, and
+       a reset can no longer reload it. The core's configuration copy was
+       never mixed and no handshake stayed half done, in any group or cycle.
+       The stated minimum reset lengths stay as they are, because the hazard
+       is at the assertion edge.
+     - ``make reset-skew``: every ring-side group for each ring edge of a
+       configuration and a status transfer (96 trials), and every core-side
+       group for each core cycle of both (600 trials), each held off for one
+       edge; ``make reset-skew-cases`` rejects a partly cleared copy, a valid
+       flag left out of reset and a missing restore. The runs reach inside
+       the design, so they stand outside sign-off's bench.
+     - passes after the fix; before it, 3 errors in 840 core trials
 
 Project findings
 ----------------

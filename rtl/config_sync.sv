@@ -284,10 +284,12 @@ module config_sync
     end
   end
 
+  // The snapshot has no reset, so its gate takes none. A reset that reached the gate one edge before the
+  // sender's flops would otherwise reload the word while the ring side is about to capture it.
   clock_gate u_snapshot_gate (
     .clk        (clk),
     .enable     (status_load),
-    .reset_n    (status_reset_n),
+    .reset_n    (1'b1),
     .scan_enable(scan_enable),
     .gated_clk  (snapshot_clk)
   );

@@ -1,0 +1,1 @@
+/^      config_values_valid <= 1'b0;$/d
