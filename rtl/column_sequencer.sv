@@ -492,5 +492,7 @@ module column_sequencer
     walk_pending |-> serve_busy);
   one_push_source: assert property (@(posedge clk) disable iff (!reset_n)
     !(critical_push && entry_consume));
+  index_column_sequencer_take: assert property (@(posedge clk) disable iff (!reset_n)
+    best_die < NUM_DIES);
 
 endmodule

@@ -5,7 +5,10 @@
 // one, so a multi-plane read stays consecutive on cmd_data.
 module command_port
   import line_scheduler_pkg::*;
-(
+#(
+  parameter int NUM_DIES = 32,
+  localparam int DIE_BITS = $clog2(NUM_DIES)
+) (
   input  logic clk,
   input  logic reset_n,
   input  logic scan_enable,
@@ -61,10 +64,22 @@ module command_port
   assign send = send_page | send_column;
 
   // Holding registers
+  // Only the fields that vary are held. The opcode and the zero bits of each word are constants of
+  // its source, so they are put back behind the registers.
+  localparam int ROW_FIELD_BITS = 25;
+
   logic page_load;
   logic column_load;
   logic page_clk;
   logic column_clk;
+  logic [DIE_BITS-1:0] page_die;
+  logic [1:0] page_plane;
+  logic page_last;
+  logic [ROW_FIELD_BITS-1:0] page_row;
+  logic [DIE_BITS-1:0] column_die;
+  logic [1:0] column_plane;
+  logic [TRANSFER_BITS-1:0] column_transfer;
+  logic [OFFSET_BITS-1:0] column_offset;
   logic [63:0] page_held_word;
   logic [63:0] column_held_word;
 
@@ -82,7 +97,19 @@ module command_port
   );
 
   always_ff @(posedge page_clk) begin
-    page_held_word <= page_word;
+    page_die <= page_word[CMD_DIE_LSB +: DIE_BITS];
+    page_plane <= page_word[CMD_PLANE_LSB +: PLANE_BITS];
+    page_last <= page_word[CMD_LAST_BIT];
+    page_row <= page_word[ROW_FIELD_BITS-1:0];
+  end
+
+  always_comb begin
+    page_held_word = '0;
+    page_held_word[CMD_OPCODE_LSB +: 4] = OPCODE_PAGE_READ;
+    page_held_word[CMD_DIE_LSB +: DIE_BITS] = page_die;
+    page_held_word[CMD_PLANE_LSB +: PLANE_BITS] = page_plane;
+    page_held_word[CMD_LAST_BIT] = page_last;
+    page_held_word[ROW_FIELD_BITS-1:0] = page_row;
   end
 
   clock_gate u_column_gate (
@@ -94,11 +121,38 @@ module command_port
   );
 
   always_ff @(posedge column_clk) begin
-    column_held_word <= column_word;
+    column_die <= column_word[CMD_DIE_LSB +: DIE_BITS];
+    column_plane <= column_word[CMD_PLANE_LSB +: PLANE_BITS];
+    column_transfer <= column_word[CMD_TRANSFER_LSB +: TRANSFER_BITS];
+    column_offset <= column_word[CMD_COLUMN_LSB +: OFFSET_BITS];
+  end
+
+  logic unused_fixed_bits;
+
+  assign unused_fixed_bits = ^{page_word, column_word};
+
+  always_comb begin
+    column_held_word = '0;
+    column_held_word[CMD_OPCODE_LSB +: 4] = OPCODE_COLUMN_READ;
+    column_held_word[CMD_DIE_LSB +: DIE_BITS] = column_die;
+    column_held_word[CMD_PLANE_LSB +: PLANE_BITS] = column_plane;
+    column_held_word[CMD_TRANSFER_LSB +: TRANSFER_BITS] = column_transfer;
+    column_held_word[CMD_COLUMN_LSB +: OFFSET_BITS] = column_offset;
   end
 
   // Output register
+  // It holds the union of both words' fields. The two opcodes differ in their lowest two bits only.
   logic output_clk;
+  logic [63:0] send_word;
+  logic [1:0] output_opcode;
+  logic [DIE_BITS-1:0] output_die;
+  logic [1:0] output_plane;
+  logic output_last;
+  logic [TRANSFER_BITS-1:0] output_transfer;
+  logic [OFFSET_BITS-1:0] output_offset;
+  logic [ROW_FIELD_BITS-1:0] output_row;
+
+  assign send_word = send_page ? page_held_word : column_held_word;
 
   clock_gate u_output_gate (
     .clk        (clk),
@@ -109,7 +163,24 @@ module command_port
   );
 
   always_ff @(posedge output_clk) begin
-    cmd_data <= send_page ? page_held_word : column_held_word;
+    output_opcode <= send_word[CMD_OPCODE_LSB +: 2];
+    output_die <= send_word[CMD_DIE_LSB +: DIE_BITS];
+    output_plane <= send_word[CMD_PLANE_LSB +: PLANE_BITS];
+    output_last <= send_word[CMD_LAST_BIT];
+    output_transfer <= send_word[CMD_TRANSFER_LSB +: TRANSFER_BITS];
+    output_offset <= send_word[CMD_COLUMN_LSB +: OFFSET_BITS];
+    output_row <= send_word[ROW_FIELD_BITS-1:0];
+  end
+
+  always_comb begin
+    cmd_data = '0;
+    cmd_data[CMD_OPCODE_LSB +: 2] = output_opcode;
+    cmd_data[CMD_DIE_LSB +: DIE_BITS] = output_die;
+    cmd_data[CMD_PLANE_LSB +: PLANE_BITS] = output_plane;
+    cmd_data[CMD_LAST_BIT] = output_last;
+    cmd_data[CMD_TRANSFER_LSB +: TRANSFER_BITS] = output_transfer;
+    cmd_data[CMD_COLUMN_LSB +: OFFSET_BITS] = output_offset;
+    cmd_data[ROW_FIELD_BITS-1:0] = output_row;
   end
 
   // Control state

@@ -21,6 +21,8 @@ module die_rank_tree #(
 );
 
   localparam int ENTRY_BITS = DIE_BITS + PAYLOAD_BITS;
+  localparam int INDEX_BITS = DIE_BITS - 2;
+  localparam int LOCAL_BITS = 2 + PAYLOAD_BITS;
   localparam int FIRST_COUNT = (NUM_DIES + 3) / 4;
   localparam bit EXTRA_STAGE = FIRST_COUNT > 8;
   localparam int SECOND_COUNT = EXTRA_STAGE ? (FIRST_COUNT + 3) / 4 : 1;
@@ -44,23 +46,33 @@ module die_rank_tree #(
   end
 
   // Four dies at a time
+  // A winner's die above its lowest two bits is the group's index, so the stage registers only the
+  // lower bits and the index is put back behind it. An empty group's entry is never read.
+  logic [NUM_DIES-1:0][LOCAL_BITS-1:0] die_local;
+  logic [FIRST_COUNT-1:0][LOCAL_BITS-1:0] first_local;
+
+  for (genvar die = 0; die < NUM_DIES; die++) begin : locals
+    assign die_local[die] = die_entry[die][LOCAL_BITS-1:0];
+  end
+
   rank_stage #(
     .COUNT(NUM_DIES),
     .GROUP(4),
     .KEY_BITS(KEY_BITS),
-    .PAYLOAD_BITS(ENTRY_BITS)
+    .PAYLOAD_BITS(LOCAL_BITS)
   ) u_first (
     .clk(clk),
     .reset_n(reset_n),
     .valid(die_valid),
     .key(candidate_key),
-    .payload(die_entry),
+    .payload(die_local),
     .winner_valid(first_valid),
     .winner_key(first_key),
-    .winner_payload(first_entry)
+    .winner_payload(first_local)
   );
 
   for (genvar index = 0; index < FIRST_COUNT; index++) begin : first_check
+    assign first_entry[index] = {INDEX_BITS'(index), first_local[index]};
     assign first_available[index] = first_valid[index] & die_available[first_entry[index][ENTRY_BITS-1:PAYLOAD_BITS]];
   end
 
@@ -128,5 +140,16 @@ module die_rank_tree #(
   assign best_key = final_key;
   assign best_die = final_entry[ENTRY_BITS-1:PAYLOAD_BITS];
   assign best_payload = final_entry[PAYLOAD_BITS-1:0];
+
+  // Checks
+  // Up to 32 dies the tree has no second stage, whose winners would need the same check.
+  logic [FIRST_COUNT-1:0] first_in_range;
+
+  for (genvar index = 0; index < FIRST_COUNT; index++) begin : first_range
+    assign first_in_range[index] = first_entry[index][ENTRY_BITS-1:PAYLOAD_BITS] < NUM_DIES;
+  end
+
+  index_die_rank_tree_winner: assert property (@(posedge clk) disable iff (!reset_n)
+    &first_in_range);
 
 endmodule

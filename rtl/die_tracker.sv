@@ -505,13 +505,13 @@ module die_tracker
   logic [DIE_BITS-1:0] rank_stage_die;
   logic [3:0] rank_eligible;
   logic [3:0][11:0] rank_slack;
+  logic [3:0][11:0] rank_deadline;
   logic [3:0][13:0] rank_payload;
   logic [11:0] rank_service_key;
   logic scan_best_valid;
   logic [11:0] scan_best_slack;
   logic [1:0] scan_best_plane;
   logic [11:0] scan_best_deadline;
-  logic [3:0][13:0] scan_payload;
   logic [11:0] scan_service_difference;
   logic scan_service_late;
   logic [11:0] scan_service_key;
@@ -612,17 +612,18 @@ module die_tracker
     assign scan_eligible[plane] = scan_fresh[plane] & scan_nonempty[plane] & (scan_multiple[plane] | due | resources_low);
   end
 
-  for (genvar plane = 0; plane < PLANES; plane++) begin : scan_payloads
-    assign scan_payload[plane] = {scan_deadline[plane], 2'(plane)};
-  end
-
   always_ff @(posedge clk) begin
     rank_stage_die <= scan_stage_die;
     rank_eligible <= scan_eligible;
     rank_slack <= scan_slack;
-    rank_payload <= scan_payload;
+    rank_deadline <= scan_deadline;
     rank_service_key <= scan_service_key;
     rank_issuing <= scan_issuing | (pick_valid & (pick_die == scan_stage_die));
+  end
+
+  // Plane numbers are fixed by position, so they join the payload after the register
+  for (genvar plane = 0; plane < PLANES; plane++) begin : rank_payloads
+    assign rank_payload[plane] = {rank_deadline[plane], 2'(plane)};
   end
 
   rank_select #(
@@ -840,7 +841,8 @@ module die_tracker
   logic [15:0] issue_ready_time;
 
   // The ready time of a read that completes in this cycle, computed a cycle ahead. The adder has its
-  // own copy of the cycle count, because the count itself drives every die's compare.
+  // own copy of the cycle count, because the count itself drives every die's compare. The copy is
+  // deliberate and must not be merged with cycle_count, because it keeps the adder off that fan-out.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       issue_count <= '0;
@@ -1038,5 +1040,15 @@ module die_tracker
     link_write |-> event_previous_valid && !link_valid[event_previous]);
   service_of_ready_die: assert property (@(posedge clk) disable iff (!reset_n)
     service_start_valid |-> state[service_start_die] == DIE_READY);
+
+  // Reads past the end of the 24-die and 96-queue arrays
+  // Stage 2 uses a queue event's reads only with event_valid. The scanner's copies have no reset of their
+  // own and follow scan_die, so they are in range after two cycles of reset.
+  index_die_tracker_event: assert property (@(posedge clk) disable iff (!reset_n)
+    queue_event_valid |-> queue_event_die < NUM_DIES);
+  index_die_tracker_sweep: assert property (@(posedge clk) disable iff (!reset_n)
+    sweep_start_queue < QUEUES);
+  index_die_tracker_scan: assert property (@(posedge clk) disable iff (!reset_n)
+    scan_die < NUM_DIES && copy_die < NUM_DIES && scan_stage_die < NUM_DIES);
 
 endmodule

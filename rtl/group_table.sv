@@ -168,6 +168,7 @@ module group_table
   logic u_has_target;
   logic [GROUP_BITS-1:0] u_target;
   logic u_target_dequeued;
+  logic [127:25] u_old_upper;
   record_t u_old;
   logic [11:0] u_old_group_slack;
   logic [11:0] u_old_critical_slack;
@@ -187,6 +188,7 @@ module group_table
   logic [GROUP_BITS-1:0] w_previous;
   logic [DEADLINE_BITS-1:0] w_deadline;
   logic w_late;
+  logic [127:25] w_record_upper;
   record_t w_record;
   logic [11:0] w_group_slack;
   logic [11:0] w_critical_slack;
@@ -324,12 +326,16 @@ module group_table
     u_has_target <= c_from_update | c_from_previous | c_pointer_valid;
     u_target <= c_target;
     u_target_dequeued <= c_target_dequeued;
-    u_old <= c_old;
+    u_old_upper <= c_old[127:25];
     u_old_group_slack <= c_old.group_deadline - time_now;
     u_old_critical_slack <= c_old.critical_deadline - time_now;
   end
 
   // Stage U
+  // The old record's row is read only where U merges, after a compare with U's own row, so U's row
+  // stands in for it and only the fields above the row are held.
+  assign u_old = {u_old_upper, 25'(u_row)};
+
   record_t update_old;
   logic [11:0] old_group_slack;
   logic [11:0] old_critical_slack;
@@ -444,10 +450,13 @@ module group_table
     w_previous <= update_target;
     w_deadline <= u_deadline;
     w_late <= not_positive(u_slack);
-    w_record <= new_record;
+    w_record_upper <= new_record[127:25];
     w_group_slack <= new_group_slack;
     w_critical_slack <= new_critical_slack;
   end
+
+  // W's record holds W's own row
+  assign w_record = {w_record_upper, 25'(w_row)};
 
   assign queue_event_valid = w_valid;
   assign queue_event_open = w_open;
@@ -709,7 +718,7 @@ module group_table
 
   logic unused_fields;
 
-  assign unused_fields = ^{update_old.reserved, picker_record, sequencer_record, sweep_record};
+  assign unused_fields = ^{update_old.reserved, c_old.row, picker_record, sequencer_record, sweep_record};
 
   // Checks
   logic [1:0] read_of_written_word;
@@ -726,5 +735,11 @@ module group_table
     do_open |-> ready_count != 2'd0);
   merge_matches_group: assert property (@(posedge clk) disable iff (!reset_n)
     do_merge |-> update_old.row == 25'(u_row) && update_old.die == 6'(u_queue[QUEUE_BITS-1:PLANE_BITS]) && update_old.plane == u_queue[PLANE_BITS-1:0]);
+
+  // Reads past the end of the 24-entry arrays
+  // Ingress keeps the die of an error request with lookup_valid low, and the pointer read is used only
+  // behind an accepted lookup.
+  index_group_table_lookup: assert property (@(posedge clk) disable iff (!reset_n)
+    lookup_valid |-> lookup_die < NUM_DIES);
 
 endmodule

@@ -110,6 +110,10 @@ module issue_picker
   logic [1:0] send_plane;
   logic send_last;
   logic page_load;
+  logic [DIE_BITS-1:0] page_die;
+  logic [1:0] page_plane;
+  logic page_last;
+  logic [ROW_FIELD_BITS-1:0] page_row;
   logic handoff;
 
   // Pick
@@ -260,16 +264,24 @@ module issue_picker
 
   always_ff @(posedge clk) begin
     if (page_load) begin
-      page_word <= '0;
-      page_word[CMD_OPCODE_LSB +: 4] <= OPCODE_PAGE_READ;
-      page_word[CMD_DIE_LSB +: CMD_DIE_BITS] <= CMD_DIE_BITS'(send_die);
-      page_word[CMD_PLANE_LSB +: PLANE_BITS] <= send_plane;
-      page_word[CMD_LAST_BIT] <= send_last;
-      page_word[CMD_ROW_BITS-1:0] <= CMD_ROW_BITS'(send_rows[send_plane]);
+      page_die <= send_die;
+      page_plane <= send_plane;
+      page_last <= send_last;
+      page_row <= send_rows[send_plane];
       dequeue_die <= send_die;
       dequeue_plane <= send_plane;
       dequeue_group <= send_heads[send_plane];
     end
+  end
+
+  // Opcode and zero bits are tied off behind the fields' registers
+  always_comb begin
+    page_word = '0;
+    page_word[CMD_OPCODE_LSB +: 4] = OPCODE_PAGE_READ;
+    page_word[CMD_DIE_LSB +: CMD_DIE_BITS] = CMD_DIE_BITS'(page_die);
+    page_word[CMD_PLANE_LSB +: PLANE_BITS] = page_plane;
+    page_word[CMD_LAST_BIT] = page_last;
+    page_word[CMD_ROW_BITS-1:0] = CMD_ROW_BITS'(page_row);
   end
 
   // Checks
@@ -280,5 +292,7 @@ module issue_picker
     && (!picker_read_request[1] || (read_mask[read_plane[1]] && !read_sent[read_plane[1]])));
   lead_always_joins: assert property (@(posedge clk) disable iff (!reset_n)
     handoff |-> join_mask[read_lead]);
+  index_issue_picker_pick: assert property (@(posedge clk) disable iff (!reset_n)
+    best_die < NUM_DIES);
 
 endmodule

@@ -494,7 +494,9 @@ module line_scheduler
   logic cmd_valid_port;
   logic [CMD_DIE_BITS-1:0] issue_done_word_die;
 
-  command_port u_command_port (
+  command_port #(
+    .NUM_DIES(NUM_DIES)
+  ) u_command_port (
     .clk             (clk),
     .reset_n         (core_reset_n),
     .scan_enable     (scan_en),

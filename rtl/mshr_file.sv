@@ -51,11 +51,11 @@ module mshr_file
     logic [7:0] column;
   } entry_t;
 
+  // The entry's deadline is never read back, so writes carry none and leave those bits zero
   typedef struct packed {
     logic [ENTRY_BITS-1:0] address;
     logic next_valid;
     logic [ENTRY_BITS-1:0] next;
-    logic [DEADLINE_BITS-1:0] deadline;
     logic [TAG_BITS-1:0] tag;
     logic [7:0] column;
   } write_t;
@@ -162,7 +162,6 @@ module mshr_file
   assign request.address = write_address;
   assign request.next_valid = write_next_valid;
   assign request.next = write_next;
-  assign request.deadline = write_deadline;
   assign request.tag = write_tag;
   assign request.column = write_column;
 
@@ -260,7 +259,6 @@ module mshr_file
       port_entry = '0;
       port_entry.next_valid = port_write.next_valid;
       port_entry.next = port_write.next;
-      port_entry.deadline = port_write.deadline;
       port_entry.tag = port_write.tag;
       port_entry.column = port_write.column;
     end
@@ -289,9 +287,11 @@ module mshr_file
 
   logic [21:0] unused_reserved;
   logic [DEADLINE_BITS-1:0] unused_deadline;
+  logic [DEADLINE_BITS-1:0] unused_write_deadline;
 
   assign unused_reserved = read_entry.reserved;
   assign unused_deadline = read_entry.deadline;
+  assign unused_write_deadline = write_deadline;
 
   // Checks
   logic [1:0] walk_hits_pending;

@@ -1,0 +1,1 @@
+s/(sweep_round_robin == QUEUE_BITS'(QUEUES - 1))/(sweep_round_robin == QUEUE_BITS'(127))/
