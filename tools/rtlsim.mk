@@ -64,3 +64,39 @@ reset-skew-cases:
 	@echo "reset-skew-cases: the three bad inputs were rejected"
 
 FORCE:
+
+# Reads past the end of an array: each case edits one RTL file so that an index passes the end, and the run must
+# fail on the assertion that guards it. Case, file, run and assertion:
+INDEX_CASES := \
+    index_lookup:ingress:errors:index_group_table_lookup \
+    index_event:group_table:workload:index_die_tracker_event \
+    index_sweep:die_tracker:workload:index_die_tracker_sweep \
+    index_scan:die_tracker:workload:index_die_tracker_scan \
+    index_tree:die_rank_tree:workload:index_die_rank_tree_winner \
+    index_winner:die_rank_tree:workload:index_issue_picker_pick
+INDEX_CASE_DIR = $(RTL_SIM_DIR)/index_cases
+INDEX_BENCH := tb/bench_pkg.sv tb/reference_model.sv tb/host_agent.sv tb/channel_model.sv tb/ring_master.sv \
+    tb/scoreboard.sv tb/line_scheduler_tb.sv
+
+.PHONY: index-cases
+
+index-cases:
+	rm -rf $(INDEX_CASE_DIR)
+	@set -e; for entry in $(INDEX_CASES); do \
+	    IFS=: read -r name unit test assertion <<< "$$entry"; \
+	    dir=$(INDEX_CASE_DIR)/$$name; mkdir -p $$dir; \
+	    sed -f tests/cases/$$name.sed rtl/$$unit.sv > $$dir/$$unit.sv; \
+	    ! cmp -s rtl/$$unit.sv $$dir/$$unit.sv || { echo "index-cases: $$name left rtl/$$unit.sv unchanged"; exit 1; }; \
+	    sed "s|^rtl/$$unit.sv$$|$$dir/$$unit.sv|" $(RTL_FILE_LIST) > $$dir/files.f; \
+	    grep -q "^$$dir/$$unit.sv$$" $$dir/files.f; \
+	    owner=$$(grep -l "^ *$$assertion: assert property" rtl/*.sv); \
+	    line=$$(grep -n "^ *$$assertion: assert property" $$(sed "s|^rtl/$$unit.sv$$|$$dir/$$unit.sv|" <<< "$$owner") | cut -d: -f1); \
+	    test -n "$$line" || { echo "index-cases: no assertion $$assertion"; exit 1; }; \
+	    if $(RTL_SIM) -f $$dir/files.f $(INDEX_BENCH) --top line_scheduler_tb +test=$$test > $$dir/run.log 2>&1; then \
+	        echo "index-cases: $$name passed, but must fail on $$assertion"; exit 1; fi; \
+	    grep -q "$$(basename $$owner):$$line: \[ProcAssertFail\]" $$dir/run.log \
+	        || { echo "index-cases: $$name did not fail on $$assertion ($$(basename $$owner):$$line)"; \
+	             grep -m 3 -E 'ERROR|ProcAssertFail' $$dir/run.log; exit 1; }; \
+	    echo "index-cases: $$name fails on $$assertion"; \
+	done
+	@echo "index-cases: all $(words $(INDEX_CASES)) edits were caught"
