@@ -156,6 +156,9 @@ global_connect
 detailed_placement
 check_placement
 
+# Scan chains in tree order
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 estimate_parasitics -placement
 report_cts -out_file [file join $results_dir 4_1_cts.cts.rpt]
 report_clock_figures 4_1_cts

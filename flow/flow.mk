@@ -93,9 +93,11 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/4_1_cts.sha256: $(FLOW_DIR)/3_place.sha256 FORCE
-	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/cts.tcl flow/post_cts.tcl $(FLOW_SDC_FILES) $(FLOW_COMMON))
+	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/cts.tcl flow/scan_restitch.tcl flow/post_cts.tcl \
+	    $(FLOW_SDC_FILES) $(FLOW_COMMON))
 
-$(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/4_1_cts.def &: $(FLOW_DIR)/4_1_cts.sha256 $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/4_1_cts.def $(FLOW_DIR)/4_1_cts.scan_chains.txt &: $(FLOW_DIR)/4_1_cts.sha256 \
+    $(FLOW_DIR)/3_place.odb
 	$(call run_stage,flow/cts.tcl,4_1_cts,$(ROUTE_THREADS))
 
 # Repair on the tree
@@ -177,7 +179,8 @@ $(FLOW_DIR)/ci_place.pass: $(FLOW_DIR)/3_2_place_stitch.odb flow/ci_checks.tcl
 # Floorplan and scan targets on the placed design
 CHECK_DEF ?= $(FLOW_DIR)/3_place.def
 CHECK_SETTINGS ?= flow/settings.tcl
-CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+# The clock tree stage stitches the chains again, so a design from 4_1_cts on is checked against its own list.
+CHECK_CHAINS ?= $(FLOW_DIR)/$(if $(filter 1_% 2_% 3_%,$(notdir $(CHECK_DEF))),scan_chains.txt,4_1_cts.scan_chains.txt)
 CHECK_BUMPS ?= signoff/bumps.toml
 
 define check_floorplan
