@@ -8,7 +8,7 @@ endif
 .PHONY: gate-sim scan-flush reset-x gate-cases
 
 GATE_NETLIST ?= build/flow/6_final.v
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_CHAINS ?= build/flow/4_1_cts.scan_chains.txt
 GATE_DIR ?= build/gate
 ifeq ($(strip $(GATE_DIR)),)
 $(error GATE_DIR is empty)
