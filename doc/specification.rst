@@ -18,7 +18,8 @@ Size and NUM_DIES
 -----------------
 
 The number of dies moves the size more than anything else. The plan asked for
-32 dies and about 48,000 cells. Trial synthesis of the whole RTL gave:
+32 dies, and the requirements estimate about 48,000 cells. Trial synthesis of
+an earlier RTL gave:
 
 ==========  ======  ===========  ===================
 NUM_DIES    Cells   Flops        Cell area (um2)
@@ -28,14 +29,241 @@ NUM_DIES    Cells   Flops        Cell area (um2)
 24          60,944  17,647       9,724
 ==========  ======  ===========  ===================
 
-Each die costs about 1,000 cells. The die tracker holds about 297 flops per
-die, against the 170 planned, because the per-group queue links with their
-valid and overdue bits and the joined groups of each die sit in flops.
-``NUM_DIES`` is therefore 24, the allowed value (24 to 48, a multiple of four)
-nearest the target. Die ``d`` is on channel ``d mod 4``, so each copy serves
-six dies on each of its four channels. The RTL changes since the trial bring
-the count at 24 dies to about 60,300 cells, and the size target of about 48,000
-cells stays open.
+That is about 885 cells per die, so ``NUM_DIES`` is 24, the smallest allowed
+value (24 to 48, a multiple of four). Die ``d`` is on channel ``d mod 4``, so
+each copy serves six dies on each of its four channels.
+
+Units at 24 dies
+~~~~~~~~~~~~~~~~
+
+Synthesis of the current RTL at 24 dies gives 61,692 standard cells, of which
+17,957 are flops and 859 clock gates, in 9,906.5 um2. The run record
+*Synthesis by unit at NUM_DIES = 24* splits them by unit:
+
+===================  ======  ======  ===========  ==============  ==========
+Unit                 Cells   Flops   Clock gates  Logic per flop  Area (um2)
+===================  ======  ======  ===========  ==============  ==========
+die_tracker          24,926  8,245   616          1.95            4,282.2
+return_path          13,017  4,690   134          1.75            2,215.8
+group_table          6,580   1,762   96           2.68            1,059.3
+column_sequencer     3,808   662     0            4.75            526.1
+mshr_file            3,595   734     3            3.89            483.5
+issue_picker         3,456   515     0            5.71            485.7
+config_sync          2,081   675     4            2.08            307.0
+mbist_controller     1,388   63      0            21.03           149.4
+ring_node            755     169     0            3.47            113.3
+ingress              662     226     3            1.92            107.1
+command_port         482     210     3            1.28            83.2
+Synchronizers (3)    9       6       0            0.50            2.2
+Macro wrappers (10)  813     0       0                            75.1
+Shared and top glue  120     0       0                            16.6
+Total                61,692  17,957  859          2.39            9,906.5
+===================  ======  ======  ===========  ==============  ==========
+
+Logic per flop counts every other cell of the unit, buffers included, against
+its flops. Flops and clock gates keep their RTL names in the netlist, so their
+unit is exact. A logic cell has a generated name and counts with the unit whose
+registers or macros it feeds, the nearest one in logic levels. Logic on a
+boundary can therefore land on either side. The read compare of the ten macros
+(1,408 read bits), for example, feeds the fail bits and makes up most of the
+BIST controller's 1,325 logic cells.
+
+Flops by unit
+~~~~~~~~~~~~~
+
+Every flop count follows from the RTL's registers at 24 dies, which have 96
+die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 66 16
+
+   * - Unit
+     - Registers
+     - Flops
+   * - ``die_tracker``
+     - Per queue, 96 x 25 (head 8, least deadline 12 and five flags)
+     - 2,400
+   * -
+     - Per group, 256 x 10 (link 8, link valid and overdue bit)
+     - 2,560
+   * -
+     - Per die, 24 x 107 (below)
+     - 2,568
+   * -
+     - Scanner, copy 106, slack 132 and rank 126
+     - 364
+   * -
+     - Sweep
+     - 128
+   * -
+     - Event and dequeue stages, rebuild search
+     - 132
+   * -
+     - Time base, cycle and issue counts, ready-time adder, low-resource flag
+     - 93
+   * - ``return_path``
+     - Beat registers, input and commit 266 each, two queue slots, output and
+       skid 278 each, with their valid and slot bits
+     - 1,648
+   * -
+     - Tag table, 128 x 12
+     - 1,536
+   * -
+     - Line records, 128 x 9 (id 7 and two error bits)
+     - 1,152
+   * -
+     - Outstanding and allocated maps, 2 x 128
+     - 256
+   * -
+     - Pointers, credits, error completion, read stage and id pool
+     - 98
+   * - ``group_table``
+     - Open-group pointers, 96 x 9 (group 8 and valid)
+     - 864
+   * -
+     - Free groups, map 256 with its candidate, two ready groups and counts
+     - 292
+   * -
+     - Stages C, U and W, where U and W hold 97 of the record's 128 bits
+     - 482
+   * -
+     - Read bypass (85 record bits) and its flags
+     - 91
+   * -
+     - Time step, last dequeue, reservations and read waits
+     - 33
+   * - ``mshr_file``
+     - Free maps 2 x 256, a candidate and two ready entries per bank
+     - 566
+   * -
+     - Write register (51 bits) and two write slots (50 bits), with valids
+     - 156
+   * -
+     - Free count, bank choice and read bank
+     - 12
+   * - ``column_sequencer``
+     - Ranking tree, 6 x 18 (valid, key 12, die 5) and the final 6
+     - 114
+   * -
+     - Fetch and serve stages, 4 planes x 47 and 46 bits, and control
+     - 407
+   * -
+     - Walk, output queue, frees and release
+     - 141
+   * - ``issue_picker``
+     - Ranking tree, 6 x 20 (valid, key 12, die 5, plane 2) and the final 8
+     - 128
+   * -
+     - Read and send stages, 4 planes x 33 bits (row 25, head 8) each, and
+       control
+     - 302
+   * -
+     - Page word, dequeue and last pick
+     - 85
+   * - ``config_sync``
+     - Configuration, forward and core copies, 2 x 131
+     - 262
+   * -
+     - Status snapshot and its ring copy, 2 x 195 (status 63, valid and the
+       configuration)
+     - 390
+   * -
+     - Five synchronizers and the handshakes
+     - 23
+   * - ``ring_node``
+     - Ring registers 131, output register 17, frame state and written flags
+     - 169
+   * - ``ingress``
+     - Pin register 77, skid 66, output register 66, ready and error count
+     - 226
+   * - ``command_port``
+     - Page, column and output words, 3 x 64, credits and control
+     - 210
+   * - ``mbist_controller``
+     - Counters, command and check registers, results
+     - 63
+   * - Synchronizers
+     - Two reset synchronizers and the BIST start, 3 x 2
+     - 6
+   * - Total
+     -
+     - 17,957
+
+Each die holds its state (3 bits), ready time (16), candidate (slack 12, plane
+2, deadline 12 and a valid bit), service key (12), service deadline (12) and
+overdue flag, and its joined mask (4) and joined groups (4 x 8), 107 flops in
+all. With its four queues that makes 207 flops per die in the die tracker, 36
+more for the four open-group pointers and about 10 in the two ranking trees, so
+a die costs about 250 flops. At the measured ratios that is about 820 cells,
+close to the trial's 885.
+
+The RTL holds 18,100 flops. Synthesis drops the 143 that drive nothing, which
+leaves the 17,957 above. Of those, 108 are in the group table (the die, plane
+and zero bits of the record copies, the bypass's critical deadline and a
+previous-valid flag that only an assertion reads), 31 in the ranking trees'
+unused final keys and constant payload bit, and 4 single bits elsewhere.
+
+Every other register stays, because synthesis keeps each RTL register under
+its own name so that the equivalence and RTL checks can pair them. That
+includes these 266 flops, which are constant, duplicate or never read:
+
+==================  =====  =======================================================
+Unit                Flops  Content
+==================  =====  =======================================================
+command_port        87     Fixed fields (opcode, zero bits) of the page, column
+                           and output words
+issue_picker        31     Fixed fields of the page word
+die_tracker         8      Plane numbers in the rank stage's payload
+die_tracker         16     Issue count, a copy of the cycle count kept for the
+                           fan-out of the compares
+mshr_file           36     Deadline of the write register and both slots, written
+                           to the macro and never read
+group_table         25     Row of W's record, equal to W's own row register
+group_table         25     Row of U's old record, equal to U's row wherever it is
+                           read
+issue_picker        18     Upper die bits of each first-stage winner of the
+                           ranking tree, which its position already gives
+column_sequencer    18     The same in its own ranking tree
+config_sync         2      Second copy of the configuration-valid bit in the
+                           status snapshot and its ring copy
+==================  =====  =======================================================
+
+Logic and the planned size
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Logic follows the flops. The units that mostly store (die tracker, return
+path, ``config_sync``, ingress) take about two logic cells per flop, for the
+load select in front of each flop and the read multiplexers behind the tables.
+The group table and MSHR file add their free-map searches (2.7 and 3.9), and
+the picker and sequencer spend about five per flop on their all-pairs compares
+and plane selects. Over the block the ratio is 2.39, so n flops come to about
+3.4 n cells with the clock gates.
+
+==============================  ============  ============  ===============
+Figure                          Cells         Flops         Cell area (um2)
+==============================  ============  ============  ===============
+Requirements' estimate          about 48,000
+Planned size, 24 dies           about 62,000  about 18,000  about 9,900
+Synthesis, 24 dies              61,692        17,957        9,906.5
+==============================  ============  ============  ===============
+
+The estimate of about 48,000 cells came before the RTL, and the planned size
+is now about 62,000 cells at 24 dies. The difference has these causes:
+
+* Tables sit in flops rather than in macros, 11,848 flops or two thirds of the
+  total (queue state 2,400, links 2,560, per-die state 2,568, open-group pointers
+  864, tag table 1,536, line records 1,152 and free maps 768). They are read
+  in the cycle of the access, or by several readers at once (the scanner, the
+  dequeue, the sweep and the picker's tree), which the macros, with one or two
+  ports and a registered read, cannot serve.
+* The return path registers its 256-bit beat six times (input, commit, two
+  queue slots, output and skid), 1,536 flops of data alone, for the four-edge
+  latency that the interface states and the skid that keeps ``cpl_ready`` off
+  the upstream paths.
+* Synthesis keeps every RTL register, so the 266 flops listed above and their
+  logic stay.
+* The BIST read compare over the 1,408 macro read bits takes about 1,300 cells.
 
 Operation
 ---------
@@ -795,7 +1023,7 @@ The height is then sqrt(34,215 / 2) = 130.8 um, rounded up to 131.76 um, and
 the outline 263.52 x 131.76 um (34,721 um2, 53.2%). At 32 dies the same rule
 gave the placed outline of 272.16 x 136.08 um. The 54% leaves room for the swap
 to scan flops (0.36 um2 for ``SDFHx1_ASAP7_75t_R`` against 0.29 um2 on about
-17,600 flops, some 1,200 um2), the hold buffers and the clock tree. The shape
+18,000 flops, some 1,300 um2), the hold buffers and the clock tree. The shape
 suits the data flow, which runs west to east, and each half of the height takes
 one row of macros with its logic.
 
