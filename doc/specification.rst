@@ -36,28 +36,28 @@ each copy serves six dies on each of its four channels.
 Units at 24 dies
 ~~~~~~~~~~~~~~~~
 
-Synthesis of the current RTL at 24 dies gives 61,692 standard cells, of which
-17,957 are flops and 859 clock gates, in 9,906.5 um2. The run record
-*Synthesis by unit at NUM_DIES = 24* splits them by unit:
+Synthesis of the current RTL at 24 dies gives 60,760 standard cells, of which
+17,709 are flops, 859 clock gates and 153 buffers, in 9,767.9 um2. The run
+record *Synthesis by unit at NUM_DIES = 24* splits them by unit:
 
 ===================  ======  ======  ===========  ==============  ==========
 Unit                 Cells   Flops   Clock gates  Logic per flop  Area (um2)
 ===================  ======  ======  ===========  ==============  ==========
-die_tracker          24,926  8,245   616          1.95            4,282.2
-return_path          13,017  4,690   134          1.75            2,215.8
-group_table          6,580   1,762   96           2.68            1,059.3
-column_sequencer     3,808   662     0            4.75            526.1
-mshr_file            3,595   734     3            3.89            483.5
-issue_picker         3,456   515     0            5.71            485.7
-config_sync          2,081   675     4            2.08            307.0
-mbist_controller     1,388   63      0            21.03           149.4
-ring_node            755     169     0            3.47            113.3
-ingress              662     226     3            1.92            107.1
-command_port         482     210     3            1.28            83.2
-Synchronizers (3)    9       6       0            0.50            2.2
-Macro wrappers (10)  813     0       0                            75.1
-Shared and top glue  120     0       0                            16.6
-Total                61,692  17,957  859          2.39            9,906.5
+die_tracker          24,572  8,237   616          1.91            4,254.9
+return_path          13,021  4,690   134          1.75            2,217.7
+group_table          6,556   1,712   96           2.77            1,041.2
+column_sequencer     3,651   644     0            4.67            505.0
+mshr_file            3,643   698     3            4.21            480.2
+issue_picker         3,233   466     0            5.94            454.8
+config_sync          2,030   675     4            2.00            306.8
+mbist_controller     1,403   63      0            21.27           148.8
+ring_node            768     169     0            3.54            113.8
+ingress              663     226     3            1.92            106.4
+command_port         325     123     3            1.62            50.8
+Synchronizers (3)    11      6       0            0.83            2.3
+Macro wrappers (10)  744     0       0                            68.5
+Shared and top glue  140     0       0                            16.7
+Total                60,760  17,709  859          2.38            9,767.9
 ===================  ======  ======  ===========  ==============  ==========
 
 Logic per flop counts every other cell of the unit, buffers included, against
@@ -66,7 +66,7 @@ unit is exact. A logic cell has a generated name and counts with the unit whose
 registers or macros it feeds, the nearest one in logic levels. Logic on a
 boundary can therefore land on either side. The read compare of the ten macros
 (1,408 read bits), for example, feeds the fail bits and makes up most of the
-BIST controller's 1,325 logic cells.
+BIST controller's 1,340 logic cells.
 
 Flops by unit
 ~~~~~~~~~~~~~
@@ -91,8 +91,8 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
      - Per die, 24 x 107 (below)
      - 2,568
    * -
-     - Scanner, copy 106, slack 132 and rank 126
-     - 364
+     - Scanner, copy 106, slack 132 and rank 118
+     - 356
    * -
      - Sweep
      - 128
@@ -125,8 +125,9 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
      - Free groups, map 256 with its candidate, two ready groups and counts
      - 292
    * -
-     - Stages C, U and W, where U and W hold 97 of the record's 128 bits
-     - 482
+     - Stages C, U and W, where U and W hold 72 of the record's 128 bits and
+       take the row from their own row registers
+     - 432
    * -
      - Read bypass (85 record bits) and its flags
      - 91
@@ -137,14 +138,14 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
      - Free maps 2 x 256, a candidate and two ready entries per bank
      - 566
    * -
-     - Write register (51 bits) and two write slots (50 bits), with valids
-     - 156
+     - Write register (39 bits) and two write slots (38 bits), with valids
+     - 120
    * -
      - Free count, bank choice and read bank
      - 12
    * - ``column_sequencer``
-     - Ranking tree, 6 x 18 (valid, key 12, die 5) and the final 6
-     - 114
+     - Ranking tree, 6 x 15 (valid, key 12, lower die bits 2) and the final 6
+     - 96
    * -
      - Fetch and serve stages, 4 planes x 47 and 46 bits, and control
      - 407
@@ -152,15 +153,17 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
      - Walk, output queue, frees and release
      - 141
    * - ``issue_picker``
-     - Ranking tree, 6 x 20 (valid, key 12, die 5, plane 2) and the final 8
-     - 128
+     - Ranking tree, 6 x 17 (valid, key 12, lower die bits 2, plane 2) and the
+       final 8
+     - 110
    * -
      - Read and send stages, 4 planes x 33 bits (row 25, head 8) each, and
        control
      - 302
    * -
-     - Page word, dequeue and last pick
-     - 85
+     - Page word fields 33 (row 25, die 5, plane 2, last), dequeue 16 and last
+       pick die 5
+     - 54
    * - ``config_sync``
      - Configuration, forward and core copies, 2 x 131
      - 262
@@ -178,8 +181,9 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
      - Pin register 77, skid 66, output register 66, ready and error count
      - 226
    * - ``command_port``
-     - Page, column and output words, 3 x 64, credits and control
-     - 210
+     - Fields of the page (33), column (22) and output (50) words, credits and
+       control
+     - 123
    * - ``mbist_controller``
      - Counters, command and check registers, results
      - 63
@@ -188,45 +192,37 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
      - 6
    * - Total
      -
-     - 17,957
+     - 17,709
 
 Each die holds its state (3 bits), ready time (16), candidate (slack 12, plane
 2, deadline 12 and a valid bit), service key (12), service deadline (12) and
 overdue flag, and its joined mask (4) and joined groups (4 x 8), 107 flops in
 all. With its four queues that makes 207 flops per die in the die tracker, 36
-more for the four open-group pointers and about 10 in the two ranking trees, so
-a die costs about 250 flops. At the measured ratios that is about 820 cells,
-close to the trial's 885.
+more for the four open-group pointers and 8 in the two ranking trees, so a die
+costs about 250 flops. At each unit's measured ratio of cells to flops that is
+about 810 cells, against the trial's 885.
 
-The RTL holds 18,100 flops. Synthesis drops the 143 that drive nothing, which
-leaves the 17,957 above. Of those, 108 are in the group table (the die, plane
+The RTL holds 17,852 flops. Synthesis drops the 143 that drive nothing, which
+leaves the 17,709 above. Of those, 108 are in the group table (the die, plane
 and zero bits of the record copies, the bypass's critical deadline and a
 previous-valid flag that only an assertion reads), 31 in the ranking trees'
 unused final keys and constant payload bit, and 4 single bits elsewhere.
 
 Every other register stays, because synthesis keeps each RTL register under
-its own name so that the equivalence and RTL checks can pair them. That
-includes these 266 flops, which are constant, duplicate or never read:
+its own name so that the equivalence and RTL checks can pair them. A flop that
+is constant, duplicate or never read therefore costs its cell and its logic.
+The RTL has shed 248 such flops, and before that the count was 61,692 cells and
+17,957 flops in 9,906.5 um2. These 25 remain:
 
 ==================  =====  =======================================================
 Unit                Flops  Content
 ==================  =====  =======================================================
-command_port        87     Fixed fields (opcode, zero bits) of the page, column
-                           and output words
-issue_picker        31     Fixed fields of the page word
-die_tracker         8      Plane numbers in the rank stage's payload
-die_tracker         16     Issue count, a copy of the cycle count kept for the
-                           fan-out of the compares
-mshr_file           36     Deadline of the write register and both slots, written
-                           to the macro and never read
-group_table         25     Row of W's record, equal to W's own row register
-group_table         25     Row of U's old record, equal to U's row wherever it is
-                           read
-issue_picker        18     Upper die bits of each first-stage winner of the
-                           ranking tree, which its position already gives
-column_sequencer    18     The same in its own ranking tree
+die_tracker         16     Issue count, a copy of the cycle count that keeps the
+                           ready-time adder off the fan-out of the compares
 config_sync         2      Second copy of the configuration-valid bit in the
                            status snapshot and its ring copy
+issue_picker        7      Die and plane of the page word, loaded together with
+                           and equal to ``dequeue_die`` and ``dequeue_plane``
 ==================  =====  =======================================================
 
 Logic and the planned size
@@ -235,21 +231,21 @@ Logic and the planned size
 Logic follows the flops. The units that mostly store (die tracker, return
 path, ``config_sync``, ingress) take about two logic cells per flop, for the
 load select in front of each flop and the read multiplexers behind the tables.
-The group table and MSHR file add their free-map searches (2.7 and 3.9), and
-the picker and sequencer spend about five per flop on their all-pairs compares
-and plane selects. Over the block the ratio is 2.39, so n flops come to about
+The group table and MSHR file add their free-map searches (2.8 and 4.2), and
+the picker and sequencer spend five to six per flop on their all-pairs compares
+and plane selects. Over the block the ratio is 2.38, so n flops come to about
 3.4 n cells with the clock gates.
 
 ==============================  ============  ============  ===============
 Figure                          Cells         Flops         Cell area (um2)
 ==============================  ============  ============  ===============
 Requirements' estimate          about 48,000
-Planned size, 24 dies           about 62,000  about 18,000  about 9,900
-Synthesis, 24 dies              61,692        17,957        9,906.5
+Planned size, 24 dies           about 61,000  about 17,700  about 9,800
+Synthesis, 24 dies              60,760        17,709        9,767.9
 ==============================  ============  ============  ===============
 
 The estimate of about 48,000 cells came before the RTL, and the planned size
-is now about 62,000 cells at 24 dies. The difference has these causes:
+is now about 61,000 cells at 24 dies. The difference has these causes:
 
 * Tables sit in flops rather than in macros, 11,848 flops or two thirds of the
   total (queue state 2,400, links 2,560, per-die state 2,568, open-group pointers
@@ -261,7 +257,7 @@ is now about 62,000 cells at 24 dies. The difference has these causes:
   queue slots, output and skid), 1,536 flops of data alone, for the four-edge
   latency that the interface states and the skid that keeps ``cpl_ready`` off
   the upstream paths.
-* Synthesis keeps every RTL register, so the 266 flops listed above and their
+* Synthesis keeps every RTL register, so the 25 flops listed above and their
   logic stay.
 * The BIST read compare over the 1,408 macro read bits takes about 1,300 cells.
 
