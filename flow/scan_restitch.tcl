@@ -11,6 +11,15 @@ proc output_of {net} {
     return ""
 }
 
+proc output_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
 # Input pin of a buffer or inverter, empty for any other cell
 # Setup repair can leave inverter pairs on a shift path, so inverters are passed like buffers.
 proc repeater_input {inst} {
@@ -30,6 +39,49 @@ proc repeater_input {inst} {
         }
     }
     return ""
+}
+
+# Pin that takes the chain's last QN: the input of the port buffer, or the port itself
+# The cell behind the last flop can be a functional gate that the shift path runs through, so the chain is cut
+# over at the port's side and never at that gate.
+proc chain_exit {index} {
+    global block
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set net [$port getNet]
+    set driver [output_of $net]
+    if {$driver ne ""} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set input [repeater_input [$driver getInst]]
+        if {![llength $loads] && [llength [$net getBTerms]] == 1 && $input ne ""} {
+            return $input
+        }
+    }
+    return $port
+}
+
+# Buffers and inverters from a net back towards its source, as long as they drive nothing else
+proc remove_dead_repeaters {net} {
+    set removed 0
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads]} {
+            break
+        }
+        set driver [output_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set input [repeater_input [$driver getInst]]
+        if {$input eq ""} {
+            break
+        }
+        set upstream [$input getNet]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        incr removed
+        set net $upstream
+    }
+    return $removed
 }
 
 # Chain traced back from scan_out to scan_in through scan flops, buffers and inverters: the flops from scan_in on,
@@ -207,6 +259,11 @@ foreach index $chain_indices {
         }
     }
 
+    set link_nets {}
+    foreach repeater $links {
+        lappend link_nets [[output_of_inst $repeater] getName]
+    }
+
     set previous $entry
     foreach flop $order {
         set input [$flop findITerm SI]
@@ -214,22 +271,17 @@ foreach index $chain_indices {
         $input connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
+    set exit [chain_exit $index]
+    set old_tail [$exit getNet]
     $exit disconnect
     $exit connect $previous
 
-    # Buffers and inverters that only drove an SI pin are left without loads, so they go with their nets.
-    foreach repeater $links {
-        foreach iterm [$repeater getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set output $iterm
-            }
-        }
-        set net [$output getNet]
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-        if {![llength $loads] && ![llength [$net getBTerms]]} {
-            odb::dbInst_destroy $repeater
-            odb::dbNet_destroy $net
-            incr removed
+    # Buffers and inverters that only drove an SI pin or the old way out are left without loads, so they go with
+    # their nets. A gate that also has functional loads stays.
+    foreach name [lappend link_nets [$old_tail getName]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            incr removed [remove_dead_repeaters $net]
         }
     }
 

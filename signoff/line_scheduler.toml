@@ -89,3 +89,11 @@ reason = "the synchronizer's output falls at once through its clear and rises tw
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Fixed fields of the command word
+[[allow]]
+what = "constant_output"
+names = ["cmd_data[63]", "cmd_data[62]", "cmd_data[59]", "cmd_data[51]", "cmd_data[50]", "cmd_data[49]",
+    "cmd_data[47]", "cmd_data[31]", "cmd_data[30]", "cmd_data[29]", "cmd_data[28]", "cmd_data[27]",
+    "cmd_data[26]", "cmd_data[25]"]
+reason = "the opcode's upper bits, the die field's top bit at 24 dies and the reserved bits of the command word are constant by the interface, so the command port drives them without flops"
