@@ -63,5 +63,5 @@ clean:
 # README picture of the final routed design, written by flow/picture.tcl
 .PHONY: picture
 picture: $(FLOW_DIR)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.25 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.5 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > build/picture.log 2>&1 || { tail -n 20 build/picture.log; exit 1; }

@@ -350,11 +350,12 @@ and in memory BIST.
 Scan chains
 ~~~~~~~~~~~
 
-The block has full scan in sixteen chains, stitched by placement. Chains 0 to
+The block has full scan in sixteen chains, stitched by placement and stitched
+again in clock tree order once the tree is built. Chains 0 to
 14 hold the ``clk`` flops, balanced by length, and chain 15 holds the
 ``ring_clk`` flops, so no chain crosses between the clocks. The lengths are
 those of the chain list written with the final netlist
-(``build/flow/scan_chains.txt``), and the polarity is the one that the
+(``build/flow/4_1_cts.scan_chains.txt``), and the polarity is the one that the
 gate-level scan flush measured (*Gate-level simulations*, section Scan flush).
 
 ============================  ============  ======  ================

@@ -429,12 +429,63 @@ the flow's final hold slack of the build lay within 1 ps of sign-off's
 (+16.2 against +15.4 ps), so it remains a reserve to give up later if area
 runs short.
 
+After the change
+----------------
+
+The restitch became a step of the clock tree stage (``flow/scan_restitch.tcl``).
+Its first version moved the input of the cell behind each chain's last flop,
+which can be a functional inverter that the shift path runs through, and the
+first whole sign-off run on that layout failed equivalence and the
+final-netlist simulations. The step now cuts a chain over at the scan port's
+buffer. The layout of commit ``700fe03``, built from a clean checkout for the
+whole sign-off run recorded in *Sign-off closure*, also carries the RTL
+without the 248 flops that served no function, so it starts from 60,760 cells
+and 9,767.9 um2. The census of its stages, with the same scripts:
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - ``f2037ee``
+     - ``700fe03``
+   * - Cells at synthesis
+     - 61,692
+     - 60,760
+   * - Cells in the final database
+     - 78,378
+     - 69,989
+   * - Cell area, final (um2)
+     - 12,947.3
+     - 12,186.3
+   * - Growth of the cell area from synthesis
+     - +31%
+     - +24.8%
+   * - Hold buffers
+     - 10,579
+     - 2,946
+   * - Hold buffers on scan shift paths
+     - 8,441
+     - 1,154
+   * - Shift pairs on one leaf buffer
+     - 5,805 of 17,925
+     - 15,752 of 17,677
+
+The flow's final timing on the extracted wires of ``700fe03``:
+
+.. code-block:: text
+
+   6_final: WNS / TNS in ps, slow setup 65.6 / 0.0, hold 51.9 / 0.0; fast setup 316.7 / 0.0, hold 17.9 / 0.0; BIST select free setup 65.6
+
+The largest groups now are the scan flop swap (1,289.8 um2), the clock tree
+(399.5 um2), slew and load repair (307.3 um2) and hold buffers (232.2 um2).
+The hold buffers sit mostly on paths from input ports (1,217), which were not
+examined further, and on the 1,226 shift pairs that still change clock gate
+(1,022 buffers).
+
 Open
 ----
 
-Sign-off was not run on any trial layout, and the chains of the leaf order
-were not traced against a chain list or simulated. The restitch of the trial
-was an edit of the database copy, and the flow step is not written. A stitch
+Sign-off was not run on the trial layouts themselves. A stitch
 in clock gate order before the tree, when the gates are known but the leaves
 are not, was not tried. The hold buffers on input ports and on functional
 paths (2,138 in all) were not examined past their class.
