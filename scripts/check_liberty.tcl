@@ -177,8 +177,8 @@ proc port_figures {skip} {
     return $figures
 }
 
-proc write_figures {path ports figures} {
-    set lines [list [list ports {*}$ports]]
+proc write_figures {path ports figures {constants {}}} {
+    set lines [list [list ports {*}$ports] [list constants {*}$constants]]
     dict for {key value} $figures {
         lappend lines [list {*}$key $value]
     }
@@ -188,9 +188,12 @@ proc write_figures {path ports figures} {
 proc read_figures {path} {
     set ports {}
     set figures {}
+    set constants {}
     foreach line [split [string trim [read_text $path]] \n] {
         if {[lindex $line 0] eq "ports"} {
             set ports [lrange $line 1 end]
+        } elseif {[lindex $line 0] eq "constants"} {
+            set constants [lrange $line 1 end]
         } elseif {[llength $line] == 4 && [string is double -strict [lindex $line 3]]} {
             dict set figures [lrange $line 0 2] [lindex $line 3]
         } else {
@@ -200,7 +203,32 @@ proc read_figures {path} {
     if {![llength $ports] || ![dict size $figures]} {
         error "$path holds no ports or no figures"
     }
-    return [list $ports $figures]
+    return [list $ports $figures $constants]
+}
+
+# Outputs of the block that a tie cell drives, through buffers only
+proc constant_outputs {} {
+    set constants {}
+    foreach port [get_ports -filter "direction == output" *] {
+        set net [get_nets -of_objects $port]
+        for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $drivers] != 1} {
+                break
+            }
+            set cell [get_property [get_cells -of_objects $drivers] ref_name]
+            if {[string match TIE* $cell]} {
+                lappend constants [get_name $port]
+                break
+            }
+            if {![get_property [get_lib_cells */$cell] is_buffer]} {
+                break
+            }
+            set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $drivers] \
+                -filter "direction == input"]]
+        }
+    }
+    return $constants
 }
 
 # Anything that can't be read or timed ends the check as a miss.
@@ -283,7 +311,7 @@ if {[catch {
             }
         }
         compare {
-            lassign [read_figures $::env(CHECK_BLOCK)] block_ports block
+            lassign [read_figures $::env(CHECK_BLOCK)] block_ports block block_constants
             lassign [read_figures $::env(CHECK_MODEL_FIGURES)] model_ports model
             set commands [sdc_commands $::env(CHECK_SDC)]
         }
@@ -309,7 +337,8 @@ if {$step in {block model}} {
         set skip [clock_ports $commands]
         set figures [port_figures $skip]
         set ports [lsort [lmap port [get_ports *] { get_name $port }]]
-        write_figures $::env(CHECK_OUT) $ports $figures
+        set constants [expr {$step eq "block" ? [constant_outputs] : {}}]
+        write_figures $::env(CHECK_OUT) $ports $figures $constants
     } message]} {
         finish 0 "$corner $step: $message"
     }
@@ -332,7 +361,8 @@ foreach port $model_ports {
 }
 
 set asynchronous [asynchronous_ports $commands]
-set exempt [concat [clock_ports $commands] [held_ports $commands]]
+# An output that a tie cell drives has no arc in either view.
+set exempt [concat [clock_ports $commands] [held_ports $commands] $block_constants]
 set rows {}
 set worst {}
 set over 0
@@ -366,7 +396,7 @@ if {![llength $rows]} {
     lappend problems "no figure was compared"
 }
 
-# A port with no figure on either side must be a clock or held by case analysis.
+# A port with no figure on either side must be a clock, held by case analysis or a constant output.
 set timed {}
 foreach key [concat [dict keys $block] [dict keys $model]] {
     dict set timed [lindex $key 0] 1
@@ -376,7 +406,7 @@ foreach port $block_ports {
     if {![dict exists $timed $port]} {
         lappend untimed $port
         if {$port ni $exempt} {
-            lappend problems "$port is timed on neither side, and is no clock and held by no case analysis"
+            lappend problems "$port is timed on neither side, and is no clock, held by no case analysis and no constant"
         }
     }
 }
