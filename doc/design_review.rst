@@ -146,8 +146,8 @@ Plan review
      - The array is centred on the outline with a VDD bump at the centre
        (three rows, 15 bumps), and the integration notes state its phase.
      - Sign-off ir check with the bumps as the only sources, the IR map
-     - passes on the layout of f2037ee: 1.19% on VDD and 1.18% on VSS at
-       the peak workload's 61.19 mW, against 2.4%
+     - passes on the layout of bea93a3: 1.19% on VDD and 1.18% on VSS at
+       the peak workload's 60.55 mW, against 2.4%
    * - R12
      - Sign-off adds ``macro_mw`` to each macro's Liberty power, which
        already has 2.15 mW per clock pin. The stated figures are counted
@@ -159,7 +159,7 @@ Plan review
        computes.
      - Sign-off power and ir checks, with the macros' share read from
        ``power/instances.tsv`` and the currents of the ir check
-     - passes on the layout of f2037ee: 37.65 mW of macros in 61.19 mW, and
+     - passes on the layout of bea93a3: 37.66 mW of macros in 60.55 mW, and
        each instance carries at least its stated figure (3.63, 2.64 and
        4.45 mW against 3.5, 2.5 and 2 mW)
    * - R13
@@ -375,8 +375,8 @@ Project findings
      - The limits now leave the register file out of ``macro_mw``, since its
        Liberty clock power (4.3 mW) already exceeds the stated 2 mW.
      - Sign-off power and ir checks
-     - passes on the layout of f2037ee: 61.19 mW, worst drop 1.19%
-       (8.33 mV) on VDD
+     - passes on the layout of bea93a3: 60.55 mW, worst drop 1.19%
+       (8.31 mV) on VDD
    * - P11
      - About 780 nets of the return lane cross the middle pair of return
        buffers, where M6 is the only horizontal layer and the macro grid's

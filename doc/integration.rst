@@ -100,29 +100,29 @@ Power
 ~~~~~
 
 These figures come from the sign-off power and IR run on the routed database
-of commit ``f2037ee``. The run takes the steady part of the testbench's
+of commit ``bea93a3``. The run takes the steady part of the testbench's
 workload run (``+test=workload``, 3,087 to 15,587 ns), in which a request is
 offered every cycle over all dies and lines return at the full rate. It runs
 in the functional mode at the typical corner (0.7 V), with switching activity
-annotated on all 328,612 pins.
+annotated on all 309,323 pins.
 
 =========================  ===========
 Part                       Power (mW)
 =========================  ===========
-Sequential cells           9.56
-Combinational cells        9.10
-Clock network              4.87
-Macros                     37.65
-Total                      61.19
+Sequential cells           9.43
+Combinational cells        8.66
+Clock network              4.80
+Macros                     37.66
+Total                      60.55
 =========================  ===========
 
-By kind, internal power is 42.83 mW, switching power 10.95 mW and leakage
+By kind, internal power is 42.37 mW, switching power 10.77 mW and leakage
 1.31 mW. These add up to the Liberty power of cells and macros. The remaining
 6.10 mW is the macros' stated power that sign-off adds to their Liberty
 (0.35 mW for each MSHR SRAM and 1.35 mW for each buffer SRAM).
 
-At 0.7 V the total is 87.4 mA per rail, on average about 12.5 mA per VDD bump
-and 10.9 mA per VSS bump, and 1.76 W/mm2 over the outline. The figures are
+At 0.7 V the total is 86.5 mA per rail, on average about 12.4 mA per VDD bump
+and 10.8 mA per VSS bump, and 1.74 W/mm2 over the outline. The figures are
 estimates for three reasons. The activity comes from a run without cell
 delays, so glitch power is left out. The macros count only what their
 Liberty and their stated figures give. Only the functional mode was analysed,
@@ -140,8 +140,8 @@ for VDD and 72 for VSS.
 ====  ==========  ========  =====  =======  ==============================================
 Rail  Worst drop  Of 0.7 V  Limit  Verdict  Worst place (um)
 ====  ==========  ========  =====  =======  ==============================================
-VDD   8.33 mV     1.19%     2.4%   pass     ``u_table_bank1_low.u_macro`` at (116.78, 115.10)
-VSS   8.26 mV     1.18%     2.4%   pass     ``u_table_bank0_low.u_macro`` at (91.42, 114.72)
+VDD   8.31 mV     1.19%     2.4%   pass     ``u_table_bank1_low.u_macro`` at (116.78, 115.10)
+VSS   8.27 mV     1.18%     2.4%   pass     ``u_table_bank0_low.u_macro`` at (91.42, 114.72)
 ====  ==========  ========  =====  =======  ==============================================
 
 Both worst places are in the row of register files at the north edge. At 1.25

@@ -44,7 +44,7 @@ How the sizes follow from the current
 -------------------------------------
 
 The limit is 3% per rail at 1.25 times the peak workload's power, which is
-the same as 2.4% at the workload's own power. At 1.25 x 61.19 mW each rail
+the same as 2.4% at the workload's own power. At 1.25 x 60.55 mW each rail
 carries 109 mA, so a VDD bump carries 15.6 mA and a VSS bump 13.7 mA. We give
 M8 and M9 M7's 0.401 ohm per square, because the kit gives them none. One
 net's M8 straps then act as a sheet of 0.401 x 5.0 / 1.5 = 1.34 ohm per
@@ -55,19 +55,20 @@ Power at the peak workload
 --------------------------
 
 The figures come from the sign-off power and IR run on the routed database
-of commit ``f2037ee``, at the peak workload window. That is the steady part
+of commit ``bea93a3`` (the run of *Sign-off closure*), at the peak workload
+window. That is the steady part
 of the workload run (3,087 to 15,587 ns, 10,000 cycles of clk at 1.25 ns), in
 which a request is offered every cycle over all dies and lines return at the
-full rate. Activity covers every one of the 328,612 pins.
+full rate. Activity covers every one of the 309,323 pins.
 
 =========================  ========
 Group                      mW
 =========================  ========
-Registers (sequential)     9.56
-Logic (combinational)      9.10
-Clock network              4.87
-Macros, as counted         37.65
-Total                      61.19
+Registers (sequential)     9.43
+Logic (combinational)      8.66
+Clock network              4.80
+Macros, as counted         37.66
+Total                      60.55
 Of it leakage              1.31
 =========================  ========
 
@@ -92,8 +93,8 @@ Static drop
 ====  ==========  ========  =====  =======  ==================================
 Rail  Worst drop  Of 0.7 V  Limit  Verdict  Worst place
 ====  ==========  ========  =====  =======  ==================================
-VDD   8.33 mV     1.19%     2.4%   pass     ``u_table_bank1_low.u_macro``
-VSS   8.26 mV     1.18%     2.4%   pass     ``u_table_bank0_low.u_macro``
+VDD   8.31 mV     1.19%     2.4%   pass     ``u_table_bank1_low.u_macro``
+VSS   8.27 mV     1.18%     2.4%   pass     ``u_table_bank0_low.u_macro``
 ====  ==========  ========  =====  =======  ==================================
 
 The worst drop sits in the row of register files at the north edge, which

@@ -100,3 +100,57 @@ congestion estimate. Records of each run are the files beside this table.
      - 0
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 62.9% used, 61,692 cells
+   * - ``power_ir`` (:doc:`power_ir`)
+     - ``46b47a1``
+     - sign-off power and ir on the routed design of ``f2037ee``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 61.19 mW; drop 1.19% VDD, 1.18% VSS
+   * - ``growth`` (:doc:`layout_growth`)
+     - ``46b47a1``
+     - cell census of every stage, restitch trials
+     - +35.6 (flow, leaf order)
+     - 0
+     - +18.5 (flow)
+     - n/a
+     - 0 router markers
+     - 71,600 cells with the leaf order, from 78,378
+   * - ``units`` (:doc:`synth_units`)
+     - ``fe0df29``
+     - synthesis, counted by unit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 60,760 cells, 17,709 flops
+   * - ``closure_1`` (:doc:`signoff_closure`)
+     - ``fe0df29``
+     - whole sign-off at ``7bef9ab``, FAIL (equiv, rtl, gatesim, structure)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - restitch moved a functional inverter's input
+   * - ``closure_2`` (:doc:`signoff_closure`)
+     - ``4fb3795`` and ``fe0df29``
+     - whole sign-off at ``700fe03``, PASS; views check failed
+     - +73.5 (sign-off)
+     - 0
+     - +17.6 (sign-off)
+     - 0
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 60.8% used, 69,989 cells
+   * - ``closure_3`` (:doc:`signoff_closure`)
+     - ``4fb3795`` and ``fe0df29``
+     - whole sign-off at ``bea93a3``, PASS, own checks pass
+     - +73.5 (sign-off)
+     - 0
+     - +17.6 (sign-off)
+     - 0
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 60.8% used, 69,989 cells

@@ -5,15 +5,16 @@ line_scheduler,bench_requests_per_kcycle,1000
 line_scheduler,bench_return_latency_cycles,4
 line_scheduler,bench_steady_end_ns,15587
 line_scheduler,bench_steady_start_ns,3087
-line_scheduler,cell_area_um2,12947.3
+line_scheduler,cell_area_um2,12186.3
 line_scheduler,core_area_um2,34721.4
 line_scheduler,die_area_um2,34721.4
-line_scheduler,excepted_endpoints,27266
+line_scheduler,excepted_endpoints,27256
 line_scheduler,exceptions,10
-line_scheduler,hold_slack_ns,0.015419
+line_scheduler,hold_slack_ns,0.017604
 line_scheduler,max_delays_ns,11.25
 line_scheduler,period_ns,1.25
-line_scheduler,setup_slack_ns,0.055914
-line_scheduler,synth_cells,61692
-line_scheduler,timed_endpoints,115693
-line_scheduler,wire_length_um,789950
+line_scheduler,power_mw,60.5515
+line_scheduler,setup_slack_ns,0.07346
+line_scheduler,synth_cells,60760
+line_scheduler,timed_endpoints,114353
+line_scheduler,wire_length_um,794546
