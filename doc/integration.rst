@@ -361,12 +361,12 @@ gate-level scan flush measured (*Gate-level simulations*, section Scan flush).
 ============================  ============  ======  ================
 Chains                        Clock         Flops   ``scan_out``
 ============================  ============  ======  ================
-0, 2, 4, 6, 8, 10, 12         ``clk``       1,162   true
-1, 3, 5, 7, 9, 11, 13, 14     ``clk``       1,163   inverted
+0 to 14                       ``clk``       1,146   true
 15                            ``ring_clk``  503     inverted
 ============================  ============  ======  ================
 
-That is 17,941 scan flops. The scan flop ``SDFHx1_ASAP7_75t_R`` has only an
+That is 17,693 scan flops, as the scan flush of the run at ``bea93a3``
+measured them. The scan flop ``SDFHx1_ASAP7_75t_R`` has only an
 inverted output, so a chain's output is true when its flops and inverters add
 up to an even number. An inverted chain shows at ``scan_out`` the inverse of
 the bit shifted in as many cycles earlier as it has flops.
