@@ -1,5 +1,4 @@
-# Switching activity of the workload run on the final netlist, as SAIF for the IR estimate: make activity
-# [ACTIVITY_DIR=DIR GATE_NETLIST=NETLIST GATE_DIR=DIR]
+# Switching activity of the workload on the final netlist
 
 ifndef GATE_SIM
 include tools/gatesim.mk

@@ -1,11 +1,12 @@
-# Writes the equivalence job: tclsh tools/equiv_job.tcl JOB STAGES THREADS BUDGET SCAN FINDINGS LIBERTY...
+# Equivalence job, written from the reference's findings
 lassign $argv job stages threads budget scan findings
 set liberty [lrange $argv 6 end]
 
-# Reviewed x sources of the reference
+# Listed x sources of the reference
 # With NUM_DIES = 24 the die index (5 bits) and the die-plane index (7 bits) can pass the end of these
 # arrays, and the RTL gives x there. The job takes every x of the reference as a don't-care, so any other
-# x source, or any finding not read here, stops the job until it has been reviewed.
+# x source, or any finding not read here, stops the job until it is listed here, with its reason in
+# tools/README.rst.
 set reads_past_end {
     rtl/group_table.sv {open_valid open_group}
     rtl/die_tracker.sv {least_deadline queue_overdue nonempty head multiple service_deadline service_overdue
@@ -23,14 +24,14 @@ set x_signals {
     u_issue_picker.pick_heads
 }
 
-set unreviewed {}
+set unlisted {}
 set file [open $findings]
 foreach line [split [read $file] \n] {
     if {$line eq ""} {
         continue
     }
     if {![regexp {^(\S+) ?(.*)$} $line -> kind place]} {
-        lappend unreviewed $line
+        lappend unlisted $line
         continue
     }
     switch -- $kind {
@@ -38,7 +39,7 @@ foreach line [split [read $file] \n] {
         }
         x {
             if {$place ni $x_signals} {
-                lappend unreviewed $line
+                lappend unlisted $line
             }
         }
         warning {
@@ -47,18 +48,18 @@ foreach line [split [read $file] \n] {
             }
             if {![regexp {^(\S+):[0-9]+: this read of (\S+) can pass the end } $place -> source array]
                 || ![dict exists $reads_past_end $source] || $array ni [dict get $reads_past_end $source]} {
-                lappend unreviewed $line
+                lappend unlisted $line
             }
         }
         default {
-            lappend unreviewed $line
+            lappend unlisted $line
         }
     }
 }
 close $file
-if {[llength $unreviewed]} {
-    puts stderr "[llength $unreviewed] findings of the reference are not reviewed as don't-care:"
-    puts stderr [join [lrange $unreviewed 0 19] \n]
+if {[llength $unlisted]} {
+    puts stderr "[llength $unlisted] findings of the reference are not listed as don't-care:"
+    puts stderr [join [lrange $unlisted 0 19] \n]
     exit 1
 }
 

@@ -1,5 +1,4 @@
-# Gate-level simulations of the final netlist: make scan-flush, reset-x, gate-sim, gate-cases
-# [GATE_NETLIST=NETLIST SCAN_CHAINS=LIST GATE_DIR=DIR]
+# Gate-level simulations of the final netlist
 
 ifndef SIM
 include tools/tools.mk

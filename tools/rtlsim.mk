@@ -1,4 +1,4 @@
-# Testbenches of the RTL that reach inside the design, outside sign-off's bench: make reset-skew, reset-skew-cases
+# RTL testbenches that reach inside the design
 
 ifndef SIM
 include tools/tools.mk

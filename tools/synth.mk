@@ -1,4 +1,4 @@
-# Synthesis and equivalence targets: make synth, make equiv [EQUIV_NETLIST=NETLIST EQUIV_SCAN=1], make equiv-place
+# Synthesis and equivalence
 
 ifndef SYNTH
 include tools/tools.mk
