@@ -114,3 +114,25 @@ proc clock_port_of {iterm} {
     }
     return ""
 }
+
+# Scan order of {x y object} items, down and up columns of scan_column width from the west
+proc serpentine {items} {
+    global scan_column
+    set column_width [expr {round($scan_column * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set west [lindex [lsort -integer -index 0 $items] 0 0]
+    set columns {}
+    foreach item $items {
+        dict lappend columns [expr {([lindex $item 0] - $west) / $column_width}] $item
+    }
+    set ordered {}
+    set downward 1
+    foreach column [lsort -integer [dict keys $columns]] {
+        set sorted [lsort -integer -index 1 [dict get $columns $column]]
+        if {$downward} {
+            set sorted [lreverse $sorted]
+        }
+        lappend ordered {*}[lmap item $sorted { lindex $item 2 }]
+        set downward [expr {!$downward}]
+    }
+    return $ordered
+}

@@ -36,8 +36,11 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
-    -max_skew $clock_max_skew
+# The tree builder's call stands behind CLOCK_TREE_SCRIPT, since its slew and skew bounds are not OpenROAD options.
+if {![info exists ::env(CLOCK_TREE_SCRIPT)] || ![file exists $::env(CLOCK_TREE_SCRIPT)]} {
+    error "cts: CLOCK_TREE_SCRIPT names no file"
+}
+source $::env(CLOCK_TREE_SCRIPT)
 
 # Port of a clock net reached through buffers alone; empty behind a clock gate or any other cell
 proc buffered_port {net} {
@@ -55,7 +58,7 @@ proc buffered_port {net} {
         if {$driver eq ""} {
             return ""
         }
-        set cell [lindex [get_lib_cells -of_objects [sta::db_inst_to_sta [$driver getInst]]] 0]
+        set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
         if {![get_property $cell is_buffer]} {
             return ""
         }

@@ -1,4 +1,4 @@
-# Layout stages: make floorplan, place, cts, route, gds, ci-place, check-floorplan, check-floorplan-cases, bumps
+# Layout stages from the floorplan to GDS
 
 ifndef PNR
 include tools/tools.mk
@@ -26,7 +26,7 @@ endef
 
 define run_stage
 	FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(3) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-	    ROUTED_REPAIR_SCRIPT=$(ROUTED_REPAIR_SCRIPT) $(PNR) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(2).log; exit 1; }
+	    ROUTED_REPAIR_SCRIPT=$(ROUTED_REPAIR_SCRIPT) CLOCK_TREE_SCRIPT=$(CLOCK_TREE_SCRIPT) $(PNR) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(2).log; exit 1; }
 	@grep -h -E '^(floorplan|scan|ci|cts|[3-6]_[a-z0-9_]*):' $(FLOW_DIR)/$(2).log || true
 endef
 
@@ -93,8 +93,8 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/3_place.def flow/picture.tcl
 cts: $(FLOW_DIR)/4_cts.odb
 
 $(FLOW_DIR)/4_1_cts.sha256: $(FLOW_DIR)/3_place.sha256 FORCE
-	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/cts.tcl flow/scan_restitch.tcl flow/post_cts.tcl \
-	    $(FLOW_SDC_FILES) $(FLOW_COMMON))
+	$(call stage_stamp,echo threads $(ROUTE_THREADS),$< flow/cts.tcl $(CLOCK_TREE_SCRIPT) flow/scan_restitch.tcl \
+	    flow/post_cts.tcl $(FLOW_SDC_FILES) $(FLOW_COMMON))
 
 $(FLOW_DIR)/4_1_cts.odb $(FLOW_DIR)/4_1_cts.def $(FLOW_DIR)/4_1_cts.scan_chains.txt &: $(FLOW_DIR)/4_1_cts.sha256 \
     $(FLOW_DIR)/3_place.odb

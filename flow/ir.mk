@@ -1,4 +1,4 @@
-# Static IR-drop estimate on the routed design (make ir, ir-cases), and maps of sign-off's drop (make ir-maps)
+# Static IR-drop estimate and maps of sign-off's drop
 
 ifndef PNR
 include tools/tools.mk

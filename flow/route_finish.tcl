@@ -16,12 +16,9 @@ write_verilog [file join $results_dir 6_final.v]
 
 # Wire length and router markers
 report_wire_length -summary > [file join $results_dir 6_final.wires.rpt]
-set markers 0
-if {[file exists [file join $results_dir 5_2_route.drc.rpt]]} {
-    set channel [open [file join $results_dir 5_2_route.drc.rpt]]
-    set markers [llength [lsearch -all [split [read $channel] \n] {violation type:*}]]
-    close $channel
-}
+set channel [open [file join $results_dir 5_2_route.drc.rpt]]
+set markers [llength [lsearch -all [split [read $channel] \n] {violation type:*}]]
+close $channel
 puts "6_final: $markers router markers left"
 set antennas [check_antennas -report_file [file join $results_dir 6_final.antenna.rpt]]
 puts "6_final: $antennas antenna violations"
@@ -30,8 +27,7 @@ puts "6_final: $antennas antenna violations"
 # The database is saved first, because extraction drops the router's patches. The kit has one set of rules,
 # and the SPEF is read for each corner.
 read_tree_constraints
-set_extraction_rules_file $extraction_rules
-extract_parasitics
+extract_parasitics -ext_model_file $extraction_rules
 write_spef [file join $results_dir 6_final.spef]
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $results_dir 6_final.spef]

@@ -5,10 +5,9 @@ source [file join [file dirname [info script]] post_cts.tcl]
 
 read_stage 5_2_route
 read_tree_constraints
-set_extraction_rules_file $extraction_rules
 
 # Extracted timing before the repair
-extract_parasitics
+extract_parasitics -ext_model_file $extraction_rules
 set spef [file join $results_dir 5_3_repair_before.spef]
 write_spef $spef
 foreach corner {slow fast} {

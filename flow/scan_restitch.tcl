@@ -26,7 +26,7 @@ proc repeater_input {inst} {
     global repeater_masters
     set master [[$inst getMaster] getName]
     if {![info exists repeater_masters($master)]} {
-        set cell [lindex [get_lib_cells -of_objects [sta::db_inst_to_sta $inst]] 0]
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
         set repeater_masters($master) [expr {$cell ne "" && ([get_property $cell is_buffer] \
             || [get_property $cell is_inverter])}]
     }
@@ -139,27 +139,6 @@ proc trace_chain {index} {
         error "scan_restitch: chain $index has no flops"
     }
     return [list $flops $entry $exit $links]
-}
-
-proc serpentine {items} {
-    global scan_column
-    set column_width [expr {round($scan_column * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    set west [lindex [lsort -integer -index 0 $items] 0 0]
-    set columns {}
-    foreach item $items {
-        dict lappend columns [expr {([lindex $item 0] - $west) / $column_width}] $item
-    }
-    set ordered {}
-    set downward 1
-    foreach column [lsort -integer [dict keys $columns]] {
-        set sorted [lsort -integer -index 1 [dict get $columns $column]]
-        if {$downward} {
-            set sorted [lreverse $sorted]
-        }
-        lappend ordered {*}[lmap item $sorted { lindex $item 2 }]
-        set downward [expr {!$downward}]
-    }
-    return $ordered
 }
 
 # Flops grouped by a key, groups in serpentine order of their centres

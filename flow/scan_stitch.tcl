@@ -20,30 +20,7 @@ foreach inst [$block getInsts] {
     dict lappend flops $port [list $x $y $inst]
 }
 
-# Chain order
-# The flops of a clock are cut west to east into strips of equal count, one a chain. Within a strip the chain runs
-# down and up columns of scan_column width, starting at the north edge where the scan pins are.
-proc serpentine {members} {
-    global scan_column
-    set column_width [expr {round($scan_column * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-    set west [lindex [lsort -integer -index 0 $members] 0 0]
-    set columns {}
-    foreach member $members {
-        dict lappend columns [expr {([lindex $member 0] - $west) / $column_width}] $member
-    }
-    set ordered {}
-    set downward 1
-    foreach column [lsort -integer [dict keys $columns]] {
-        set sorted [lsort -integer -index 1 [dict get $columns $column]]
-        if {$downward} {
-            set sorted [lreverse $sorted]
-        }
-        lappend ordered {*}[lmap member $sorted { lindex $member 2 }]
-        set downward [expr {!$downward}]
-    }
-    return $ordered
-}
-
+# Scan ports
 proc connect_port {name net} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set old [$bterm getNet]
@@ -96,6 +73,9 @@ proc port_net {name} {
     return $net
 }
 
+# Chain order
+# The flops of a clock are cut west to east into strips of equal count, one a chain. Within a strip the chain runs
+# down and up columns of scan_column width, starting at the north edge where the scan pins are.
 set chains {}
 foreach port [lsort [dict keys $flops]] {
     set members [lsort -integer -index 0 [dict get $flops $port]]

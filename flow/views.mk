@@ -1,5 +1,4 @@
-# Hand-off views, their Liberty check and cell checks: make views, check-views, check-views-cases, check-cells,
-# check-cells-cases
+# Hand-off views, and the checks of views and cells
 
 ifndef PNR
 include tools/tools.mk
@@ -115,7 +114,7 @@ endef
 # Corner, the block's and the model's figures and the report, with the log beside the report
 define compare_liberty
 	CHECK_STEP=compare CHECK_CORNER=$(1) CHECK_BLOCK=$(2) CHECK_MODEL_FIGURES=$(3) CHECK_REPORT=$(4) \
-	    CHECK_SDC=$(LIBERTY_SDC) $(PNR) scripts/check_liberty.tcl 2>&1 | grep -v '^generated-by' \
+	    CHECK_SDC=$(LIBERTY_SDC) $(PNR) scripts/check_liberty.tcl 2>&1 | grep -v '$(PNR_BANNER)' \
 	    | tee $(basename $(4)).log
 endef
 
@@ -199,12 +198,12 @@ CELLS_CASE_DIR ?= build/checks/cases
 
 define check_cell_share
 	CHECK_DEF=$(1) CHECK_SETTINGS=$(CELLS_SETTINGS) $(PNR) scripts/check_cell_share.tcl 2>&1 \
-	    | grep -v -E '^\[INFO|^read |^wrote |^generated-by'
+	    | grep -v -E '^\[INFO|^read |^wrote |$(PNR_BANNER)'
 endef
 
 define check_utilization
 	CHECK_DEF=$(1) CHECK_SETTINGS=$(2) $(PNR) scripts/check_utilization.tcl 2>&1 \
-	    | grep -v -E '^\[INFO|^read |^wrote |^generated-by'
+	    | grep -v -E '^\[INFO|^read |^wrote |$(PNR_BANNER)'
 endef
 
 check-cells: $(CELLS_DEF) $(UTILIZATION_DEFS)

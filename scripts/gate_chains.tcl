@@ -1,9 +1,7 @@
 # Scan chains traced through the netlist, as figures for the scan flush testbench
-#
-# tclsh scripts/gate_chains.tcl NETLIST CHAIN_LIST OUT.svh OUT_REPORT
-#
-# The script exits 1 only when it can't read an input. A chain that breaks, loses a flop or differs from the chain
-# list is printed as a miss and counted in the include, so that the testbench fails on it.
+
+# A chain that breaks, loses a flop or differs from the chain list is printed as a miss and counted in the
+# include, so that the testbench fails on it. Only an unreadable input stops the script.
 
 if {[llength $argv] != 4} {
     puts stderr "usage: tclsh gate_chains.tcl NETLIST CHAIN_LIST OUT.svh OUT_REPORT"

@@ -94,8 +94,13 @@ proc signal_pins {inst direction} {
     return $pins
 }
 
+# Timing pin of a database pin, found by name
+proc timing_pin {iterm} {
+    get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 proc is_buffer {inst} {
-    set cell [lindex [get_lib_cells -quiet -of_objects [sta::db_inst_to_sta $inst]] 0]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
     return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
 
@@ -218,7 +223,7 @@ proc hold_figures {sta_pin entry} {
     set start_db_pin [sta::sta_to_db_pin $start_pin]
     set launch ""
     if {$start_db_pin ne "NULL" && [[$start_db_pin getInst] findITerm CLK] ne "NULL"} {
-        set launch [format "%.2f" [get_property [sta::db_to_sta_pin [[$start_db_pin getInst] findITerm CLK]] arrival_min]]
+        set launch [format "%.2f" [get_property [timing_pin [[$start_db_pin getInst] findITerm CLK]] arrival_min]]
     }
     return [list [get_full_name $start_pin] [ps [$end slack]] \
         [expr {$entry_time eq "" ? "" : [ps [expr {$end_time - $entry_time}]]}] \
@@ -285,7 +290,7 @@ foreach root $holds {
     # Hold path into each load
     foreach load $loads {
         lassign $load load_kind load_name load_object
-        set sta_pin [expr {$load_kind eq "port" ? [get_ports $load_name] : [sta::db_to_sta_pin $load_object]}]
+        set sta_pin [expr {$load_kind eq "port" ? [get_ports $load_name] : [timing_pin $load_object]}]
         set figures [hold_figures $sta_pin $entry]
         set start_db_pin [lindex $figures end]
         set placement {{} {} {}}
@@ -333,7 +338,7 @@ foreach inst [$block getInsts] {
         incr buffers [is_hold [$object getInst]]
         lassign [net_driver [[lindex [signal_pins [$object getInst] in] 0] getNet]] kind name object
     }
-    set figures [hold_figures [sta::db_to_sta_pin $scan_input] [plain $name]]
+    set figures [hold_figures [timing_pin $scan_input] [plain $name]]
     lassign [clock_source $inst] leaf gate
     set previous_clock {{} {}}
     set span ""

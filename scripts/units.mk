@@ -1,4 +1,4 @@
-# Synthesis by unit: make units, units-cases
+# Synthesis by unit
 
 .PHONY: units units-cases
 

@@ -1,7 +1,4 @@
-# Bad input for the scan flush: a netlist copy in which scan_out of one chain takes the last flop's scan input,
-# which cuts that flop out of the chain
-#
-# tclsh tests/cases/scan_cut_last_flop.tcl NETLIST CHAIN_LIST CHAIN OUT_NETLIST
+# Scan flush bad input: one chain's scan_out moved to its last flop's scan input, cutting that flop out
 
 lassign $argv netlist_file chain_file chain out_file
 
