@@ -141,7 +141,6 @@ package reference_model_pkg;
     model_request requests[int];
     model_request history[int];
     int tag_owner[int];
-    int last_with_tag[int];
     int last_with_line[longint];
     model_group groups[int];
     plane_queue queues[int];
@@ -277,7 +276,6 @@ package reference_model_pkg;
         fail_check($sformatf("request tag 0x%03x accepted while a request with that tag is outstanding", tag));
       end
       tag_owner[int'(tag)] = request.number;
-      last_with_tag[int'(tag)] = request.number;
       last_with_line[longint'(line)] = request.number;
       requests[request.number] = request;
       history[request.number] = request;
@@ -748,8 +746,6 @@ package reference_model_pkg;
       bound.accepted = accepted;
       tag_owner[int'(request.tag)] = request.number;
       tag_owner[int'(bound.tag)] = bound.number;
-      last_with_tag[int'(request.tag)] = request.number;
-      last_with_tag[int'(bound.tag)] = bound.number;
       return bound;
     endfunction
 
@@ -894,18 +890,9 @@ package reference_model_pkg;
       return last_page_read_at.exists(key) ? last_page_read_at[key] : -1;
     endfunction
 
-    function model_request request_with_tag(logic [11:0] tag);
-      if (!last_with_tag.exists(int'(tag))) return null;
-      return history[last_with_tag[int'(tag)]];
-    endfunction
-
     function model_request request_with_line(logic [39:0] line);
       if (!last_with_line.exists(longint'(line))) return null;
       return history[last_with_line[longint'(line)]];
-    endfunction
-
-    function bit die_reading(int die);
-      return reads[die] != null;
     endfunction
 
   endclass
