@@ -11,10 +11,9 @@ columns, and so do plan items that the design changed.
 Tests named ``+test=NAME`` are testbench runs, and sign-off runs are named by
 their check. The message model and the pipeline model are run by ``make
 model``, and *Protocol models* records their results. A status of planned
-means that the test or run has not been run on the design yet. Bench runs
-marked passes passed in sign-off's bench check on commit ``97fcbbf`` (16 of
-16 items); sign-off checks marked passes passed on the routed design of
-``runs/route_first``.
+means that the test or run has not been run on the design yet. Bench runs and
+sign-off checks marked passes passed in the run of record at ``bea93a3``
+(*Sign-off closure*), whose bench check passed 16 of 16 items.
 
 Plan review
 -----------
@@ -27,7 +26,7 @@ Plan review
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
      - Status
    * - R1
      - Requests to one page arrive one a cycle. Each reads the open-group
@@ -108,7 +107,7 @@ Plan review
      - BIST starts in mid-traffic. Live writes are lost in the BIST
        multiplexers, BIST patterns leave on ``cpl_data`` under live tags,
        and case analysis holds the select constant in both at-speed modes, so
-       its own transitions are not timed.
+       its transitions are not timed.
      - medium
      - BIST holds the functional logic in reset until ``rst_n``, and the
        select is left free in the ``mbist`` mode so that both paths are timed
@@ -144,7 +143,8 @@ Plan review
        drop in the top metal alone.
      - high
      - The array is centred on the outline with a VDD bump at the centre
-       (three rows, 15 bumps), and the integration notes state its phase.
+       (three rows, 15 bumps), and *Line scheduler integration notes*
+       state its phase.
      - Sign-off ir check with the bumps as the only sources, the IR map
      - passes on the layout of bea93a3: 1.19% on VDD and 1.18% on VSS at
        the peak workload's 60.55 mW, against 2.4%
@@ -167,11 +167,12 @@ Plan review
        times, lets synthesis reach 144,000 cells.
      - medium
      - Not adopted. The limit is a ceiling against runaway synthesis. The
-       size is held by the project's own count and by ``NUM_DIES``. Trial
+       size is held by the project's count and by ``NUM_DIES``. Trial
        synthesis gave 68,027 cells at 32 dies, so ``NUM_DIES`` is 24
        (60,944 cells), and the target of about 48,000 stays open.
      - Trial synthesis at 32, 28 and 24 dies, sign-off size check
-     - trial run in ``runs/``; size check passes; target open
+     - trial run in *Trial synthesis and the choice of NUM_DIES*, size
+       check passes, target open
 
 Later review
 ------------
@@ -184,7 +185,7 @@ Later review
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
      - Status
    * - L1
      - The picker reads a group record in the cycle that a merge in U writes
@@ -247,13 +248,13 @@ Later review
        never mixed and no handshake stayed half done, in any group or cycle.
        The stated minimum reset lengths stay as they are, because the hazard
        is at the assertion edge.
-     - ``make reset-skew``: every ring-side group for each ring edge of a
-       configuration and a status transfer (96 trials), and every core-side
-       group for each core cycle of both (600 trials), each held off for one
-       edge; ``make reset-skew-cases`` rejects a partly cleared copy, a valid
-       flag left out of reset and a missing restore. The runs reach inside
-       the design, so they stand outside sign-off's bench.
-     - passes after the fix; before it, 3 errors in 840 core trials
+     - ``make reset-skew`` holds each ring-side group off for one edge at
+       each ring edge of a configuration and a status transfer (96 trials),
+       and each core-side group at each core cycle of both (600 trials).
+       ``make reset-skew-cases`` rejects a partly cleared copy, a valid flag
+       left out of reset and a missing restore. The runs reach inside the
+       design, so they stand outside sign-off's bench.
+     - passes after the fix (3 errors in 840 core trials before it)
 
 Project findings
 ----------------
@@ -266,14 +267,14 @@ Project findings
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
      - Status
    * - P1
-     - The plan's eight-beat credited input buffer would never hold a beat.
-       A FIFO write never stalls, a read that meets a write waits instead,
-       and every outstanding transfer id has its two slots in the FIFO (128
-       ids x 2 = 256 slots), so nothing behind the input register ever
-       waits. The eight stored beats would be about 2,100 flops with no
+     - The plan's eight-beat credited input buffer would hold no beat. A
+       FIFO write does not stall, a read that meets a write waits instead,
+       and each outstanding transfer id has its two slots in the FIFO (128
+       ids x 2 = 256 slots), so nothing behind the input register waits.
+       The eight stored beats would be about 2,100 flops with no
        function.
      - low
      - Plan item changed. The eight credits are backed by the input register
@@ -283,16 +284,16 @@ Project findings
        ``+test=resources`` (128 ids held, 256 beats in the return path)
      - passes
    * - P2
-     - The block and a sequencer release the shared ``rst_n`` through their
-       own synchronizers, which can come out a cycle apart. If the block
+     - The block and a sequencer release the shared ``rst_n`` through
+       separate synchronizers, which can come out a cycle apart. If the block
        grants a data credit in its first cycle out of reset, a sequencer
        still in reset misses it, and the data channel is one credit short
        for good.
      - medium
      - The data credits wait for the configuration after a core reset, many
-       cycles after the release. The sequencers wait 4 cycles after their own
-       release before the first command credit (interface, section Data
-       channel and completions).
+       cycles after the release. The sequencers wait 4 cycles after their
+       release before the first command credit (*Line scheduler interface*,
+       section Data channel and completions).
      - ``+test=reset_core`` (eight data credits after each reset),
        ``+test=reset_random``
      - passes
@@ -342,7 +343,7 @@ Project findings
        element of an array of queues held in a class, so the model's expectations were incomplete and the bench could not judge the design.
      - high
      - Each die-plane's queue is an object held in an associative array,
-       which the simulator handles; both simulators now give identical
+       which the simulator handles. Both simulators now give identical
        traces.
      - Every bench run (the sign-off bench check)
      - passes
@@ -362,9 +363,9 @@ Project findings
        let a data line between them.
      - medium
      - The interface states the turn-taking and a 16-cycle bound on an error
-       completion's start; the errors run checks both.
+       completion's start, and the errors run checks both.
      - ``+test=errors``, sign-off mutants check
-     - passes (mutants 26 of 30, and 15 of 20 in control logic)
+     - passes (mutants 29 of 30, and 19 of 20 in control logic, at ``bea93a3``)
    * - P10
      - The specification's limits gave the register file macro a
        ``macro_mw`` of zero, and sign-off takes an entry only with a power
@@ -388,12 +389,12 @@ Project findings
        extracted routed design, and in the return path registered empty and
        same-macro flags with a one-hot read select, so that the 256-bit
        queue input's select starts from flops.
-     - Routing, sign-off slack and electrical checks (``runs/``, routing
-       across the return buffers)
+     - Routing, sign-off slack and electrical checks (run record *Routing
+       across the return buffers*)
      - passes
    * - P12
      - The scan outputs, tied low in the RTL, kept their port buffers and
-       tie cell after stitching: 17 cells with no load. A later fix of that
+       tie cell after stitching, 17 cells with no load. A later fix of that
        connected every scan output back to the tie.
      - medium
      - The stitch removes the whole dead driver tree and checks that each
@@ -406,7 +407,8 @@ Project findings
        minimum. The die was picked and read a group due 1,795 cycles later.
      - high
      - Each queue has a stale flag from such a dequeue until its rebuild is
-       written; the scanner counts a stale queue as neither due nor overdue.
+       written, and the scanner counts a stale queue as neither due nor
+       overdue.
      - ``+test=deadline`` (due-time case: each of the 96 die-planes read
        within its due window)
      - passes
@@ -414,8 +416,8 @@ Project findings
      - The scanner copied die 11's queues between its pick and the dequeue
        of the picked head. The stored candidate stayed valid until the next
        visit, the die was idle again before it, and it was picked on the old
-       head's urgency: a relaxed group was read about 885 cycles early (seed
-       11; 34 of seeds 1 to 40 failed).
+       head's urgency. A relaxed group was read about 885 cycles early (seed
+       11), and 34 of seeds 1 to 40 failed.
      - high
      - A pick clears the die's stored candidate, and a visit whose copy was
        taken from a pick to the end of that die's issue stores none

@@ -133,7 +133,7 @@ IR drop
 
 The block's limit is a static drop of 3% per rail at 1.25 times the peak
 workload's power. Static drop is linear in current, so sign-off checks 2.4%
-at the workload's own power. The run solves each rail with ideal supplies at
+at the workload's power. The run solves each rail with ideal supplies at
 the feed points under the bumps, three on each strap of a pad, which makes 63
 for VDD and 72 for VSS.
 
@@ -158,7 +158,7 @@ Routing over the block
 The chip routes no signal over the block. The abstract blocks M1 to M7 over
 the whole outline, so chip signals reach the block only at its edge pins on
 M4 to M7, and nets between other blocks go around it. On M8 and M9 the
-abstract holds the block's own supply straps instead of a full blockage.
+abstract holds the block's supply straps instead of a full blockage.
 
 M8 and M9 hold the block's top grid and must stay free of chip shapes over
 the outline. The straps below are those of the routed layout, built from the
@@ -202,9 +202,9 @@ both resets are synchronized inside as well (see Resets and Memory BIST).
 
 Port budgets count from the mean arrival of each clock at the block's port
 registers. The Liberty views give the insertion delay from the ``clk`` and
-``ring_clk`` pins to those registers as clock tree paths (248 ps for ``clk``
-at the slow corner), and the port registers of ``clk`` lie within 23.9 ps of
-each other (*Whole sign-off from a clean checkout*). The chip's tree must bring
+``ring_clk`` pins to those registers as clock tree paths (278 ps for ``clk``
+at the slow corner), and the port registers of ``clk`` lie within 24.7 ps of
+their mean arrival (run of record at ``bea93a3``, *Sign-off closure*). The chip's tree must bring
 the neighbours' registers into step with the mean arrival, and any skew
 between the two sides comes out of the budgets below.
 

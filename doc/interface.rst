@@ -50,7 +50,7 @@ at an edge. Valid, once high, and its data stay unchanged until the transfer.
    * - ``req_tag[11:0]``
      - in
      - ``clk``
-     - Request tag, returned with the completion; any value is legal
+     - Request tag, returned with the completion (any value is legal)
    * - ``req_deadline[11:0]``
      - in
      - ``clk``
@@ -122,11 +122,11 @@ at an edge. Valid, once high, and its data stay unchanged until the transfer.
    * - ``test_mode``
      - in
      - static
-     - Test mode: bypasses the reset synchronizers; 0 in functional use
+     - Test mode, which bypasses the reset synchronizers (0 in functional use)
    * - ``scan_en``
      - in
      - static
-     - Scan shift enable; 0 in functional use
+     - Scan shift enable (0 in functional use)
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - see text
@@ -138,11 +138,11 @@ at an edge. Valid, once high, and its data stay unchanged until the transfer.
    * - ``mbist_done``
      - out
      - ``clk``
-     - BIST has finished; held until the next start or ``rst_n``
+     - BIST has finished (held until the next start or ``rst_n``)
    * - ``mbist_fail[9:0]``
      - out
      - ``clk``
-     - One bit per macro that failed; valid with ``mbist_done``
+     - One bit per macro that failed (valid with ``mbist_done``)
 
 ``scan_out`` is driven low until the scan chains are stitched in the layout.
 
@@ -206,7 +206,7 @@ Slack is ``(deadline - now) mod 4096`` read as a signed 12-bit number. A group
 is due when the least slack of its requests is at most ``ISSUE_MARGIN``. A
 group becomes overdue when that slack first reaches zero, and stays overdue
 until it is issued, however long the block is held back. Overdue groups rank
-ahead of every other group, oldest deadline first; groups more than 2047
+ahead of all other groups, oldest deadline first. Groups more than 2047
 ticks late rank among themselves by die number. A request that is already late
 when it arrives makes its group overdue at once. ``now`` is sampled when the
 request is accepted.
@@ -220,23 +220,24 @@ request for another row of the same die-plane opens a newer group, which closes
 the older one. A closed group takes no more requests.
 
 A die is idle when it has no read in progress. An idle die issues when the head
-group of one of its plane queues is eligible: it is due, overdue or closed, or
-fewer than ``LOW_ENTRIES`` MSHR entries or ``LOW_GROUPS`` groups are free.
+group of one of its plane queues is eligible, that is, when the group is due,
+overdue or closed, or when fewer than ``LOW_ENTRIES`` MSHR entries or
+``LOW_GROUPS`` groups are free.
 Each plane queue is ranked by the most urgent group anywhere in it, not only by
 its head, so an urgent group behind a relaxed head pulls its die forward (the
 head is then issued, and the urgent group next). Among eligible dies the one
-with the least ranking slack issues first (overdue first); ties go to the lower
-die number.
+with the least ranking slack issues first (overdue first). Ties go to the
+lower die number.
 
-One issue is a multi-plane page read: the lead plane's head group, joined by
-the head groups of the die's other planes whose rows equal the lead row in
-every bit that ``PLANE_MASK`` sets. It leaves as one page read word per plane,
+One issue is a multi-plane page read of the lead plane's head group, joined
+by the head groups of the die's other planes whose rows equal the lead row in
+each bit that ``PLANE_MASK`` sets. It leaves as one page read word per plane,
 in increasing plane order, as consecutive words of the command channel (no
-other word between them), the last one marked. The die is then
-busy: ``READ_TIME`` cycles after the last page read word has left, its page
-registers are ready (so ``READ_TIME`` must cover the channel's command latency
-as well as the array read), and the column sequencer sends one column read per
-request of the joined groups. The critical request of each joined group (the
+other word between them), the last one marked. The die is then busy. Its
+page registers are ready ``READ_TIME`` cycles after the last page read word
+has left (``READ_TIME`` must therefore cover the channel's command latency as
+well as the array read), and the column sequencer then sends one column read
+per request of the joined groups. The critical request of each joined group (the
 one with the least slack, negative slack counted as zero, ties to the earliest
 accepted) goes first, then the rest of each group. The die is idle again once
 its last column read has left. Ready dies are served in deadline order, one
@@ -250,8 +251,8 @@ Command channel
 ---------------
 
 ``cmd_valid`` sends one word when the block holds a credit, and uses it. The
-credit count is 0 after the core reset; the channel sequencers grant credits by
-pulses on ``cmd_credit`` and must not have more than 63 outstanding.
+credit count is 0 after the core reset. The channel sequencers grant credits
+by pulses on ``cmd_credit`` and must not have more than 63 outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +304,8 @@ order. ``cpl_error`` is set on a beat that arrived with ``data_error``. With
 the return buffer empty and the completion channel ready, a beat that is
 sampled on the data pins at edge ``t`` is on the completion pins from edge
 ``t + 3``, so the host samples it at edge ``t + 4`` (four cycles, within the
-five allowed). ``cpl_ready`` may be low for any time;
-no beat is lost.
+five allowed). ``cpl_ready`` may be low for any length of time, and no beat
+is lost.
 
 Errors
 ~~~~~~
@@ -315,13 +316,13 @@ Errors
    * - Case
      - Outcome
    * - Request out of range
-     - Accepted; completed by two beats with ``cpl_error`` set, the request's
-       tag and zero data, in order with the other completions; counted in
-       ``RANGE_ERRORS``
+     - Accepted and completed by two beats with ``cpl_error`` set, the
+       request's tag and zero data, in order with the other completions.
+       Counted in ``RANGE_ERRORS``
    * - Beat with ``data_error``
      - Completed as usual with ``cpl_error`` set on that beat
    * - Beat whose transfer id is not outstanding
-     - Dropped with no completion, since no tag belongs to it; counted in
+     - Dropped with no completion, since no tag belongs to it. Counted in
        ``STRAY_BEATS`` and flagged in ``STATUS``
 
 Error completions take turns with data lines at line boundaries. A waiting
@@ -350,7 +351,8 @@ These are the measured figures of the specification.
        the 96 die-planes), all requests of a die-plane to one row, deadlines
        more than ``ISSUE_MARGIN`` ahead. The figure is
        ``1000 * 256 / N`` for ``N`` cycles from the first offer to the last
-       acceptance, so every request is accepted in the cycle it is offered.
+       acceptance, and reaching 1000 means that each request is accepted in
+       the cycle it is offered.
    * - ``lines_per_kcycle``
      - at least 500
      - The peak workload (a request offered every cycle, spread over all
@@ -374,18 +376,18 @@ Where requests meet
    * - Case
      - Outcome
    * - Two requests for one line
-     - Two completions, each with its own tag and the line's data; each has
-       its own column read; their order is free
+     - Two completions, each with its request's tag and the line's data and
+       each from a separate column read. Their order is free
    * - A request that merges into a group opened the cycle before
-     - It joins the group: a burst of requests to one page, one a cycle, gives
+     - It joins the group. A burst of requests to one page, one a cycle, gives
        one page read while the group stays open
    * - A request for a group that is being picked
      - It joins the picked group or opens a new one, so it is served by that
-       read or a later one; either way it completes once with its line
+       read or a later one. Either way it completes once with its line
    * - Requests for other planes of a busy die
      - They wait in their plane queues and issue with a later read of the die
    * - Completion order across groups, dies and channels
-     - Free, in data arrival order; the beats of one line stay together
+     - Free, in data arrival order. The beats of one line stay together
    * - A group index freed and reused for another die-plane
      - Only requests for the new die, plane and row join it
    * - A ring write during traffic
@@ -395,10 +397,10 @@ Where requests meet
        only while no request is outstanding.
    * - Credits across a core reset
      - The command credit count returns to 0 and the eight data credits are
-       granted again; the sequencers share the core reset, so both sides start
-       empty
+       granted again. The sequencers share the core reset, so both sides
+       start empty
    * - BIST started during traffic
-     - The functional logic is held in reset at once: every port closes and
+     - The functional logic is held in reset at once. All ports close, and
        outstanding requests are lost without completions. After
        ``mbist_done`` it stays in reset until the next ``rst_n`` pulse, which
        the sequencers share
@@ -412,7 +414,7 @@ Register ring
 
 The ring carries frames of two words, a header and a data word, on
 consecutive ``ring_clk`` cycles with ``ring_in_valid`` high. Nodes are
-addressed by position: the header holds a hop count, which every node that
+addressed by position. The header holds a hop count, which each node that
 does not take the frame decrements on the way through.
 
 .. list-table::
@@ -428,12 +430,12 @@ does not take the frame decrements on the way through.
      - register address
 
 A node forwards every word one ``ring_clk`` cycle after it arrives. A write or
-read with hop count 0 is taken: a write updates the register and leaves as a
-write acknowledge with the same data; a read leaves as read data with the
+read with hop count 0 is taken. A write updates the register and leaves as a
+write acknowledge with the same data, and a read leaves as read data with the
 register's value in its data word. A write or read with a non-zero hop count
 leaves with the count less one. Acknowledges and read data pass unchanged.
-Writes to read-only or missing registers are acknowledged and change nothing;
-reads of missing registers return 0.
+Writes to read-only or missing registers are acknowledged and change nothing.
+Reads of missing registers return 0.
 
 .. list-table::
    :header-rows: 1
@@ -544,12 +546,12 @@ is low.
      - 4 ring cycles (32 cycles)
      - Clears every request, group, credit and transfer. The core's copy of
        the configuration becomes invalid, and the ring side sends its
-       registers again; ``req_ready`` rises once they have arrived, within 64
+       registers again. ``req_ready`` rises once they have arrived, within 64
        ring cycles of the release. Ring accesses continue throughout.
    * - ``ring_rst_n`` alone
      - 4 ring cycles (32 cycles)
      - Clears the ring node. The core's configuration and traffic are
-       unchanged; the ring registers are loaded back from the core's copy, so
+       unchanged. The ring registers are loaded back from the core's copy, so
        reads after the reset return the values in use.
    * - both
      - 4 ring cycles
@@ -559,8 +561,8 @@ is low.
 ``ring_clk`` and ``clk`` must both run during a reset. A ring frame that is
 in flight when either reset asserts may be lost. The first request after
 ``req_ready`` rises is accepted in that cycle. Each reset ends inside the
-block two edges of its own clock after the pin rises, when its synchronizer
-releases it: a ring frame whose header is sampled at the third ``ring_clk``
+block two edges of its clock after the pin rises, when its synchronizer
+releases it. A ring frame whose header is sampled at the third ``ring_clk``
 edge after ``ring_rst_n`` rises, or later, is taken.
 
 Memory BIST
@@ -569,9 +571,10 @@ Memory BIST
 A rising edge on ``mbist_start`` (held high for at least 4 cycles) runs March
 C- on all ten macros at the core clock, with ``test_mode`` low. The functional
 logic is held in reset from the start. ``mbist_done`` rises within 20,000
-cycles; ``mbist_fail`` then has one bit per failing macro. Both hold until the
-next start or the next ``rst_n``, so they are read before the reset that ends
-the BIST hold. The functional logic stays in reset until the next ``rst_n`` pulse.
+cycles, and ``mbist_fail`` then has one bit per failing macro. Both hold
+until the next start or the next ``rst_n``, so they are read before the reset
+that ends the BIST hold. The functional logic stays in reset until the next
+``rst_n`` pulse.
 
 .. list-table::
    :header-rows: 1

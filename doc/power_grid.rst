@@ -12,7 +12,7 @@ Layers
 
 Pitch is the distance from one strap of a net to its next, and share is the
 part of the layer that both nets take together. The widths and pitches below
-are those of the routed DEF.
+are those of the routed DEF of ``bea93a3``.
 
 =====  ==========  ========  ========  ========  =====  ==========
 Layer  Direction   Width     Pitch     Offset    Share  Joined to
@@ -34,18 +34,18 @@ Bumps and feed points
 ---------------------
 
 Seven VDD and eight VSS bumps alternate in a checkerboard on a 50 um array,
-with a VDD bump on the die centre. The M9 straps are phased to it, a VDD strap
-1.25 um west of each bump column and a VSS strap 1.25 um east, so every 16 um
-pad covers three straps of its own net. Each bump feeds the grid at three
-points on each of those straps, 6 um apart, which gives 63 VDD and 72 VSS feed
-points in ``signoff/bumps.toml``.
+with a VDD bump on the die centre. The M9 straps are phased to it, with a
+VDD strap 1.25 um west of each bump column and a VSS strap 1.25 um east,
+and each 16 um pad covers three straps of its net. Each bump feeds the grid
+at three points on each of those straps, 6 um apart, which gives 63 VDD and
+72 VSS feed points in ``signoff/bumps.toml``.
 
 How the sizes follow from the current
 -------------------------------------
 
 The limit is 3% per rail at 1.25 times the peak workload's power, which is
-the same as 2.4% at the workload's own power. At 1.25 x 60.55 mW each rail
-carries 109 mA, so a VDD bump carries 15.6 mA and a VSS bump 13.7 mA. We give
+the same as 2.4% at the workload's power. At 1.25 x 60.55 mW each rail
+carries 108 mA, so a VDD bump carries 15.4 mA and a VSS bump 13.5 mA. We give
 M8 and M9 M7's 0.401 ohm per square, because the kit gives them none. One
 net's M8 straps then act as a sheet of 0.401 x 5.0 / 1.5 = 1.34 ohm per
 square, against 7.5 ohm per square for its M7 straps, so M8 and M9 carry the
@@ -102,8 +102,8 @@ draw 4.5 mW each through 8.36 um wide macros. The result is an estimate,
 because the macros' power is a stated figure and the drop is static at the
 typical corner only.
 
-Our own estimate (``make ir``) gives 9.7 mV on VDD and 10.5 mV on VSS at the
-same power. Both solve the same grid with the same resistances and the same
+On the routed design of ``f2037ee``, our estimate (``make ir``) gave 9.7 mV
+on VDD and 10.5 mV on VSS, where sign-off's ir check gave 8.33 and 8.26 mV. Both solve the same grid with the same resistances and the same
 instance powers. The difference comes from the two grid solvers, which agree
 within 5% on the mean drop but put more drop at the macro pins and in the
 channels between the register files, and to a small part from our 0.1 um feed

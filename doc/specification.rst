@@ -19,7 +19,7 @@ Size and NUM_DIES
 
 The number of dies moves the size more than anything else. The plan asked for
 32 dies, and the requirements estimate about 48,000 cells. Trial synthesis of
-an earlier RTL gave:
+an earlier RTL (run record *Trial synthesis and the choice of NUM_DIES*) gave:
 
 ==========  ======  ===========  ===================
 NUM_DIES    Cells   Flops        Cell area (um2)
@@ -211,8 +211,8 @@ unused final keys and constant payload bit, and 4 single bits elsewhere.
 Every other register stays, because synthesis keeps each RTL register under
 its own name so that the equivalence and RTL checks can pair them. A flop that
 is constant, duplicate or never read therefore costs its cell and its logic.
-The RTL has shed 248 such flops, and before that the count was 61,692 cells and
-17,957 flops in 9,906.5 um2. These 25 remain:
+The RTL has shed 248 such flops. Before that, synthesis at ``46b47a1`` gave
+61,692 cells and 17,957 flops in 9,906.5 um2. These 25 remain:
 
 ==================  =====  =======================================================
 Unit                Flops  Content
@@ -348,7 +348,8 @@ ingress
 Ingress is stage I and the output register of stage L. The pin register takes
 the line address, tag and deadline, together with ``now`` as sampled at the
 accept edge. The address map cuts the plane and die fields out at the shift
-``S`` (interface, section Requests). The row is the page address shifted right
+``S`` (*Line scheduler interface*, section Requests). The row is the page
+address shifted right
 by ``2 + DIE_BITS``, with its low ``S - 8`` bits taken unshifted through a
 mask, so only the mask depends on ``S``. The row is 25 bits at 24 and 32 dies
 and 24 bits at 48.
@@ -487,8 +488,9 @@ for a rebuild unless it emptied it. Until that rebuild is written, the held
 minimum and overdue flag are still the dequeued group's, so the queue is also
 marked stale, and the scanner neither counts a stale queue as due nor sets
 its overdue flag. With many rebuilds waiting, a die can be idle again before
-its queue is rebuilt; without the stale flag it would issue a relaxed group on
-the old group's urgency (finding P13). A stale queue can still issue when its
+its queue is rebuilt. Without the stale flag it would issue a relaxed group on
+the old group's urgency (*Design review*, finding P13). A stale queue can
+still issue when its
 head is closed or resources are low.
 
 The sweep walks one queue at a time through the group table. Pending rebuilds
@@ -515,7 +517,8 @@ queue's overdue flag when it finds the least slack at zero or below. A stored
 candidate stands only while its queue is nonempty. A pick uses the die's
 candidate up, and a visit whose copy was taken from the pick to the end of the
 die's issue stores none, because that copy saw the queues before their
-dequeues (finding P14). The die then waits for a visit whose copy follows its
+dequeues (*Design review*, finding P14). The die then waits for a visit
+whose copy follows its
 issue. The scanner comes round every ``NUM_DIES`` cycles, so a die whose read
 and column reads end sooner than that can wait for up to one round before it
 is picked again.
@@ -598,7 +601,7 @@ alternates between them, except that once a page word without the last-word bit
 has gone, only page words go until the last one, so a multi-plane read is
 consecutive on ``cmd_data``. The credit count starts at 0, rises by one for
 each ``cmd_credit`` pulse (registered first) and never goes above 63. The ready
-signals depend only on the port's own flops. The port also reports the last
+signals depend only on the port's flops. The port also reports the last
 page word of a read in the cycle it is on ``cmd_data``, and the die tracker
 starts the die's read time there. A word can wait in the port for a credit,
 so starting the time when the word enters the port would let a column read
@@ -769,7 +772,7 @@ Transfer ids
 
 A transfer id is held from its column read until beat 1 of its line has left.
 By Little's law, 128 ids carry one line per two cycles while a line takes at
-most 128 / 0.5 = 256 cycles from column read to completion. The block's own
+most 128 / 0.5 = 256 cycles from column read to completion. The block's
 part is under ten cycles (command port, four edges of return path, the second
 beat and the id's release), so the channels may take about 245 cycles (300 ns)
 on average. Each id reserves two FIFO slots, so a beat always has room, and
@@ -796,8 +799,8 @@ Deadlines
 
 The time base ``now`` is 12 bits, held by the die tracker, and ticks every
 ``TICK_DIVIDER`` + 1 cycles (100 ns at the reset value, so it wraps after 409.6
-us). Arriving deadlines are read in the window that the interface states
-(section Deadlines and the time base). Stored as it is, a deadline 2048 to 3071
+us). Arriving deadlines are read in the window of *Line scheduler interface*,
+section Deadlines and the time base. Stored as it is, a deadline 2048 to 3071
 ticks ahead would read as negative slack and take the overdue rank, hence the
 clamp. Back-pressure can hold a group more than 2048 ticks past its deadline,
 after which its slack wraps to positive. A deadline of 1000 still waiting at
@@ -858,8 +861,8 @@ forward and the merge decision have roughly 850 ps. The MSHR walk has roughly
 800 ps after the macro for the next-pointer multiplexer, the bank select and
 the BIST multiplexer. The others are the picker's trees, the dequeue into every
 queue of the die tracker (split over two stages), the read of the 128-entry tag
-table and the 256-bit return path across the long axis. At 24 dies synthesis's
-own report still shows the free-map searches (-33 and -13 ps) and the return
+table and the 256-bit return path across the long axis. At 24 dies the synthesis
+report still shows the free-map searches (-33 and -13 ps) and the return
 path (-61 ps) short.
 
 The only crossings between ``clk`` and ``ring_clk`` are the handshakes of
@@ -949,11 +952,11 @@ that acts. The fourth ring cycle is margin for the phase between the clocks.
 After the release the configuration is back within about 13 ring cycles, inside
 the 64 that the interface allows.
 
-The channel sequencers share ``rst_n`` through synchronizers of their own, and
+The channel sequencers share ``rst_n`` through separate synchronizers, and
 two two-stage synchronizers that sample one asynchronous edge can release a
 cycle apart. The data credits wait for the configuration (see return_path), and
 since the block ignores ``cmd_credit`` while in reset, the interface asks the
-sequencers to wait 4 cycles after their own release.
+sequencers to wait 4 cycles after their release.
 
 Modes
 -----
@@ -976,9 +979,12 @@ Scan and clock gating
 The block has full scan in sixteen chains. Chains 0 to 14 hold the ``clk``
 flops, balanced by length, and chain 15 holds the ``ring_clk`` flops, so no
 chain crosses between the clocks. Flops become ``SDFHx1_ASAP7_75t_R`` after the
-floorplan, and the chains are stitched by placement after the first global
-placement. Only the reset synchronizer flops stay out of the chains, since they
-keep their asynchronous reset. In test mode the synchronizers are bypassed, so
+floorplan. The chains are stitched by placement after the first global
+placement, and stitched again in clock-gate and leaf order once the clock tree
+is built, which keeps shift paths between neighbouring leaves. Sixteen flops
+stay out of the chains. The four of the two reset synchronizers keep their
+asynchronous reset, and the twelve of the other synchronizers stay plain flops
+so that each crossing keeps its two-flop structure. In test mode the synchronizers are bypassed, so
 scan capture controls the resets directly.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``SE`` on
@@ -1055,8 +1061,8 @@ input at both corners), so it carries a soft blockage that keeps logic out but
 lets repair and hold buffers in. The channels are 8.64 um for the register
 files and the MSHR SRAMs and 16.2 um for the buffer macros, which have 523 pins
 along each 46.8 um edge. The macros block M1 to M4 only, so wires can leave a
-channel on M5 to M7 over them. The first routed run shows whether the widths
-suffice.
+channel on M5 to M7 over them. These widths routed with no router marker in
+the run of record at ``bea93a3``.
 
 Pins
 ~~~~
@@ -1126,8 +1132,9 @@ The register file's two clock pins already exceed 2 mW, so it gets nothing
 added. Adding the full figures on top of the Liberty would count the clock
 power twice, about 57 mW of macros instead of 36. Before layout our estimate for
 the block was 100 to 130 mW. The estimate on the routed design, with the
-workload's own activity on the final netlist, is 61.6 mW (23.9 mW of cells and
-37.6 mW of macros) in 0.035 mm2, about 1.8 W/mm2; the grid note gives the run.
+workload's activity on the final netlist, is 60.55 mW (22.89 mW of cells and
+37.66 mW of macros) in 0.035 mm2, about 1.7 W/mm2, in the run of record at
+``bea93a3`` (*Sign-off closure*).
 Macro figures rest on typical-only abstracts and are estimates.
 
 Protocol models
@@ -1158,5 +1165,6 @@ of a line back to back, CEX-P1 in ``+test=resources`` (both tables filled to
 the last), and CEX-P2 to CEX-P8 in ``+test=merge`` (picks during same-page
 streams, against the macro model's corrupted read, and a single eligible die).
 The exact charts of CEX-P1 (three groups free, rows B, A, B, A) and CEX-P3 come
-up only if the traffic produces them. CEX-M2 is not run, because the bench's
-channel model has no array-read time.
+up only if the traffic produces them. CEX-M2 is met in ``+test=latency``,
+where the bench's channel model holds each die in its array read 40 cycles
+past ``READ_TIME`` and the run checks that column reads met a die there.

@@ -3,8 +3,9 @@ Hand-off views
 
 Chip integration gets ``line_scheduler`` as a hard block, described by the
 views below. ``make views`` writes them into ``build/views/`` from the routed
-database, its extracted parasitics and the streamed GDS, and then reads every
-view back in a fresh session, so a view that does not load fails the target.
+database, its extracted parasitics and the streamed GDS, and then reads each
+view other than the GDS back in a fresh process, so a view that does not load
+fails the target.
 The inputs default to the flow's final results and can be pointed elsewhere
 with ``VIEWS_FROM`` (or ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_GDS``).
 ``make check-views`` then compares the timing models with the routed block.
@@ -43,7 +44,7 @@ The abstract
 The abstract gives the chip what it needs to place the block and route over
 it. Signals inside the block use M1 to M7, so these layers are blocked over
 the whole outline (263.52 x 131.76 um). M8 and M9 carry only the power grid,
-and there the abstract holds the straps' own shapes as obstructions, so the
+and there the abstract holds the straps' shapes as obstructions, so the
 chip can route in the gaps between them.
 
 =====  ============================================  ============================
@@ -68,15 +69,15 @@ scheduler integration notes*, section Power and bumps.
 How they are written
 --------------------
 
-Each timing model is written by a process of its own that loads only its
-corner's libraries. We tried a fast model written in a session that held the
-slow corner as well: its arcs came out right, but it carried the slow minimum
+Each timing model is written by a separate process that loads only its
+corner's libraries. We tried a fast model written in a process that held the
+slow corner as well. Its arcs came out right, but it carried the slow minimum
 periods (1,219 and 1,336 ps in place of 978 and 804 ps for ``clk`` and
 ``ring_clk``). The read-back check catches that case, since it requires the
 fast model's latest clock-to-output and its minimum periods to lie below the
 slow model's.
 
-Each mode's SDC is also written by a process of its own, at the slow corner,
+Each mode's SDC is also written by a separate process, at the slow corner,
 with the tree marked built. The SDC then refers each port budget to one
 register clock pin near the mean clock arrival (``-reference_pin``), as the
 block is signed off. ``constraints/views.sdc`` reads the functional
@@ -100,7 +101,7 @@ What a model holds
 
 The models describe the functional mode only. ``test_mode`` and ``scan_en``
 are held at 0 by case analysis, so they have no arcs, and there are no models
-for scan shift or memory BIST. Each port has arcs to its own clock only
+for scan shift or memory BIST. Each port has arcs to its clock only
 (``ring_*`` and ``scan_in[15]``/``scan_out[15]`` to ``ring_clk``, the rest to
 ``clk``), plus the reset arcs of the gated handshake outputs from ``rst_n`` and
 ``ring_rst_n``.
@@ -109,21 +110,21 @@ The model writer leaves out path exceptions that name ``-through`` or ``-to``.
 In these constraints those are the bounds and hold waivers between ``clk`` and
 ``ring_clk``, which act on internal crossings only, so no boundary arc changes.
 
-The arcs count from the block's clock pins, so every clock-to-output delay
-holds the block's own clock insertion, which the models also give as clock tree
+The arcs count from the block's clock pins, so each clock-to-output delay
+holds the block's clock insertion, which the models also give as clock tree
 paths. Setup and hold checks at the inputs and the minimum periods include the
 constraints' derates (5% on cells and wires, 10% on the macros). The
 clock-to-output arcs and the clock tree paths are written without them, so
-the top's own derate applies there.
+the top's derate applies there.
 
 The asynchronous inputs (``rst_n``, ``ring_rst_n`` and ``mbist_start``) are
 bounded inside the block to one period without clock latency. A model folds
 the clock insertion into every check, so it cannot state such a bound. Each
 of these inputs gets one setup arc, which at the slow corner comes out
-looser than the bound by the insertion of its registers (160 ps for
+looser than the bound by the insertion of its registers (at ``f2037ee``, 160 ps for
 ``rst_n``, 141 ps for ``ring_rst_n`` and 185 ps for ``mbist_start``), and the
-resets' recovery checks at their synchronizers have no arc of their own. The
-block's own sign-off holds these bounds, so the top must not read them from
+resets' recovery checks at their synchronizers have no arc. The
+block's sign-off holds these bounds, so the top must not read them from
 the model.
 
 The macros have typical timing only, which the flow reads at both corners.
@@ -137,7 +138,7 @@ Liberty check
 -------------
 
 ``make check-views`` times each corner's model against the routed block,
-each side in a session of its own that loads only that corner. The block side
+each side in a separate process that loads only that corner. The block side
 reads ``line_scheduler.v``, its SPEF and the cells' and macros' Liberty of the
 corner. The model side reads the model alone and instantiates it as
 ``u_block`` in a wrapper whose ports join its pins one to one. Both read
@@ -145,7 +146,7 @@ corner. The model side reads the model alone and instantiates it as
 register pins, cells or nets of the block:
 
 - every ``-reference_pin`` is left out on both sides, so the port budgets
-  count from the clock port's edge;
+  count from the clock port's edge.
 - on the model side, the commands that name the block's pins, cells or nets
   (the BIST select's case analysis and the macro derates) and
   ``current_design`` are left out. The model has them built in.
@@ -165,22 +166,22 @@ Note that the slacks in these tables are not sign-off slacks. With the budgets
 counted from the clock port, an input's hold slack is negative by about the
 clock insertion, on both sides alike.
 
-The largest differences below come from the routed design of commit
-``f2037ee`` (model minus block, in ps). Each corner compares 1,501 figures:
-366 setup and 366 hold slacks, and 387 late and 382 early arrivals.
+The largest differences below come from the run of record at commit
+``bea93a3`` (model minus block, in ps). Each corner compares 1,473 figures:
+366 setup and 366 hold slacks, and 373 late and 368 early arrivals.
 
-========  ======  ====================  ==========  ==========  ==========
-Corner    Figure  Port                  Block       Model       Difference
-========  ======  ====================  ==========  ==========  ==========
-slow      setup   ``ring_in_data[13]``  5,281.968   5,281.930   -0.038
-slow      hold    ``data_payload[131]`` -105.415    -105.410    0.005
-slow      late    ``cpl_data[172]``     504.454     505.211     0.757
-slow      early   ``mbist_fail[5]``     523.632     523.260     -0.372
-fast      setup   ``ring_in_data[10]``  5,431.737   5,431.710   -0.027
-fast      hold    ``data_id[4]``        -80.275     -80.270     0.005
-fast      late    ``data_credit``       407.704     408.186     0.482
-fast      early   ``scan_out[8]``       331.370     331.107     -0.263
-========  ======  ====================  ==========  ==========  ==========
+========  ======  =====================  ==========  ==========  ==========
+Corner    Figure  Port                   Block       Model       Difference
+========  ======  =====================  ==========  ==========  ==========
+slow      setup   ``ring_in_data[10]``   5,383.571   5,383.160   -0.411
+slow      hold    ``data_payload[8]``    -135.855    -135.860    -0.005
+slow      late    ``cpl_beat``           747.278     748.198     0.920
+slow      early   ``cpl_beat``           650.035     649.583     -0.452
+fast      setup   ``ring_in_data[9]``    5,555.137   5,554.970   -0.167
+fast      hold    ``data_payload[123]``  -106.165    -106.160    0.005
+fast      late    ``cmd_valid``          454.602     455.158     0.556
+fast      early   ``scan_out[14]``       335.688     335.415     -0.273
+========  ======  =====================  ==========  ==========  ==========
 
 The full tables are ``build/views/liberty/liberty_slow.rpt`` and
 ``liberty_fast.rpt``.
@@ -191,7 +192,7 @@ Checks of the target
 .. list-table::
    :header-rows: 1
 
-   * - Session
+   * - Process
      - Reads
      - Fails on
    * - Abstract
@@ -209,7 +210,7 @@ Checks of the target
      - cell Liberty at the slow corner, ``line_scheduler.v``, the SPEF and
        that mode's SDC
      - any warning while the SDC is read, a setup or hold WNS other than
-       the writing session's
+       that of the writing process
    * - Netlists
      - cell Liberty at the slow corner, ``line_scheduler.v`` and the SPEF,
        then ``line_scheduler.pg.v``
@@ -228,9 +229,8 @@ read back.
 Results
 -------
 
-The figures below come from ``make views`` on the routed design of commit
-``f2037ee``, the one that *Whole sign-off from a clean checkout* signs off, at
-24 dies.
+The figures below come from ``make views`` in the run of record, on the
+routed design of commit ``bea93a3`` at 24 dies (*Sign-off closure*).
 
 .. list-table::
    :header-rows: 1
@@ -239,31 +239,31 @@ The figures below come from ``make views`` on the routed design of commit
      - Slow
      - Fast
    * - Clock-to-output, smallest slew and load (ps)
-     - 318 to 731
-     - 168 to 404
+     - 300 to 751
+     - 157 to 418
    * - Minimum period, ``clk`` / ``ring_clk`` (ps)
-     - 1,211 / 1,254
-     - 804 / 766
-   * - Setup / hold WNS of the writing session, no driving cell (ps)
-     - 38.9 / 29.4
-     - 386.5 / 16.2
+     - 1,171 / 1,289
+     - 800 / 771
+   * - Setup / hold WNS of the writing process, no driving cell (ps)
+     - 72.7 / 24.9
+     - 320.2 / 13.5
    * - Signal pins in LEF and model
      - 755
      - 755
 
 Timing through the macros in these figures is an estimate. The plain netlist
-holds 78,388 instances (423,239 fill and tap cells left out) and the netlist
-with supplies 501,627.
+holds 69,999 instances (448,825 fill and tap cells left out) and the netlist
+with supplies 518,824.
 
 Each mode's SDC reads back on the plain netlist with the WNS of its writing
-session, at the slow corner and without the driving cell:
+process, at the slow corner and without the driving cell:
 
 =====  ===============  ==============
 Mode   Setup WNS (ps)   Hold WNS (ps)
 =====  ===============  ==============
-func   38.94            29.42
-shift  4,916.69         29.42
-mbist  38.38            29.42
+func   72.67            24.92
+shift  4,851.01         24.92
+mbist  72.67            24.92
 =====  ===============  ==============
 
 .. list-table::
@@ -272,25 +272,25 @@ mbist  38.38            29.42
    * - File
      - Size (bytes)
    * - ``line_scheduler.gds``
-     - 144,885,062
+     - 144,033,384
    * - ``line_scheduler.lef``
      - 127,955
    * - ``line_scheduler_slow.lib``
-     - 1,959,241
+     - 1,930,320
    * - ``line_scheduler_fast.lib``
-     - 2,033,518
+     - 2,018,541
    * - ``line_scheduler.v``
-     - 10,417,082
+     - 9,702,110
    * - ``line_scheduler.pg.v``
-     - 39,786,362
+     - 40,435,952
    * - ``line_scheduler.spef``
-     - 124,404,333
+     - 123,251,291
    * - ``line_scheduler_func.sdc``
-     - 285,522
+     - 285,594
    * - ``line_scheduler_shift.sdc``
-     - 286,452
+     - 286,524
    * - ``line_scheduler_mbist.sdc``
-     - 285,442
+     - 285,514
 
 No typical-corner model was written, since the flow times only the slow and
 fast corners.

@@ -2,7 +2,7 @@ Cell and area growth through the layout
 =======================================
 
 The layout of commit ``f2037ee``, as built from a clean checkout for the
-second run of the whole sign-off (Whole sign-off from a clean checkout), takes
+second run of the whole sign-off (*Whole sign-off from a clean checkout*), takes
 the 61,692 cells and 9,906.5 um2 that synthesis hands over to 78,378 cells and
 12,947.3 um2 in the final database. That is 27% more cells and 31% more area.
 We counted the cells of every stage's database to see where they come from.

@@ -11,7 +11,7 @@ Placement repair buffered them and the run ended at +59.7 ps of setup slack.
 
 Two things in that run were wrong and were fixed before the next. The first
 electrical repair ran before the constraints were read, so it buffered the
-clock net; the repair now reads the constraints first and lifts the case
+clock net. The repair now reads the constraints first and lifts the case
 analysis only on the held test ports, so ``scan_en`` gets its buffer tree and
 the clocks are left to the clock tree. The grid was also too thin: an
 estimate of the static drop on the placed design at 126 mW, with the bumps as
@@ -20,7 +20,7 @@ left some register file macros without a VDD strap. M7 moved to a 5.4 um
 pitch and M8 and M9 to 1.5 um straps at 5 um, which brought the estimate to
 10.8 mV on VDD and 11.4 mV on VSS (at most 1.6%). These drop figures are the
 project's estimates on a placed design with default activity and typical-only
-macro views; sign-off's ir check on the routed design decides.
+macro views. Sign-off's ir check on the routed design decides.
 
 .. list-table::
    :header-rows: 1

@@ -7,17 +7,17 @@ stream in about three minutes on 8 threads.
 
 Four runs decided the stages as committed. The first tree gave each macro's
 clock buffer the size of its nearest leaf, and a register file's clock pin
-(two pins of 25 fF) reached 83.5 ps of slew; a fixed BUFx12f buffer per macro
+(two pins of 25 fF) reached 83.5 ps of slew. A fixed BUFx12f buffer per macro
 brought the worst clock pin to 59.6 ps at the slow corner. Without buffers at
 the ports the outputs had 538 ps of slew and setup read -359 ps at global
-route; buffering every switching port at the start of the tree stage took it
+route. Buffering every switching port at the start of the tree stage took it
 to -20 ps before repair. Detailed routing left three markers at
 ``rdata_out[0]`` of ``u_table_bank0_high``, where a via from M5 landed 24 nm
-from the end of the macro's supply stripe; a blockage over each macro's pin
+from the end of the macro's supply stripe. A blockage over each macro's pin
 column on M5 during detailed routing, removed afterwards, leaves none. The
 first sign-off subset found -386.6 ps of setup in the ``mbist`` mode from the
 BIST select's fanout into ``u_buffer0``'s write data, which repair had never
-seen because the functional case analysis held the select; repair now runs
+seen because the functional case analysis held the select. Repair now runs
 with that case lifted.
 
 .. list-table::
@@ -48,8 +48,8 @@ with that case lifted.
      - 37.9 / 12.5
      - 0 router markers, 816,527 um of wire, 62% used
 
-Sign-off's slack, clocks and electrical checks on the final layout (all three
-modes, slow, typical and fast corners):
+Sign-off's slack, clocks and electrical checks on the final layout (flow
+commit ``4009a31``, all three modes, slow, typical and fast corners) gave:
 
 .. code-block:: text
 
@@ -64,4 +64,6 @@ detours them to about 300 um on low metal. A wider margin on slew and
 capacitance only lowered the worst pin from 532 to 396 ps. The fix belongs in
 the floorplan or placement (keep that logic in one channel, or widen the
 channels), and is open. Drc, lvs, grid, ir and power were not run in this
-pass.
+pass. A later run of the whole command on the same layout passed drc, lvs and
+grid, and could not run power and ir (*Design review*, finding P10). Its
+lines are in ``signoff_first_pass.txt`` beside this record.

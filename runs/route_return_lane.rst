@@ -37,7 +37,7 @@ Three changes followed, each judged on its own run:
   macro select reached -25.1 ps at global route against +62.0 ps, so the
   one-hot select stays, at 1,843 more cells.
 
-A last run found the scan outputs on the tie cell again: the scan stitch had
+A last run found the scan outputs on the tie cell again. The scan stitch had
 reused a name for the loop that removed the old port buffers, and connected
 each scan output back to the tie. The stitch now checks that every scan
 output ends its chain and prints the chain count, and the scan flush
@@ -72,8 +72,9 @@ simulation catches the fault as well.
      - +18.2 / 0
      - +15.1
 
-Sign-off's timing subset on the final run (``--only slack,electrical,clocks``,
-all three modes at the slow, typical and fast corners) gave:
+Sign-off's timing subset on the final run of ``00917ea``
+(``--only slack,electrical,clocks``, all three modes at the slow, typical and
+fast corners) gave:
 
 .. code-block:: text
 

@@ -1,11 +1,12 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at the slow corner (SS,
-0.63 V, 100 C) with 5% OCV, the uncertainty and scan flops and clock gates in,
-and ideal clocks before the clock tree; hold at the fast corner. Overflow is the
-count of routing grid edges over their real capacity in the placement's
-congestion estimate. Records of each run are the files beside this table.
+The table has one row for each run that decided something. Timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV, the uncertainty and scan flops
+and clock gates in, and ideal clocks before the clock tree. Hold is at the fast
+corner. Overflow is the count of routing grid edges over their real capacity
+in the placement's congestion estimate. Records of each run are the files
+beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,7 @@ congestion estimate. Records of each run are the files beside this table.
      - 0
      - +11.9 (sign-off)
      - 0
-     - 0 router markers; decks not run
+     - 0 router markers, drc and lvs pass in a later whole run
      - 263.52 x 131.76 um, 62% used
    * - ``route_17e6db0`` (:doc:`route_return_lane`)
      - ``17e6db0``

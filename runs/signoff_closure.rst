@@ -27,7 +27,7 @@ scan port's buffer, and the ``4_1_cts`` netlist is equivalent again.
 
 The second, at ``700fe03``, ended with **SIGNOFF PASS** (28 checks pass, six
 not applicable) in 51 minutes. Of the own checks, only the views' timing-model
-check failed: the 14 constant outputs have no arc in either view, and the
+check failed. The 14 constant outputs have no arc in either view, and the
 check asked for one. Outputs that a tie cell drives are now exempt, and the
 check passes at both corners (``bea93a3``).
 

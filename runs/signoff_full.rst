@@ -4,10 +4,10 @@ Whole sign-off from a clean checkout
 ``make signoff SIGNOFF_ARGS=--record`` ran twice on a fresh clone with
 ``build/`` empty: first at commit ``78f7347`` (RTL frozen at ``2e6f0a1``),
 then at ``f2037ee``, after the one RTL change that followed the freeze
-(``46b47a1``, design review P14). Each run rebuilt synthesis, the layout
-stages, the GDS and the hand-off views, ran the sign-off command on all three
-modes (``func``, ``shift``, ``mbist``) at the slow, typical and fast corners,
-and then the project's own checks with their bad inputs. Both targets exited
+(``46b47a1``, *Design review*, finding P14). Each run rebuilt synthesis, the
+layout stages, the GDS and the hand-off views, ran the sign-off command on all
+three modes (``func``, ``shift``, ``mbist``) at the slow, typical and fast
+corners, and then the project's own checks with their bad inputs. Both targets exited
 with 0, the second after 49 minutes (243 CPU minutes) on a shared machine.
 The first run's routed DEF equalled, byte for byte, the one that the same
 commit built in the working tree, so the flow repeats exactly at its fixed
@@ -130,21 +130,21 @@ What the runs left out or only sampled, as their notes say:
 
 - The DRC deck ran on 76 of the die's 378 windows, which sign-off draws; other
   windows were not checked in these runs.
-- ASAP7 has no LVS deck: the GDS's metal and vias were traced to the cells'
+- ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, no device was extracted, and the macros are black boxes.
 - Equivalence and the RTL check compare with ``scan_en`` at 0 and leave the
   scan outputs out. In the first run the RTL check rested 2 of 56,022 compare
   points (``u_issue_picker``'s final rank stage payload) on 20,000 random
   cycles rather than a proof; the second run proved all of them.
 - The crossings check takes the reset assertion path (``other/rst_n``) as
-  listed with its reason and does not verify it; the shift mode was not
+  listed with its reason and does not verify it. The shift mode was not
   searched.
 - Timing through the macros rests on their typical-only views and is an
   estimate. One set of RC rules serves all corners.
 - Two mutants survive. Mutant 8 adds an access to ``u_buffer2`` in the first
   and the last cycle of a BIST run, with no compare enabled and the data
   overwritten before any read. Mutant 95 rewrites tag entry 21 while id 21
-  is offered but not taken; such an id is never outstanding, and the take
+  is offered but not taken. Such an id is never outstanding, and the take
   writes the right tag. Neither shows at the ports. The first run's third
   survivor (the stale flag of queue 48 held at zero) is caught by the
   deadline run's stale minimum case since ``01253ba``.

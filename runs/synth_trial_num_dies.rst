@@ -2,9 +2,9 @@ Trial synthesis and the choice of NUM_DIES
 ==========================================
 
 The first synthesis of the whole RTL (commit ``0a1c0c7``) at the slow corner
-gave far more cells than the plan's 48,000, almost all of it in registers. We
-synthesized the same RTL at three die counts with the project's synthesis
-script, everything else equal:
+gave far more cells than the requirements' estimate of about 48,000, almost all
+of it in registers. We synthesized the same RTL at three die counts with the
+project's synthesis script, everything else equal:
 
 .. list-table::
    :header-rows: 1
