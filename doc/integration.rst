@@ -307,8 +307,9 @@ At power-up the chip must:
 
 After the core's release the ring side sends its registers again, and
 ``req_ready`` rises once they have arrived. The interface allows 64 ring cycles
-for this, and RTL simulation showed at most 13. The block then grants its
-eight data credits, one a cycle.
+for this, and *Line scheduler specification* (section Units) gives the time
+seen in simulation of the RTL. The block then grants its eight data credits,
+one a cycle.
 
 Each copy's ``rst_n`` is shared with its four channel sequencers, which
 release it through separate synchronizers. Two synchronizers that sample
