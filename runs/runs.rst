@@ -155,3 +155,12 @@ beside this table.
      - 0
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 60.8% used, 69,989 cells
+   * - ``release_1_0`` (:doc:`release_1_0`)
+     - ``4fb3795`` and ``fe0df29``
+     - whole sign-off with ``--release`` at ``bf3bc20``, PASS, own checks pass
+     - +73.5 (sign-off)
+     - 0
+     - +17.6 (sign-off)
+     - 0
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 60.8% used, 69,989 cells
