@@ -326,10 +326,28 @@ module reset_skew_tb;
     check(!lost, $sformatf("ring read of register 0x%02x was lost", address));
   endtask
 
+  // Worst delays seen, for the summary
+  // A write's delay runs from its last word on the ring to the last change of the core's copy.
+  longint worst_write_cycles = 0;
+  longint worst_bring_up_cycles = 0;
+  longint worst_valid_cycles = 0;
+  longint copy_cycle = 0;
+  string worst_write_name = "";
+
+  always @(core_copy) copy_cycle = cycle;
+
   // Writes one register and waits for the whole word in the core
   task automatic write_and_wait(logic [7:0] address, settings_t target, string what);
     ring_write(address, register_of(target, address));
     while (core_copy != target && cycle <= u_ring.last_word_core_cycle + CONFIG_EFFECT_CYCLES) next_cycle();
+    if (what == "bring-up") begin
+      if (copy_cycle - u_ring.last_word_core_cycle > worst_bring_up_cycles) begin
+        worst_bring_up_cycles = copy_cycle - u_ring.last_word_core_cycle;
+      end
+    end else if (copy_cycle - u_ring.last_word_core_cycle > worst_write_cycles) begin
+      worst_write_cycles = copy_cycle - u_ring.last_word_core_cycle;
+      worst_write_name = what;
+    end
     check(core_copy == target && dut.u_config_sync.config_values_valid === 1'b1,
           $sformatf("%s: register 0x%02x not in the core %0d cycles after the write's last word",
                     what, address, CONFIG_EFFECT_CYCLES));
@@ -720,6 +738,7 @@ module reset_skew_tb;
            cycle < start + CONFIG_AFTER_RESET_CYCLES) next_cycle();
     check(dut.u_config_sync.config_values_valid === 1'b1 && req_ready === 1'b1,
           $sformatf("%s: no valid configuration %0d cycles after the release", what, CONFIG_AFTER_RESET_CYCLES));
+    if (cycle - start > worst_valid_cycles) worst_valid_cycles = cycle - start;
     check(core_copy == written, $sformatf("%s: the core's copy 0x%h after the reset is not the ring's word 0x%h", what,
                                           core_copy, written));
     if (!status_sweep) begin
@@ -828,6 +847,14 @@ module reset_skew_tb;
     if (kept_old + kept_new > 0) begin
       $display("configuration transfers cut by the ring reset: %0d kept the old word, %0d the written one", kept_old,
                kept_new);
+    end
+    $display("worst ring write into the core: %0d core cycles (%.1f ring cycles) after its last word, in %s",
+             worst_write_cycles, worst_write_cycles * CLK_PERIOD / RING_PERIOD, worst_write_name);
+    $display("worst bring-up write into the core: %0d core cycles (%.1f ring cycles) after its last word",
+             worst_bring_up_cycles, worst_bring_up_cycles * CLK_PERIOD / RING_PERIOD);
+    if (worst_valid_cycles > 0) begin
+      $display("worst valid configuration after a core reset: %0d core cycles (%.1f ring cycles) after the release",
+               worst_valid_cycles, worst_valid_cycles * CLK_PERIOD / RING_PERIOD);
     end
     $display("SUMMARY test %s: %0d trials, %0d status captures, %0d ring frames, %0d cycles, %0d checks, %0d errors",
              test_name, trial, status_captures, u_ring.frames_sent, cycle, check_count, error_count);
