@@ -680,10 +680,12 @@ The core takes the configuration on the synchronized request and sets
 ``config_values_valid``. A ring write during a transfer sets the pending flag
 and goes in the next one. The core's sender runs continuously with its status
 and its copy of the configuration. The forward data has no reset, so a ring
-reset can never change it while the core is taking it in. In simulation of the
-RTL a ring write reached the core within 7 ring cycles (the interface allows
-16) and ``config_values_valid`` rose at most 13 ring cycles after a core reset
-(64 allowed). The status period is 6 ring cycles, so the ring's copy is at most
+reset can never change it while the core is taking it in. In the reset-skew
+runs of the RTL at ``8939fa2`` (``make reset-skew``), a ring write reached the
+core at most 6.4 ring cycles after its last word, and 10.4 in the bring-up
+after both resets (the interface allows 16). After a core reset alone,
+``config_values_valid`` rose at most 13 core cycles (1.6 ring cycles) after
+the release (64 ring cycles allowed). The status period is 6 ring cycles, so the ring's copy is at most
 about 9 ring cycles old, an estimate.
 
 mbist_controller
@@ -949,8 +951,10 @@ by the status and configuration crossings:
 
 The last two rows take 2 to 3 ring edges through a ``sync_cell`` plus the edge
 that acts. The fourth ring cycle is margin for the phase between the clocks.
-After the release the configuration is back within about 13 ring cycles, inside
-the 64 that the interface allows.
+After both resets, ``req_ready``, which waits for the configuration, rose 13
+ring cycles after the release in the four-state reset simulation of the final
+netlist (``make gate-sim`` in the release 1.0 run), inside the 64 that the
+interface allows.
 
 The channel sequencers share ``rst_n`` through separate synchronizers, and
 two two-stage synchronizers that sample one asynchronous edge can release a
