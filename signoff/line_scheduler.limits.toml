@@ -27,7 +27,8 @@ mode = "func"
 fakeram_256x64 = 0.35
 fakeram7_64x256 = 1.35
 
-# Core clock: 800 MHz in function and memory BIST, 100 MHz in scan shift
+# Core clock: 800 MHz in function and memory BIST, 100 MHz in scan shift and
+# in stuck-at scan capture
 [[timing.clock]]
 name = "clk"
 modes = ["func", "mbist"]
@@ -36,7 +37,7 @@ uncertainty_ns = [0.010, 0.035]
 
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
 
