@@ -1,10 +1,9 @@
 // Column reads for dies whose page registers are ready
-// Ready dies are ranked by deadline through a pipelined tree. The fetch stage reads the group records
-// of the chosen die while the serve stage works on the previous one. The serve stage sends the
-// critical line of every joined group, whose entry the record holds, and then walks each group's list,
-// one MSHR entry a cycle. The first list read goes out during the critical words and each list end
-// reads the next list's head at once, so a die costs one cycle per line and one between dies. Every
-// entry is freed as its word is queued, and every group once its last word is queued.
+// A pipelined tree ranks the ready dies by deadline, and the fetch stage reads the chosen die's group
+// records while the serve stage works on the previous die. The serve stage sends the critical line of
+// every joined group first and then walks each group's list one MSHR entry a cycle, so a die costs one
+// cycle per line and one between dies. Entries are freed as their words are queued, and a group once
+// its last word is queued.
 module column_sequencer
   import line_scheduler_pkg::*;
 #(
