@@ -45,7 +45,7 @@ ci: function ci-place equiv-place early check-floorplan check-floorplan-cases
 
 # The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject
 OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases check-views check-views-cases gate-sim \
-    reset-skew reset-skew-cases index-cases \
+    scan-capture reset-skew reset-skew-cases index-cases \
     gate-cases ci-place-cases
 
 own-checks: $(OWN_CHECKS)
