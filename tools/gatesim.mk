@@ -4,7 +4,7 @@ ifndef SIM
 include tools/tools.mk
 endif
 
-.PHONY: gate-sim scan-flush reset-x gate-cases
+.PHONY: gate-sim scan-flush reset-x scan-capture gate-cases
 
 GATE_NETLIST ?= build/flow/6_final.v
 SCAN_CHAINS ?= build/flow/4_1_cts.scan_chains.txt
@@ -57,8 +57,25 @@ scan-flush: $(GATE_RUN)/netlist.v
 reset-x: $(GATE_RUN)/netlist.v
 	$(call gate_run,reset_x_tb,$(GATE_RUN)/reset_x.log,)
 
+# Random loads, one capture pulse on each clock in turn, and the sources of every unknown that a flop captures
+# The trace runs after a failed simulation too, so that the report and the MISS lines say what is missing.
+CAPTURE_LOG = $(GATE_RUN)/scan_capture.log
+
+scan-capture: $(GATE_RUN)/netlist.v
+	@test -r $(SCAN_CHAINS) || { echo "scan-capture: can't read chain list $(SCAN_CHAINS)"; exit 1; }
+	tclsh scripts/gate_chains.tcl $(GATE_RUN)/netlist.v $(SCAN_CHAINS) $(GATE_RUN)/scan_chains.svh \
+	    $(GATE_RUN)/scan_trace.txt $(GATE_RUN)/scan_flops.svh
+	rm -f $(GATE_RUN)/capture.vcd $(GATE_RUN)/capture_unknowns.txt $(GATE_RUN)/scan_capture.rpt
+	$(GATE_SIM) -I $(GATE_RUN) +xflops=$(GATE_RUN)/capture_unknowns.txt +dump=$(GATE_RUN)/capture.vcd \
+	    $(GATE_RUN)/netlist.v tests/gate/scan_capture_tb.sv --top scan_capture_tb > $(CAPTURE_LOG) 2>&1; \
+	status=$$?; grep -E '^scan-capture: (pattern|simulation)' $(CAPTURE_LOG); \
+	python3 scripts/scan_capture_sources.py --netlist $(GATE_RUN)/netlist.v --models $(GATE_MODELS) \
+	    --flops $(GATE_RUN)/scan_flops.svh --dump $(GATE_RUN)/capture.vcd \
+	    --unknowns $(GATE_RUN)/capture_unknowns.txt --sim-log $(CAPTURE_LOG) --sim-exit $$status \
+	    --report $(GATE_RUN)/scan_capture.rpt
+
 # Each case is a bad input that the simulations must reject: a chain with its last flop cut out, a core reset
-# synchronizer whose reset is tied off, and a stuck bit in both MSHR macros.
+# synchronizer whose reset is tied off, a stuck bit in both MSHR macros, and a scan flop whose data input is open.
 GATE_CASES = $(GATE_DIR)/cases
 GATE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -74,6 +91,10 @@ gate-cases:
 	! $(GATE_MAKE) reset-x GATE_DIR=$(GATE_CASES)/mshr_fault GATE_PLUSARGS=+mem_fault=fakeram_256x64
 	grep -q 'reset-x: MISS BIST: mbist_fail 0000110000' \
 	    $(GATE_CASES)/mshr_fault/$(basename $(notdir $(GATE_NETLIST)))/reset_x.log
-	@echo "gate-cases: the three bad inputs were rejected"
+	sed -f tests/cases/scan_capture_open_data.sed $(GATE_NETLIST) > $(GATE_CASES)/scan_capture_open_data.v
+	! $(GATE_MAKE) scan-capture GATE_NETLIST=$(GATE_CASES)/scan_capture_open_data.v GATE_DIR=$(GATE_CASES)
+	grep -q 'scan-capture: MISS .* from input pin left open u_ingress.input_line\[34\]$$_DFF_P_/D' \
+	    $(GATE_CASES)/scan_capture_open_data/scan_capture.rpt
+	@echo "gate-cases: the four bad inputs were rejected"
 
 FORCE:
