@@ -92,7 +92,8 @@
     "sdc": [
       "constraints/func.sdc",
       "constraints/shift.sdc",
-      "constraints/mbist.sdc"
+      "constraints/mbist.sdc",
+      "constraints/capture.sdc"
     ]
   },
   "goal": {

@@ -182,7 +182,7 @@ Clocks
 Clock           Period               Uncertainty (setup / hold)   Modes
 ==============  ===================  ===========================  ========================
 ``clk``         1.25 ns (800 MHz)    35 ps / 10 ps                functional, memory BIST
-``clk``         10 ns (100 MHz)      35 ps / 10 ps                scan shift
+``clk``         10 ns (100 MHz)      35 ps / 10 ps                scan shift, scan capture
 ``ring_clk``    10 ns (100 MHz)      300 ps / 10 ps               all modes
 ==============  ===================  ===========================  ========================
 
@@ -256,8 +256,8 @@ no skew between the two registers.
      - 10
      - 5.7 ns
 
-The ring and test budgets are 40% of the port's clock. In scan shift all
-ports get 4 ns (40% of 10 ns) and all outputs a load of 10 fF. Memory BIST
+The ring and test budgets are 40% of the port's clock. In scan shift and scan
+capture all ports get 4 ns (40% of 10 ns) and all outputs a load of 10 fF. Memory BIST
 uses the functional budgets. The last column is what the functional budget
 leaves for the block's path at the slow corner, after the clock
 uncertainty (*Line scheduler specification*, section Clocking). Each port is registered next to its pin, so that part is a
@@ -346,7 +346,7 @@ Ports                                  Use
 =====================================  ======================================================
 
 ``test_mode`` and ``scan_en`` are static in each mode and 0 in functional use
-and in memory BIST.
+and in memory BIST. Scan capture has ``test_mode`` high and ``scan_en`` low.
 
 Scan chains
 ~~~~~~~~~~~
@@ -378,9 +378,40 @@ need no phase relation. In test mode the reset synchronizers are bypassed, so
 resets. Sixteen flops stay out of the chains: the four of the two reset
 synchronizers, which keep their asynchronous reset, and the twelve of the
 other synchronizers. The RTL drives ``scan_out`` low, because the chains exist
-only in the final netlist and the views. Scan shift is timed, while capture
-(``test_mode`` high, ``scan_en`` low) has no constraint mode and has not been
-timed.
+only in the final netlist and the views.
+
+Scan shift and scan capture are both signed off at 100 MHz. In capture the
+reset bypass takes ``rst_n`` and ``ring_rst_n`` straight to the synchronous
+clears and to the clock gates' enables. The constraints bound these paths to
+one period and drop their hold checks, as for the resets in every mode, so
+the tester must set the reset pins during the load and hold them through the
+capture pulse. Timed as ordinary test inputs instead (40% budget, minimum
+delay 0 from the mean clock arrival), those paths keep at least 80.9 ps of
+hold slack at FF on the release layout, as ``make test-paths`` reports.
+
+Unknowns in scan capture
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ten macros are not in the chains and have no test-mode bypass, so their
+read data is unknown to a tester, and a capture can load it into the scan
+flops behind them. The gate-level scan capture run (run record *Scan capture
+and the test-mode paths*) found no other source: no input, constant, flop
+without scan or clock-gate latch brought an unknown into a capture.
+
+================================================  ==================================
+Source                                            Scan flops it can reach
+================================================  ==================================
+each return buffer, ``u_buffer0`` to ``3``        513
+each group table register file                    249 (low half), 286 (high half)
+each MSHR SRAM, ``u_entries_low`` and ``_high``   181
+all ten together                                  1,231
+================================================  ==================================
+
+The counts follow the logic from each read port without looking at values,
+so they bound what a capture can load. In 12 random captures with the reads
+forced unknown, 757 flops took an unknown. A tester's compression must mask
+these flops or tolerate unknowns in them. ``make scan-capture`` lists them by
+source.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -419,8 +450,8 @@ Hand-off views
 ``make views`` writes the GDS, the abstract, Liberty models at the slow
 corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), the netlist
 with and without supply pins, the SPEF and the constraints into ``build/views/``, as
-described in *Hand-off views*, with an SDC for each mode (``func``, ``shift``
-and ``mbist``). The Liberty models cover the functional mode only, with
+described in *Hand-off views*, with an SDC for each mode (``func``, ``shift``,
+``mbist`` and ``capture``). The Liberty models cover the functional mode only, with
 ``test_mode`` and ``scan_en`` held at 0, and there is no typical model.
 The macros have typical-only timing and no layout in the kit, so each arc
 through a macro is an estimate and the GDS holds the macros as empty cells.

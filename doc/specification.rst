@@ -965,17 +965,19 @@ sequencers to wait 4 cycles after their release.
 Modes
 -----
 
-======  =======  ========  =============  ===========  ==============
-Mode    clk      ring_clk  ``test_mode``  ``scan_en``  BIST select
-======  =======  ========  =============  ===========  ==============
-func    1.25 ns  10 ns     0              0            0
-shift   10 ns    10 ns     1              1            not set
-mbist   1.25 ns  10 ns     0              0            free
-======  =======  ========  =============  ===========  ==============
+=======  =======  ========  =============  ===========  ==============
+Mode     clk      ring_clk  ``test_mode``  ``scan_en``  BIST select
+=======  =======  ========  =============  ===========  ==============
+func     1.25 ns  10 ns     0              0            0
+shift    10 ns    10 ns     1              1            not set
+capture  10 ns    10 ns     1              0            free
+mbist    1.25 ns  10 ns     0              0            free
+=======  =======  ========  =============  ===========  ==============
 
 Each mode has its own constraint file, with these values as case analysis. In
 ``mbist`` the select is left free, so the wrappers' functional and BIST paths
-are both timed at 1.25 ns.
+are both timed at 1.25 ns. Stuck-at capture runs at the shift rate, and its
+select is free because the pattern loads it.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

@@ -37,6 +37,8 @@ with ``VIEWS_FROM`` (or ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_GDS``).
      - Scan shift constraints as the block is timed
    * - ``line_scheduler_mbist.sdc``
      - Memory BIST constraints as the block is timed
+   * - ``line_scheduler_capture.sdc``
+     - Scan capture constraints as the block is timed
 
 The abstract
 ------------
@@ -82,10 +84,10 @@ with the tree marked built. The SDC then refers each port budget to one
 register clock pin near the mean clock arrival (``-reference_pin``), as the
 block is signed off. ``constraints/views.sdc`` reads the functional
 constraints without their ``set_driving_cell`` line, and
-``constraints/views_shift.sdc`` and ``views_mbist.sdc`` do the same for the
-other two modes. A driving cell on the clock port can be counted into every
-arc of a model, which would make the top's hold checks against the block
-optimistic. On the routed design, models written with and without the driving
+``constraints/views_shift.sdc``, ``views_mbist.sdc`` and
+``views_capture.sdc`` do the same for the other three modes. A driving cell on
+the clock port can be counted into every arc of a model, which would make the
+top's hold checks against the block optimistic. On the routed design, models written with and without the driving
 cell came out identical, so the filter is a safeguard. The top gives its own
 drivers and loads.
 
@@ -101,7 +103,7 @@ What a model holds
 
 The models describe the functional mode only. ``test_mode`` and ``scan_en``
 are held at 0 by case analysis, so they have no arcs, and there are no models
-for scan shift or memory BIST. Each port has arcs to its clock only
+for scan shift, scan capture or memory BIST. Each port has arcs to its clock only
 (``ring_*`` and ``scan_in[15]``/``scan_out[15]`` to ``ring_clk``, the rest to
 ``clk``), plus the reset arcs of the gated handshake outputs from ``rst_n`` and
 ``ring_rst_n``.

@@ -18,11 +18,12 @@ VIEWS_SPEF ?= $(VIEWS_FROM)/6_final.spef
 VIEWS_GDS ?= $(VIEWS_FROM)/6_final.gds
 VIEWS_SDC ?= constraints/views.sdc
 VIEWS_CORNERS ?= slow fast
-VIEWS_MODES ?= func shift mbist
+VIEWS_MODES ?= func shift mbist capture
 VIEWS_THREADS ?= 4
 VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl flow/common.tcl
-VIEWS_CONSTRAINTS := $(VIEWS_SDC) constraints/views_shift.sdc constraints/views_mbist.sdc constraints/func.sdc \
-    constraints/shift.sdc constraints/mbist.sdc constraints/common.sdc
+VIEWS_CONSTRAINTS := $(VIEWS_SDC) constraints/views_shift.sdc constraints/views_mbist.sdc \
+    constraints/views_capture.sdc constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc \
+    constraints/capture.sdc constraints/common.sdc
 
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v .pg.v .spef \
     $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
@@ -232,3 +233,38 @@ check-cells-cases: $(CELLS_DEF) $(firstword $(UTILIZATION_DEFS))
 	    | tee $(CELLS_CASE_DIR)/no_rows.out
 	grep -q '^MISS utilization .*no rows' $(CELLS_CASE_DIR)/no_rows.out
 	@echo "check-cells-cases: all four bad inputs were rejected"
+
+# Test-mode paths
+# The worst path of each class that test mode opens, in scan capture and scan shift at both corners, on the
+# routed design. A report for the run records, not a check: sign-off judges the slack.
+PATHS_DIR ?= build/checks/test_paths
+PATHS_ODB ?= $(FLOW_DIR)/6_final.odb
+PATHS_SPEF ?= $(FLOW_DIR)/6_final.spef
+PATHS_RUNS := $(foreach mode,capture shift,$(foreach corner,slow fast,$(PATHS_DIR)/$(mode)_$(corner).rpt))
+
+.PHONY: test-paths
+
+test-paths: $(PATHS_RUNS)
+	@cat $^
+
+$(PATHS_DIR)/%.rpt: $(PATHS_ODB) $(PATHS_SPEF) scripts/test_paths.tcl constraints/capture.sdc constraints/shift.sdc \
+    constraints/common.sdc
+	@mkdir -p $(PATHS_DIR)
+	rm -f $@ $@.paths
+	FLOW_RESULTS=$(PATHS_DIR) FLOW_THREADS=1 PATHS_MODE=$(firstword $(subst _, ,$*)) \
+	    PATHS_CORNER=$(lastword $(subst _, ,$*)) PATHS_REPORT=$@ PATHS_ODB=$(PATHS_ODB) PATHS_SPEF=$(PATHS_SPEF) \
+	    $(PNR) scripts/test_paths.tcl > $(PATHS_DIR)/$*.log 2>&1 || { tail -n 20 $(PATHS_DIR)/$*.log; exit 1; }
+
+# Hold misses on the built tree before any repair, in each mode's constraints and with the flow's lifted cases
+HOLD_MODES_ODB ?= $(FLOW_DIR)/4_1_cts.odb
+
+.PHONY: hold-modes
+
+hold-modes: $(foreach mode,func shift capture,$(PATHS_DIR)/hold_$(mode).log)
+	@grep -h '^hold_modes:' $^
+
+$(PATHS_DIR)/hold_%.log: $(HOLD_MODES_ODB) scripts/hold_modes.tcl constraints/%.sdc constraints/common.sdc
+	@mkdir -p $(PATHS_DIR)
+	FLOW_RESULTS=$(PATHS_DIR) FLOW_THREADS=2 HOLD_MODE=$* HOLD_ODB=$(HOLD_MODES_ODB) $(PNR) scripts/hold_modes.tcl \
+	    > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@

@@ -164,3 +164,12 @@ beside this table.
      - 0
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 60.8% used, 69,989 cells
+   * - ``capture_mode`` (:doc:`test_modes`)
+     - ``4fb3795`` and ``fe0df29``
+     - release 1.0's layout rebuilt at ``275187a``, sign-off timing and crossings with the ``capture`` mode, PASS
+     - +73.5 (sign-off; capture +4,875)
+     - 0
+     - +17.6 (sign-off; capture +17.6)
+     - 0
+     - not run
+     - 263.52 x 131.76 um, 60.8% used, 69,989 cells

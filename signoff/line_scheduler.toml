@@ -19,6 +19,10 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Macros with the project's own simulation models
 [[macro]]
 name = "fakeregfile_128x64"
@@ -82,6 +86,12 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
 reason = "the synchronizer's output falls at once through its clear and rises two edges after the pin, so the flops behind it reset synchronously on a released edge; the assertion's delay to them is bounded by set_max_delay in the constraints"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in scan capture the reset bypass takes each reset pin straight to the flops' synchronous clears and to the clock gates' enables; the tester sets the pins during the load and holds them through the capture pulse, and the constraints bound the pin's delay to them by set_max_delay"
 
 # Power and IR drop at the peak workload: a request offered every cycle over all dies while lines return at the
 # full rate, between the workload run's start-up and its drain
