@@ -18,7 +18,7 @@ include flow/ci_cases.mk
 include flow/views.mk
 include flow/ir.mk
 
-.PHONY: all model bench mutants function early check-floorplan ci own-checks signoff clean
+.PHONY: all model bench mutants function early check-floorplan ci ci-function ci-layout own-checks signoff clean
 
 all: place
 
@@ -38,10 +38,28 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Constraints and taps on the placed design
-early: place
-	signoff run $(CONFIG) --early build/flow/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/early
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-ci: function ci-place equiv-place early check-floorplan check-floorplan-cases
+# CI
+# The function checks and the layout through placement share no file, so they run side by side. The function
+# checks take most of the time and get most of the cores. The layout half runs its steps one after the other on
+# the rest, which changes its placement from that of a full build, and nothing compares the two.
+CI_FUNCTION_JOBS ?= 11
+CI_LAYOUT_THREADS ?= 4
+
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
+
+ci-function:
+	@start=$$(date +%s); $(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS); \
+	    status=$$?; echo "ci: function checks took $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-layout:
+	@start=$$(date +%s); $(MAKE) --no-print-directory ci-place equiv-place early check-floorplan \
+	    check-floorplan-cases SIGNOFF_JOBS=$(CI_LAYOUT_THREADS) FLOW_THREADS=$(CI_LAYOUT_THREADS) \
+	    PLACE_THREADS=$(CI_LAYOUT_THREADS); \
+	    status=$$?; echo "ci: layout checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject
 OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases check-views check-views-cases gate-sim \
