@@ -1,0 +1,2 @@
+/^  initial begin$/,/^  end$/d
+s/^  logic fault;$/  wire fault = 1'b0;/
