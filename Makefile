@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/ci_cases.mk
 include flow/views.mk
 include flow/ir.mk
+include tools/mutant_proofs/mutant_proofs.mk
 
 .PHONY: all model bench mutants function early check-floorplan ci ci-function ci-layout own-checks signoff clean
 

@@ -1759,6 +1759,38 @@ module line_scheduler_tb;
     u_host.ready_mode = READY_ALWAYS;
   endtask
 
+  // The free pool hands out the lowest free id, so with every completion held
+  // after a core reset, ids 0 to 20 go to the first 21 column reads. Id 21
+  // then waits at the head of the pool while the column queue is empty, and
+  // must carry the tag of the request that takes it.
+  task automatic resources_waiting_id();
+    longint first;
+    int transfer;
+    pulse_core_reset(MIN_RESET_CYCLES);
+    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "waiting transfer id");
+    first = model.column_reads_total;
+    u_host.ready_mode = READY_HELD;
+    for (int request = 0; request < 21; request++) begin
+      u_host.push(line_of(request, request % PLANES, random_row(), 3 * request), 10);
+    end
+    for (int waited = 0; waited < 3000 && model.column_reads_total < first + 21; waited++) next_cycle();
+    check(model.column_reads_total == first + 21,
+          $sformatf("%0d of 21 column reads sent with completions held", model.column_reads_total - first));
+    wait_cycles(300);
+    u_host.push(line_of(21, 2, random_row(), 77), 10);
+    transfer = -1;
+    for (int waited = 0; waited < 2000 && model.column_reads_total < first + 22; waited++) begin
+      next_cycle();
+      if (cmd_valid === 1'b1 && cmd_data[63:60] == OPCODE_COLUMN_READ) transfer = int'(cmd_data[46:40]);
+    end
+    check(transfer == 21, $sformatf("the 22nd column read after the reset took transfer id %0d, 21 expected", transfer));
+    wait_cycles(300);
+    u_host.ready_mode = READY_RANDOM;
+    u_host.ready_per_thousand = 300;
+    wait_drained(4000, "waiting transfer id");
+    u_host.ready_mode = READY_ALWAYS;
+  endtask
+
   // Two and three requests for one line: own completions and tags
   task automatic resources_same_line();
     logic [39:0] line;
@@ -1879,6 +1911,7 @@ module line_scheduler_tb;
     resources_die_order();
     ring_write(REG_LOW_ENTRIES, 16'd32);
     ring_write(REG_LOW_GROUPS, 16'd16);
+    resources_waiting_id();
     final_checks();
   endtask
 
@@ -2689,10 +2722,9 @@ module line_scheduler_tb;
     endcase
   endfunction
 
-  task automatic run_bist(logic [9:0] expected, string what);
+  task automatic bist_pass(logic [9:0] expected, string what);
     longint start;
     int waited;
-    logic [15:0] status;
     next_cycle();
     #(0.2 + real'(random.below(80)) / 100.0);
     mbist_start = 1'b1;
@@ -2709,6 +2741,16 @@ module line_scheduler_tb;
     check(mbist_done === 1'b1 && cycle - start <= MBIST_CYCLES,
           $sformatf("%s: mbist_done not high %0d cycles after the start", what, MBIST_CYCLES));
     check(mbist_fail === expected, $sformatf("%s: mbist_fail is %b, %b expected", what, mbist_fail, expected));
+  endtask
+
+  // Every pass after the first starts again without an rst_n pulse
+  task automatic run_bist(logic [9:0] expected, string what, int passes = 1);
+    logic [15:0] status;
+    bist_pass(expected, what);
+    for (int pass = 1; pass < passes; pass++) begin
+      wait_cycles(20 + random.below(40));
+      bist_pass(expected, $sformatf("%s, pass %0d without rst_n", what, pass + 1));
+    end
     u_host.drop_outstanding();
     u_host.clear_queue();
 
@@ -2728,6 +2770,32 @@ module line_scheduler_tb;
           $sformatf("%s: mbist_done %b and mbist_fail %b still held after rst_n", what, mbist_done, mbist_fail));
   endtask
 
+  // A run cut short by rst_n while it tests the MSHR SRAMs, before it reaches
+  // the buffer SRAMs, leaves no result and no hold. The return buffer then
+  // fills with a hundred lines whose completions wait.
+  task automatic bist_cut_short();
+    next_cycle();
+    #(0.2 + real'(random.below(80)) / 100.0);
+    mbist_start = 1'b1;
+    wait_cycles(8);
+    mbist_start = 1'b0;
+    wait_cycles(1800 + random.below(1500));
+    check(mbist_done === 1'b0, "BIST cut short: mbist_done rose before the run could end");
+    u_host.drop_outstanding();
+    u_host.clear_queue();
+    pulse_core_reset(MIN_RESET_CYCLES);
+    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "BIST cut short");
+    check(mbist_done === 1'b0 && mbist_fail === 10'd0,
+          $sformatf("BIST cut short: mbist_done %b and mbist_fail %b after rst_n", mbist_done, mbist_fail));
+    u_host.ready_mode = READY_HELD;
+    offer_streams(100, 12, 1, 6, 20, 200, 500);
+    wait_cycles(1500);
+    u_host.ready_mode = READY_RANDOM;
+    u_host.ready_per_thousand = 500;
+    wait_drained(8000, "after BIST cut short");
+    u_host.ready_mode = READY_ALWAYS;
+  endtask
+
   task automatic run_mbist(bit with_fault);
     logic [9:0] expected;
     cycle_limit = 2 * MBIST_CYCLES + 20000;
@@ -2737,11 +2805,12 @@ module line_scheduler_tb;
       offer_streams(100, 12, 1, 6, 20, 200, 500);
       wait_drained(4000, "before BIST");
     end
-    run_bist(expected, with_fault ? "BIST with a fault" : "BIST at idle");
     if (with_fault) begin
+      run_bist(expected, "BIST with a fault");
       final_checks();
       return;
     end
+    run_bist(expected, "BIST at idle", 2);
 
     // BIST started in mid-traffic
     offer_streams(100, 12, 1, 6, 20, 200, 500);
@@ -2758,6 +2827,7 @@ module line_scheduler_tb;
     u_host.ready_mode = READY_ALWAYS;
     offer_streams(200, 12, 1, 6, 20, 200, 500);
     wait_drained(6000, "after BIST in mid-traffic");
+    bist_cut_short();
     final_checks();
   endtask
 
