@@ -8,7 +8,7 @@ line_scheduler,bench_steady_start_ns,3087
 line_scheduler,cell_area_um2,12186.3
 line_scheduler,core_area_um2,34721.4
 line_scheduler,die_area_um2,34721.4
-line_scheduler,excepted_endpoints,27256
+line_scheduler,excepted_endpoints,36338
 line_scheduler,exceptions,10
 line_scheduler,hold_slack_ns,0.017604
 line_scheduler,max_delays_ns,11.25
@@ -16,5 +16,5 @@ line_scheduler,period_ns,1.25
 line_scheduler,power_mw,60.5515
 line_scheduler,setup_slack_ns,0.07346
 line_scheduler,synth_cells,60760
-line_scheduler,timed_endpoints,114353
+line_scheduler,timed_endpoints,152508
 line_scheduler,wire_length_um,794546
