@@ -365,7 +365,8 @@ Project findings
      - The interface states the turn-taking and a 16-cycle bound on an error
        completion's start, and the errors run checks both.
      - ``+test=errors``, sign-off mutants check
-     - passes (mutants 29 of 30, and 19 of 20 in control logic, at ``bea93a3``)
+     - passes (mutants 29 of 30, and 19 of 20 in control logic, at ``bea93a3`` and
+       at release 1.1, ``94f9566``)
    * - P10
      - The specification's limits gave the register file macro a
        ``macro_mw`` of zero, and sign-off takes an entry only with a power

@@ -387,7 +387,8 @@ one period and drop their hold checks, as for the resets in every mode, so
 the tester must set the reset pins during the load and hold them through the
 capture pulse. Timed as ordinary test inputs instead (40% budget, minimum
 delay 0 from the mean clock arrival), those paths keep at least 80.9 ps of
-hold slack at FF on the release layout, as ``make test-paths`` reports.
+hold slack at FF on release 1.0's layout, which release 1.1 keeps (``make
+test-paths``, run record *Scan capture and the test-mode paths*).
 
 Unknowns in scan capture
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -173,3 +173,21 @@ beside this table.
      - 0
      - not run
      - 263.52 x 131.76 um, 60.8% used, 69,989 cells
+   * - ``record_1_1`` (:doc:`release_1_1`)
+     - ``4fb3795`` and ``fe0df29``
+     - sign-off timing with ``--record`` on release 1.0's layout rebuilt at ``275187a``, four modes, PASS
+     - +73.5 (sign-off)
+     - 0
+     - +17.6 (sign-off)
+     - 0
+     - not run
+     - 263.52 x 131.76 um, 60.8% used, 69,989 cells
+   * - ``release_1_1`` (:doc:`release_1_1`)
+     - ``4fb3795`` and ``fe0df29`` (a comment in ``96bf80b``)
+     - whole sign-off with ``--release`` at ``94f9566``, four modes, PASS, own checks pass
+     - +73.5 (sign-off; capture +4,875)
+     - 0
+     - +17.6 (sign-off, every mode)
+     - 0
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 60.8% used, 69,989 cells
