@@ -14,7 +14,7 @@ $(error GATE_DIR is empty)
 endif
 GATE_RUN = $(GATE_DIR)/$(basename $(notdir $(GATE_NETLIST)))
 GATE_PLUSARGS ?=
-GATE_TIMEOUT_S ?= 600
+GATE_TIMEOUT_S ?= 1200
 
 # The kit's cell models and the project's macro models
 GATE_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -75,8 +75,10 @@ scan-capture: $(GATE_RUN)/netlist.v
 	    --report $(GATE_RUN)/scan_capture.rpt
 
 # Each case is a bad input that the simulations must reject: a chain with its last flop cut out, a core reset
-# synchronizer whose reset is tied off, a stuck bit in both MSHR macros, and a scan flop whose data input is open.
+# synchronizer whose reset is tied off, a stuck bit in both MSHR macros, a scan flop whose data input is open, and
+# release 1.1's netlist, whose macro read ports reach the scan flops unbounded in test mode.
 GATE_CASES = $(GATE_DIR)/cases
+GATE_BASE_NETLIST ?= build/flow/6_final.v
 GATE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 gate-cases:
@@ -95,6 +97,9 @@ gate-cases:
 	! $(GATE_MAKE) scan-capture GATE_NETLIST=$(GATE_CASES)/scan_capture_open_data.v GATE_DIR=$(GATE_CASES)
 	grep -q 'scan-capture: MISS .* from input pin left open u_ingress.input_line\[34\]$$_DFF_P_/D' \
 	    $(GATE_CASES)/scan_capture_open_data/scan_capture.rpt
-	@echo "gate-cases: the four bad inputs were rejected"
+	! $(GATE_MAKE) scan-capture GATE_NETLIST=$(GATE_BASE_NETLIST) GATE_DIR=$(GATE_CASES)/unbounded_reads
+	grep -q -E '^scan-capture: MISS [0-9]+ flops capture an unknown from macro read port u_buffer0\.u_macro/rd_out$$' \
+	    $(GATE_CASES)/unbounded_reads/$(basename $(notdir $(GATE_BASE_NETLIST)))/scan_capture.rpt
+	@echo "gate-cases: the five bad inputs were rejected"
 
 FORCE:

@@ -6,14 +6,17 @@ endif
 
 .PHONY: reset-skew reset-skew-cases
 
+RTL_DIR ?= rtl
 RTL_SIM_DIR ?= build/rtlsim
-RTL_FILE_LIST ?= rtl/files.f
+RTL_FILE_LIST ?= $(RTL_DIR)/files.f
 RTL_SIM_TIMEOUT_S ?= 300
 RESET_SKEW_TESTS := reset_skew_ring reset_skew_core
 
-# Four states, zero delay; the clock gate is the kit's cell
+# Four states, zero delay
+# The RTL instantiates kit cells: the clock gate, and from release 1.2 on the OR2 of each macro read bound.
+RTL_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RTL_SIM = timeout $(RTL_SIM_TIMEOUT_S) $(SIM) -nospecify --timescale 1ns/1ps \
-    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/macros/*.sv
+    $(RTL_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v tb/macros/*.sv
 
 # Run $(1) with file list $(2) and more arguments $(3) into log $(4). Only an exit code of 0 together with the
 # testbench's BENCH PASS line passes.
@@ -39,9 +42,9 @@ RESET_SKEW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Case $(1): config_sync edited by tests/cases/$(1).sed
 define reset_skew_case
 	mkdir -p $(RESET_SKEW_CASES)/$(1)
-	sed -f tests/cases/$(1).sed rtl/config_sync.sv > $(RESET_SKEW_CASES)/$(1)/config_sync.sv
-	! cmp -s rtl/config_sync.sv $(RESET_SKEW_CASES)/$(1)/config_sync.sv
-	sed 's|^rtl/config_sync.sv$$|$(RESET_SKEW_CASES)/$(1)/config_sync.sv|' $(RTL_FILE_LIST) \
+	sed -f tests/cases/$(1).sed $(RTL_DIR)/config_sync.sv > $(RESET_SKEW_CASES)/$(1)/config_sync.sv
+	! cmp -s $(RTL_DIR)/config_sync.sv $(RESET_SKEW_CASES)/$(1)/config_sync.sv
+	sed 's|^$(RTL_DIR)/config_sync.sv$$|$(RESET_SKEW_CASES)/$(1)/config_sync.sv|' $(RTL_FILE_LIST) \
 	    > $(RESET_SKEW_CASES)/$(1)/files.f
 	grep -q '^$(RESET_SKEW_CASES)/$(1)/config_sync.sv$$' $(RESET_SKEW_CASES)/$(1)/files.f
 endef
@@ -85,12 +88,14 @@ index-cases:
 	@set -e; for entry in $(INDEX_CASES); do \
 	    IFS=: read -r name unit test assertion <<< "$$entry"; \
 	    dir=$(INDEX_CASE_DIR)/$$name; mkdir -p $$dir; \
-	    sed -f tests/cases/$$name.sed rtl/$$unit.sv > $$dir/$$unit.sv; \
-	    ! cmp -s rtl/$$unit.sv $$dir/$$unit.sv || { echo "index-cases: $$name left rtl/$$unit.sv unchanged"; exit 1; }; \
-	    sed "s|^rtl/$$unit.sv$$|$$dir/$$unit.sv|" $(RTL_FILE_LIST) > $$dir/files.f; \
+	    source=$(RTL_DIR)/$$unit.sv; \
+	    sed -f tests/cases/$$name.sed $$source > $$dir/$$unit.sv; \
+	    ! cmp -s $$source $$dir/$$unit.sv || { echo "index-cases: $$name left $$source unchanged"; exit 1; }; \
+	    sed "s|^$$source$$|$$dir/$$unit.sv|" $(RTL_FILE_LIST) > $$dir/files.f; \
 	    grep -q "^$$dir/$$unit.sv$$" $$dir/files.f; \
-	    owner=$$(grep -l "^ *$$assertion: assert property" rtl/*.sv); \
-	    line=$$(grep -n "^ *$$assertion: assert property" $$(sed "s|^rtl/$$unit.sv$$|$$dir/$$unit.sv|" <<< "$$owner") | cut -d: -f1); \
+	    owner=$$(grep -l "^ *$$assertion: assert property" $(RTL_DIR)/*.sv); \
+	    edited=$$(sed "s|^$$source$$|$$dir/$$unit.sv|" <<< "$$owner"); \
+	    line=$$(grep -n "^ *$$assertion: assert property" $$edited | cut -d: -f1); \
 	    test -n "$$line" || { echo "index-cases: no assertion $$assertion"; exit 1; }; \
 	    if $(RTL_SIM) -f $$dir/files.f $(INDEX_BENCH) --top line_scheduler_tb +test=$$test > $$dir/run.log 2>&1; then \
 	        echo "index-cases: $$name passed, but must fail on $$assertion"; exit 1; fi; \

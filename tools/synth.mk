@@ -4,7 +4,7 @@ ifndef SYNTH
 include tools/tools.mk
 endif
 
-.PHONY: synth equiv equiv-place FORCE
+.PHONY: synth equiv equiv-place eco-synth FORCE
 
 # Sources, in compile order from the file list
 SYNTH_FILE_LIST ?= rtl/files.f
@@ -81,3 +81,20 @@ equiv-place:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_SCAN=1
 
 FORCE:
+
+# Synthesis of the ECO's patched copy of the RTL, with the same script and settings
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/line_scheduler.v
+ECO_FILE_LIST := build/eco/rtl/files.f
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_FILE_LIST) FORCE
+	$(call update_stamp,$(SYNTH) --version; echo threads $(SYNTH_THREADS),\
+	    tools/synth.tcl constraints/func.sdc constraints/common.sdc $(ECO_FILE_LIST) \
+	    $$(sed -e 's@//.*@@' -e 's@#.*@@' $(ECO_FILE_LIST)) $(SYNTH_LIBERTY))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	$(SYNTH) tools/synth.tcl $(ECO_FILE_LIST) $(ECO_SYNTH_DIR) $(SYNTH_THREADS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/counts.rpt
