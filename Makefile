@@ -4,7 +4,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-CONFIG := signoff/line_scheduler.toml
+# Release 1.2 signs off the ECO's layout. The configuration of release 1.1's layout stays runnable (signoff-base).
+BASE_CONFIG := signoff/line_scheduler.toml
+CONFIG := signoff/line_scheduler_eco.toml
 SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
@@ -18,8 +20,10 @@ include flow/ci_cases.mk
 include flow/views.mk
 include flow/ir.mk
 include tools/mutant_proofs/mutant_proofs.mk
+include eco/eco.mk
 
-.PHONY: all model bench mutants function early check-floorplan ci ci-function ci-layout own-checks signoff clean
+.PHONY: all model bench mutants function eco-bench early check-floorplan ci ci-function ci-eco ci-layout own-checks signoff signoff-base \
+    clean
 
 all: place
 
@@ -27,30 +31,39 @@ all: place
 model:
 	$(MAKE) -C model
 
-# Function checks of the sign-off command on the RTL and the bench
+# Function checks of the sign-off command on release 1.1's RTL and bench
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+	signoff run $(BASE_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
 # Function checks of CI from RTL freeze on: the bench, its coverage and the mutants
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(BASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# The same on the ECO's patched RTL and bench
+eco-bench: eco-rtl eco-tb
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_bench
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.def
-	signoff run $(CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(BASE_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # CI
-# The function checks and the layout through placement share no file, so they run side by side. The function
-# checks take most of the time and get most of the cores. The layout half runs its steps one after the other on
-# the rest, which changes its placement from that of a full build, and nothing compares the two.
-CI_FUNCTION_JOBS ?= 11
+# The function checks, the ECO's bench and the layout through placement share no file, so they run side by side.
+# The function checks take most of the time and get most of the cores. The layout part runs its steps one after
+# the other on the rest, which changes its placement from that of a full build, and nothing compares the two.
+CI_FUNCTION_JOBS ?= 8
+CI_ECO_JOBS ?= 3
 CI_LAYOUT_THREADS ?= 4
 
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-eco ci-layout
+
+ci-eco:
+	@start=$$(date +%s); $(MAKE) --no-print-directory eco-bench SIGNOFF_JOBS=$(CI_ECO_JOBS); \
+	    status=$$?; echo "ci: ECO bench took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-function:
 	@start=$$(date +%s); $(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS); \
@@ -62,20 +75,31 @@ ci-layout:
 	    PLACE_THREADS=$(CI_LAYOUT_THREADS); \
 	    status=$$?; echo "ci: layout checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
-# The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject
+# The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject. They
+# run on the ECO's layout, netlist, views and patched RTL.
 OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases check-views check-views-cases gate-sim \
     scan-capture reset-skew reset-skew-cases index-cases \
-    gate-cases ci-place-cases
+    gate-cases ci-place-cases base-unchanged base-unchanged-cases
 
-own-checks: $(OWN_CHECKS)
+ECO_CHECK_VARS := CHECK_DEF=$(ECO_FLOW_DIR)/6_final.def CHECK_CHAINS=$(FLOW_DIR)/4_1_cts.scan_chains.txt \
+    CELLS_DEF=$(ECO_FLOW_DIR)/6_final.def $(ECO_VIEWS_VARS) GATE_NETLIST=$(ECO_FLOW_DIR)/6_final.v \
+    GATE_DIR=$(ECO_DIR)/gate RTL_DIR=$(ECO_DIR)/rtl RTL_FILE_LIST=$(ECO_DIR)/rtl/files.f RTL_SIM_DIR=$(ECO_DIR)/rtlsim
 
-# Every stage from the RTL to GDS and the hand-off views, then the sign-off command and the own checks. The own
-# checks run also when the command fails, and a failure of either fails the target.
+own-checks: eco-rtl
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO_CHECK_VARS)
+
+# Every stage from the RTL to GDS and the hand-off views, release 1.1's layout and then the ECO on it, the sign-off
+# command on the ECO's layout, and the own checks. The own checks run also when the command fails, and a failure
+# of either fails the target.
 SIGNOFF_ARGS ?=
 
-signoff: gds views
+signoff: gds views eco-gds eco-views
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# Release 1.1's configuration on the rebuilt layout of release 1.1
+signoff-base: gds views
+	signoff run $(BASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/base
 
 clean:
 	rm -rf build/*

@@ -11,13 +11,13 @@ class CaptureError(Exception):
     pass
 
 
-# Sources that a pattern can bound, and the ones that mean a fault of the netlist or the run
-BOUNDED = {
+# Kinds of source
+# An unknown that a flop captures is a miss whatever its source, since a tester can't compare that bit. The kind
+# only says where the fix belongs.
+SOURCES = {
     "macro": "macro read port",
     "flop": "flop without scan",
     "latch": "clock-gate latch",
-}
-UNBOUNDED = {
     "scan": "scan flop holding an unknown after the load",
     "input": "input left unknown",
     "undriven": "net without a driver",
@@ -400,9 +400,8 @@ def main():
         misses.append(f"{len(outside)} flops traced to a macro lie outside the macros' fan-out, such as {outside[0]}")
 
     # Report
-    unbounded = [source for source in reached if source[0] not in BOUNDED]
-    for kind, name in sorted(unbounded):
-        misses.append(f"{len(reached[(kind, name)])} flops capture an unknown from {UNBOUNDED[kind]} {name}")
+    for kind, name in sorted(reached):
+        misses.append(f"{len(reached[(kind, name)])} flops capture an unknown from {SOURCES[kind]} {name}")
 
     lines.append(f"Scan capture of {args.netlist}")
     lines.append("")
@@ -410,11 +409,18 @@ def main():
     for pattern, clock, reads, count, nets in per_pattern:
         lines.append(f"{pattern:7d}  {clock:8s}  {reads:11s}  {count:21d}  {nets:24d}")
     lines.append("")
+    lines.append("sources  flops  kind")
+    for kind, text in SOURCES.items():
+        sources = [source for source in reached if source[0] == kind]
+        if sources:
+            flops_of_kind = set().union(*(reached[source] for source in sources))
+            lines.append(f"{len(sources):7d}  {len(flops_of_kind):5d}  {text}")
+    lines.append("")
     lines.append("flops  source")
     ordered = sorted(reached, key=lambda source: (-len(reached[source]), source))
     for source in ordered:
         kind, name = source
-        lines.append(f"{len(reached[source]):5d}  {name}  ({BOUNDED.get(kind) or UNBOUNDED[kind]})")
+        lines.append(f"{len(reached[source]):5d}  {name}  ({SOURCES[kind]})")
     lines.append("")
     lines.append("State without scan: unknown at how many capture edges, and for a macro the scan flops in its fan-out")
     lines.append("edges  fan-out  output")
