@@ -11,8 +11,6 @@ gds = "build/eco/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "fill is taken out before the bound cells are placed and laid again after routing, so the fillers where a new cell stands are gone and others take the gaps beside it; fillers have no function"
 
 # Modes
 [[mode]]
