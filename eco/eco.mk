@@ -61,7 +61,7 @@ eco: $(ECO_FLOW_DIR)/6_final.odb
 
 $(ECO_FLOW_DIR)/eco_route.sha256: $(FLOW_DIR)/6_final.sha256 $(ECO_FLOW_DIR)/patch.sha256 FORCE
 	$(call stage_stamp,echo threads $(ECO_THREADS),$(FLOW_DIR)/6_final.sha256 $(ECO_FLOW_DIR)/patch.sha256 \
-	    flow/eco.tcl $(ECO_ROUTE_SCRIPT) flow/post_cts.tcl $(FLOW_SDC_FILES) $(FLOW_COMMON))
+	    flow/eco.tcl flow/eco_common.tcl $(ECO_ROUTE_SCRIPT) flow/post_cts.tcl $(FLOW_SDC_FILES) $(FLOW_COMMON))
 
 $(ECO_FLOW_DIR)/eco_route.odb: $(ECO_FLOW_DIR)/eco_route.sha256 $(ECO_START) $(ECO_FLOW_DIR)/patch.tsv
 	$(call eco_stage,flow/eco.tcl,$(FLOW_SDC),,,eco_route)
@@ -92,8 +92,8 @@ $(ECO_FLOW_DIR)/eco_repair_capture.odb: $(ECO_FLOW_DIR)/eco_repair_capture.sha25
 
 # Fill and the final database
 $(ECO_FLOW_DIR)/6_final.sha256: $(ECO_FLOW_DIR)/eco_repair_capture.sha256 FORCE
-	$(call stage_stamp,echo threads $(ECO_THREADS),$< flow/eco_finish.tcl flow/post_cts.tcl $(FLOW_SDC_FILES) \
-	    $(FLOW_COMMON))
+	$(call stage_stamp,echo threads $(ECO_THREADS),$< flow/eco_finish.tcl flow/eco_common.tcl $(ECO_ROUTE_SCRIPT) \
+	    flow/post_cts.tcl $(FLOW_SDC_FILES) $(FLOW_COMMON))
 
 $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.def $(ECO_FLOW_DIR)/6_final.v $(ECO_FLOW_DIR)/6_final.spef &: \
     $(ECO_FLOW_DIR)/6_final.sha256 $(ECO_FLOW_DIR)/eco_repair_capture.odb

@@ -2,13 +2,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] post_cts.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 read_db $::env(ECO_START)
 read_timing_views
 read_tree_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
-set tech [ord::get_db_tech]
 puts "eco: start from $::env(ECO_START), [llength [$block getInsts]] cells"
 
 # Fill out, release 1.1's cells locked
@@ -98,75 +98,13 @@ unset_dont_touch [get_nets *]
 puts "eco: test_mode tree of [expr {[llength [$block getInsts]] - $cell_count}] buffers"
 
 # Macro pin columns
-# As in the flow's detailed route, a blockage on the layer above each macro's pin column keeps every macro pin to
-# a straight exit on its own layer.
-set blockages {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set column {}
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach geometry [$iterm getGeometries] {
-            lassign $geometry layer box
-            dict lappend column $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }
-    }
-    dict for {layer coordinates} $column {
-        set xs [lmap {x0 y0 x1 y1} $coordinates { list $x0 $x1 }]
-        set ys [lmap {x0 y0 x1 y1} $coordinates { list $y0 $y1 }]
-        set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
-        lappend blockages [odb::dbObstruction_create $block $above \
-            [tcl::mathfunc::min {*}[join $xs]] [tcl::mathfunc::min {*}[join $ys]] \
-            [tcl::mathfunc::max {*}[join $xs]] [tcl::mathfunc::max {*}[join $ys]]]
-    }
-}
+set blockages [macro_pin_blockages]
 
 # Placement and global route of the edits
 puts "eco: [route_edits]"
 
 # Detailed route until no marker is left
-lassign $signal_layers bottom_layer top_layer
-set drc_report [file join $results_dir eco_route.drc.rpt]
-for {set round 1} {$round <= $route_rounds} {incr round} {
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report \
-        -verbose 1
-    set channel [open $drc_report]
-    set markers [llength [lsearch -all [split [read $channel] \n] {violation type:*}]]
-    close $channel
-    puts "eco: detailed route round $round, $markers router markers"
-    if {$markers == 0} {
-        break
-    }
-}
-
-# Nets of the markers left
-# A read net that keeps its wires can meet an unchanged neighbour at the macro pin, where the router keeps the
-# neighbour's wire. Both nets lose their wires and are routed again.
-for {set round 1} {$markers > 0 && $round <= $route_rounds} {incr round} {
-    set channel [open $drc_report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
-    close $channel
-    foreach item $names {
-        set net [$block findNet [string range $item 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: [llength $names] nets of the markers routed again, [route_edits]"
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report \
-        -verbose 1
-    set channel [open $drc_report]
-    set markers [llength [lsearch -all [split [read $channel] \n] {violation type:*}]]
-    close $channel
-    puts "eco: marker round $round, $markers router markers"
-}
-if {$markers > 0} {
-    error "eco: $markers router markers left"
-}
+route_until_clean eco [file join $results_dir eco_route.drc.rpt]
 foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
 }

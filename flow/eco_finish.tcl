@@ -2,9 +2,25 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] post_cts.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 read_stage $::env(ECO_FROM)
+read_tree_constraints
 set block [ord::get_db_block]
+
+# Routes of the repairs
+# Each mode's repair routes its changes in a few rounds and keeps a round that gains even if markers are left,
+# so the routes are finished here before fill.
+if {![info exists ::env(ECO_ROUTE_SCRIPT)] || ![file exists $::env(ECO_ROUTE_SCRIPT)]} {
+    error "eco_finish: ECO_ROUTE_SCRIPT names no file"
+}
+source $::env(ECO_ROUTE_SCRIPT)
+open_edit_session
+set blockages [macro_pin_blockages]
+route_until_clean eco [file join $results_dir 6_final.drc.rpt]
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 # Release 1.1's cells back to their own placement status
 set channel [open [file join $results_dir eco_locked.txt]]
@@ -29,7 +45,6 @@ puts "eco: $antennas antenna violations"
 
 # Extracted timing
 # The database is saved first, because extraction drops the router's patches.
-read_tree_constraints
 extract_parasitics -ext_model_file $extraction_rules
 write_spef [file join $results_dir 6_final.spef]
 foreach corner {slow fast} {
