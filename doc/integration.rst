@@ -337,7 +337,8 @@ Test access
 =====================================  ======================================================
 Ports                                  Use
 =====================================  ======================================================
-``test_mode``                          1 in scan, which bypasses the reset synchronizers
+``test_mode``                          1 in scan, which bypasses the reset synchronizers and
+                                       makes every macro read bit 1
 ``scan_en``                            1 during shift, also the clock gates' test enable
 ``scan_in[14:0]``, ``scan_out[14:0]``  chains 0 to 14, on ``clk``
 ``scan_in[15]``, ``scan_out[15]``      chain 15, on ``ring_clk``
@@ -347,6 +348,9 @@ Ports                                  Use
 
 ``test_mode`` and ``scan_en`` are static in each mode and 0 in functional use
 and in memory BIST. Scan capture has ``test_mode`` high and ``scan_en`` low.
+The chip may change ``test_mode`` only while the core is idle or in reset,
+because the core runs on the bounded macro reads while it is high (*Line
+scheduler interface*, section Test mode).
 
 Scan chains
 ~~~~~~~~~~~
@@ -393,11 +397,19 @@ test-paths``, run record *Scan capture and the test-mode paths*).
 Unknowns in scan capture
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ten macros are not in the chains and have no test-mode bypass, so their
-read data is unknown to a tester, and a capture can load it into the scan
-flops behind them. The gate-level scan capture run (run record *Scan capture
-and the test-mode paths*) found no other source: no input, constant, flop
-without scan or clock-gate latch brought an unknown into a capture.
+The ten macros are not in the chains, so their read data is unknown to a
+tester. From release 1.2 every read bit passes an OR cell with ``test_mode``
+and reads 1 in test mode (*Line scheduler specification*, section Read bound
+in test mode). In the gate-level scan capture run on the ECO netlist, with the
+macro reads forced unknown at 12 capture edges, no flop captured an unknown.
+The 1,408 unknown read nets all stopped at the bound cells, and no other
+source (input, constant, flop without scan or clock-gate latch) brought an
+unknown in. ``make scan-capture`` fails on any unknown captured, and release
+1.1's final netlist is now one of its bad inputs.
+
+In release 1.1, which had no bound, 757 of the 17,693 scan flops took an
+unknown in the same run. The read ports reach these scan flops through logic,
+whatever the values:
 
 ================================================  ==================================
 Source                                            Scan flops it can reach
@@ -408,18 +420,37 @@ each MSHR SRAM, ``u_entries_low`` and ``_high``   181
 all ten together                                  1,231
 ================================================  ==================================
 
-The counts follow the logic from each read port without looking at values,
-so they bound what a capture can load. In 12 random captures with the reads
-forced unknown, 757 flops took an unknown. A tester's compression must mask
-these flops or tolerate unknowns in them. ``make scan-capture`` lists them by
-source.
+The constant leaves some stuck-at faults untested. These follow from the
+logic, since no ATPG was run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Why it is not tested
+   * - Stuck-at-0 on the ``test_mode`` input of each OR cell, and on each
+       buffer of the ``test_mode`` tree
+     - It lets the macro's unknown back into capture, and BIST, which runs
+       with ``test_mode`` low, cannot see it
+   * - Stuck-at-1 on the functional branches of the 1,408 read nets
+     - The nets are 1 in test mode, and BIST reads only its own branch
+   * - Stuck-at-0 on a single XOR output of the BIST compare
+     - In test mode the other XOR outputs of the compare equal it and mask
+       it, and in BIST a good macro holds it at 0
+
+BIST covers the other faults of the OR cells (the read input, the output and
+the ``test_mode`` input stuck at 1). None of these classes is a loss against
+release 1.1, where the whole fan-out of the read ports sat behind an unknown.
 
 Memory BIST
 ~~~~~~~~~~~
 
 BIST runs March C- on all ten macros at the full core clock (1.25 ns), with
-``test_mode`` low. ``mbist_start`` is asynchronous and synchronized to
-``clk`` inside, and it must be held high for at least 4 cycles. From the start
+``test_mode`` low. A run with ``test_mode`` high reports every macro failed
+(``mbist_fail`` = 10'h3FF), because the macros then read all ones.
+``mbist_start`` is asynchronous and synchronized to ``clk`` inside, and it
+must be held high for at least 4 cycles. From the start
 the functional logic is held in reset, so all ports close and outstanding
 requests are lost without completions. ``mbist_done`` rises 4,484 cycles after
 the first edge that samples ``mbist_start`` high, well within the 20,000 that
@@ -448,11 +479,12 @@ pulse clears the results, so they must be read before it.
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the abstract, Liberty models at the slow
-corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), the netlist
-with and without supply pins, the SPEF and the constraints into ``build/views/``, as
-described in *Hand-off views*, with an SDC for each mode (``func``, ``shift``,
-``mbist`` and ``capture``). The Liberty models cover the functional mode only, with
+The views are the GDS, the abstract, Liberty models at the slow corner (SS,
+0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), the netlist with and
+without supply pins, the SPEF and an SDC for each mode (``func``, ``shift``,
+``mbist`` and ``capture``), as described in *Hand-off views*. From release
+1.2 they are written from the ECO's database into ``build/eco/views/`` by
+``make eco-views``. The Liberty models cover the functional mode only, with
 ``test_mode`` and ``scan_en`` held at 0, and there is no typical model.
 The macros have typical-only timing and no layout in the kit, so each arc
 through a macro is an estimate and the GDS holds the macros as empty cells.

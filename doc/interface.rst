@@ -122,7 +122,9 @@ at an edge. Valid, once high, and its data stay unchanged until the transfer.
    * - ``test_mode``
      - in
      - static
-     - Test mode, which bypasses the reset synchronizers (0 in functional use)
+     - Test mode, which bypasses the reset synchronizers and, from release
+       1.2, makes every macro read bit 1 (0 in functional use and BIST, see
+       Test mode)
    * - ``scan_en``
      - in
      - static
@@ -565,6 +567,37 @@ block two edges of its clock after the pin rises, when its synchronizer
 releases it. A ring frame whose header is sampled at the third ``ring_clk``
 edge after ``ring_rst_n`` rises, or later, is taken.
 
+Test mode
+---------
+
+``test_mode`` is high in scan shift and scan capture and low otherwise. While
+it is high, ``rst_n`` and ``ring_rst_n`` bypass their synchronizers and act at
+once, and from release 1.2 every read bit of the ten macros reads 1. With
+``test_mode`` low the macros' read data is unchanged.
+
+``test_mode`` may change only while the core is idle or in reset. In scan
+shift and capture the scan load sets every flop anyway. The core keeps running
+on the all-ones reads, so with ``test_mode`` high during traffic the block
+behaves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Requests
+     - No request merges into an earlier group, so each opens a new one
+   * - Column reads
+     - The walk of a group's list repeats one MSHR entry
+   * - Completions
+     - Tag 0xFFF and all-ones data
+   * - Beats held in the return path when ``test_mode`` rises (output and
+       skid registers and two queue slots, 4 beats)
+     - Leave unchanged
+   * - Beats read from the return buffer after the rise
+     - Leave with ``cpl_data`` all ones
+
 Memory BIST
 -----------
 
@@ -575,6 +608,9 @@ cycles, and ``mbist_fail`` then has one bit per failing macro. Both hold
 until the next start or the next ``rst_n``, so they are read before the reset
 that ends the BIST hold. The functional logic stays in reset until the next
 ``rst_n`` pulse.
+
+A run with ``test_mode`` high reports every macro failed (``mbist_fail`` =
+10'h3FF), because March C- reads zeros and the macros then read all ones.
 
 .. list-table::
    :header-rows: 1

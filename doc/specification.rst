@@ -719,6 +719,24 @@ on such a read fails in simulation. Macro clock pins are not gated, and
 ``ce_in`` (``ren_in`` and ``wen_in`` on the register file) qualifies each
 access.
 
+From release 1.2 each macro wrapper also has a ``test_mode`` input. The
+macro's read port drives a local ``macro_read_data``, and a ``read_bound``
+instance puts one ``OR2x2_ASAP7_75t_R`` on each bit, with ``test_mode`` on its
+other input, to give the wrapper's ``read_data``. In test mode every read bit
+is 1, and with ``test_mode`` low the read data is the macro's. The cells are
+instantiated by hand, as in ``clock_gate``, so synthesis keeps one cell per
+bit. The BIST compare reads the bounded data, which equals the macro's while
+``test_mode`` is low.
+
+==========================  ================  =========  ===========
+Wrapper                     Macros            Bits each  Bound cells
+==========================  ================  =========  ===========
+``regfile_128x64_wrapper``  4, group table    64         256
+``sram_256x64_wrapper``     2, MSHR entries   64         128
+``sram_64x256_wrapper``     4, return buffer  256        1,024
+Total                       10                           1,408
+==========================  ================  =========  ===========
+
 Sizes and margins
 -----------------
 
@@ -833,6 +851,62 @@ four-way and three-way at 48). The key is the 12-bit signed slack, and ties go
 to the lower die. A newly due group waits up to ``NUM_DIES`` + 4 cycles for the
 scanner's visit, one round more if its queue changed during the copy, and two
 more cycles in the tree. The service key can be as stale.
+
+Read bound in test mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are not in the scan chains, so a tester cannot know their read
+data. In release 1.1's gate-level scan capture simulation (12 captures with
+forced macro reads), 757 of the 17,693 scan flops captured an unknown, all of
+them from the ten read ports, and the read ports' fan-out holds up to 1,231
+scan flops. That is 4 to 7% of the flops, too many for a tester's compression
+to mask, so release 1.2 holds the read data at a constant in test mode (see
+Wrappers).
+
+A constant 1 takes one OR with ``test_mode`` per bit and no control net
+beyond ``test_mode`` itself. A constant 0 would need an AND with an inverted
+``test_mode``. Taking a known value around the macro, such as its write data,
+would need a 2:1 multiplexer per bit, about twice the area, and the write-data
+wires brought over to the read side. BIST would be the same in all three
+cases.
+
+``OR2x2_ASAP7_75t_R`` is 0.087 um2, so the 1,408 cells take about 122 um2,
+1.25% of the cell area from synthesis. The figures under Size and NUM_DIES
+are release 1.1's and leave them out. The layout gains the 1,408 cells, a tree
+of 143 buffers on ``test_mode`` and 422 cells from the routed repair (413
+buffers on the bound nets' far branches and 9 split tie cells).
+
+Each cell is placed at the load nearest its macro pin rather than at the pin.
+The macro's Liberty gives a read delay of 218 to 240 ps whatever the load, so
+the long wire costs nothing while it stays on the macro's output. At the pins
+the 512 cells of each return buffer pair would also crowd the foot of its
+16.2 um channel: a trial placed that way left 3,346 router markers after
+eight passes, nearly all there.
+
+The read paths had at least 65 ps more setup slack than the block's worst
+functional path in release 1.1 (+73.5 ps at SS, with hold +17.6 ps at FF),
+which leaves room for one gate and its wire:
+
+==================================================  ==============  =============  =================
+Read path                                           Setup, SS (ps)  Hold, FF (ps)  Setup, SS (ps)
+                                                    release 1.1     release 1.1    release 1.2
+==================================================  ==============  =============  =================
+Group table to page compare and forward             +138.8          +177.1         +77.8
+MSHR list walk (the read data is the next address)  +200.8          +182.8         +164.9
+Return buffer to return queue                       +190.7          +156.4         +103.3
+==================================================  ==============  =============  =================
+
+Both releases' figures come from the routed layout with the flow's extraction
+(``make read-paths``). The group table's paths lose 61 ps and come within 7 ps
+of the block's worst path. The cell only adds delay to these paths, so their
+hold slack grows.
+
+With ``test_mode`` high the core keeps running on all-ones reads. A group
+record reads die 63 and row 0x1FFFFFF, which no request matches, so every
+lookup opens a new group. The MSHR walk reads next = 511 with next valid and
+loops on entry 511. What this means at the pins, and the rule that
+``test_mode`` changes only while the core is idle or in reset, are given in
+*Line scheduler interface*, section Test mode.
 
 Clocking
 --------
@@ -978,6 +1052,10 @@ Each mode has its own constraint file, with these values as case analysis. In
 ``mbist`` the select is left free, so the wrappers' functional and BIST paths
 are both timed at 1.25 ns. Stuck-at capture runs at the shift rate, and its
 select is free because the pattern loads it.
+
+``test_mode`` high bypasses the reset synchronizers and, from release 1.2,
+makes every macro read bit 1 (see Read bound in test mode). It is low in
+``mbist``, so BIST sees the macros' own data.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

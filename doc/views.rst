@@ -10,6 +10,15 @@ The inputs default to the flow's final results and can be pointed elsewhere
 with ``VIEWS_FROM`` (or ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_GDS``).
 ``make check-views`` then compares the timing models with the routed block.
 
+From release 1.2 on, the views handed over are written from the ECO's
+database, which adds the macro read bound to release 1.1's routed layout.
+``make eco-views`` runs the same view steps with ``VIEWS_FROM`` set to the
+ECO's results and writes them into ``build/eco/views/``, and the project's
+own checks read them there. The flow still rebuilds release 1.1's database from
+the RTL byte for byte, and ``make base-unchanged`` compares its DEF, GDS and
+netlist with the hashes of release 1.1's run. ``make views`` still writes that
+database's views into ``build/views/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -232,7 +241,8 @@ Results
 -------
 
 The figures below come from ``make views`` in the run of record, on the
-routed design of commit ``bea93a3`` at 24 dies (*Sign-off closure*).
+routed design of commit ``bea93a3`` at 24 dies (*Sign-off closure*). They
+are release 1.1's and predate the ECO.
 
 .. list-table::
    :header-rows: 1
