@@ -425,3 +425,157 @@ Project findings
        (``46b47a1``, after RTL freeze, with the failing run as its reason).
      - ``+test=deadline`` (stale minimum case, dies 1 to 23), seeds 1 to 40
      - passes
+
+Read-bound ECO review
+---------------------
+
+Before the ECO script of release 1.2 was written, its plan (the bound in each
+wrapper, the read paths it sits in, the layout steps and the tests) was
+reviewed against the specification by working concrete cases through the
+patched RTL. The review ran the bench on the patched RTL and timed release
+1.1's routed layout at SS for each read bit. The ECO's own run record
+(*Release 1.2 ECO*) gives the figures that the findings name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - E1
+     - Group-table read, page compare and forward in one cycle. With
+       ``test_mode`` low the record equals the macro's word and a request
+       for die 9, plane 1, row 0x0ABD1E4 merges as before. The plan's 15 to
+       25 ps for the OR was low: the macro's read delay is a constant
+       218 ps whatever the load, so the OR pays for the whole net, about
+       50 ps on the worst bits.
+     - low
+     - None for the function. Slack is read before and after on one
+       extraction.
+     - Sign-off ``slack``, ``make read-paths``
+     - passes (group table +77.8 ps; functional setup +77.5 ps in ``eco_signoff``)
+   * - E2
+     - MSHR list walk in function mode. The next address is the macro's bits
+       40:32 and 41 unchanged. The worst walk path keeps over 160 ps.
+     - none
+     - None.
+     - ``+test=merge``, ``+test=resources``, ``+test=workload``
+     - passes
+   * - E3
+     - MSHR list walk with ``test_mode`` raised for 12 cycles in mid-traffic.
+       Every read returns next = 511, the walk loops on entry 511, the
+       ``free_of_used_entry`` assertion fires 8 times, and ``req_ready``
+       goes unknown after ``test_mode`` falls. No index leaves its array.
+     - low
+     - By design: the interface now states that ``test_mode`` changes only
+       while the core is idle or in reset. Scan capture and shift load
+       every flop anyway.
+     - Interface, section Test mode. The bench's test-mode run keeps to an
+       idle block and to BIST.
+     - closed by the rule
+   * - E4
+     - Return lane. The return buffers' read nets are long (median 21 to
+       33 fF, up to 89 fF), since the macro drives any load at a fixed
+       delay. An OR2x2 at the macro pin would miss setup by up to 58 ps and
+       break the slew limit on 223 of the 1,024 bits.
+     - high
+     - The bound cell is placed at the load nearest its macro pin, so the
+       long wire stays with the macro, and the routed repair resizes and
+       buffers the bound nets that still break the slew limit.
+     - Sign-off ``slack`` and ``electrical`` in all four modes
+     - passes (return lane +103.3 ps; ``electrical`` passes in ``eco_signoff``)
+   * - E5
+     - Memory BIST with ``test_mode`` low. The compare reads ``macro | 0``,
+       so ``bist_mismatch`` is release 1.1's value bit for bit.
+     - none
+     - None.
+     - ``+test=mbist``, ``+test=mbist_fault``, ``make reset-x`` (BIST on
+       the ECO netlist)
+     - passes
+   * - E6
+     - Memory BIST started with ``test_mode`` high. Every macro's first r0
+       read returns ones, and ``mbist_fail`` reads 10'h3FF where release
+       1.1 gave 10'h000.
+     - low
+     - Stated in the interface and integration notes. It is also the
+       simplest view of all ten bounds at the ports.
+     - ``+test=mbist`` (test-mode part: 10'h3FF with ``test_mode`` high,
+       then 10'h000)
+     - passes
+   * - E7
+     - Scan capture and shift. Every reader of the macros' data sits behind
+       a bound cell, so in capture every read bit is 1 and the BIST compare
+       is known. The gate-level capture bench forces unknowns on the
+       macro's own output, upstream of the bound, so it still checks the
+       bound.
+     - none
+     - None.
+     - ``make scan-capture`` on the ECO netlist, and release 1.1's netlist
+       as its bad input
+     - passes (no unknown on the ECO netlist; release 1.1's netlist rejected)
+   * - E8
+     - Stuck-at faults left untested by the constant: each OR's B input and
+       each ``test_mode`` tree buffer stuck at 0, stuck-at-1 on the
+       functional branches of the read nets, and stuck-at-0 on single-bit
+       XOR outputs of the BIST compare. None is a loss against release
+       1.1.
+     - low
+     - Listed in the integration notes, section Unknowns in scan capture.
+       No ATPG was run, so the classes are reasoned and not counted.
+     - none
+     - open
+   * - E9
+     - ``+test=reset_ring`` raises ``test_mode`` for two ring resets with
+       the core running. Over 8 seeds no macro read happened in the 120 to
+       128 cycles with ``test_mode`` high.
+     - none
+     - None.
+     - ``+test=reset_ring``
+     - passes
+   * - E10
+     - ``test_mode`` is held by case analysis in every mode, and repair
+       leaves a held port's net with all its loads: the port would drive
+       1,410 loads on one net.
+     - medium
+     - The ECO lifts the case for the electrical repair of that net alone
+       and holds every other cell and net meanwhile.
+     - Sign-off ``electrical``, the ECO log's tree size
+     - passes (143 tree buffers; ``electrical`` passes in ``eco_signoff``)
+   * - E11
+     - Release 1.1's layout is filled, so with every cell locked there is no
+       room for new cells, and all 1,408 read nets change their pins.
+     - medium
+     - Fill comes out first and is laid again at the end, with fillers
+       excepted in the frozen check. Changed nets are routed again, and the
+       stage fails on any router marker left.
+     - Sign-off ``frozen``, ``routing``, ``drc``, ``lvs``
+     - passes (``frozen``, ``routing``, ``drc`` and ``lvs`` in ``eco_signoff``)
+   * - E12
+     - The patch added the new file to the file list only, and the RTL
+       simulations read only the sequential cell models.
+     - medium
+     - The ECO's design description lists ``read_bound.sv``, and the RTL
+       simulations read the combinational cell models too.
+     - Sign-off ``design`` and ``bench`` on the ECO configuration, ``make
+       reset-skew``
+     - passes
+   * - E13
+     - The plan listed no equivalence check of the ECO netlist, no sign-off
+       timing in the four modes, no layout checks and no gate-level BIST.
+     - medium
+     - All run in the ECO's sign-off configuration and own checks, with
+       ``test_mode`` free in the equivalence check.
+     - Sign-off ``equiv``, ``rtl``, ``slack``, ``frozen``, ``drc``,
+       ``lvs``; ``make reset-x``
+     - passes in ``eco_signoff`` and ``make own-checks``
+   * - E14
+     - The documents still described release 1.1.
+     - low
+     - The specification, interface, integration notes and views note
+       describe the bound.
+     - none
+     - closed

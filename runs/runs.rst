@@ -191,3 +191,21 @@ beside this table.
      - 0
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 60.8% used, 69,989 cells
+   * - ``eco_read_bound`` (:doc:`eco_read_bound`)
+     - release 1.1's RTL with ``eco/rtl.patch``
+     - the read-bound ECO on release 1.1's routed database (``make eco`` at ``e8f7b40``), routed, repaired in four modes, filled
+     - +71.2 (flow's extraction)
+     - 0
+     - +17.9 (flow's extraction)
+     - 1,636 at the incremental global route
+     - 0 router markers
+     - 263.52 x 131.76 um, 71,962 cells, 1,973 added
+   * - ``eco_signoff`` (:doc:`eco_read_bound`)
+     - release 1.1's RTL with ``eco/rtl.patch``
+     - whole sign-off of the ECO's configuration with ``--record`` at ``03ebbf0``, four modes, frozen table, PASS, own checks pass
+     - +77.5 (sign-off; capture +4,875)
+     - 0
+     - +17.6 (sign-off, every mode)
+     - n/a
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 61.3% used, 71,962 cells
