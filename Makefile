@@ -93,7 +93,7 @@ own-checks: eco-rtl
 # of either fails the target.
 SIGNOFF_ARGS ?=
 
-signoff: gds views eco-gds eco-views
+signoff: gds views eco-gds eco-views eco-rtl eco-tb
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
