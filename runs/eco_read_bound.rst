@@ -290,4 +290,10 @@ What failed or was not checked
   through) survive the testbench, since no port shows those bits in test
   mode; the gate-level scan capture check catches any such bit on the
   netlist.
+* The mutants check drew 30 mutants from the patched RTL. Besides release
+  1.1's two survivors, one more survives: a register file wrapper's BIST
+  read enable stuck at 1 (``regfile_128x64_wrapper.sv`` line 34). It adds
+  reads in BIST's write and idle cycles. The bench does not catch it,
+  whether a port can show the extra reads was not worked out, and no test
+  for it has been written.
 * The ECO's run time was measured on a shared machine only.

@@ -209,3 +209,12 @@ beside this table.
      - n/a
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 61.3% used, 71,962 cells
+   * - ``release_1_2`` (:doc:`release_1_2`)
+     - release 1.1's RTL with ``eco/rtl.patch``
+     - whole sign-off of the ECO's configuration with ``--release`` at ``81558bf``, four modes, frozen table and goals, PASS, own checks pass
+     - +77.5 (sign-off; capture +4,875)
+     - 0
+     - +17.6 (sign-off, every mode)
+     - n/a
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 61.3% used, 71,962 cells
