@@ -15,10 +15,14 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # Goals on the frozen figures, from the patch's size of 1,408 read bits (run record Release 1.2 ECO): a bound cell
 # a bit, at most one repair buffer on each bound net and a test_mode tree of one buffer to eight loads; each bit's
 # read net and bound net, one net for each other added cell and at most one neighbour a bit that the router moves;
-# release 1.1's cells neither moved nor resized
+# release 1.1's cells neither moved, resized nor removed, its tie cells among them (run record Release 1.3)
 [[goal]]
 figure = "cells_added"
 max = 2992
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
