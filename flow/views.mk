@@ -202,6 +202,11 @@ define check_cell_share
 	    | grep -v -E '^\[INFO|^read |^wrote |$(PNR_BANNER)'
 endef
 
+define check_loads
+	CHECK_DEF=$(1) CHECK_SETTINGS=$(CELLS_SETTINGS) $(PNR) scripts/check_loads.tcl 2>&1 \
+	    | grep -v -E '^\[INFO|^read |^wrote |$(PNR_BANNER)'
+endef
+
 define check_utilization
 	CHECK_DEF=$(1) CHECK_SETTINGS=$(2) $(PNR) scripts/check_utilization.tcl 2>&1 \
 	    | grep -v -E '^\[INFO|^read |^wrote |$(PNR_BANNER)'
@@ -209,11 +214,12 @@ endef
 
 check-cells: $(CELLS_DEF) $(UTILIZATION_DEFS)
 	set -o pipefail; $(call check_cell_share,$(CELLS_DEF))
+	set -o pipefail; $(call check_loads,$(CELLS_DEF))
 	set -o pipefail; for def in $(UTILIZATION_DEFS); do $(call check_utilization,$$def,$(CELLS_SETTINGS)) || exit 1; done
 
 # Each case is a bad input that a check must reject: the final design with a third of its cells moved to SLVT,
-# a design without components, the placed design with buffers added past the utilization bound, and a design
-# without rows.
+# a design without components, the final design with a tie cell's output cut, the placed design with buffers
+# added past the utilization bound, and a design without rows.
 check-cells-cases: $(CELLS_DEF) $(firstword $(UTILIZATION_DEFS))
 	mkdir -p $(CELLS_CASE_DIR)
 	CASE_DEF=$(CELLS_DEF) CASE_OUT=$(CELLS_CASE_DIR)/slvt_third.def $(PNR) tests/cases/cells_slvt_third.tcl \
@@ -223,6 +229,10 @@ check-cells-cases: $(CELLS_DEF) $(firstword $(UTILIZATION_DEFS))
 	set -o pipefail; ! $(call check_cell_share,tests/cases/cells_no_components.def) \
 	    | tee $(CELLS_CASE_DIR)/no_components.out
 	grep -q '^MISS cell_share .*no standard cells' $(CELLS_CASE_DIR)/no_components.out
+	CASE_DEF=$(CELLS_DEF) CASE_OUT=$(CELLS_CASE_DIR)/tie_cut.def $(PNR) tests/cases/loads_tie_cut.tcl \
+	    > $(CELLS_CASE_DIR)/tie_cut.log 2>&1 || { tail -n 20 $(CELLS_CASE_DIR)/tie_cut.log; exit 1; }
+	set -o pipefail; ! $(call check_loads,$(CELLS_CASE_DIR)/tie_cut.def) | tee $(CELLS_CASE_DIR)/tie_cut.out
+	grep -q '^MISS loads 1 of ' $(CELLS_CASE_DIR)/tie_cut.out
 	CASE_DEF=$(firstword $(UTILIZATION_DEFS)) CASE_OUT=$(CELLS_CASE_DIR)/over_bound.def \
 	    $(PNR) tests/cases/utilization_over_bound.tcl > $(CELLS_CASE_DIR)/over_bound.log 2>&1 \
 	    || { tail -n 20 $(CELLS_CASE_DIR)/over_bound.log; exit 1; }
@@ -232,7 +242,7 @@ check-cells-cases: $(CELLS_DEF) $(firstword $(UTILIZATION_DEFS))
 	set -o pipefail; ! $(call check_utilization,tests/cases/utilization_no_rows.def,$(CELLS_SETTINGS)) \
 	    | tee $(CELLS_CASE_DIR)/no_rows.out
 	grep -q '^MISS utilization .*no rows' $(CELLS_CASE_DIR)/no_rows.out
-	@echo "check-cells-cases: all four bad inputs were rejected"
+	@echo "check-cells-cases: all five bad inputs were rejected"
 
 # Test-mode paths
 # The worst path of each class that test mode opens, in scan capture and scan shift at both corners, on the
