@@ -89,13 +89,14 @@ own-checks: eco-rtl
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO_CHECK_VARS)
 
 # Every stage from the RTL to GDS and the hand-off views, release 1.1's layout and then the ECO on it, the sign-off
-# command on the ECO's layout, and the own checks. The own checks run also when the command fails, and a failure
-# of either fails the target.
+# command on the ECO's layout, the own checks and the worst-path report from the command's timing. The own checks
+# run also when the command fails, and a failure of any fails the target.
 SIGNOFF_ARGS ?=
 
 signoff: gds views eco-gds eco-views eco-rtl eco-tb
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	    $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	    $(MAKE) --no-print-directory worst-paths > build/worst_paths.txt || status=1; exit $$status
 
 # Release 1.1's configuration on the rebuilt layout of release 1.1
 signoff-base: gds views

@@ -148,6 +148,29 @@ $(READ_PATHS_DIR)/%.rpt: scripts/read_paths.tcl constraints/func.sdc constraints
 	    PATHS_SPEF=$(call read_paths_from,$(word 1,$(subst _, ,$*)))/6_final.spef \
 	    $(PNR) scripts/read_paths.tcl > $(READ_PATHS_DIR)/$*.log 2>&1 || { tail -n 20 $(READ_PATHS_DIR)/$*.log; exit 1; }
 
+# Worst paths
+# The five worst setup endpoints at SS and hold endpoints at FF of each mode, and the plan's four risk paths, on
+# the ECO's final database with the sign-off run's parasitics. A report for the release record, since sign-off
+# judges the slack.
+WORST_PATHS_SIGNOFF ?= build/signoff/line_scheduler_eco
+WORST_PATHS_DIR := $(ECO_DIR)/worst_paths
+WORST_PATHS_RUNS := $(foreach mode,func mbist shift capture,$(foreach corner,slow fast,\
+    $(WORST_PATHS_DIR)/$(mode)_$(corner).rpt))
+
+.PHONY: worst-paths
+
+worst-paths: $(WORST_PATHS_RUNS)
+	@cat $^
+
+$(WORST_PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(WORST_PATHS_SIGNOFF)/report.json $(ECO_FLOW_DIR)/6_final.odb \
+    constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.sdc
+	@mkdir -p $(WORST_PATHS_DIR)
+	rm -f $@
+	FLOW_RESULTS=$(WORST_PATHS_DIR) FLOW_THREADS=1 PATHS_MODE=$(word 1,$(subst _, ,$*)) \
+	    PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_REPORT=$@ PATHS_ODB=$(ECO_FLOW_DIR)/6_final.odb \
+	    PATHS_SIGNOFF=$(WORST_PATHS_SIGNOFF) $(PNR) scripts/worst_paths.tcl > $(WORST_PATHS_DIR)/$*.log 2>&1 \
+	    || { tail -n 20 $(WORST_PATHS_DIR)/$*.log; exit 1; }
+
 # Release 1.1's database, rebuilt
 # The flow must still give release 1.1's layout from rtl/. Its DEF, GDS and netlist are compared with the hashes
 # of release 1.1's run, which base-hashes wrote from that run's build.
