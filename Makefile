@@ -22,7 +22,8 @@ include flow/ir.mk
 include tools/mutant_proofs/mutant_proofs.mk
 include eco/eco.mk
 
-.PHONY: all model bench mutants function eco-bench early check-floorplan ci ci-function ci-eco ci-layout own-checks signoff signoff-base \
+.PHONY: all model bench mutants function eco-bench base-design early check-floorplan ci ci-function ci-layout own-checks \
+    signoff signoff-base \
     clean
 
 all: place
@@ -38,39 +39,39 @@ bench:
 mutants:
 	signoff run $(BASE_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
-# Function checks of CI from RTL freeze on: the bench, its coverage and the mutants
-function:
-	signoff run $(BASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+# Function checks of CI from RTL freeze on, on the released design: the patched bench, its coverage and the
+# mutants of the patched RTL
+function: eco-rtl eco-tb
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# The same on the ECO's patched RTL and bench
+# The patched bench alone
 eco-bench: eco-rtl eco-tb
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_bench
+
+# Lock and design checks of release 1.1's configuration, whose RTL the flow still builds
+base-design:
+	signoff run $(BASE_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/base_design
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(BASE_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # CI
-# The function checks, the ECO's bench and the layout through placement share no file, so they run side by side.
-# The function checks take most of the time and get most of the cores. The layout part runs its steps one after
-# the other on the rest, which changes its placement from that of a full build, and nothing compares the two.
-CI_FUNCTION_JOBS ?= 8
-CI_ECO_JOBS ?= 3
+# The function checks and the layout through placement share no file, so they run side by side. The function
+# checks take most of the time and get most of the cores. The layout part runs its steps one after the other on
+# the rest, which changes its placement from that of a full build, and nothing compares the two.
+CI_FUNCTION_JOBS ?= 11
 CI_LAYOUT_THREADS ?= 4
 
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-eco ci-layout
-
-ci-eco:
-	@start=$$(date +%s); $(MAKE) --no-print-directory eco-bench SIGNOFF_JOBS=$(CI_ECO_JOBS); \
-	    status=$$?; echo "ci: ECO bench took $$(( $$(date +%s) - start )) s"; exit $$status
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
 	@start=$$(date +%s); $(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS); \
 	    status=$$?; echo "ci: function checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-layout:
-	@start=$$(date +%s); $(MAKE) --no-print-directory ci-place equiv-place early check-floorplan \
+	@start=$$(date +%s); $(MAKE) --no-print-directory base-design ci-place equiv-place early check-floorplan \
 	    check-floorplan-cases SIGNOFF_JOBS=$(CI_LAYOUT_THREADS) FLOW_THREADS=$(CI_LAYOUT_THREADS) \
 	    PLACE_THREADS=$(CI_LAYOUT_THREADS); \
 	    status=$$?; echo "ci: layout checks took $$(( $$(date +%s) - start )) s"; exit $$status
