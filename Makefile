@@ -20,6 +20,8 @@ include flow/ci_cases.mk
 include flow/views.mk
 include flow/ir.mk
 include tools/mutant_proofs/mutant_proofs.mk
+include tests/formal/formal.mk
+include tests/formal/return_path.mk
 include eco/eco.mk
 
 .PHONY: all model bench mutants function eco-bench base-design early check-floorplan ci ci-function ci-layout own-checks \
@@ -47,6 +49,12 @@ function: eco-rtl eco-tb
 # The patched bench alone
 eco-bench: eco-rtl eco-tb
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_bench
+
+# Proofs at the unit's boundary of the three mutants that survive the bench, with their bad inputs (tests/formal)
+.PHONY: mutant-unit-proofs
+
+mutant-unit-proofs:
+	$(MAKE) --no-print-directory -k unit-proofs unit-proofs-cases formal-return-path formal-return-path-cases
 
 # Lock and design checks of release 1.1's configuration, whose RTL the flow still builds
 base-design:
