@@ -873,8 +873,10 @@ cases.
 ``OR2x2_ASAP7_75t_R`` is 0.087 um2, so the 1,408 cells take about 122 um2,
 1.25% of the cell area from synthesis. The figures under Size and NUM_DIES
 are release 1.1's and leave them out. The layout gains the 1,408 cells, a tree
-of 143 buffers on ``test_mode`` and 422 cells from the routed repair (413
-buffers on the bound nets' far branches and 9 split tie cells).
+of 143 buffers on ``test_mode`` and 413 buffers from the routed repair on the
+bound nets' far branches. Release 1.1's tie cells are held through the repair,
+since in release 1.2 it gave nine write mask pins new tie cells and left the
+old ones without a load.
 
 Each cell is placed at the load nearest its macro pin rather than at the pin.
 The macro's Liberty gives a read delay of 218 to 240 ps whatever the load, so
