@@ -24,7 +24,7 @@ line_scheduler_eco,bench_requests_per_kcycle,1000
 line_scheduler_eco,bench_return_latency_cycles,4
 line_scheduler_eco,bench_steady_end_ns,15587
 line_scheduler_eco,bench_steady_start_ns,3087
-line_scheduler_eco,cell_area_um2,12365.1
+line_scheduler_eco,cell_area_um2,12364.7
 line_scheduler_eco,core_area_um2,34721.4
 line_scheduler_eco,die_area_um2,34721.4
 line_scheduler_eco,excepted_endpoints,36338
@@ -32,8 +32,8 @@ line_scheduler_eco,exceptions,10
 line_scheduler_eco,hold_slack_ns,0.017604
 line_scheduler_eco,max_delays_ns,11.25
 line_scheduler_eco,period_ns,1.25
-line_scheduler_eco,power_mw,60.6403
-line_scheduler_eco,setup_slack_ns,0.077455
+line_scheduler_eco,power_mw,60.641
+line_scheduler_eco,setup_slack_ns,0.077878
 line_scheduler_eco,synth_cells,62350
 line_scheduler_eco,timed_endpoints,152508
-line_scheduler_eco,wire_length_um,810923
+line_scheduler_eco,wire_length_um,810871
