@@ -160,7 +160,7 @@ WORST_PATHS_RUNS := $(foreach mode,func mbist shift capture,$(foreach corner,slo
 .PHONY: worst-paths
 
 worst-paths: $(WORST_PATHS_RUNS)
-	@cat $^
+	@cat $^ | tee $(WORST_PATHS_DIR)/worst_paths.txt
 
 $(WORST_PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(WORST_PATHS_SIGNOFF)/report.json $(ECO_FLOW_DIR)/6_final.odb \
     constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.sdc
