@@ -103,17 +103,32 @@ diff -ruN a/tb/line_scheduler_tb.sv b/tb/line_scheduler_tb.sv
 +    final_checks();
 +  endtask
 +
-   initial begin
-     string period;
-     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -2856,6 +2941,7 @@
-       "reset_random": run_reset_random();
-       "mbist": run_mbist(1'b0);
-       "mbist_fault": run_mbist(1'b1);
-+      "test_mode_bound": run_test_mode_bound();
-       default: fail_check($sformatf("no run named %s", test_name));
-     endcase
-     finish_run();
+   // Run start
+   // Each run is a process of its own, which the setup below starts. The simulator inlines every task that a
+   // process calls, and one process that called every run compiled to a single function of 169,000 lines.
+@@ -2849,7 +2934,7 @@
+     programmed = RESET_SETTINGS;
+     $display("run %s, seed %0d", test_name, seed);
+     if (!(test_name inside {"workload", "latency", "merge", "deadline", "resources", "errors", "ring", "reset_core",
+-                            "reset_ring", "reset_random", "mbist", "mbist_fault"})) begin
++                            "reset_ring", "reset_random", "mbist", "mbist_fault", "test_mode_bound"})) begin
+       fail_check($sformatf("no run named %s", test_name));
+       finish_run();
+     end
+@@ -2951,5 +3036,13 @@
+       finish_run();
+     end
+   end
++
++  initial begin
++    wait (run_started);
++    if (test_name == "test_mode_bound") begin
++      run_test_mode_bound();
++      finish_run();
++    end
++  end
+ 
+ endmodule
 diff -ruN a/tb/reference_model.sv b/tb/reference_model.sv
 --- a/tb/reference_model.sv
 +++ b/tb/reference_model.sv

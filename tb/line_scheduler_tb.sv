@@ -2831,6 +2831,11 @@ module line_scheduler_tb;
     final_checks();
   endtask
 
+  // Run start
+  // Each run is a process of its own, which the setup below starts. The simulator inlines every task that a
+  // process calls, and one process that called every run compiled to a single function of 169,000 lines.
+  bit run_started = 1'b0;
+
   initial begin
     string period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2843,22 +2848,108 @@ module line_scheduler_tb;
     model = u_scoreboard.model;
     programmed = RESET_SETTINGS;
     $display("run %s, seed %0d", test_name, seed);
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "merge": run_merge();
-      "deadline": run_deadline();
-      "resources": run_resources();
-      "errors": run_errors();
-      "ring": run_ring();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_random": run_reset_random();
-      "mbist": run_mbist(1'b0);
-      "mbist_fault": run_mbist(1'b1);
-      default: fail_check($sformatf("no run named %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "latency", "merge", "deadline", "resources", "errors", "ring", "reset_core",
+                            "reset_ring", "reset_random", "mbist", "mbist_fault"})) begin
+      fail_check($sformatf("no run named %s", test_name));
+      finish_run();
+    end
+    run_started = 1'b1;
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "merge") begin
+      run_merge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "deadline") begin
+      run_deadline();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resources") begin
+      run_resources();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "errors") begin
+      run_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "ring") begin
+      run_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_ring") begin
+      run_reset_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_random") begin
+      run_reset_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "mbist") begin
+      run_mbist(1'b0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "mbist_fault") begin
+      run_mbist(1'b1);
+      finish_run();
+    end
   end
 
 endmodule
