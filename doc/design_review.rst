@@ -579,3 +579,82 @@ patched RTL. The review ran the bench on the patched RTL and timed release
        describe the bound.
      - none
      - closed
+
+Release 1.3 review
+------------------
+
+Release 1.2 was read as a hand-off to chip integration before release 1.3.
+Each finding names the run that answers it, and *Release 1.3* gives the
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - H1
+     - The ECO's routed repair judged nine of release 1.1's tie cells on the
+       register files' write mask pins to hold too much wire. As they are
+       locked it gave each load a new tie cell, and the nine old cells stayed
+       placed with no load.
+     - medium
+     - The ECO's repair holds release 1.1's tie cells and their nets in every
+       mode. A goal holds ``cells_removed`` at 0, and a check of the loads
+       fails on any standard cell whose output drives nothing.
+     - Sign-off ``frozen`` and ``goals``, ``make check-cells`` (loads)
+     - passes
+   * - H2
+     - Mutant 17 (a register file's BIST read enable stuck at 1) reads in
+       BIST write and idle cycles. No port or BIST result was shown to see
+       it, and no test caught it.
+     - low
+     - None for the design. The extra reads change only the read data held
+       after them, which no reader takes.
+     - ``make unit-proofs`` (``unit-proof-m17``)
+     - proved equal in effect
+   * - H3
+     - Mutant 8 (return buffer 2 enabled while no BIST command is valid)
+       survived a stronger ``mbist`` run and an equivalence job at the top's
+       ports without an answer.
+     - low
+     - None for the design. The extra write of word 0 is overwritten before
+       any BIST read, and the return path reads only slots written since the
+       last core reset.
+     - ``make unit-proofs`` (``unit-proof-m8``)
+     - proved equal in effect
+   * - H4
+     - Mutant 95 (tag table entry 21 loaded on an offer that is not taken)
+       survived a stronger ``resources`` run and an equivalence job at the
+       top's ports without an answer.
+     - low
+     - None for the design. The take loads the same tag, and nothing looks
+       the entry up before it. The bound of 128 line records that the proof
+       assumes is not proved.
+     - ``make formal-return-path``
+     - proved equal in effect under the stated rules
+   * - H5
+     - No record named the block's worst paths, or the slack of the four
+       paths that the plan named as risks.
+     - low
+     - ``make signoff`` writes a report of the five worst setup and hold
+       endpoints of each mode and the risk paths, from the sign-off run's
+       parasitics.
+     - ``make worst-paths``
+     - tables in *Release 1.3*
+   * - H6
+     - CI took 32.8 minutes under load and was not timed alone. It ran the
+       bench twice, on release 1.1's RTL and on the patched RTL.
+     - medium
+     - CI runs the bench, coverage and mutants on the released design only,
+       and release 1.1's configuration only its lock and design checks.
+       Timed alone, that took 22.4 minutes, most of it the C++ build of the
+       testbench's single run process, so each run now has a process of its
+       own.
+     - ``bash .ci/run`` alone on a fresh clone
+     - passes in 18.7 minutes at ``5cad8a7``
+

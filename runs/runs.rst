@@ -218,3 +218,21 @@ beside this table.
      - n/a
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 61.3% used, 71,962 cells
+   * - ``record_1_3`` (:doc:`release_1_3`)
+     - release 1.1's RTL with ``eco/rtl.patch``
+     - whole sign-off of the ECO's configuration with ``--record`` at ``29ed9d5``, release 1.1's tie cells held, PASS, own checks pass
+     - +77.9 (sign-off; capture +4,875)
+     - 0
+     - +17.6 (sign-off, every mode)
+     - n/a
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 61.3% used, 71,953 cells, 1,964 added, none removed
+   * - ``release_1_3`` (:doc:`release_1_3`)
+     - release 1.1's RTL with ``eco/rtl.patch``
+     - whole sign-off of the ECO's configuration with ``--release`` at ``5cad8a7``, four modes, frozen table and five goals, PASS, own checks pass
+     - +77.9 (sign-off; capture +4,875)
+     - 0
+     - +17.6 (sign-off, every mode)
+     - n/a
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 61.3% used, 71,953 cells
