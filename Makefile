@@ -9,6 +9,9 @@ BASE_CONFIG := signoff/line_scheduler.toml
 CONFIG := signoff/line_scheduler_eco.toml
 SIGNOFF_JOBS ?= 8
 
+# The core period that the testbenches run at, from the signed-off configuration
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])')
+
 include tools/tools.mk
 include tools/synth.mk
 include tools/gatesim.mk
