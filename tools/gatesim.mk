@@ -55,7 +55,7 @@ scan-flush: $(GATE_RUN)/netlist.v
 
 # Resets at their minimum length from an unknown start, then memory BIST
 reset-x: $(GATE_RUN)/netlist.v
-	$(call gate_run,reset_x_tb,$(GATE_RUN)/reset_x.log,)
+	$(call gate_run,reset_x_tb,$(GATE_RUN)/reset_x.log,+period_ns=$(CORE_PERIOD_NS))
 
 # Random loads, one capture pulse on each clock in turn, and the sources of every unknown that a flop captures
 # The trace runs after a failed simulation too, so that the report and the MISS lines say what is missing.
@@ -75,8 +75,9 @@ scan-capture: $(GATE_RUN)/netlist.v
 	    --report $(GATE_RUN)/scan_capture.rpt
 
 # Each case is a bad input that the simulations must reject: a chain with its last flop cut out, a core reset
-# synchronizer whose reset is tied off, a stuck bit in both MSHR macros, a scan flop whose data input is open, and
-# release 1.1's netlist, whose macro read ports reach the scan flops unbounded in test mode.
+# synchronizer whose reset is tied off, a stuck bit in both MSHR macros, a run without the core period, a scan flop
+# whose data input is open, and release 1.1's netlist, whose macro read ports reach the scan flops unbounded in
+# test mode.
 GATE_CASES = $(GATE_DIR)/cases
 GATE_BASE_NETLIST ?= build/flow/6_final.v
 GATE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -93,6 +94,9 @@ gate-cases:
 	! $(GATE_MAKE) reset-x GATE_DIR=$(GATE_CASES)/mshr_fault GATE_PLUSARGS=+mem_fault=fakeram_256x64
 	grep -q 'reset-x: MISS BIST: mbist_fail 0000110000' \
 	    $(GATE_CASES)/mshr_fault/$(basename $(notdir $(GATE_NETLIST)))/reset_x.log
+	! $(GATE_MAKE) reset-x GATE_DIR=$(GATE_CASES)/no_period CORE_PERIOD_NS=
+	grep -q 'reset-x: FAIL: the run needs the core period' \
+	    $(GATE_CASES)/no_period/$(basename $(notdir $(GATE_NETLIST)))/reset_x.log
 	sed -f tests/cases/scan_capture_open_data.sed $(GATE_NETLIST) > $(GATE_CASES)/scan_capture_open_data.v
 	! $(GATE_MAKE) scan-capture GATE_NETLIST=$(GATE_CASES)/scan_capture_open_data.v GATE_DIR=$(GATE_CASES)
 	grep -q 'scan-capture: MISS .* from input pin left open u_ingress.input_line\[34\]$$_DFF_P_/D' \
@@ -100,6 +104,6 @@ gate-cases:
 	! $(GATE_MAKE) scan-capture GATE_NETLIST=$(GATE_BASE_NETLIST) GATE_DIR=$(GATE_CASES)/unbounded_reads
 	grep -q -E '^scan-capture: MISS [0-9]+ flops capture an unknown from macro read port u_buffer0\.u_macro/rd_out$$' \
 	    $(GATE_CASES)/unbounded_reads/$(basename $(notdir $(GATE_BASE_NETLIST)))/scan_capture.rpt
-	@echo "gate-cases: the five bad inputs were rejected"
+	@echo "gate-cases: the six bad inputs were rejected"
 
 FORCE:

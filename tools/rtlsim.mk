@@ -23,7 +23,8 @@ RTL_SIM = timeout $(RTL_SIM_TIMEOUT_S) $(SIM) -nospecify --timescale 1ns/1ps \
 define reset_skew_run
 	@mkdir -p $(dir $(4))
 	$(RTL_SIM) $(3) -f $(2) tb/bench_pkg.sv tb/ring_master.sv tb/reset_skew_tb.sv --top reset_skew_tb \
-	    +test=$(1) > $(4) 2>&1 || { grep -E '^(ERROR|SUMMARY|BENCH)' $(4) | head -n 20; tail -n 5 $(4); exit 1; }
+	    +test=$(1) +period_ns=$(CORE_PERIOD_NS) > $(4) 2>&1 \
+	    || { grep -E '^(ERROR|SUMMARY|BENCH)' $(4) | head -n 20; tail -n 5 $(4); exit 1; }
 	@grep -h '^SUMMARY' $(4)
 	@grep -q '^BENCH PASS' $(4) || { echo "reset-skew: no BENCH PASS line in $(4)"; exit 1; }
 endef
@@ -53,20 +54,73 @@ reset-skew-cases:
 	rm -rf $(RESET_SKEW_CASES)
 	$(call reset_skew_case,config_part_cleared)
 	! $(RTL_SIM) -f $(RESET_SKEW_CASES)/config_part_cleared/files.f tb/bench_pkg.sv tb/ring_master.sv \
-	    tb/reset_skew_tb.sv --top reset_skew_tb +test=reset_skew_core > $(RESET_SKEW_CASES)/config_part_cleared.log 2>&1
+	    tb/reset_skew_tb.sv --top reset_skew_tb +test=reset_skew_core +period_ns=$(CORE_PERIOD_NS) \
+	    > $(RESET_SKEW_CASES)/config_part_cleared.log 2>&1
 	grep -q "^ERROR .*core reset, RECEIVER late, .*the core's copy .* is a mix" \
 	    $(RESET_SKEW_CASES)/config_part_cleared.log
 	$(call reset_skew_case,config_valid_kept)
 	! $(RTL_SIM) --x-initial 0 -f $(RESET_SKEW_CASES)/config_valid_kept/files.f tb/bench_pkg.sv tb/ring_master.sv \
-	    tb/reset_skew_tb.sv --top reset_skew_tb +test=reset_skew_core > $(RESET_SKEW_CASES)/config_valid_kept.log 2>&1
+	    tb/reset_skew_tb.sv --top reset_skew_tb +test=reset_skew_core +period_ns=$(CORE_PERIOD_NS) \
+	    > $(RESET_SKEW_CASES)/config_valid_kept.log 2>&1
 	grep -q '^ERROR .*the reset values are marked valid' $(RESET_SKEW_CASES)/config_valid_kept.log
 	$(call reset_skew_case,config_no_restore)
 	! $(RTL_SIM) -f $(RESET_SKEW_CASES)/config_no_restore/files.f tb/bench_pkg.sv tb/ring_master.sv \
-	    tb/reset_skew_tb.sv --top reset_skew_tb +test=reset_skew_ring > $(RESET_SKEW_CASES)/config_no_restore.log 2>&1
+	    tb/reset_skew_tb.sv --top reset_skew_tb +test=reset_skew_ring +period_ns=$(CORE_PERIOD_NS) \
+	    > $(RESET_SKEW_CASES)/config_no_restore.log 2>&1
 	grep -q '^ERROR .*ring reset, NODE late, .*register 0x06 reads' $(RESET_SKEW_CASES)/config_no_restore.log
 	@echo "reset-skew-cases: the three bad inputs were rejected"
 
 FORCE:
+
+# Testbench runs at one core period
+# Every run of the configuration's bench and both reset-skew runs at PERIOD_NS, on release 1.1's RTL and bench
+# (PERIOD_CONFIG=base) or on the patched ones (eco). PERIOD_BEFORE names a folder of logs at the same period to
+# compare with, line by line.
+PERIOD_NS ?= $(CORE_PERIOD_NS)
+PERIOD_CONFIG ?= eco
+PERIOD_DIR = build/periods/$(PERIOD_CONFIG)_$(PERIOD_NS)
+PERIOD_DESIGN = $(if $(filter base,$(PERIOD_CONFIG)),design.json,eco/design.json)
+PERIOD_RUN = python3 scripts/bench_periods.py run --design $(PERIOD_DESIGN) --jobs 3 \
+    --sim "timeout $(RTL_SIM_TIMEOUT_S) $(SIM) -nospecify --timescale 1ns/1ps" \
+    --cells $(RTL_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+    tb/macros/*.sv
+
+.PHONY: bench-period bench-periods bench-period-cases
+
+bench-period: $(if $(filter eco,$(PERIOD_CONFIG)),eco-rtl eco-tb)
+	$(PERIOD_RUN) --period $(PERIOD_NS) --out $(PERIOD_DIR)
+ifdef PERIOD_BEFORE
+	python3 scripts/bench_periods.py compare --before $(PERIOD_BEFORE) --after $(PERIOD_DIR)
+endif
+
+# The speed grade's periods and the slower one on the patched RTL, and release 1.1's RTL at the core period.
+# Every set runs, and the target fails if any run failed.
+bench-periods: eco-rtl eco-tb
+	status=0; \
+	for period in $(CORE_PERIOD_NS) 1.111 1.3; do \
+	    $(MAKE) --no-print-directory bench-period PERIOD_CONFIG=eco PERIOD_NS=$$period || status=1; done; \
+	$(MAKE) --no-print-directory bench-period PERIOD_CONFIG=base PERIOD_NS=$(CORE_PERIOD_NS) || status=1; \
+	exit $$status
+
+# Bad inputs: runs without +period_ns, and with a period finer than 1 ps. Every run must end with BENCH FAIL and
+# say why.
+PERIOD_CASES = build/periods/cases
+
+bench-period-cases: eco-rtl eco-tb
+	rm -rf $(PERIOD_CASES)
+	mkdir -p $(PERIOD_CASES)
+	! $(PERIOD_RUN) --out $(PERIOD_CASES)/none > $(PERIOD_CASES)/none.txt
+	! $(PERIOD_RUN) --period 1.2345 --out $(PERIOD_CASES)/fine > $(PERIOD_CASES)/fine.txt
+	@set -e; for log in $(PERIOD_CASES)/none/*.log; do \
+	    grep -q '^BENCH FAIL' $$log || { echo "bench-period-cases: no BENCH FAIL in $$log"; exit 1; }; \
+	    grep -q 'ERROR cycle 0: no +period_ns' $$log || { echo "bench-period-cases: no reason in $$log"; exit 1; }; \
+	done; \
+	for log in $(PERIOD_CASES)/fine/*.log; do \
+	    grep -q '^BENCH FAIL' $$log || { echo "bench-period-cases: no BENCH FAIL in $$log"; exit 1; }; \
+	    grep -q 'ERROR cycle 0: +period_ns=1.2345 is not a core period' $$log \
+	        || { echo "bench-period-cases: no reason in $$log"; exit 1; }; \
+	done
+	@echo "bench-period-cases: every run without a period, or with one finer than 1 ps, failed and said why"
 
 # Reads past the end of an array: each case edits one RTL file so that an index passes the end, and the run must
 # fail on the assertion that guards it. Case, file, run and assertion:
@@ -97,7 +151,8 @@ index-cases:
 	    edited=$$(sed "s|^$$source$$|$$dir/$$unit.sv|" <<< "$$owner"); \
 	    line=$$(grep -n "^ *$$assertion: assert property" $$edited | cut -d: -f1); \
 	    test -n "$$line" || { echo "index-cases: no assertion $$assertion"; exit 1; }; \
-	    if $(RTL_SIM) -f $$dir/files.f $(INDEX_BENCH) --top line_scheduler_tb +test=$$test > $$dir/run.log 2>&1; then \
+	    if $(RTL_SIM) -f $$dir/files.f $(INDEX_BENCH) --top line_scheduler_tb +test=$$test \
+	        +period_ns=$(CORE_PERIOD_NS) > $$dir/run.log 2>&1; then \
 	        echo "index-cases: $$name passed, but must fail on $$assertion"; exit 1; fi; \
 	    grep -q "$$(basename $$owner):$$line: \[ProcAssertFail\]" $$dir/run.log \
 	        || { echo "index-cases: $$name did not fail on $$assertion ($$(basename $$owner):$$line)"; \
