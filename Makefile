@@ -90,7 +90,7 @@ ci-layout:
 # The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject. They
 # run on the ECO's layout, netlist, views and patched RTL.
 OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases check-views check-views-cases gate-sim \
-    scan-capture reset-skew reset-skew-cases index-cases \
+    scan-capture reset-skew reset-skew-cases index-cases bench-period-cases \
     gate-cases ci-place-cases base-unchanged base-unchanged-cases
 
 ECO_CHECK_VARS := CHECK_DEF=$(ECO_FLOW_DIR)/6_final.def CHECK_CHAINS=$(FLOW_DIR)/4_1_cts.scan_chains.txt \

@@ -3,10 +3,12 @@ Line scheduler interface
 
 This page defines what is seen at the pins and through the register ring of
 ``line_scheduler``. It is written so that the block can be verified from it
-alone. Times are in cycles of ``clk`` (1.25 ns) unless a ring cycle (10 ns) is
-named. ``NUM_DIES`` is the number of flash dies served (24 in the current
-build, six on each of the four channels), and ``DIE_BITS`` is its base-2
-logarithm rounded up (5 at 24 dies).
+alone. Times are in cycles of ``clk`` unless a ring cycle (10 ns) or a time in
+ns is named. ``clk`` runs at 1.25 ns (800 MHz) in this build. A limit in ring
+cycles or ns holds at any core period, and the number of ``clk`` cycles given
+beside it in parentheses is its value at 1.25 ns. ``NUM_DIES`` is the number of
+flash dies served (24 in the current build, six on each of the four channels),
+and ``DIE_BITS`` is its base-2 logarithm rounded up (5 at 24 dies).
 
 Ports
 -----
@@ -184,9 +186,10 @@ Deadlines and the time base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The time base ``now`` is a 12-bit count that starts at 0 when the core reset
-ends and advances by one every ``TICK_DIVIDER + 1`` cycles (100 ns with the
-reset value). The distance ``d = (req_deadline - now) mod 4096`` of an arriving
-deadline is read in the window ``now - 1024`` to ``now + 3071``:
+ends and advances by one every ``TICK_DIVIDER + 1`` cycles (80 cycles with the
+reset value, 100 ns at 1.25 ns). The distance
+``d = (req_deadline - now) mod 4096`` of an arriving deadline is read in the
+window ``now - 1024`` to ``now + 3071``:
 
 .. list-table::
    :header-rows: 1
@@ -545,18 +548,18 @@ is low.
      - Minimum length
      - Effect
    * - ``rst_n`` alone
-     - 4 ring cycles (32 cycles)
+     - 4 ring cycles, 40 ns (32 cycles)
      - Clears every request, group, credit and transfer. The core's copy of
        the configuration becomes invalid, and the ring side sends its
        registers again. ``req_ready`` rises once they have arrived, within 64
        ring cycles of the release. Ring accesses continue throughout.
    * - ``ring_rst_n`` alone
-     - 4 ring cycles (32 cycles)
+     - 4 ring cycles, 40 ns (32 cycles)
      - Clears the ring node. The core's configuration and traffic are
        unchanged. The ring registers are loaded back from the core's copy, so
        reads after the reset return the values in use.
    * - both
-     - 4 ring cycles
+     - 4 ring cycles, 40 ns
      - Every register takes its reset value, and the core receives them as
        after ``rst_n`` alone.
 

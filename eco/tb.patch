@@ -1,7 +1,7 @@
 diff -ruN a/tb/line_scheduler_tb.sv b/tb/line_scheduler_tb.sv
 --- a/tb/line_scheduler_tb.sv
 +++ b/tb/line_scheduler_tb.sv
-@@ -2798,7 +2798,7 @@
+@@ -2802,7 +2802,7 @@
  
    task automatic run_mbist(bit with_fault);
      logic [9:0] expected;
@@ -10,7 +10,7 @@ diff -ruN a/tb/line_scheduler_tb.sv b/tb/line_scheduler_tb.sv
      start_block(test_settings());
      expected = expected_bist_fail();
      if (!with_fault) begin
-@@ -2827,10 +2827,95 @@
+@@ -2831,10 +2831,95 @@
      u_host.ready_mode = READY_ALWAYS;
      offer_streams(200, 12, 1, 6, 20, 200, 500);
      wait_drained(6000, "after BIST in mid-traffic");
@@ -106,16 +106,17 @@ diff -ruN a/tb/line_scheduler_tb.sv b/tb/line_scheduler_tb.sv
    // Run start
    // Each run is a process of its own, which the setup below starts. The simulator inlines every task that a
    // process calls, and one process that called every run compiled to a single function of 169,000 lines.
-@@ -2849,7 +2934,7 @@
-     programmed = RESET_SETTINGS;
-     $display("run %s, seed %0d", test_name, seed);
-     if (!(test_name inside {"workload", "latency", "merge", "deadline", "resources", "errors", "ring", "reset_core",
--                            "reset_ring", "reset_random", "mbist", "mbist_fault"})) begin
-+                            "reset_ring", "reset_random", "mbist", "mbist_fault", "test_mode_bound"})) begin
+@@ -2855,7 +2940,8 @@
+     if (!period_valid) begin
+       finish_run();
+     end else if (!(test_name inside {"workload", "latency", "merge", "deadline", "resources", "errors", "ring",
+-                                     "reset_core", "reset_ring", "reset_random", "mbist", "mbist_fault"})) begin
++                                     "reset_core", "reset_ring", "reset_random", "mbist", "mbist_fault",
++                                     "test_mode_bound"})) begin
        fail_check($sformatf("no run named %s", test_name));
        finish_run();
-     end
-@@ -2951,5 +3036,13 @@
+     end else begin
+@@ -2958,5 +3044,13 @@
        finish_run();
      end
    end

@@ -20,10 +20,11 @@ RESET_SKEW_BENCH = ("tb/bench_pkg.sv", "tb/ring_master.sv", "tb/reset_skew_tb.sv
 FIGURES = ("cycles", "requests_per_kcycle", "lines_per_kcycle", "return_latency_cycles")
 SUMMARY_COLUMNS = ("bench", "run", "result", "reason") + FIGURES
 
-# Lines that may differ between two sets at one period: the bench's period line, and warnings of the simulator,
-# which carry source line numbers
+# Lines that may differ between two sets at one period: the bench's period line, and the simulator's own messages
+# that carry a source path and line number (warnings, the note at $finish) or Verilator's closing time, speed and
+# CPU time
 PERIOD_LINE = re.compile(r"^(period_ns |core period )")
-WARNING_LINE = re.compile(r"^\S+\.s?v:\d+: warning: ")
+WARNING_LINE = re.compile(r"^(- )?\S+\.s?v:\d+: |^- Verilator: (\$finish at|cpu) ")
 
 
 def run_name(plusargs):
@@ -125,7 +126,7 @@ def command_compare(arguments):
             print(f"  {name}: the earlier log is empty")
             status = 1
         elif old == new:
-            print(f"  {name}: {len(old)} lines equal ({old_dropped} and {new_dropped} period or warning lines left out)")
+            print(f"  {name}: {len(old)} lines equal ({old_dropped} and {new_dropped} period or simulator lines left out)")
         else:
             status = 1
             print(f"  {name}: differs")

@@ -14,20 +14,31 @@ package bench_pkg;
   localparam int DATA_CREDITS = 8;
   localparam int MACROS = 10;
 
-  // Clocks in ns
-  localparam real CLK_PERIOD = 1.25;
+  // Clocks
+  // The core period is the run's (+period_ns), read by read_clk_period before clk starts. The ring clock always
+  // runs at 10 ns. Periods are also kept in whole ps, so that the limits derived from both are exact.
   localparam real RING_PERIOD = 10.0;
-  localparam int RING_RATIO = 8;
+  localparam int RING_PERIOD_PS = 10000;
+  real clk_period = 0.0;
+  int clk_period_ps = 0;
+  int clk_low_ps = 0;
+  int clk_high_ps = 0;
 
   // Test processes resume this long after a clock edge. Background traffic
   // resumes earlier, so it has made its move before the test looks.
   localparam real SETTLE_NS = 0.1;
   localparam real BACKGROUND_SETTLE_NS = 0.05;
 
-  // Limits stated by the interface, in core cycles
-  localparam int CONFIG_EFFECT_CYCLES = 16 * RING_RATIO;
-  localparam int CONFIG_AFTER_RESET_CYCLES = 64 * RING_RATIO;
-  localparam int MIN_RESET_CYCLES = 4 * RING_RATIO;
+  // Limits stated by the interface in ring cycles, and the fewest core cycles that span them at the run's period
+  localparam int CONFIG_EFFECT_RING_CYCLES = 16;
+  localparam int CONFIG_AFTER_RESET_RING_CYCLES = 64;
+  localparam int MIN_RESET_RING_CYCLES = 4;
+  localparam real MIN_RESET_NS = MIN_RESET_RING_CYCLES * RING_PERIOD;
+  int config_effect_cycles = 0;
+  int config_after_reset_cycles = 0;
+  int min_reset_cycles = 0;
+
+  // Limits stated by the interface in core cycles
   localparam int MBIST_CYCLES = 20000;
   localparam int RETURN_LATENCY = 4;
 
@@ -224,6 +235,45 @@ package bench_pkg;
   longint time_base_start = 0;
   int time_base_divider = 79;
   int time_base_offset = 0;
+
+  // Core period
+  // Every bench reads it before its clock starts. A run without +period_ns, or with a period that is not a whole
+  // number of ps from 0.5 to 10 ns, fails at once.
+  bit clk_period_read = 1'b0;
+  bit clk_period_valid = 1'b0;
+
+  function automatic int core_cycles_spanning(int ring_cycles);
+    return (ring_cycles * RING_PERIOD_PS + clk_period_ps - 1) / clk_period_ps;
+  endfunction
+
+  function automatic bit read_clk_period();
+    string text;
+    real period;
+    if (clk_period_read) return clk_period_valid;
+    clk_period_read = 1'b1;
+    if (!$value$plusargs("period_ns=%s", text)) begin
+      fail_check("no +period_ns: the run must give the core period of clk");
+      return 1'b0;
+    end
+    period = text.atoreal();
+    clk_period_ps = int'(period * 1000.0);
+    if (clk_period_ps < 500 || clk_period_ps > RING_PERIOD_PS || period * 1000.0 - real'(clk_period_ps) > 0.001 ||
+        real'(clk_period_ps) - period * 1000.0 > 0.001) begin
+      fail_check($sformatf("+period_ns=%s is not a core period of whole ps from 0.5 to 10 ns", text));
+      return 1'b0;
+    end
+    clk_period = real'(clk_period_ps) / 1000.0;
+    clk_high_ps = clk_period_ps / 2;
+    clk_low_ps = clk_period_ps - clk_high_ps;
+    config_effect_cycles = core_cycles_spanning(CONFIG_EFFECT_RING_CYCLES);
+    config_after_reset_cycles = core_cycles_spanning(CONFIG_AFTER_RESET_RING_CYCLES);
+    min_reset_cycles = core_cycles_spanning(MIN_RESET_RING_CYCLES);
+    $display("core period %0.3f ns from +period_ns=%s: %0d, %0d and %0d core cycles span %0d, %0d and %0d ring cycles",
+             clk_period, text, config_effect_cycles, config_after_reset_cycles, min_reset_cycles,
+             CONFIG_EFFECT_RING_CYCLES, CONFIG_AFTER_RESET_RING_CYCLES, MIN_RESET_RING_CYCLES);
+    clk_period_valid = 1'b1;
+    return 1'b1;
+  endfunction
 
   function automatic int now_ticks();
     longint elapsed;

@@ -164,7 +164,12 @@ module line_scheduler_tb;
   // The ring clock's phase to clk follows the seed
   initial begin
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+    if (read_clk_period()) begin
+      forever begin
+        #(real'(clk_low_ps) / 1000.0) clk = 1'b1;
+        #(real'(clk_high_ps) / 1000.0) clk = 1'b0;
+      end
+    end
   end
 
   initial begin
@@ -391,7 +396,7 @@ module line_scheduler_tb;
     #(release_phase);
     rst_n = 1'b1;
     model.set_settings(programmed);
-    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "first reset");
+    wait_ready(config_after_reset_cycles, "first reset");
   endtask
 
   // Requests
@@ -1766,8 +1771,8 @@ module line_scheduler_tb;
   task automatic resources_waiting_id();
     longint first;
     int transfer;
-    pulse_core_reset(MIN_RESET_CYCLES);
-    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "waiting transfer id");
+    pulse_core_reset(min_reset_cycles);
+    wait_ready(config_after_reset_cycles, "waiting transfer id");
     first = model.column_reads_total;
     u_host.ready_mode = READY_HELD;
     for (int request = 0; request < 21; request++) begin
@@ -2381,7 +2386,7 @@ module line_scheduler_tb;
     wait_cycles(600);
     check(model.reads_total == reads_before, "a group 500 ticks from its deadline issued with ISSUE_MARGIN 256");
     ring_write(REG_ISSUE_MARGIN, 16'd1024);
-    for (int waited = 0; waited < CONFIG_EFFECT_CYCLES + 300 && model.reads_total < reads_before + 8; waited++) begin
+    for (int waited = 0; waited < config_effect_cycles + 300 && model.reads_total < reads_before + 8; waited++) begin
       next_cycle();
     end
     check(model.reads_total == reads_before + 8,
@@ -2405,7 +2410,7 @@ module line_scheduler_tb;
     wait_ring_cycles(2);
     #(0.4);
     rst_n = 1'b1;
-    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "first reset");
+    wait_ready(config_after_reset_cycles, "first reset");
     ring_reset_values();
     ring_patterns(test_settings());
     ring_read_only();
@@ -2469,7 +2474,7 @@ module line_scheduler_tb;
   // The first request that req_ready allows is taken in that cycle
   task automatic check_first_access(string what);
     longint ready_at;
-    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, what);
+    wait_ready(config_after_reset_cycles, what);
 
     // req_ready has just risen, so the next edge is its first cycle
     ready_at = cycle;
@@ -2507,7 +2512,7 @@ module line_scheduler_tb;
       fork
         background_ring_reads(1'b0);
       join_none
-      pulse_core_reset((trial % 2 == 0) ? MIN_RESET_CYCLES : MIN_RESET_CYCLES + random.below(40));
+      pulse_core_reset((trial % 2 == 0) ? min_reset_cycles : min_reset_cycles + random.below(40));
       if (!req_valid && u_host.queue.size() == 0) begin
         die = random.below(NUM_DIES);
         plane = random.below(PLANES);
@@ -2644,7 +2649,7 @@ module line_scheduler_tb;
     ring_rst_n = 1'b1;
     #(0.3);
     rst_n = 1'b1;
-    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "first reset from a random state");
+    wait_ready(config_after_reset_cycles, "first reset from a random state");
     settings = test_settings();
     settings.row_limit = 32'h0000_8000;
     program_settings(settings);
@@ -2663,8 +2668,7 @@ module line_scheduler_tb;
       #(0.2 + real'(random.below(900)) / 100.0);
       if (kind != 1) rst_n = 1'b0;
       if (kind != 0) ring_rst_n = 1'b0;
-      gap = real'(MIN_RESET_CYCLES) * CLK_PERIOD;
-      #(gap);
+      #(MIN_RESET_NS);
       if (kind != 1) rst_n = 1'b1;
       if (kind != 0) ring_rst_n = 1'b1;
       for (int waited = 0; waited < 64 && !u_ring.settled(frame); waited++) next_ring_cycle();
@@ -2674,13 +2678,13 @@ module line_scheduler_tb;
       if (kind == 2) begin
         programmed = RESET_SETTINGS;
         model.set_settings(RESET_SETTINGS);
-        wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "both resets");
+        wait_ready(config_after_reset_cycles, "both resets");
         wait_ring_cycles(2);
         check_settings(RESET_SETTINGS, "after both resets");
         settings.row_limit[15:0] = old_limit;
         program_settings(settings);
       end else begin
-        if (kind == 0) wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "core reset alone");
+        if (kind == 0) wait_ready(config_after_reset_cycles, "core reset alone");
         wait_ring_cycles(20);
         ring_read(REG_ROW_LIMIT_LOW, in_use);
         if (kind == 0) begin
@@ -2764,8 +2768,8 @@ module line_scheduler_tb;
     check(req_ready === 1'b0, $sformatf("%s: req_ready rose after BIST without an rst_n pulse", what));
     check(mbist_done === 1'b1 && mbist_fail === expected,
           $sformatf("%s: mbist_done %b and mbist_fail %b did not hold until rst_n", what, mbist_done, mbist_fail));
-    pulse_core_reset(MIN_RESET_CYCLES);
-    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, what);
+    pulse_core_reset(min_reset_cycles);
+    wait_ready(config_after_reset_cycles, what);
     check(mbist_done === 1'b0 && mbist_fail === 10'd0,
           $sformatf("%s: mbist_done %b and mbist_fail %b still held after rst_n", what, mbist_done, mbist_fail));
   endtask
@@ -2783,8 +2787,8 @@ module line_scheduler_tb;
     check(mbist_done === 1'b0, "BIST cut short: mbist_done rose before the run could end");
     u_host.drop_outstanding();
     u_host.clear_queue();
-    pulse_core_reset(MIN_RESET_CYCLES);
-    wait_ready(CONFIG_AFTER_RESET_CYCLES + 16, "BIST cut short");
+    pulse_core_reset(min_reset_cycles);
+    wait_ready(config_after_reset_cycles, "BIST cut short");
     check(mbist_done === 1'b0 && mbist_fail === 10'd0,
           $sformatf("BIST cut short: mbist_done %b and mbist_fail %b after rst_n", mbist_done, mbist_fail));
     u_host.ready_mode = READY_HELD;
@@ -2837,10 +2841,10 @@ module line_scheduler_tb;
   bit run_started = 1'b0;
 
   initial begin
-    string period;
+    bit period_valid;
+    period_valid = read_clk_period();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if ($value$plusargs("period_ns=%s", period)) $display("period_ns %s given, clk runs at %0.2f ns", period, CLK_PERIOD);
     random = new(seed, 0);
     u_host.reseed();
     u_channel.reseed();
@@ -2848,12 +2852,15 @@ module line_scheduler_tb;
     model = u_scoreboard.model;
     programmed = RESET_SETTINGS;
     $display("run %s, seed %0d", test_name, seed);
-    if (!(test_name inside {"workload", "latency", "merge", "deadline", "resources", "errors", "ring", "reset_core",
-                            "reset_ring", "reset_random", "mbist", "mbist_fault"})) begin
+    if (!period_valid) begin
+      finish_run();
+    end else if (!(test_name inside {"workload", "latency", "merge", "deadline", "resources", "errors", "ring",
+                                     "reset_core", "reset_ring", "reset_random", "mbist", "mbist_fault"})) begin
       fail_check($sformatf("no run named %s", test_name));
       finish_run();
+    end else begin
+      run_started = 1'b1;
     end
-    run_started = 1'b1;
   end
 
   initial begin

@@ -10,7 +10,7 @@ package reference_model_pkg;
   localparam int PICK_ALLOWANCE = 64;
 
   // Cycles after a register write frame within which either value may be used
-  localparam int SETTING_WINDOW = CONFIG_EFFECT_CYCLES + 8;
+  localparam int SETTING_MARGIN = 8;
 
   class model_request;
     int number;
@@ -80,7 +80,7 @@ package reference_model_pkg;
     endfunction
 
     function void update(logic [31:0] value, longint now);
-      if (values.size() > 0) until_cycle[values.size() - 1] = now + SETTING_WINDOW;
+      if (values.size() > 0) until_cycle[values.size() - 1] = now + config_effect_cycles + SETTING_MARGIN;
       values.push_back(value);
       from_cycle.push_back(now);
       until_cycle.push_back(-1);

@@ -91,11 +91,10 @@ module reset_skew_tb;
   // let go this long after it
   localparam real LEAD_NS = 0.05;
   localparam real HOLD_NS = 0.2;
-  localparam real MIN_RESET_NS = MIN_RESET_CYCLES * CLK_PERIOD;
   localparam real TRACK_NS = 0.02;
 
-  // Ring edges sit this far after a clk edge, kept clear of both clk edges
-  localparam real RING_PHASES[6] = '{0.2, 0.35, 0.5, 0.8, 0.95, 1.05};
+  // Ring edges sit this far after a clk edge, in parts of the core period, kept clear of both clk edges
+  localparam real RING_PHASES[6] = '{0.16, 0.28, 0.4, 0.64, 0.76, 0.84};
 
   string test_name;
   longint cycle_limit = 400000;
@@ -108,27 +107,31 @@ module reset_skew_tb;
 
   initial begin
     clk = 1'b0;
-    next_clk_rise = CLK_PERIOD / 2.0;
-    forever begin
-      #(next_clk_rise - $realtime);
-      next_clk_rise = $realtime + CLK_PERIOD;
-      clk = 1'b1;
-      #(CLK_PERIOD / 2.0);
-      clk = 1'b0;
+    if (read_clk_period()) begin
+      next_clk_rise = real'(clk_low_ps) / 1000.0;
+      forever begin
+        #(next_clk_rise - $realtime);
+        next_clk_rise = $realtime + clk_period;
+        clk = 1'b1;
+        #(real'(clk_high_ps) / 1000.0);
+        clk = 1'b0;
+      end
     end
   end
 
   // A stretched ring period moves the ring edges against clk
   initial begin
     ring_clk = 1'b0;
-    next_ring_rise = CLK_PERIOD / 2.0 + RING_PHASES[0] + RING_PERIOD;
-    forever begin
-      #(next_ring_rise - $realtime);
-      next_ring_rise = $realtime + RING_PERIOD + ring_stretch;
-      ring_stretch = 0.0;
-      ring_clk = 1'b1;
-      #(RING_PERIOD / 2.0);
-      ring_clk = 1'b0;
+    if (read_clk_period()) begin
+      next_ring_rise = real'(clk_low_ps) / 1000.0 + RING_PHASES[0] * clk_period + RING_PERIOD;
+      forever begin
+        #(next_ring_rise - $realtime);
+        next_ring_rise = $realtime + RING_PERIOD + ring_stretch;
+        ring_stretch = 0.0;
+        ring_clk = 1'b1;
+        #(RING_PERIOD / 2.0);
+        ring_clk = 1'b0;
+      end
     end
   end
 
@@ -245,7 +248,7 @@ module reset_skew_tb;
     if (dut.u_config_sync.status_capture === 1'b1 && dut.u_config_sync.ring_reset_n === 1'b1) begin
       last_capture_edge = ring_edge;
       status_captures++;
-      check($realtime - status_changed >= CLK_PERIOD - 0.001,
+      check($realtime - status_changed >= clk_period - 0.001,
             $sformatf("%s: status capture at %0.3f ns takes a word that changed %0.3f ns before", watch_name,
                       $realtime, $realtime - status_changed));
     end
@@ -255,7 +258,7 @@ module reset_skew_tb;
 
   always @(posedge clk) begin
     if (dut.u_config_sync.config_capture === 1'b1 && dut.u_config_sync.reset_n === 1'b1) begin
-      check($realtime - forward_changed >= CLK_PERIOD - 0.001,
+      check($realtime - forward_changed >= clk_period - 0.001,
             $sformatf("%s: configuration capture at %0.3f ns takes a word that changed %0.3f ns before",
                       watch_name, $realtime, $realtime - forward_changed));
     end
@@ -339,7 +342,7 @@ module reset_skew_tb;
   // Writes one register and waits for the whole word in the core
   task automatic write_and_wait(logic [7:0] address, settings_t target, string what);
     ring_write(address, register_of(target, address));
-    while (core_copy != target && cycle <= u_ring.last_word_core_cycle + CONFIG_EFFECT_CYCLES) next_cycle();
+    while (core_copy != target && cycle <= u_ring.last_word_core_cycle + config_effect_cycles) next_cycle();
     if (what == "bring-up") begin
       if (copy_cycle - u_ring.last_word_core_cycle > worst_bring_up_cycles) begin
         worst_bring_up_cycles = copy_cycle - u_ring.last_word_core_cycle;
@@ -350,7 +353,7 @@ module reset_skew_tb;
     end
     check(core_copy == target && dut.u_config_sync.config_values_valid === 1'b1,
           $sformatf("%s: register 0x%02x not in the core %0d cycles after the write's last word",
-                    what, address, CONFIG_EFFECT_CYCLES));
+                    what, address, config_effect_cycles));
   endtask
 
   // Watch on the core's copy: whole words only, and never back to an older one
@@ -404,7 +407,7 @@ module reset_skew_tb;
     longint start;
     longint low;
     longint high;
-    while (ring_edge - 15 <= core_fall_edge + MIN_RESET_CYCLES / RING_RATIO + 2) next_ring_cycle();
+    while (ring_edge - 15 <= core_fall_edge + MIN_RESET_RING_CYCLES + 2) next_ring_cycle();
     start = ring_edge;
     low = stray_history[(start - 15) % 64];
     ring_read(REG_STRAY_BEATS, strays);
@@ -610,10 +613,10 @@ module reset_skew_tb;
     real current;
     real stretch;
     next_ring_cycle();
-    current = next_ring_rise - CLK_PERIOD / 2.0;
-    current = current - CLK_PERIOD * $floor(current / CLK_PERIOD);
-    stretch = RING_PHASES[trial % 6] - current;
-    if (stretch < 0.0) stretch = stretch + CLK_PERIOD;
+    current = next_ring_rise - real'(clk_low_ps) / 1000.0;
+    current = current - clk_period * $floor(current / clk_period);
+    stretch = RING_PHASES[trial % 6] * clk_period - current;
+    if (stretch < 0.0) stretch = stretch + clk_period;
     ring_stretch = stretch;
     next_ring_cycle();
     next_ring_cycle();
@@ -735,9 +738,9 @@ module reset_skew_tb;
     // The ring side sends its registers again
     start = cycle;
     while ((dut.u_config_sync.config_values_valid !== 1'b1 || req_ready !== 1'b1) &&
-           cycle < start + CONFIG_AFTER_RESET_CYCLES) next_cycle();
+           cycle < start + config_after_reset_cycles) next_cycle();
     check(dut.u_config_sync.config_values_valid === 1'b1 && req_ready === 1'b1,
-          $sformatf("%s: no valid configuration %0d cycles after the release", what, CONFIG_AFTER_RESET_CYCLES));
+          $sformatf("%s: no valid configuration %0d cycles after the release", what, config_after_reset_cycles));
     if (cycle - start > worst_valid_cycles) worst_valid_cycles = cycle - start;
     check(core_copy == written, $sformatf("%s: the core's copy 0x%h after the reset is not the ring's word 0x%h", what,
                                           core_copy, written));
@@ -793,7 +796,7 @@ module reset_skew_tb;
     next_cycle();
     #(0.3);
     rst_n = 1'b1;
-    for (int waited = 0; waited < CONFIG_AFTER_RESET_CYCLES && req_ready !== 1'b1; waited++) next_cycle();
+    for (int waited = 0; waited < config_after_reset_cycles && req_ready !== 1'b1; waited++) next_cycle();
     check(req_ready === 1'b1, "bring-up: req_ready still low");
     programmed = RESET_SETTINGS;
     base = base_settings();
@@ -834,8 +837,8 @@ module reset_skew_tb;
   task automatic run_core();
     bring_up();
     foreach (CORE_GROUPS[index]) begin
-      for (int offset = 1; offset <= 9 * RING_RATIO; offset++) core_trial(CORE_GROUPS[index], 1'b0, offset);
-      for (int offset = 1; offset <= 6 * RING_RATIO; offset++) core_trial(CORE_GROUPS[index], 1'b1, offset);
+      for (int offset = 1; offset <= core_cycles_spanning(9); offset++) core_trial(CORE_GROUPS[index], 1'b0, offset);
+      for (int offset = 1; offset <= core_cycles_spanning(6); offset++) core_trial(CORE_GROUPS[index], 1'b1, offset);
     end
   endtask
 
@@ -849,12 +852,12 @@ module reset_skew_tb;
                kept_new);
     end
     $display("worst ring write into the core: %0d core cycles (%.1f ring cycles) after its last word, in %s",
-             worst_write_cycles, worst_write_cycles * CLK_PERIOD / RING_PERIOD, worst_write_name);
+             worst_write_cycles, worst_write_cycles * clk_period / RING_PERIOD, worst_write_name);
     $display("worst bring-up write into the core: %0d core cycles (%.1f ring cycles) after its last word",
-             worst_bring_up_cycles, worst_bring_up_cycles * CLK_PERIOD / RING_PERIOD);
+             worst_bring_up_cycles, worst_bring_up_cycles * clk_period / RING_PERIOD);
     if (worst_valid_cycles > 0) begin
       $display("worst valid configuration after a core reset: %0d core cycles (%.1f ring cycles) after the release",
-               worst_valid_cycles, worst_valid_cycles * CLK_PERIOD / RING_PERIOD);
+               worst_valid_cycles, worst_valid_cycles * clk_period / RING_PERIOD);
     end
     $display("SUMMARY test %s: %0d trials, %0d status captures, %0d ring frames, %0d cycles, %0d checks, %0d errors",
              test_name, trial, status_captures, u_ring.frames_sent, cycle, check_count, error_count);
@@ -872,11 +875,13 @@ module reset_skew_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     u_ring.reseed();
     $display("run %s, seed %0d", test_name, seed);
-    case (test_name)
-      "reset_skew_ring": run_ring();
-      "reset_skew_core": run_core();
-      default: fail_check($sformatf("no run named %s", test_name));
-    endcase
+    if (read_clk_period()) begin
+      case (test_name)
+        "reset_skew_ring": run_ring();
+        "reset_skew_core": run_core();
+        default: fail_check($sformatf("no run named %s", test_name));
+      endcase
+    end
     finish_run();
   end
 

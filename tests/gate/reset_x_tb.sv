@@ -3,7 +3,6 @@
 
 module reset_x_tb;
 
-  localparam realtime CLK_PERIOD = 1.25;
   localparam realtime RING_PERIOD = 10.0;
   localparam realtime RING_PHASE = 3.3;
 
@@ -39,7 +38,24 @@ module reset_x_tb;
   wire mbist_done;
   wire [9:0] mbist_fail;
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // Core clock at the run's period (+period_ns), split into whole ps
+  initial begin
+    string text;
+    int period_ps;
+    period_ps = 0;
+    if ($value$plusargs("period_ns=%s", text)) period_ps = int'(text.atoreal() * 1000.0);
+    if (period_ps < 500 || period_ps > 10000) begin
+      $display("reset-x: FAIL: the run needs the core period as +period_ns, from 0.5 to 10 ns");
+      $error("reset-x: no core period");
+      $finish;
+    end else begin
+      $display("reset-x: core period %0.3f ns", period_ps / 1000.0);
+      forever begin
+        #((period_ps - period_ps / 2) / 1000.0) clk = 1'b1;
+        #((period_ps / 2) / 1000.0) clk = 1'b0;
+      end
+    end
+  end
 
   initial begin
     #(RING_PHASE);
