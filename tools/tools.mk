@@ -10,6 +10,7 @@ PNR := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 ROUTED_REPAIR_SCRIPT := tools/routed_repair.tcl
 CLOCK_TREE_SCRIPT := tools/clock_tree.tcl
 ECO_ROUTE_SCRIPT := tools/eco_route.tcl
+SIGNOFF_TIMING_SCRIPT := tools/signoff_timing.tcl
 # Banner line that the tool prints ahead of a script's own output
 PNR_BANNER := ^generated-by
 
