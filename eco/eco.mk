@@ -4,7 +4,8 @@ ifndef PNR
 include tools/tools.mk
 endif
 
-.PHONY: eco-rtl eco-tb eco eco-gds eco-views eco-picture read-paths base-hashes base-unchanged base-unchanged-cases
+.PHONY: eco-rtl eco-tb eco eco-gds eco-views eco-picture read-paths base-hashes base-unchanged base-unchanged-cases \
+    worst-paths-cases
 
 ECO_DIR := build/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
@@ -151,7 +152,8 @@ $(READ_PATHS_DIR)/%.rpt: scripts/read_paths.tcl constraints/func.sdc constraints
 # Worst paths
 # The five worst setup endpoints at SS and hold endpoints at FF of each mode, and the plan's four risk paths, on
 # the ECO's final database with the sign-off run's parasitics. A report for the release record, since sign-off
-# judges the slack.
+# judges the slack. Each report ends with its worst slack against the sign-off figure in report.json, and the run
+# fails when the two are more than 1 ps apart or the figure cannot be read.
 WORST_PATHS_SIGNOFF ?= build/signoff/line_scheduler_eco
 WORST_PATHS_DIR := $(ECO_DIR)/worst_paths
 WORST_PATHS_RUNS := $(foreach mode,func mbist shift capture,$(foreach corner,slow fast,\
@@ -162,14 +164,45 @@ WORST_PATHS_RUNS := $(foreach mode,func mbist shift capture,$(foreach corner,slo
 worst-paths: $(WORST_PATHS_RUNS)
 	@cat $^ | tee $(WORST_PATHS_DIR)/worst_paths.txt
 
-$(WORST_PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(WORST_PATHS_SIGNOFF)/report.json $(ECO_FLOW_DIR)/6_final.odb \
-    constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc constraints/capture.sdc constraints/common.sdc
+# Mode $(1) at corner $(2) against sign-off folder $(3), into report $(4) and log $(5)
+define worst_paths_run
+FLOW_RESULTS=$(dir $(4)) FLOW_THREADS=1 PATHS_MODE=$(1) PATHS_CORNER=$(2) PATHS_REPORT=$(4) \
+	    PATHS_ODB=$(ECO_FLOW_DIR)/6_final.odb PATHS_SIGNOFF=$(3) PATHS_TIMING_SCRIPT=$(SIGNOFF_TIMING_SCRIPT) \
+	    $(PNR) scripts/worst_paths.tcl > $(5) 2>&1
+endef
+
+$(WORST_PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(SIGNOFF_TIMING_SCRIPT) $(WORST_PATHS_SIGNOFF)/report.json \
+    $(ECO_FLOW_DIR)/6_final.odb constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc \
+    constraints/capture.sdc constraints/common.sdc
 	@mkdir -p $(WORST_PATHS_DIR)
 	rm -f $@
-	FLOW_RESULTS=$(WORST_PATHS_DIR) FLOW_THREADS=1 PATHS_MODE=$(word 1,$(subst _, ,$*)) \
-	    PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_REPORT=$@ PATHS_ODB=$(ECO_FLOW_DIR)/6_final.odb \
-	    PATHS_SIGNOFF=$(WORST_PATHS_SIGNOFF) $(PNR) scripts/worst_paths.tcl > $(WORST_PATHS_DIR)/$*.log 2>&1 \
-	    || { tail -n 20 $(WORST_PATHS_DIR)/$*.log; exit 1; }
+	$(call worst_paths_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(WORST_PATHS_SIGNOFF),$@,\
+	    $(WORST_PATHS_DIR)/$*.log) || { tail -n 20 $(WORST_PATHS_DIR)/$*.log; exit 1; }
+
+# Bad inputs: copies of report.json with the setup figure of shift at SS 5 ps higher, and without the hold figure
+# of func at FF. The first needs a full run, so its copy sits beside links to sign-off's libraries and parasitics.
+WORST_PATHS_CASE_DIR := $(ECO_DIR)/cases/worst_paths
+WORST_PATHS_MOVED := $(WORST_PATHS_CASE_DIR)/figure_moved
+WORST_PATHS_MISSING := $(WORST_PATHS_CASE_DIR)/figure_missing
+
+worst-paths-cases: scripts/worst_paths.tcl $(SIGNOFF_TIMING_SCRIPT) $(WORST_PATHS_SIGNOFF)/report.json \
+    $(ECO_FLOW_DIR)/6_final.odb
+	rm -rf $(WORST_PATHS_CASE_DIR)
+	mkdir -p $(WORST_PATHS_MOVED) $(WORST_PATHS_MISSING)
+	ln -s $(abspath $(WORST_PATHS_SIGNOFF))/liberty $(abspath $(WORST_PATHS_SIGNOFF))/parasitics $(WORST_PATHS_MOVED)/
+	python3 tests/cases/signoff_figure.py $(WORST_PATHS_SIGNOFF)/report.json $(WORST_PATHS_MOVED)/report.json \
+	    setup_slack_shift_SS_ns 5
+	! $(call worst_paths_run,shift,slow,$(WORST_PATHS_MOVED),$(WORST_PATHS_MOVED)/shift_slow.rpt,\
+	    $(WORST_PATHS_MOVED)/shift_slow.log)
+	grep 'worst_paths: worst setup slack in shift at slow is -[45]\.[0-9]* ps from sign-off' \
+	    $(WORST_PATHS_MOVED)/shift_slow.log
+	python3 tests/cases/signoff_figure.py $(WORST_PATHS_SIGNOFF)/report.json $(WORST_PATHS_MISSING)/report.json \
+	    hold_slack_func_FF_ns remove
+	! $(call worst_paths_run,func,fast,$(WORST_PATHS_MISSING),$(WORST_PATHS_MISSING)/func_fast.rpt,\
+	    $(WORST_PATHS_MISSING)/func_fast.log)
+	grep 'worst_paths: the sign-off report gives no single figure hold_slack_func_FF_ns' \
+	    $(WORST_PATHS_MISSING)/func_fast.log
+	@echo "worst-paths-cases: the moved and the missing sign-off figure were rejected"
 
 # Release 1.1's database, rebuilt
 # The flow must still give release 1.1's layout from rtl/. Its DEF, GDS and netlist are compared with the hashes

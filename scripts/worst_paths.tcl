@@ -6,12 +6,29 @@ set mode $::env(PATHS_MODE)
 set corner $::env(PATHS_CORNER)
 set report_path $::env(PATHS_REPORT)
 set count 5
+set process [dict get {slow SS fast FF} $corner]
+set delay [dict get {slow max fast min} $corner]
+set check [dict get {slow setup fast hold} $corner]
+
+# Sign-off's figure
+# The worst slack of this mode and corner is read before the timing, so that a run without it stops at once.
+set figure_name ${check}_slack_${mode}_${process}_ns
+set channel [open [file join $::env(PATHS_SIGNOFF) report.json]]
+set summary [read $channel]
+close $channel
+set figures {}
+foreach {match value} [regexp -all -inline "\"$figure_name\": *(-?\[0-9\]\[0-9.eE+-\]*)" $summary] {
+    lappend figures $value
+}
+set figures [lsort -unique $figures]
+if {[llength $figures] != 1 || ![string is double -strict [lindex $figures 0]]} {
+    error "worst_paths: the sign-off report gives no single figure $figure_name"
+}
+set signoff_slack [expr {[lindex $figures 0] * 1e3}]
 
 # One corner's libraries a session, as sign-off times them. Where sign-off ran on its own copy of a library, the
 # copy is read, so that the slack here is sign-off's.
 set lib_dir [file join $platform_dir lib NLDM]
-set process [dict get {slow SS fast FF} $corner]
-set delay [dict get {slow max fast min} $corner]
 define_corners $corner
 proc read_library {path} {
     global corner
@@ -30,6 +47,15 @@ foreach master $macro_masters {
 }
 
 read_db $::env(PATHS_ODB)
+
+# Delay calculation
+# The router's own settings stand behind PATHS_TIMING_SCRIPT. Its default times the inputs of a gate that share a
+# net as switching together, which sign-off does not, and put 15 ps on one AO331 of the ring clock's worst paths.
+if {![info exists ::env(PATHS_TIMING_SCRIPT)] || ![file exists $::env(PATHS_TIMING_SCRIPT)]} {
+    error "worst_paths: PATHS_TIMING_SCRIPT names no file"
+}
+source $::env(PATHS_TIMING_SCRIPT)
+
 set spef [file join $::env(PATHS_SIGNOFF) parasitics $process.spef]
 read_spef -corner $corner $spef
 set ::clock_tree_built 1
@@ -207,7 +233,19 @@ foreach {name kind what} $risks {
     lappend lines [line $name [lindex $found 0]]
 }
 
+# Against sign-off
+set tolerance 1.0
+set worst_slack [expr {[lindex $ends 0 0] * 1e12}]
+set apart [expr {$worst_slack - $signoff_slack}]
+lappend lines [format "%-7s %-6s %-5s %-4s %8.1f | %.1f | %+.2f | %s" $mode $corner $check signoff $worst_slack \
+    $signoff_slack $apart $figure_name]
+
 set channel [open $report_path w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+
+if {abs($apart) > $tolerance} {
+    error [format "worst_paths: worst %s slack in %s at %s is %.2f ps from sign-off's %.1f ps, over %.1f ps" $check \
+        $mode $corner $apart $signoff_slack $tolerance]
+}

@@ -9,6 +9,7 @@ COLUMNS = ("Kind", "Slack (ps)", "Start", "End", "Depth", "Cell (ps)", "Wire (ps
 
 def parse(lines):
     rows = {mode: [] for mode in MODES}
+    against = []
     for number, line in enumerate(lines, 1):
         line = line.rstrip("\n")
         if not line.strip():
@@ -17,6 +18,12 @@ def parse(lines):
         if len(fields) < 5 or fields[0] not in MODES or fields[2] not in ("setup", "hold"):
             raise SystemExit(f"worst_paths_rst: line {number} is not a report line: {line}")
         mode, corner, check, kind, rest = fields
+        if kind == "signoff":
+            parts = [part.strip() for part in rest.split("|")]
+            if len(parts) != 4:
+                raise SystemExit(f"worst_paths_rst: line {number} has {len(parts)} fields: {line}")
+            against.append((mode, check, parts))
+            continue
         if rest.strip() == "no timed path":
             rows[mode].append((check, corner, kind, ["no timed path", "", "", "", "", "", "", ""]))
             continue
@@ -27,7 +34,9 @@ def parse(lines):
     for mode in MODES:
         if not rows[mode]:
             raise SystemExit(f"worst_paths_rst: no lines for mode {mode}")
-    return rows
+        if sorted(check for name, check, parts in against if name == mode) != ["hold", "setup"]:
+            raise SystemExit(f"worst_paths_rst: mode {mode} lacks its setup and hold lines against sign-off")
+    return rows, against
 
 
 def table(mode, rows):
@@ -40,12 +49,20 @@ def table(mode, rows):
     return "\n".join(out) + "\n"
 
 
+def signoff_table(against):
+    out = [".. list-table:: Worst slack against sign-off", "   :header-rows: 1", ""]
+    out.append("   * - " + "\n     - ".join(("Mode", "Check", "Report (ps)", "Sign-off (ps)", "Apart (ps)")))
+    for mode, check, parts in against:
+        out.append("   * - " + "\n     - ".join([mode, check] + parts[:3]))
+    return "\n".join(out) + "\n"
+
+
 def main():
     if len(sys.argv) != 2:
         raise SystemExit("usage: worst_paths_rst.py REPORT")
     with open(sys.argv[1]) as report:
-        rows = parse(report.readlines())
-    print("\n".join(table(mode, rows[mode]) for mode in MODES))
+        rows, against = parse(report.readlines())
+    print("\n".join([table(mode, rows[mode]) for mode in MODES] + [signoff_table(against)]))
 
 
 if __name__ == "__main__":
