@@ -114,11 +114,28 @@ $(ECO_FLOW_DIR)/final.png: $(ECO_FLOW_DIR)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -exit -no_splash flow/picture.tcl \
 	    > $(ECO_FLOW_DIR)/final.png.log 2>&1 || { tail -n 20 $(ECO_FLOW_DIR)/final.png.log; exit 1; }
 
-# README picture of the ECO's layout
-eco-picture: $(ECO_FLOW_DIR)/6_final.def flow/picture.tcl
+# README pictures of the ECO's layout, the routed layout and the floorplan
+eco-picture: $(ECO_FLOW_DIR)/6_final.def flow/picture.tcl eco-floorplan
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.5 \
 	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(ECO_DIR)/picture.log; exit 1; }
+
+# Floorplan picture
+# It names every macro and is drawn 900 pixels wide, the width at which the README shows it. The pin groups come
+# from the floorplan settings.
+.PHONY: eco-floorplan
+
+FLOORPLAN_DEF ?= $(ECO_FLOW_DIR)/6_final.def
+FLOORPLAN_PNG ?= doc/floorplan.png
+FLOORPLAN_PIN_GROUPS = $(shell printf 'source flow/settings.tcl\nputs [join [lmap group $$pin_groups \
+    {join [concat [lrange $$group 0 1] [lindex $$group 2]]}] ";"]\n' | tclsh)
+
+eco-floorplan: $(FLOORPLAN_DEF) flow/floorplan_picture.py
+	@mkdir -p $(ECO_DIR)
+	$(KLAYOUT) -zz -r flow/floorplan_picture.py -rd source_def=$< -rd lefs="$(GDS_LEFS)" \
+	    -rd pin_groups="$(FLOORPLAN_PIN_GROUPS)" -rd picture_width=900 -rd target_png=$(FLOORPLAN_PNG) \
+	    > $(ECO_DIR)/floorplan.log 2>&1 || { tail -n 20 $(ECO_DIR)/floorplan.log; exit 1; }
+	@grep -h '^floorplan:' $(ECO_DIR)/floorplan.log
 
 # Hand-off views of the ECO, written by the flow's view steps from the ECO's database
 ECO_VIEWS_DIR := $(ECO_DIR)/views
