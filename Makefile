@@ -108,7 +108,7 @@ SIGNOFF_ARGS ?=
 signoff: gds views eco-gds eco-views eco-rtl eco-tb
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
-	    $(MAKE) --no-print-directory worst-paths || status=1; exit $$status
+	    $(MAKE) --no-print-directory worst-paths worst-paths-cases || status=1; exit $$status
 
 # Release 1.1's configuration on the rebuilt layout of release 1.1
 signoff-base: gds views
