@@ -658,3 +658,87 @@ figures.
      - ``bash .ci/run`` alone on a fresh clone
      - passes in 18.7 minutes at ``5cad8a7``
 
+
+Release 1.4 review
+------------------
+
+The testbench was read for the faster speed grade, which runs it unchanged at
+``clk`` = 1.111 ns. Each finding names the run that answers it, and *Release
+1.4* gives the figures of every run at 1.25, 1.111 and 1.3 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - P1
+     - The testbench fixed ``clk`` at 1.25 ns and printed, but did not use,
+       the ``+period_ns`` that sign-off adds to every run. The limits that the
+       interface states in ring cycles were counted in core cycles through a
+       fixed ratio of 8, so at 1.111 ns each would be 12.5% short, and a run
+       at another period would fail sign-off's period item.
+     - high
+     - The top-level bench, the reset-skew bench and the four-state reset
+       bench on the netlist read ``+period_ns`` and fail without it. The
+       interface's ring-cycle limits are counted as the fewest core cycles
+       that span them. The scan benches keep the scan clock of the shift and
+       capture constraints (10 ns), which no speed grade changes.
+     - Sign-off ``bench``, ``make bench-period-cases``, ``make gate-cases``
+       (run without a period), ``make bench-periods``
+     - passes
+   * - P2
+     - After a reset the bench waited for ``req_ready`` 16 core cycles
+       longer than the interface's 64 ring cycles (66 ring cycles at
+       1.25 ns).
+     - low
+     - The wait is the interface's 64 ring cycles. The reset-skew bench
+       sees a valid configuration at most 14 core cycles after a release.
+     - Sign-off ``bench``, ``make reset-skew``
+     - passes
+   * - P3
+     - The reset sweep of ``+test=reset_random`` and the reset-skew bench
+       held their minimum resets for 32 core periods, and the reset-skew
+       bench placed its ring edges at fixed offsets after a ``clk`` edge.
+       At 1.111 ns the last offset would sit 61 ps before the next edge.
+     - low
+     - The minimum resets last 40 ns (4 ring cycles), and the ring edges sit
+       at fixed fractions of the core period, the same offsets at 1.25 ns.
+     - ``make bench-periods`` (reset-skew runs at three periods)
+     - passes
+   * - P4
+     - At 1.111 ns ``+test=merge`` fails: its same-page stream returns 449
+       lines per 1,000 cycles against the bench's bound of 450. While die
+       17's new group fills, the die tracker's sweep, which walks the queues
+       one at a time, rewrites the minimum of that die's plane 1 queue in the
+       cycle in which the scanner copies die 17. The scanner leaves a queue
+       written then for its next visit, 24 cycles later, so the die's page
+       read leaves 44 cycles after its first request instead of 24, and the
+       completion channel idles for 29 cycles at the start of the window.
+       With seeds 2 to 6 the run fails the same way, and seeds 7 and 8 give
+       480 and 475. At 1.25 and 1.3 ns seeds 1 to 8 give 498 to 500.
+     - medium
+     - None here: the RTL stays as release 1.1 has it and the bench keeps
+       its bound. The speed grade's RTL must let the scanner take a queue
+       that the sweep writes in the cycle of its copy, or revisit the die at
+       once.
+     - ``make bench-periods`` (``+test=merge`` at 1.111 ns)
+     - fails at 1.111 ns, open
+   * - P5
+     - The worst-path report read the ring clock's worst paths in shift and
+       capture 16 ps below sign-off. In the router's timing, the inputs of a
+       gate that share one net switch together, which put 14.6 ps on the
+       AO331 cell whose A1, A2 and A3 share a net. Sign-off's timer takes
+       each input alone.
+     - medium
+     - The report times the inputs one by one, as sign-off does. Each report
+       ends with its worst slack against sign-off's figure and fails beyond
+       1 ps. A difference of 0.46 ps (func, mbist) and 0.19 ps (shift,
+       capture) remains, because the input delays take a different
+       reference register in the two timers.
+     - ``make worst-paths``, ``make worst-paths-cases``
+     - passes
