@@ -718,7 +718,7 @@ The testbench was read for the faster speed grade, which runs it unchanged at
        cycle in which the scanner copies die 17. The scanner leaves a queue
        written then for its next visit, 24 cycles later, so the die's page
        read leaves 44 cycles after its first request instead of 24, and the
-       completion channel idles for 29 cycles at the start of the window.
+       completion channel idles for 30 cycles at the start of the window.
        With seeds 2 to 6 the run fails the same way, and seeds 7 and 8 give
        480 and 475. At 1.25 and 1.3 ns seeds 1 to 8 give 498 to 500.
      - medium

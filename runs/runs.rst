@@ -236,3 +236,21 @@ beside this table.
      - n/a
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 61.3% used, 71,953 cells
+   * - ``bench_periods`` (:doc:`release_1_4`)
+     - release 1.1's RTL, and with ``eco/rtl.patch``
+     - the twelve bench runs and both reset-skew runs in RTL simulation at ``30580c9``: patched RTL at 1.25, 1.111 and 1.3 ns, release 1.1's at 1.25 ns; ``+test=merge`` fails at 1.111 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``release_1_4`` (:doc:`release_1_4`)
+     - release 1.1's RTL with ``eco/rtl.patch``
+     - whole sign-off of the ECO's configuration with ``--release`` at ``4747f69``, PASS, own checks and the worst-path report pass
+     - +77.9 (sign-off; capture +4,875)
+     - 0
+     - +17.6 (sign-off, every mode)
+     - n/a
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 61.3% used, 71,953 cells
