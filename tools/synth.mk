@@ -98,3 +98,26 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	$(SYNTH) tools/synth.tcl $(ECO_FILE_LIST) $(ECO_SYNTH_DIR) $(SYNTH_THREADS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/counts.rpt
+
+# Synthesis of the 900 MHz grade's patched copy of the RTL, with the same script and the grade's functional
+# constraints
+GRADE_SYNTH_DIR := build/grade_900/synth
+GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/line_scheduler.v
+GRADE_FILE_LIST := build/grade_900/rtl/files.f
+GRADE_SYNTH_SDC := constraints/grade_900/func.sdc
+GRADE_SYNTH_SDC_FILES := $(GRADE_SYNTH_SDC) constraints/grade_900/core_clock.sdc constraints/common.sdc \
+    grade_900/design.json
+
+.PHONY: grade-synth
+
+grade-synth: $(GRADE_SYNTH_NETLIST)
+
+$(GRADE_SYNTH_DIR)/inputs.sha256: $(GRADE_FILE_LIST) FORCE
+	$(call update_stamp,$(SYNTH) --version; echo threads $(SYNTH_THREADS),\
+	    tools/synth.tcl $(GRADE_SYNTH_SDC_FILES) $(GRADE_FILE_LIST) \
+	    $$(sed -e 's@//.*@@' -e 's@#.*@@' $(GRADE_FILE_LIST)) $(SYNTH_LIBERTY))
+
+$(GRADE_SYNTH_NETLIST): $(GRADE_SYNTH_DIR)/inputs.sha256
+	$(SYNTH) tools/synth.tcl $(GRADE_FILE_LIST) $(GRADE_SYNTH_DIR) $(SYNTH_THREADS) $(GRADE_SYNTH_SDC) \
+	    > $(GRADE_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(GRADE_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(GRADE_SYNTH_DIR)/counts.rpt

@@ -1,5 +1,8 @@
-# Synthesis of line_scheduler at the slow corner: gatesyn tools/synth.tcl FILE_LIST OUT_DIR THREADS
-lassign $argv file_list out_dir threads
+# Synthesis of line_scheduler at the slow corner: gatesyn tools/synth.tcl FILE_LIST OUT_DIR THREADS [SDC]
+lassign $argv file_list out_dir threads sdc
+if {$sdc eq ""} {
+    set sdc constraints/func.sdc
+}
 set top line_scheduler
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -55,7 +58,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constraints of the functional mode
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# A speed grade's constraints read its period from the design description, so the project's folder is readable.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $sdc
+if {![llength [all_clocks]]} {
+    error "synthesis: $sdc defines no clock"
+}
 
 # Clock gates
 # An enable that synthesis proves constant would remove its gate, so every instantiated gate is held.
