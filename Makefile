@@ -26,6 +26,7 @@ include tools/mutant_proofs/mutant_proofs.mk
 include tests/formal/formal.mk
 include tests/formal/return_path.mk
 include eco/eco.mk
+include grade_900/grade.mk
 
 .PHONY: all model bench mutants function eco-bench base-design early check-floorplan ci ci-function ci-layout own-checks \
     signoff signoff-base \

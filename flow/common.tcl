@@ -1,6 +1,9 @@
 # Reading, saving and timing set-up shared by the layout stages
 
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
 
 set results_dir $::env(FLOW_RESULTS)
 set_thread_count $::env(FLOW_THREADS)

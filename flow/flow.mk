@@ -14,7 +14,9 @@ FLOW_THREADS ?= 4
 PLACE_THREADS ?= 8
 ROUTE_THREADS ?= 8
 OPENROAD ?= openroad
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+# A speed grade's settings file, read after flow/settings.tcl; empty for the 800 MHz block
+FLOW_GRADE_SETTINGS ?=
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_GRADE_SETTINGS)
 
 # A stamp holds the hashes of a stage's inputs, settings and upstream stamp, and is rewritten only when they
 # change, so a stage is redone when content changes and not when dates do.
@@ -26,7 +28,7 @@ endef
 
 define run_stage
 	FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(3) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-	    ROUTED_REPAIR_SCRIPT=$(ROUTED_REPAIR_SCRIPT) CLOCK_TREE_SCRIPT=$(CLOCK_TREE_SCRIPT) $(PNR) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(2).log; exit 1; }
+	    FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS) ROUTED_REPAIR_SCRIPT=$(ROUTED_REPAIR_SCRIPT) CLOCK_TREE_SCRIPT=$(CLOCK_TREE_SCRIPT) $(PNR) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -n 20 $(FLOW_DIR)/$(2).log; exit 1; }
 	@grep -h -E '^(floorplan|scan|ci|cts|[3-6]_[a-z0-9_]*):' $(FLOW_DIR)/$(2).log || true
 endef
 
