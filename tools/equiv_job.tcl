@@ -46,7 +46,8 @@ foreach line [split [read $file] \n] {
             if {$scan && $place eq "the output scan_out is left out"} {
                 continue
             }
-            if {![regexp {^(\S+):[0-9]+: this read of (\S+) can pass the end } $place -> source array]
+            # A patched copy of the RTL lies in a build folder, so the source is matched from its rtl/ folder on.
+            if {![regexp {^(?:\S*/)?(rtl/[^/:]+):[0-9]+: this read of (\S+) can pass the end } $place -> source array]
                 || ![dict exists $reads_past_end $source] || $array ni [dict get $reads_past_end $source]} {
                 lappend unlisted $line
             }

@@ -44,17 +44,19 @@ $(SYNTH_NETLIST) $(SYNTH_DIR)/line_scheduler.sdc &: $(SYNTH_DIR)/inputs.sha256
 # Equivalence of a netlist with the RTL
 # A netlist with stitched scan chains (EQUIV_SCAN=1) is compared with scan_en held low and scan_out taken off
 # both designs, since the RTL leaves the chains open.
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NETLIST ?= $(EQUIV_SYNTH_NETLIST)
 EQUIV_SCAN ?= 0
 EQUIV_ROOT ?= build/equiv
 EQUIV_DIR = $(EQUIV_ROOT)/$(basename $(notdir $(EQUIV_NETLIST)))
-EQUIV_INPUTS = $(EQUIV_NETLIST) $(SYNTH_NETLIST) tools/equiv_job.tcl tools/strip_outputs.tcl $(SYNTH_FILE_LIST) \
+EQUIV_INPUTS = $(EQUIV_NETLIST) $(EQUIV_SYNTH_NETLIST) tools/equiv_job.tcl tools/strip_outputs.tcl $(SYNTH_FILE_LIST) \
     $(SYNTH_SOURCES)
 EQUIV_REMOVE = $(if $(filter 1,$(EQUIV_SCAN)),scan_out)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 
 equiv: $(EQUIV_DIR)/pass
 
-$(EQUIV_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(EQUIV_NETLIST) FORCE
+$(EQUIV_DIR)/inputs.sha256: $(EQUIV_SYNTH_NETLIST) $(EQUIV_NETLIST) FORCE
 	$(call update_stamp,$(EQUIV) --version; echo scan $(EQUIV_SCAN) threads $(EQUIV_THREADS),\
 	    $(EQUIV_INPUTS) $(SYNTH_LIBERTY))
 
@@ -67,7 +69,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	    --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(SYNTH_SOURCES)
 	$(if $(EQUIV_REMOVE),tclsh tools/strip_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v line_scheduler \
 	    $(EQUIV_REMOVE),cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v)
-	tclsh tools/equiv_job.tcl $(EQUIV_DIR)/job.yaml $(realpath $(SYNTH_DIR))/stages $(EQUIV_THREADS) \
+	tclsh tools/equiv_job.tcl $(EQUIV_DIR)/job.yaml $(realpath $(EQUIV_STAGES)) $(EQUIV_THREADS) \
 	    $(EQUIV_BUDGET_S) $(if $(EQUIV_REMOVE),1,0) $(EQUIV_DIR)/in/reference.findings $(SYNTH_LIBERTY)
 	cd $(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 \
 	    || { tail -n 20 eqcheck.out; exit 1; }
