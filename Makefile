@@ -68,10 +68,19 @@ base-design:
 early: $(FLOW_DIR)/3_place.def
 	signoff run $(BASE_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
+# Lock and design checks of the ECO's configuration, whose layout make signoff builds and judges in full
+.PHONY: eco-design
+
+eco-design: eco-rtl eco-tb
+	signoff run $(CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/eco_design
+
 # CI
-# The function checks and the layout through placement share no file, so they run side by side. The function
-# checks take most of the time and get most of the cores. The layout part runs its steps one after the other on
-# the rest, which changes its placement from that of a full build, and nothing compares the two.
+# CI covers the 900 MHz grade: its function checks, and its layout through placement with the checks of
+# constraints, macros, supplies and the floorplan, the placed netlist's equivalence and the early sign-off. The two
+# released 800 MHz configurations get their lock and design checks. The function checks and the layout share no
+# file, so they run side by side. The function checks take most of the time and get most of the cores. The layout
+# part runs its steps one after the other on the rest, which changes its placement from that of a full build, and
+# nothing compares the two.
 CI_FUNCTION_JOBS ?= 11
 CI_LAYOUT_THREADS ?= 4
 
@@ -79,13 +88,13 @@ ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	@start=$$(date +%s); $(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS); \
+	@start=$$(date +%s); $(MAKE) --no-print-directory grade-function eco-design SIGNOFF_JOBS=$(CI_FUNCTION_JOBS); \
 	    status=$$?; echo "ci: function checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-layout:
-	@start=$$(date +%s); $(MAKE) --no-print-directory base-design ci-place equiv-place early check-floorplan \
-	    check-floorplan-cases SIGNOFF_JOBS=$(CI_LAYOUT_THREADS) FLOW_THREADS=$(CI_LAYOUT_THREADS) \
-	    PLACE_THREADS=$(CI_LAYOUT_THREADS); \
+	@start=$$(date +%s); $(MAKE) --no-print-directory base-design grade-ci-place grade-equiv-place grade-early \
+	    grade-check-floorplan grade-check-floorplan-cases SIGNOFF_JOBS=$(CI_LAYOUT_THREADS) \
+	    FLOW_THREADS=$(CI_LAYOUT_THREADS) PLACE_THREADS=$(CI_LAYOUT_THREADS) ROUTE_THREADS=$(CI_LAYOUT_THREADS); \
 	    status=$$?; echo "ci: layout checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject. They

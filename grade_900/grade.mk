@@ -14,6 +14,7 @@ GRADE_SDC_FILES := constraints/grade_900/func.sdc constraints/grade_900/core_clo
     $(GRADE)/design.json
 
 .PHONY: grade-rtl grade-floorplan grade-place grade-cts grade-route grade-gds grade-early grade-check-floorplan \
+    grade-check-floorplan-cases \
     grade-ci-place grade-equiv-place
 
 # Patched copy
@@ -57,8 +58,8 @@ grade-ci-place: $(GRADE_SYNTH_NETLIST)
 
 grade-equiv-place: grade-place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv EQUIV_NETLIST=$(GRADE_FLOW_DIR)/3_place.v \
-	    EQUIV_SCAN=1 EQUIV_ROOT=$(GRADE_DIR)/equiv SYNTH_FILE_LIST=$(GRADE_FILE_LIST) SYNTH_DIR=$(GRADE_SYNTH_DIR) \
-	    SYNTH_NETLIST=$(GRADE_SYNTH_NETLIST)
+	    EQUIV_SCAN=1 EQUIV_ROOT=$(GRADE_DIR)/equiv SYNTH_FILE_LIST=$(GRADE_FILE_LIST) EQUIV_STAGES=$(GRADE_SYNTH_DIR)/stages \
+	    EQUIV_SYNTH_NETLIST=$(GRADE_SYNTH_NETLIST)
 
 grade-check-floorplan: grade-place
 	$(GRADE_MAKE) check-floorplan CHECK_DEF=$(GRADE_FLOW_DIR)/3_place.def
@@ -76,3 +77,6 @@ grade-function: grade-rtl eco-tb
 
 grade-bench: grade-rtl eco-tb
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff/bench
+
+grade-check-floorplan-cases: grade-place
+	$(GRADE_MAKE) check-floorplan-cases CHECK_DEF=$(GRADE_FLOW_DIR)/3_place.def
