@@ -742,3 +742,207 @@ The testbench was read for the faster speed grade, which runs it unchanged at
        reference register in the two timers.
      - ``make worst-paths``, ``make worst-paths-cases``
      - passes
+
+Release 2.0 plan review
+-----------------------
+
+The plan of the 900 MHz grade (*Line scheduler specification*, section 900 MHz
+grade) was reviewed against the requirements and the interface alone, by
+working the cases of a merge into a group opened the cycle before, a stalled
+beat around ``cpl_ready``, the sweep against the scanner, memory BIST at speed,
+the configuration crossing and the minimum resets at the new clock ratio
+through its stage tables, and by recomputing its budgets. The review found no
+fault in the cases that it worked through the return path's table, the
+non-follower's tick, the dequeue races or BIST's logic. The plan was fixed as
+below. ``make unit-checks`` runs the three changed units against release 1.3's
+and checks the scanner's copy against the queue registers, each with bad
+inputs in ``make unit-checks-cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 28 19 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - G1
+     - The clamped test of the critical request was described as signs
+       alone. With ``now`` = 0x100, an old critical slack of 0 and a
+       request at -3 (or an old -5 and a request at -10) would give the
+       critical place to the request, where clamped at zero the tie keeps the
+       old request.
+     - high
+     - The plan now states the test that the patch builds: the old slack
+       must be above zero (sign clear and deadline not equal to ``now``)
+       before a late or lower request is below it.
+     - ``make unit-checks`` (group table against release 1.3's, and its
+       clamp-dropped bad input), sign-off ``bench``
+     - planned
+   * - G2
+     - The plan did not say that the slacks which U hands to W belong to the
+       record that U writes, in the frame of ``now(t+1)``. With a tick
+       between two back-to-back requests of equal deadline, a slack stepped
+       the other way would let the follower take the critical place.
+     - medium
+     - Stated: ``deadline - now(t)``, less one when the time base ticked,
+       with ``now(t)`` from the existing ``previous_now``. The flop count
+       (22 fewer) is the synthesized one.
+     - ``make unit-checks`` (followers across ticks), sign-off ``bench``
+     - planned
+   * - G3
+     - The plan said that ``cpl_ready`` selects at the output register's D.
+       With ``output_valid`` low, ``cpl_ready`` low and a beat offered, that
+       select would keep the old beat, show it again and lose the new one.
+       The table had no row for a stall with nothing offered.
+     - high
+     - The select is ``~output_valid | cpl_ready`` (or reset), as the patch
+       builds it, and the missing row is added.
+     - ``make unit-checks`` (return path against release 1.3's, and the
+       ``cpl_ready``-only select as a bad input), sign-off ``bench``
+     - planned
+   * - G4
+     - The new path from ``cpl_ready`` drives about 278 multiplexer selects
+       along the west edge, and the multiplexer sits on the long-axis path
+       to the west outputs. Neither had a figure at 1.111 ns.
+     - medium
+     - Both are read on the grade's routed layout, and the worst-path report
+       of the grade names them.
+     - Sign-off ``slack`` on the grade, the grade's worst-path report
+     - planned
+   * - G5
+     - Not every path under +139 ps at 1.25 ns had a figure in the grade:
+       the return buffer to the return queue, the MSHR walk, the free-map
+       searches, the long axis, other west inputs into gate enables and the
+       grade's own new paths.
+     - medium
+     - The full-pass record of the grade lists each with its routed slack at
+       1.111 ns.
+     - Run record *900 MHz grade, full pass*
+     - planned
+   * - G6
+     - The plan gave the macros' clock-to-output as 528 ps in the grade and
+       240 ps in Clocking, which put the macro-read budget at 508 or 796 ps.
+     - low
+     - 240 ps is the clock-to-output with the macros' 10% derate, and 513
+       to 528 ps in release 1.3's table counts from the clock source. The
+       budget is 796 ps.
+     - none, a correction of the text
+     - fixed in the plan
+   * - G7
+     - The clock gate's loss of about 200 ps did not follow from the terms
+       given, and the rows for a register into a gate's enable, the test
+       inputs and the tree's derate on port paths were missing.
+     - low
+     - The derivation now takes the gate's earlier clock from the first
+       layout (100 to 150 ps) and adds the missing rows.
+     - none, a correction of the text
+     - fixed in the plan
+   * - G8
+     - The scanner's fold named the sweep write only for the minimum. A
+       rebuild write of minimum 900 and overdue 0 in a die's copy cycle, with
+       overdue 1 kept, would pin a relaxed queue to -2048 and issue it early
+       (finding P13 again). The plan also stated the event's priority over a
+       sweep write differently from the queue's registers.
+     - high
+     - The copy and slack stages take the queue's next-state minimum and
+       overdue flag with the registers' own write selects, the sweep's
+       overdue flag included, as the patch builds them. ``nonempty`` and
+       ``multiple`` come from the copy as in the 800 MHz block.
+     - ``make unit-checks`` (scanner copy against the queue registers, and
+       the sweep's overdue flag left out as a bad input),
+       ``+test=deadline`` seeds 1 to 40 at 1.111 ns
+     - planned
+   * - G9
+     - The plan did not define a fresh event. With the only, overdue group of
+       a queue dequeued in the cycle that an open group is enqueued (CEX-P5),
+       a queue event that is not fresh would leave the old minimum and flag.
+     - low
+     - Defined: an event that opens a group in a queue that is empty or
+       whose only group leaves in that cycle is fresh and replaces the
+       minimum and flag, as the 800 MHz RTL already does.
+     - ``+test=merge`` (CEX-P5), ``make unit-checks``
+     - planned
+   * - G10
+     - A visit copied the cycle before a pick, scanned after it, would store
+       a candidate from before the dequeues, and with ``READ_TIME`` = 0 the
+       die could be picked on it.
+     - medium
+     - The plan now says what the RTL does: a visit that is in its copy,
+       slack or scan stage in the cycle of its die's pick stores nothing.
+     - ``+test=deadline`` seeds 1 to 40 at 1.111 ns
+     - planned
+   * - G11
+     - The plan gave the minimum reset as 36 core cycles, which is 39.996
+       ns, and the interface's upper bounds of 16 and 64 ring cycles as 145
+       and 577 core cycles, which are 161.1 and 641.0 ns.
+     - low
+     - The minimum is 37 core cycles. The testbench, which is locked, counts
+       each ring-cycle limit as the fewest whole core cycles that span it,
+       so its upper bounds are up to one core cycle loose. The runs'
+       figures lie far inside (13 core cycles for ``req_ready``).
+     - ``make reset-skew`` at 1.111 ns; the looseness stays, listed
+     - open (testbench)
+   * - G12
+     - The interface says that the data credits start at least 8 cycles
+       after the core reset's release. With ``rst_n`` held long enough for
+       the ring side to raise its configuration request during the reset,
+       the request is seen at once after the release and the first credit
+       could leave about 4 cycles after it. This holds in both grades.
+     - medium
+     - Not fixed in the grade, whose interface stays the 800 MHz block's. A
+       sequencer that releases at most one cycle later still sees every
+       pulse.
+     - none yet
+     - open
+   * - G13
+     - At-speed BIST had no timing figure at 1.111 ns: the wrappers' read
+       compare into the sticky bit, the BIST command path to the macro pins
+       and the macros' minimum period.
+     - medium
+     - Sign-off times the ``mbist`` mode with the BIST select free at both
+       corners. The macros' views are typical only, so their part is an
+       estimate.
+     - Sign-off ``slack`` in ``mbist``, ``+test=mbist`` and
+       ``+test=mbist_fault`` at 1.111 ns, gate-level ``+test=mbist``
+     - planned
+   * - G14
+     - Sizes and register values were given in cycles while the outside
+       latencies are in ns. At 1.111 ns, 128 transfer ids carry a line every
+       two cycles only while a line's round trip stays under 256 cycles (284
+       ns), so the channels may take about 272 ns on average, not 300. The
+       reset value of ``TICK_DIVIDER`` gives 88.9 ns ticks and the ``ID``
+       register cannot tell the grades apart.
+     - medium
+     - The interface and its reset values stay as they are. The integration
+       notes give the grade's channel latency, the divider for 100 ns ticks
+       (89) and how the grades are told apart.
+     - none, integration notes
+     - planned
+   * - G15
+     - Power and IR drop at 900 MHz were not derived. The clock power of the
+       macros grows by 1.125, and the return path clocks about 278 more
+       flops while lines stream.
+     - medium
+     - The grade's limits add 0.39 and 1.52 mW to the two SRAM kinds at 900
+       MHz, and sign-off's power and IR run on the grade's workload.
+     - Sign-off ``power`` and ``ir`` on the grade
+     - planned
+   * - G16
+     - The grade's section mixed releases and layouts, and gave 86.7 ps
+       where the read-path table gives 77.8 ps.
+     - low
+     - Each figure now names its release and layout.
+     - none, a correction of the text
+     - fixed in the plan
+   * - G17
+     - The grade's changes lie outside both protocol models, which leave out
+       deadlines, the sweep and critical-line first.
+     - low
+     - The unit checks compare each changed unit with release 1.3's under
+       random inputs and check the scanner's copy against the registers. The
+       models are not extended.
+     - ``make unit-checks``
+     - planned

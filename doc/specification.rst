@@ -1223,6 +1223,236 @@ workload's activity on the final netlist, is 60.55 mW (22.89 mW of cells and
 ``bea93a3`` (*Sign-off closure*).
 Macro figures rest on typical-only abstracts and are estimates.
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is the same block for the controller's faster fabric. ``clk``
+runs at 1.111 ns in function and in at-speed memory BIST, and everything else
+is the 800 MHz block's: ``ring_clk`` and both scan modes at 10 ns, the port
+delays in absolute time, the throughput and latency goals, the IR bar, the
+outline of 263.52 x 131.76 um with the same pins in the same order on the same
+edges, the same ten macros in the same places and the same grid. The grade
+therefore drops into the 800 MHz block's place on the chip.
+
+The grade's RTL is release 1.3's (``rtl/`` with the read-bound patch) plus a
+patch of its own, which make applies to a copy after the read-bound patch, so
+``rtl/`` stays as release 1.1 has it. The ports and all that the interface
+states are unchanged, and the testbench runs unchanged at 1.111 ns. The grade
+has its own design description (``grade_900/design.json``), which is the one
+place that holds its core period: its constraints, its layout settings and its
+testbench runs all read it.
+
+=========================  =========================  ============================
+Item                       800 MHz block              900 MHz grade
+=========================  =========================  ============================
+``clk`` in func, mbist     1.25 ns                    1.111 ns
+Constraints of func,       ``constraints/``           ``constraints/grade_900/``,
+mbist                                                 same figures but the period
+RTL                        release 1.3                release 1.3 and the grade's
+                                                      patch
+Repair flavours            RVT, LVT                   RVT, LVT, SLVT
+Layout                     release 1.1 and the ECO    own build, same floorplan
+=========================  =========================  ============================
+
+Path budget at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets below come from the period less the setup uncertainty (35 ps), the
+scan flop's setup (28 ps at SS) and its clock-to-output (121 ps at SS), and
+less the 5% derate on the part of the clock paths that launch and capture do
+not share (about 12 ps with the 275 ps tree of the grade's first layout). The
+figures are what is left for the derated data path. A macro's clock-to-output
+is 218 ps in its typical view and 240 ps with the macros' 10% derate. Release
+1.3's worst-path table gives 513 to 528 ps for a macro read because it counts
+from the clock's source, tree included. Port budgets count from the mean clock
+arrival at the registers, and the derate of the tree (about 14 ps) comes off
+them too.
+
+========================================  ===========  ===========
+Path                                      800 MHz      900 MHz
+========================================  ===========  ===========
+Register to register                      1,054 ps     915 ps
+Macro read to register                    935 ps       796 ps
+Register to a clock gate's enable         about 930    about 790
+West input (600 ps) to register           573 ps       434 ps
+East input (450 ps) to register           723 ps       584 ps
+Test input in func (40% of clk) to        673 ps       590 ps
+register
+Register to west output (600 ps)          480 ps       341 ps
+Register to east output (450 ps)          630 ps       491 ps
+West input to a clock gate's enable       about 450    about 310
+========================================  ===========  ===========
+
+A clock gate sits high in the tree. In the grade's first layout the return
+path's output gate took its clock at 172 ps and its flops at 322 ps, so a gate
+sees the clock 100 to 150 ps before the flops that it feeds, and its latch
+needs a little more setup than a flop. A path into a gate's enable therefore
+has about 125 ps less than a path into a flop, which matters only where the
+budget is short, as on a west input. At 1.25 ns release 1.3's layout met every
+path with at least 77 ps. The period takes 139 ps from each, and the paths
+below 139 ps at 1.25 ns were the plan's risks.
+
+RTL changes
+~~~~~~~~~~~
+
+The grade's patch changes three units. Every other unit, and every unit's
+behaviour at its ports, is the 800 MHz block's.
+
+**Return path.** ``cpl_ready`` reaches no clock gate. Its path from the west
+pin was the worst of the 800 MHz block (+77.4 ps at 1.25 ns in release 1.4's
+worst-path report) because it ended
+at the enable of the output register's gate, and the port budget of 600 ps
+cannot shrink. The output register's gate now opens whenever a beat is offered
+(the skid holds one or the completion queue is not empty), which needs only
+flops. At the register's D a multiplexer chooses between the fresh beat and
+the one it holds, selected by ``~output_valid | cpl_ready`` (open) or reset, so
+``cpl_ready`` is the last input of that select and passes no gate. The skid's gate opens on every departure from the queue and
+always loads the queue's head, and ``skid_valid`` says whether the beat stayed.
+``cpl_ready`` still sets ``output_valid``, ``skid_valid`` and the id release,
+all plain flops. In each cycle:
+
+==============================  ==================  =============  ===========
+Condition                       Output register     Skid           Valid flags
+==============================  ==================  =============  ===========
+Open, skid holds a beat         loads the skid's    holds          output 1,
+                                beat                               skid 0
+Open, skid empty, queue busy    loads the head      loads the      output 1,
+                                                    head, unused   skid 0
+Open, nothing offered           holds (gate shut)   holds          output 0
+Stalled, nothing offered        holds (gate shut)   holds          output 1,
+                                                                   skid 0
+Stalled, skid holds a beat      holds (D selects    holds          both 1
+                                its own value)
+Stalled, skid empty, queue      holds (D selects    loads the      both 1
+busy                            its own value)      head
+Reset                           loads the fresh     loads the      both 0
+                                beat                head
+==============================  ==================  =============  ===========
+
+"Open" is ``~output_valid | cpl_ready``. The beat is on ``cpl_*`` from edge
+t+3 as before, and the pins behave as the 800 MHz block's in every cycle. The
+output register now clocks while a beat is stalled, and the skid on every
+departure, about 278 more clocked flops while lines stream.
+
+**Group table.** The path from the macro's read data through the page compare
+and the forward into the old slacks had 15 levels after the macro, most of it
+a ripple subtraction of ``now`` (+86.7 ps at 1.25 ns in release 1.4's
+worst-path report on the ECO's layout). In the grade, C compares
+die, plane and row against both banks' records and against W's record in
+parallel, and the bank and the forward select the results last. C no longer
+registers the old record's slacks. It registers two flags: whether the
+request's slack lies below the old group's slack, and whether it does with
+both clamped at zero (the critical request's test). Two slacks of one sign are
+less than 2048 apart, so the sign of the difference of the two deadlines
+orders them, and slacks of opposite signs are ordered by sign. Each sign comes
+from an 11-bit compare built as a tree. The clamped test needs more than signs,
+because a slack of zero and a late one clamp alike. The request is below the
+old critical request only when the old one's slack is above zero (its sign
+clear and its deadline not equal to ``now``) and the request is late or below
+it by the deadlines' difference. A late request against an old one at zero, or
+two late ones, is a tie, which keeps the old request. For request R in C in
+cycle t:
+
+=====  =====  ==============================================================
+Cycle  Stage  Work
+=====  =====  ==============================================================
+t      C      R is compared with both banks and the forwards in parallel.
+              R's slack is ``deadline - now(t)`` as before, and the two
+              flags are formed against the record (bank or W's) with
+              ``now(t)``.
+t+1    U      A request that did not follow the one ahead takes the flags
+              from C. A follower compares its slack with the slacks that W
+              holds, as before. W must hold the slacks of the record that
+              U writes in the time frame of ``now(t+1)``. For the old
+              record's deadlines U forms them as ``deadline - now(t)``, and
+              as ``deadline - now(t) - 1`` when the time base ticked.
+              ``now(t)`` is ``previous_now``, the register that already
+              gives the tick.
+t+2    W      Unchanged.
+=====  =====  ==============================================================
+
+The forwards, the dequeue races (CEX-P2, CEX-P6) and the merge into a group
+opened in the cycle before are untouched. The group table has 22 flops fewer.
+
+**Die tracker.** Two changes. The event stage's path from the group table's
+W register ran through the 96-way read of the queue's minimum and a
+subtraction into ``event_queue_slack`` (24 levels, +99.6 ps at 1.25 ns in
+release 1.4's worst-path report, and -11.1 ps in the grade's first layout). Stage 1 now registers the queue's raw
+minimum and overdue flag, and stage 2 decides whether the event is more urgent
+from the signs of the event's slack, of the queue's minimum less ``now`` and of
+the event's deadline less the queue's minimum, with the pin of an overdue
+queue to -2048 as before. ``now`` in stage 2 is the time base that stage 1
+used for the next cycle, so the result is the old compare bit for bit. The
+forwards of a sweep, a fresh event and an event to the same queue are
+unchanged.
+
+The second change fixes finding P4. A queue written in the cycle of its copy
+or in the next one was left for the next visit, 24 cycles later, and at 1.111
+ns that made the merge run miss its bound (449 against 450 lines per 1000
+cycles). The scanner now takes the writes into its copy instead. Die ``d`` is
+copied at the edge that ends cycle t:
+
+=====  =====  ==============================================================
+Cycle  Stage  Work
+=====  =====  ==============================================================
+t      copy   The minimum and overdue flag of each plane are copied as
+              the queue's registers will hold them after the edge, with
+              the same write selects. An event that writes the minimum
+              (fresh, or more urgent) wins over a sweep write to the same
+              queue. A sweep write replaces the overdue flag, a fresh event
+              replaces it after that, and any other event of the queue can
+              only set it. A cancelled sweep write is not taken.
+t+1    slack  The writes of cycle t+1 are folded in the same way. The
+              difference is the event's slack for an event write (its
+              deadline less this cycle's ``now``), the written minimum less
+              ``now`` for a sweep write, and the copy less ``now``
+              otherwise.
+t+2    scan   The copy is current, so no queue is left out. The stale flag
+              of finding P13 is read here as before, and a write in this
+              cycle still wins over the scanner's overdue set.
+=====  =====  ==============================================================
+
+So the scan stage holds each queue's minimum and overdue flag as its registers
+hold them in that cycle, and a write in the scan cycle itself acts after the
+scan, as before. ``nonempty`` and ``multiple`` come from the copy as in the 800
+MHz block, so a queue that fills or closes its head in the copy or slack cycle
+is taken at the next visit, and the stale flag is read in the scan stage.
+An event is fresh when it opens a group in a queue that is empty or whose only
+group is dequeued in that cycle (CEX-P5), and it then replaces the queue's
+minimum and overdue flag. A visit that is in its copy, slack or scan stage in
+the cycle of a pick of its die stores no candidate, as finding P14 asks. The merge run gives 482 lines per 1000 cycles at 1.111 ns
+at seeds 1 to 6.
+
+**Not changed.** The picker's ranking path was +134 ps at 4_cts in the grade's
+first layout, after synthesis had rebuilt it to 13 levels, and the return lane
+from the FIFO macros is two cells after the read bound. Neither needed RTL.
+
+SLVT
+~~~~
+
+Synthesis maps with all three flavours and picks SLVT by slack, and from the
+grade on the layout's repair may swap to SLVT too, on the paths that miss with
+RVT and LVT. The clock tree and the clock gates stay LVT and RVT. In the first
+layout of the grade's RTL SLVT was 1,970 of 72,005 cells (2.74%) against the
+limit of 25%, all of them gates and buffers but one flop, the second stage of
+the core reset's synchronizer. ``make check-cells`` measures the share on the
+final layout.
+
+Clock ratio and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_clk`` stays at 10 ns, so the ring side and the crossings are unchanged.
+A ring cycle is 9 core cycles, against 8 at 1.25 ns. Each crossing's data path
+is bounded to one core period (1.111 ns), which is still far shorter than the
+two synchronizer stages. The minimum reset of 4 ring cycles (40 ns) spans 37
+core cycles, and the core needs 2. The interface's limits in ring cycles hold
+as they are. The testbench counts each as the fewest whole core cycles that
+span it, 145, 577 and 37 cycles for 16, 64 and 4 ring cycles, so its upper
+bounds are up to one core cycle looser than 160 and 640 ns.
+
+Memory BIST runs at speed, so the wrappers' BIST paths are timed at 1.111 ns
+in the ``mbist`` mode, with the BIST select free as in the 800 MHz block.
+
 Protocol models
 ---------------
 
