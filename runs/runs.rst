@@ -254,3 +254,21 @@ beside this table.
      - n/a
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 61.3% used, 71,953 cells
+   * - ``grade_first`` (:doc:`grade_900_trial`)
+     - release 1.3's RTL, grade patch empty (``fd09690``)
+     - 900 MHz grade to GDS, whole sign-off of ``signoff/line_scheduler_900.toml`` in four modes, FAIL (merge run, slew on 40 pins, no record row)
+     - +9.6 (sign-off; flow -25.1)
+     - 0 (sign-off)
+     - +14.4 (sign-off, every mode)
+     - 1,551 at placement in release 1.1's layout; not counted here
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 61.4% used, 73,474 cells
+   * - ``grade_trial`` (:doc:`grade_900_trial`)
+     - grade RTL (``585ead7``)
+     - 900 MHz grade to 6_final in a side folder, flow timing only
+     - +76.7 placed, +39.9 final (flow)
+     - 0
+     - +15.0 (flow, fast)
+     - 4,085
+     - 0 router markers
+     - 263.52 x 131.76 um, 61.4% used, 72,005 cells
