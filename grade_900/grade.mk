@@ -80,3 +80,35 @@ grade-bench: grade-rtl eco-tb
 
 grade-check-floorplan-cases: grade-place
 	$(GRADE_MAKE) check-floorplan-cases CHECK_DEF=$(GRADE_FLOW_DIR)/3_place.def
+
+# Sign-off of the grade on its final layout
+.PHONY: grade-signoff
+
+grade-signoff: grade-gds grade-rtl eco-tb
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Worst paths of the grade
+# The same report as the 800 MHz block's, on the grade's final database against the grade's sign-off run, with
+# the grade's constraints in func and mbist.
+GRADE_WORST_PATHS_SIGNOFF ?= build/signoff/line_scheduler_900
+GRADE_WORST_PATHS_DIR := $(GRADE_DIR)/worst_paths
+GRADE_WORST_PATHS_RUNS := $(foreach mode,func mbist shift capture,$(foreach corner,slow fast,\
+    $(GRADE_WORST_PATHS_DIR)/$(mode)_$(corner).rpt))
+grade_mode_sdc = $(if $(filter func mbist,$(1)),constraints/grade_900/$(1).sdc,constraints/$(1).sdc)
+
+.PHONY: grade-worst-paths
+
+grade-worst-paths: $(GRADE_WORST_PATHS_RUNS)
+	@cat $^ | tee $(GRADE_WORST_PATHS_DIR)/worst_paths.txt
+
+$(GRADE_WORST_PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(SIGNOFF_TIMING_SCRIPT) \
+    $(GRADE_WORST_PATHS_SIGNOFF)/report.json $(GRADE_FLOW_DIR)/6_final.odb $(GRADE_SDC_FILES) \
+    constraints/grade_900/mbist.sdc constraints/shift.sdc constraints/capture.sdc
+	@mkdir -p $(GRADE_WORST_PATHS_DIR)
+	rm -f $@
+	FLOW_RESULTS=$(GRADE_WORST_PATHS_DIR) FLOW_THREADS=1 PATHS_MODE=$(word 1,$(subst _, ,$*)) \
+	    PATHS_CORNER=$(word 2,$(subst _, ,$*)) PATHS_REPORT=$@ PATHS_ODB=$(GRADE_FLOW_DIR)/6_final.odb \
+	    PATHS_SIGNOFF=$(GRADE_WORST_PATHS_SIGNOFF) PATHS_TIMING_SCRIPT=$(SIGNOFF_TIMING_SCRIPT) \
+	    PATHS_SDC=$(call grade_mode_sdc,$(word 1,$(subst _, ,$*))) \
+	    $(PNR) scripts/worst_paths.tcl > $(GRADE_WORST_PATHS_DIR)/$*.log 2>&1 \
+	    || { tail -n 20 $(GRADE_WORST_PATHS_DIR)/$*.log; exit 1; }

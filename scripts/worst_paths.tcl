@@ -59,7 +59,12 @@ source $::env(PATHS_TIMING_SCRIPT)
 set spef [file join $::env(PATHS_SIGNOFF) parasitics $process.spef]
 read_spef -corner $corner $spef
 set ::clock_tree_built 1
-read_sdc [file join constraints $mode.sdc]
+# The mode's constraints, from the design's own folder when it has one (a speed grade's func and mbist)
+if {[info exists ::env(PATHS_SDC)] && $::env(PATHS_SDC) ne ""} {
+    read_sdc $::env(PATHS_SDC)
+} else {
+    read_sdc [file join constraints $mode.sdc]
+}
 
 # Sign-off's analysis: on-chip variation, recovery, removal and gated clock checks, and the parasitics read again
 # after the constraints, since an arrival asked for inside them keeps each net's earlier reduced model.
@@ -203,12 +208,15 @@ foreach item $ends {
 
 # Risk paths of the plan
 # The group table's register files feed the page compare and the forward, the MSHR entry banks the list walk,
-# the return buffers the 256-bit return lane; the picker's deadline compare ends in its ranking tree.
+# the return buffers the 256-bit return lane; the picker's deadline compare ends in its ranking tree. The 900 MHz
+# grade's plan adds the completion ready from its pin and the die tracker's queue event stage.
 set risks {
     group_table  through {fakeregfile_128x64 rdata_out}
     mshr_walk    through {fakeram_256x64 rd_out}
     return_lane  through {fakeram7_64x256 rd_out}
     picker_rank  to      u_issue_picker.u_tree.*
+    ready_input  from    cpl_ready
+    queue_event  to      u_die_tracker.event_queue_*
 }
 foreach {name kind what} $risks {
     if {$kind eq "through"} {
@@ -216,6 +224,9 @@ foreach {name kind what} $risks {
         set cells [get_cells -hierarchical -filter "ref_name == $master"]
         set pins [get_pins -of_objects $cells -filter "lib_pin_name =~ $pin*"]
         set option [list -through $pins]
+    } elseif {$kind eq "from"} {
+        set pins [get_ports $what]
+        set option [list -from $pins]
     } else {
         set pins [get_pins -of_objects [get_cells $what] -filter "direction == input"]
         set option [list -to $pins]
