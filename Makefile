@@ -17,6 +17,7 @@ include tools/synth.mk
 include tools/gatesim.mk
 include tools/activity.mk
 include tools/rtlsim.mk
+include tools/units.mk
 include scripts/units.mk
 include flow/flow.mk
 include flow/ci_cases.mk
