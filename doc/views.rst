@@ -19,6 +19,14 @@ the RTL byte for byte, and ``make base-unchanged`` compares its DEF, GDS and
 netlist with the hashes of release 1.1's run. ``make views`` still writes that
 database's views into ``build/views/``.
 
+The 900 MHz grade gets the same views and checks from its own routed layout
+with ``make grade-views``, which writes them into ``build/grade_900/views/``.
+Its functional and BIST constraints are those in ``constraints/grade_900/``,
+whose views files set ``views_mode_dir`` to their folder before they read
+``constraints/views.sdc``. Shift and capture are the block's. The read-back
+compares slack only, so the target also requires the func and mbist SDC to
+time ``clk`` at the grade's 1,111 ps.
+
 .. list-table::
    :header-rows: 1
 

@@ -195,16 +195,19 @@ check-floorplan: $(CHECK_DEF)
 
 # Each case is a bad input that the check must reject: a placed design with one port moved to the wrong edge,
 # and settings that let signals route on M8.
+FLOORPLAN_CASE_DIR ?= build/flow/cases
+
 check-floorplan-cases: $(CHECK_DEF)
-	mkdir -p build/flow/cases
-	FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) CASE_DEF=$(CHECK_DEF) CASE_OUT=build/flow/cases/pin_moved.def \
-	    $(PNR) tests/cases/floorplan_pin_moved.tcl > build/flow/cases/pin_moved.log 2>&1
-	set -o pipefail; ! $(call check_floorplan,build/flow/cases/pin_moved.def,$(CHECK_SETTINGS)) \
-	    | tee build/flow/cases/pin_moved.out
-	grep -q '^MISS pin .*req_valid' build/flow/cases/pin_moved.out
+	mkdir -p $(FLOORPLAN_CASE_DIR)
+	FLOW_RESULTS=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) CASE_DEF=$(CHECK_DEF) \
+	    CASE_OUT=$(FLOORPLAN_CASE_DIR)/pin_moved.def $(PNR) tests/cases/floorplan_pin_moved.tcl \
+	    > $(FLOORPLAN_CASE_DIR)/pin_moved.log 2>&1
+	set -o pipefail; ! $(call check_floorplan,$(FLOORPLAN_CASE_DIR)/pin_moved.def,$(CHECK_SETTINGS)) \
+	    | tee $(FLOORPLAN_CASE_DIR)/pin_moved.out
+	grep -q '^MISS pin .*req_valid' $(FLOORPLAN_CASE_DIR)/pin_moved.out
 	set -o pipefail; ! $(call check_floorplan,$(CHECK_DEF),tests/cases/floorplan_signal_m8.tcl) \
-	    | tee build/flow/cases/signal_m8.out
-	grep -q '^MISS routing .*signal_layers M2-M8' build/flow/cases/signal_m8.out
+	    | tee $(FLOORPLAN_CASE_DIR)/signal_m8.out
+	grep -q '^MISS routing .*signal_layers M2-M8' $(FLOORPLAN_CASE_DIR)/signal_m8.out
 	@echo "check-floorplan-cases: both bad inputs were rejected"
 
 FORCE:

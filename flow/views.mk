@@ -16,27 +16,33 @@ VIEWS_FROM ?= $(FLOW_DIR)
 VIEWS_ODB ?= $(VIEWS_FROM)/6_final.odb
 VIEWS_SPEF ?= $(VIEWS_FROM)/6_final.spef
 VIEWS_GDS ?= $(VIEWS_FROM)/6_final.gds
-VIEWS_SDC ?= constraints/views.sdc
 VIEWS_CORNERS ?= slow fast
 VIEWS_MODES ?= func shift mbist capture
 VIEWS_THREADS ?= 4
-VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl flow/common.tcl
-VIEWS_CONSTRAINTS := $(VIEWS_SDC) constraints/views_shift.sdc constraints/views_mbist.sdc \
-    constraints/views_capture.sdc constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc \
-    constraints/capture.sdc constraints/common.sdc
+VIEWS_SCRIPTS := flow/views.tcl flow/settings.tcl flow/common.tcl $(FLOW_GRADE_SETTINGS)
+
+# A speed grade keeps the views constraints of every mode in a folder of its own, and lists the files of its own
+# that they read in VIEWS_MODE_FILES.
+VIEWS_SDC_DIR ?= constraints
+VIEWS_SDC ?= $(VIEWS_SDC_DIR)/views.sdc
+VIEWS_MODE_FILES ?=
+VIEWS_CONSTRAINTS := $(VIEWS_SDC) $(foreach mode,shift mbist capture,$(VIEWS_SDC_DIR)/views_$(mode).sdc) \
+    constraints/views.sdc constraints/views_shift.sdc constraints/views_mbist.sdc constraints/views_capture.sdc \
+    constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc constraints/capture.sdc constraints/common.sdc \
+    $(VIEWS_MODE_FILES)
 
 VIEWS_FILES := $(addprefix $(VIEWS_DIR)/$(VIEWS_DESIGN),.gds .lef .v .pg.v .spef \
     $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib))
 
 # Constraints that write each mode's SDC
-views_mode_sdc = $(if $(filter func,$(1)),$(VIEWS_SDC),constraints/views_$(1).sdc)
+views_mode_sdc = $(if $(filter func,$(1)),$(VIEWS_SDC),$(VIEWS_SDC_DIR)/views_$(1).sdc)
 
 # Step, log name, constraints, corner, mode
 define run_views
 	@mkdir -p $(VIEWS_DIR)
-	FLOW_RESULTS=$(VIEWS_DIR) FLOW_THREADS=$(VIEWS_THREADS) FLOW_SDC=$(3) VIEWS_DIR=$(VIEWS_DIR) \
-	    VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_STEP=$(1) VIEWS_CORNER=$(4) VIEWS_MODE=$(5) \
-	    $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/$(2).log; exit 1; }
+	FLOW_RESULTS=$(VIEWS_DIR) FLOW_THREADS=$(VIEWS_THREADS) FLOW_SDC=$(3) FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS) \
+	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_STEP=$(1) VIEWS_CORNER=$(4) \
+	    VIEWS_MODE=$(5) $(PNR) flow/views.tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -n 20 $(VIEWS_DIR)/$(2).log; exit 1; }
 	@grep -h '^views:' $(VIEWS_DIR)/$(2).log
 endef
 

@@ -112,3 +112,56 @@ $(GRADE_WORST_PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(SIGNOFF_TIMING_SCRIPT)
 	    PATHS_SDC=$(call grade_mode_sdc,$(word 1,$(subst _, ,$*))) \
 	    $(PNR) scripts/worst_paths.tcl > $(GRADE_WORST_PATHS_DIR)/$*.log 2>&1 \
 	    || { tail -n 20 $(GRADE_WORST_PATHS_DIR)/$*.log; exit 1; }
+
+# Floorplan picture of the grade's final layout, every macro named, for the README
+.PHONY: grade-picture
+
+grade-picture: grade-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-floorplan \
+	    FLOORPLAN_DEF=$(GRADE_FLOW_DIR)/6_final.def FLOORPLAN_PNG=doc/floorplan_900.png
+
+# Hand-off views of the grade
+# The block's view steps and their checks on the grade's routed layout. The views constraints of func and mbist
+# read the grade's mode files, those of shift and capture the block's.
+GRADE_VIEWS_DIR := $(GRADE_DIR)/views
+GRADE_CHECKS_DIR := $(GRADE_DIR)/checks
+GRADE_VIEWS_VARS := VIEWS_DIR=$(GRADE_VIEWS_DIR) VIEWS_FROM=$(GRADE_FLOW_DIR) VIEWS_SDC_DIR=constraints/$(GRADE) \
+    VIEWS_MODE_FILES="$(GRADE_SDC_FILES) constraints/$(GRADE)/mbist.sdc" FLOW_GRADE_SETTINGS=$(GRADE)/settings.tcl \
+    LIBERTY_SETTINGS=$(GRADE)/check_settings.tcl VIEWS_CASE_DIR=$(GRADE_CHECKS_DIR)/views_cases
+
+.PHONY: grade-views grade-views-period grade-own-checks
+
+grade-views:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views check-views check-views-cases \
+	    $(GRADE_VIEWS_VARS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grade-views-period
+
+# The view checks read the constraints back but do not know the period, so the SDC of func and mbist is held to
+# the grade's clk here.
+GRADE_PERIOD_PS = $(shell python3 -c 'print(round($(GRADE_PERIOD_NS) * 1000))')
+
+grade-views-period:
+	@for mode in func mbist; do \
+	    sdc=$(GRADE_VIEWS_DIR)/line_scheduler_$$mode.sdc; \
+	    grep -q '^create_clock -name clk -period $(GRADE_PERIOD_PS)\.0000 ' $$sdc \
+	        || { echo "grade-views: $$sdc does not time clk at $(GRADE_PERIOD_PS) ps"; exit 1; }; \
+	done; echo "grade-views: func and mbist time clk at $(GRADE_PERIOD_PS) ps"
+
+# Own checks of the grade
+# The block's own checks on the grade's final layout, netlist, views and RTL copy, at the grade's period. Three
+# stay out: base-unchanged and its case hold release 1.1's rebuilt layout to its hashes, which the grade leaves
+# alone, and ci-place-cases edits common.sdc beside a copy of the mode file, while the grade's mode files read it
+# from the folder above theirs. The grade's placement checks run in CI (grade-ci-place).
+GRADE_OWN_CHECKS = $(filter-out ci-place-cases base-unchanged base-unchanged-cases,$(OWN_CHECKS))
+
+GRADE_CHECK_VARS = CHECK_DEF=$(GRADE_FLOW_DIR)/6_final.def CHECK_CHAINS=$(GRADE_FLOW_DIR)/4_1_cts.scan_chains.txt \
+    CHECK_SETTINGS=$(GRADE)/check_settings.tcl FLOORPLAN_CASE_DIR=$(GRADE_CHECKS_DIR)/floorplan_cases \
+    CELLS_DEF=$(GRADE_FLOW_DIR)/6_final.def CELLS_SETTINGS=$(GRADE)/check_settings.tcl \
+    UTILIZATION_DEFS="$(GRADE_FLOW_DIR)/3_place.def $(GRADE_FLOW_DIR)/6_final.def" \
+    CELLS_CASE_DIR=$(GRADE_CHECKS_DIR)/cells_cases $(GRADE_VIEWS_VARS) GATE_NETLIST=$(GRADE_FLOW_DIR)/6_final.v \
+    SCAN_CHAINS=$(GRADE_FLOW_DIR)/4_1_cts.scan_chains.txt GATE_DIR=$(GRADE_DIR)/gate RTL_DIR=$(GRADE_DIR)/rtl \
+    RTL_FILE_LIST=$(GRADE_DIR)/rtl/files.f RTL_SIM_DIR=$(GRADE_DIR)/rtlsim CORE_PERIOD_NS=$(GRADE_PERIOD_NS) \
+    PERIOD_DESIGN=$(GRADE)/design.json PERIOD_CASES=$(GRADE_CHECKS_DIR)/period_cases
+
+grade-own-checks: grade-rtl eco-tb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(GRADE_OWN_CHECKS) $(GRADE_CHECK_VARS)

@@ -1,0 +1,2 @@
+# Scan capture constraints for the hand-off views, the block's
+source [file join [file dirname [info script]] .. views_capture.sdc]
