@@ -19,6 +19,9 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 restore_cases $lifted
 set lifted [lift_cases 5_1_grt all]
+if {$repair_held_nets} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+}
 repair_timing -hold -hold_margin $repair_hold_margin
 restore_cases $lifted
 detailed_placement

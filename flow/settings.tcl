@@ -117,6 +117,11 @@ set repair_hold_margin 15
 set repair_slew_margin 20
 set repair_cap_margin 20
 
+# The timer gives a net that case analysis holds constant in every mode (test_mode and the trees behind it) no
+# slew, so design repair skips it, while sign-off judges its slew. With this set, the repair on the global routes
+# runs once more with every case lifted. Release 1.1's layout was built without it.
+set repair_held_nets 0
+
 # Repair on the routed design
 # Extracted wires leave no detour unseen, so a small margin serves.
 set routed_slew_margin 5
