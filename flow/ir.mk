@@ -41,6 +41,7 @@ ir: $(IR_SAIF)
 # the note's pair as it was.
 IR_MAP_DIR ?= build/signoff/line_scheduler/ir
 IR_MAP_OUT = $(IR_DIR)/maps
+IR_MAP_DOC_SUFFIX ?=
 IR_MAP_LEFS = $(foreach macro,$(shell printf 'source flow/settings.tcl\nputs [join $$macro_masters]\n' | tclsh),\
     $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
@@ -52,7 +53,8 @@ ir-maps:
 	    || { tail -n 20 $(IR_MAP_OUT)/maps.log; exit 1; }
 	@grep -h '^ir-maps:' $(IR_MAP_OUT)/maps.log
 	test -s $(IR_MAP_OUT)/ir_vdd.png && test -s $(IR_MAP_OUT)/ir_vss.png
-	cp $(IR_MAP_OUT)/ir_vdd.png $(IR_MAP_OUT)/ir_vss.png doc/
+	cp $(IR_MAP_OUT)/ir_vdd.png doc/ir_vdd$(IR_MAP_DOC_SUFFIX).png
+	cp $(IR_MAP_OUT)/ir_vss.png doc/ir_vss$(IR_MAP_DOC_SUFFIX).png
 
 # The bad input keeps the feed points of one bump of each net, which the estimate must report as a miss.
 IR_CASES = $(IR_DIR)/cases

@@ -165,3 +165,10 @@ GRADE_CHECK_VARS = CHECK_DEF=$(GRADE_FLOW_DIR)/6_final.def CHECK_CHAINS=$(GRADE_
 
 grade-own-checks: grade-rtl eco-tb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(GRADE_OWN_CHECKS) $(GRADE_CHECK_VARS)
+
+# Maps of the drop that the grade's sign-off run solved, for the grid note
+.PHONY: grade-ir-maps
+
+grade-ir-maps:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ir-maps \
+	    IR_MAP_DIR=build/signoff/line_scheduler_900/ir IR_DIR=$(GRADE_DIR)/ir IR_MAP_DOC_SUFFIX=_900
