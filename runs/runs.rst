@@ -272,3 +272,12 @@ beside this table.
      - 4,085
      - 0 router markers
      - 263.52 x 131.76 um, 61.4% used, 72,005 cells
+   * - ``grade_full`` (:doc:`grade_900_full`)
+     - grade RTL (``585ead7``)
+     - 900 MHz grade to GDS, whole sign-off of ``signoff/line_scheduler_900.toml`` with ``--record``, FAIL (slew on 11 pins of one held net, mutants 25 of 30); own checks and views pass
+     - +51.8 (sign-off; capture +4,938)
+     - 0
+     - +14.2 (sign-off, every mode)
+     - 4,085 (as ``grade_trial``)
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 61.4% used, 72,005 cells

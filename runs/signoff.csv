@@ -18,6 +18,25 @@ line_scheduler,setup_slack_ns,0.07346
 line_scheduler,synth_cells,60760
 line_scheduler,timed_endpoints,152508
 line_scheduler,wire_length_um,794546
+line_scheduler_900,bench_cycles,14961
+line_scheduler_900,bench_lines_per_kcycle,500
+line_scheduler_900,bench_requests_per_kcycle,1000
+line_scheduler_900,bench_return_latency_cycles,4
+line_scheduler_900,bench_steady_end_ns,13884
+line_scheduler_900,bench_steady_start_ns,2774
+line_scheduler_900,cell_area_um2,12401
+line_scheduler_900,core_area_um2,34721.4
+line_scheduler_900,die_area_um2,34721.4
+line_scheduler_900,excepted_endpoints,36978
+line_scheduler_900,exceptions,10
+line_scheduler_900,hold_slack_ns,0.014185
+line_scheduler_900,max_delays_ns,11.111
+line_scheduler_900,period_ns,1.111
+line_scheduler_900,power_mw,68.9189
+line_scheduler_900,setup_slack_ns,0.051775
+line_scheduler_900,synth_cells,63074
+line_scheduler_900,timed_endpoints,152182
+line_scheduler_900,wire_length_um,813445
 line_scheduler_eco,bench_cycles,14610
 line_scheduler_eco,bench_lines_per_kcycle,500
 line_scheduler_eco,bench_requests_per_kcycle,1000
