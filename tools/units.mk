@@ -81,7 +81,8 @@ $(UNIT_CHECK_RUN_DIR)/%.log: FORCE
 
 # Bad inputs
 # Each case edits one line of a grade unit with tests/units/CASE.sed, and its seed-1 run must fail with the
-# case's message. The last case is a run too short to see every event, which must fail on the counts.
+# case's message. The last three cases mimic the sign-off command's mutants 25, 23 and 1 of the grade.
+# After them comes a run too short to see every event, which must fail on the counts.
 # Case, unit and message:
 UNIT_CASE_DIR := $(UNIT_CHECK_DIR)/mutants
 UNIT_CASES := \
@@ -90,7 +91,10 @@ UNIT_CASES := \
     group_table_clamp_dropped:group_table:pins \
     group_table_step_dropped:group_table:pins \
     die_tracker_sweep_overdue:die_tracker:stale \
-    die_tracker_pinned_equal:die_tracker:event_stage
+    die_tracker_pinned_equal:die_tracker:event_stage \
+    group_table_critical_slack_bit:group_table:pins \
+    die_tracker_stale_queue_48:die_tracker:event_stage \
+    die_tracker_sweep_queue_bit:die_tracker:stale
 UNIT_CASE_MESSAGE_pins := ^ERROR cycle [0-9]*: pins differ
 UNIT_CASE_MESSAGE_stale := ^ERROR cycle [0-9]*: scan copy of die [0-9]* plane [0-9] is stale
 UNIT_CASE_MESSAGE_event_stage := ^ERROR cycle [0-9]*: grade and release 1.3's event stage differ
