@@ -134,7 +134,21 @@ module die_tracker_tb;
   int unsigned cancels_in_scan = 0;
   int unsigned dequeues_in_scan = 0;
   int unsigned scanner_overdue = 0;
+  int unsigned stale_due_visits = 0;
+  int unsigned stale_sole_visits = 0;
+  logic [NUM_DIES-1:0] stale_due_dies = '0;
   int unsigned resets = 0;
+
+  // A visit of a queue that counts as holding one group and awaits its rebuild after a dequeue, with a
+  // stale minimum that would make it due. Only the stale flag keeps the scanner from offering the queue or
+  // marking it overdue. When no other plane of the die is eligible and the die is not issuing, the flag
+  // also decides whether the die has a candidate at all.
+  function automatic logic stale_due(input int plane);
+    logic [11:0] slack;
+    slack = u_grade.scan_slack[plane];
+    return u_grade.scan_stale[plane] & u_grade.scan_nonempty[plane] & ~u_grade.scan_multiple[plane]
+         & (slack[11] | ({1'b0, slack[10:0]} <= config_values.issue_margin));
+  endfunction
 
   function automatic logic written(input logic [QUEUE_BITS-1:0] queue, output logic by_event, output logic by_sweep,
                                    output logic cancelled);
@@ -182,6 +196,11 @@ module die_tracker_tb;
                                  & (u_grade.dequeue_queue == copy_queue || u_grade.dequeue_queue == slack_queue
                                     || u_grade.dequeue_queue == scan_queue));
         scanner_overdue += int'(u_grade.scan_late[plane] & ~u_grade.scan_stale[plane] & ~u_grade.scan_overdue[plane]);
+        if (stale_due(plane)) begin
+          stale_due_visits++;
+          stale_due_dies[u_grade.scan_stage_die] = 1'b1;
+          stale_sole_visits += int'(!(|(u_grade.scan_eligible & ~(4'b1 << plane))) & ~u_grade.scan_issuing);
+        end
       end
     end
   end
@@ -194,7 +213,13 @@ module die_tracker_tb;
   int unsigned seed;
   int unsigned cycles;
   int dies_used;
+  int active_dies [4];
+  int unused_dies [$];
   int reset_left;
+  int phase_left;
+  int event_percent;
+  int plane_span;
+  logic dies_change;
   logic [GROUP_BITS-1:0] queues [NUM_DIES * PLANES][$];
   int unsigned enqueued_at [GROUPS];
   logic [11:0] group_deadline [GROUPS];
@@ -229,6 +254,20 @@ module die_tracker_tb;
     granted = 1'b0;
   endtask
 
+  // The dies in use change at every reset, taken in turn from a shuffle of all dies, so that every queue
+  // of the tracker sees traffic in a run. The dies before a reset hold no groups after it.
+  task automatic choose_dies();
+    for (int index = 0; index < dies_used; index++) begin
+      if (unused_dies.size() == 0) begin
+        for (int die = 0; die < NUM_DIES; die++) begin
+          unused_dies.push_back(die);
+        end
+        unused_dies.shuffle();
+      end
+      active_dies[index] = unused_dies.pop_front();
+    end
+  endtask
+
   function automatic logic [11:0] random_deadline(input logic [11:0] now, input int queue);
     case ($urandom_range(0, 9))
       0, 1, 2, 3: return now + 12'($urandom_range(0, 60)) - 12'd20;
@@ -249,7 +288,18 @@ module die_tracker_tb;
       reset_n = (reset_left == 0);
       return;
     end
-    if ($urandom_range(0, 14999) == 0) begin
+
+    // A phase sets the rate of queue events and the planes they go to. Half the phases also begin with a
+    // reset that moves to the next dies.
+    if (phase_left == 0) begin
+      phase_left = $urandom_range(2000, 6000);
+      event_percent = $urandom_range(0, 1) == 0 ? $urandom_range(5, 20) : 45;
+      plane_span = $urandom_range(0, 1) == 0 ? $urandom_range(1, 2) : PLANES;
+      dies_change = $urandom_range(0, 1) == 0;
+    end
+    phase_left--;
+    if (dies_change || $urandom_range(0, 14999) == 0) begin
+      dies_change = 1'b0;
       reset_left = $urandom_range(1, 4);
       resets++;
       reset_n = 1'b0;
@@ -260,6 +310,7 @@ module die_tracker_tb;
       service_start_valid = 1'b0;
       service_done_valid = 1'b0;
       clear_models();
+      choose_dies();
       return;
     end
     now = release_pins.time_now;
@@ -278,9 +329,9 @@ module die_tracker_tb;
 
     // Queue event
     queue_event_valid = 1'b0;
-    if ($urandom_range(0, 99) < 45) begin
-      int die = $urandom_range(0, dies_used - 1);
-      int plane = $urandom_range(0, PLANES - 1);
+    if ($urandom_range(0, 99) < event_percent) begin
+      int die = active_dies[$urandom_range(0, dies_used - 1)];
+      int plane = $urandom_range(0, plane_span - 1);
       int queue = die * PLANES + plane;
       logic [11:0] deadline = random_deadline(now, queue);
       queue_event_die = DIE_BITS'(die);
@@ -315,7 +366,7 @@ module die_tracker_tb;
     // Dequeue of a head
     dequeue_valid = 1'b0;
     if ($urandom_range(0, 99) < 30) begin
-      int die = $urandom_range(0, dies_used - 1);
+      int die = active_dies[$urandom_range(0, dies_used - 1)];
       int plane = $urandom_range(0, PLANES - 1);
       int queue = die * PLANES + plane;
       if (queues[queue].size() > 0 && cycle - last_dequeue[die] > 3 && cycle - enqueued_at[queues[queue][0]] > 3
@@ -338,7 +389,7 @@ module die_tracker_tb;
     service_start_valid = 1'b0;
     service_done_valid = 1'b0;
     for (int attempt = 0; attempt < 3; attempt++) begin
-      int die = $urandom_range(0, dies_used - 1);
+      int die = active_dies[$urandom_range(0, dies_used - 1)];
       case (die_phase[die])
         0: begin
           if (!pick_valid && release_pins.candidate_valid[die] && release_pins.die_idle[die]
@@ -402,8 +453,11 @@ module die_tracker_tb;
     config_values.low_entries = 10'd8;
     config_values.low_groups = 9'd4;
     clear_models();
+    choose_dies();
     last_dequeued_group = '0;
     reset_left = 0;
+    phase_left = 0;
+    dies_change = 1'b0;
     repeat (3) @(negedge clk);
     compared = 1'b1;
     reset_n = 1'b1;
@@ -412,11 +466,12 @@ module die_tracker_tb;
       drive();
     end
     @(negedge clk);
-    $display("SUMMARY die_tracker seed %0d cycles %0d dies %0d events %0d fresh_events %0d urgent_merges %0d queue_compares %0d pinned_queues %0d opposite_signs %0d same_signs %0d sweep_writes %0d cancelled_sweep_writes %0d copy_event_writes %0d copy_sweep_writes %0d slack_event_writes %0d slack_sweep_writes %0d overdue_folds %0d cancels_in_scan %0d dequeues_in_scan %0d scanner_overdue %0d resets %0d mismatches %0d stale_copies %0d",
+    $display("SUMMARY die_tracker seed %0d cycles %0d dies %0d events %0d fresh_events %0d urgent_merges %0d queue_compares %0d pinned_queues %0d opposite_signs %0d same_signs %0d sweep_writes %0d cancelled_sweep_writes %0d copy_event_writes %0d copy_sweep_writes %0d slack_event_writes %0d slack_sweep_writes %0d overdue_folds %0d cancels_in_scan %0d dequeues_in_scan %0d scanner_overdue %0d stale_due_visits %0d stale_sole_visits %0d stale_due_dies %0d resets %0d mismatches %0d stale_copies %0d",
              seed, cycles, dies_used, events, fresh_events, urgent_merges, queue_compares, pinned_queues,
              opposite_signs, same_signs, sweep_writes, cancelled_sweep_writes, copy_event_writes,
              copy_sweep_writes, slack_event_writes, slack_sweep_writes, overdue_folds, cancels_in_scan,
-             dequeues_in_scan, scanner_overdue, resets, mismatches, stale_copies);
+             dequeues_in_scan, scanner_overdue, stale_due_visits, stale_sole_visits,
+             $countones(stale_due_dies), resets, mismatches, stale_copies);
     check_count("events", events);
     check_count("fresh_events", fresh_events);
     check_count("urgent_merges", urgent_merges);
@@ -433,6 +488,12 @@ module die_tracker_tb;
     check_count("cancels_in_scan", cancels_in_scan);
     check_count("dequeues_in_scan", dequeues_in_scan);
     check_count("scanner_overdue", scanner_overdue);
+    check_count("stale_due_visits", stale_due_visits);
+    check_count("stale_sole_visits", stale_sole_visits);
+    if (stale_due_visits != 0 && stale_due_dies != '1) begin
+      $display("ERROR only %0d of %0d dies saw stale_due_visits", $countones(stale_due_dies), NUM_DIES);
+      failed_counts++;
+    end
     check_count("resets", resets);
     if (mismatches != 0 || stale_copies != 0 || failed_counts != 0) begin
       $display("UNIT FAIL die_tracker");

@@ -180,12 +180,19 @@ module group_table_tb;
   int unsigned kept_deadlines = 0;
   int unsigned kept_criticals = 0;
   int unsigned dequeued_targets = 0;
+  int unsigned wide_critical_followers = 0;
   int unsigned time_jumps = 0;
   int unsigned resets = 0;
   logic c_from_w = 1'b0;
+  logic wide_critical_kept = 1'b0;
+  logic [11:0] kept_critical_slack;
 
   function automatic logic not_positive(input logic [11:0] slack);
     return slack[11] | (slack == 12'd0);
+  endfunction
+
+  function automatic logic less(input logic [11:0] left, input logic [11:0] right);
+    return $signed(left) < $signed(right);
   endfunction
 
   always @(posedge clk) begin
@@ -203,13 +210,23 @@ module group_table_tb;
       kept_deadlines += int'(u_release.keep_deadline);
       kept_criticals += int'(u_release.keep_critical);
       dequeued_targets += int'(u_release.u_valid & u_release.u_merge & u_release.u_target_dequeued);
+
+      // A critical slack of 1024 to 2047 kept without a tick, then a follower that is below it by less
+      // than 1024. Only then does its compare read bit 10 of the slack that U handed to W.
+      wide_critical_kept <= u_release.keep_critical & ~u_release.ticked & ~u_release.old_critical_slack[11]
+                          & u_release.old_critical_slack[10];
+      kept_critical_slack <= u_release.old_critical_slack;
+      wide_critical_followers += int'(u_release.do_merge & u_release.u_follows & wide_critical_kept
+                                      & less(u_release.u_slack, kept_critical_slack)
+                                      & !less(u_release.u_slack, kept_critical_slack - 12'd1024));
     end
   end
 
   // Ingress, MSHR, picker, sequencer and sweep models
   // A request is taken at the pins only with request_space and later either looks up or leaves as an
   // error. A looked-up request holds its lookup until it is ready. Groups are freed only after they were
-  // opened, and the picker reads each bank's own groups. The time base steps by one at a tick.
+  // opened, and the picker reads each bank's own groups. The time base steps by one at a tick. In a
+  // streaming phase most lookups go to the page of the one before, which makes followers.
   int unsigned seed;
   int unsigned cycles;
   int unsigned admitted;
@@ -228,6 +245,8 @@ module group_table_tb;
   int tick_left;
   int phase_left;
   int die_span;
+  logic far_slacks;
+  logic streaming;
   int reset_left;
   logic jumps_allowed;
 
@@ -246,7 +265,12 @@ module group_table_tb;
     end
   end
 
+  // In a phase of far slacks most requests lie 0 to 2047 ticks ahead, so that groups keep critical slacks
+  // of 1024 and more and the requests that follow fall on either side of them.
   function automatic logic [11:0] random_deadline();
+    if (far_slacks && $urandom_range(0, 2) != 0) begin
+      return time_now + 12'($urandom_range(0, 2047));
+    end
     case ($urandom_range(0, 9))
       0, 1, 2: return time_now + 12'($urandom_range(0, 40)) - 12'd10;
       3: return time_now - 12'($urandom_range(0, 3));
@@ -261,6 +285,8 @@ module group_table_tb;
     phase_left = $urandom_range(500, 5000);
     tick_period = $urandom_range(0, 3) == 0 ? $urandom_range(20, 200) : $urandom_range(1, 4);
     die_span = $urandom_range(0, 2) == 0 ? NUM_DIES : $urandom_range(1, 3);
+    far_slacks = $urandom_range(0, 2) == 0;
+    streaming = $urandom_range(0, 2) == 0;
   endtask
 
   task automatic clear_models();
@@ -325,9 +351,11 @@ module group_table_tb;
     // Lookup, held until taken
     if (!(lookup_valid && !release_pins.lookup_ready)) begin
       lookup_valid = (admitted > int'(error_accept)) && $urandom_range(0, 4) != 0;
-      lookup_die = DIE_BITS'($urandom_range(0, die_span - 1));
-      lookup_plane = 2'($urandom_range(0, 1));
-      lookup_row = ROW_BITS'($urandom_range(0, 2));
+      if (!streaming || $urandom_range(0, 3) == 0) begin
+        lookup_die = DIE_BITS'($urandom_range(0, die_span - 1));
+        lookup_plane = 2'($urandom_range(0, 1));
+        lookup_row = ROW_BITS'($urandom_range(0, 2));
+      end
       lookup_column = 8'($urandom);
       lookup_tag = TAG_BITS'($urandom);
       lookup_deadline = random_deadline();
@@ -420,9 +448,10 @@ module group_table_tb;
       drive();
     end
     @(negedge clk);
-    $display("SUMMARY group_table seed %0d cycles %0d opens %0d merges %0d followers %0d forwards_from_w %0d ticked_updates %0d late_requests %0d clamped_ties %0d equal_slacks %0d kept_deadlines %0d kept_criticals %0d dequeued_targets %0d resets %0d time_jumps %0d mismatches %0d",
+    $display("SUMMARY group_table seed %0d cycles %0d opens %0d merges %0d followers %0d forwards_from_w %0d ticked_updates %0d late_requests %0d clamped_ties %0d equal_slacks %0d kept_deadlines %0d kept_criticals %0d dequeued_targets %0d wide_critical_followers %0d resets %0d time_jumps %0d mismatches %0d",
              seed, cycles, opens, merges, followers, forwards_from_w, ticked_updates, late_requests, clamped_ties,
-             equal_slacks, kept_deadlines, kept_criticals, dequeued_targets, resets, time_jumps, mismatches);
+             equal_slacks, kept_deadlines, kept_criticals, dequeued_targets, wide_critical_followers, resets,
+             time_jumps, mismatches);
     check_count("opens", opens);
     check_count("merges", merges);
     check_count("followers", followers);
@@ -434,6 +463,7 @@ module group_table_tb;
     check_count("kept_deadlines", kept_deadlines);
     check_count("kept_criticals", kept_criticals);
     check_count("dequeued_targets", dequeued_targets);
+    check_count("wide_critical_followers", wide_critical_followers);
     check_count("resets", resets);
     if (mismatches != 0 || failed_counts != 0) begin
       $display("UNIT FAIL group_table");
