@@ -780,7 +780,7 @@ inputs in ``make unit-checks-cases``.
        before a late or lower request is below it.
      - ``make unit-checks`` (group table against release 1.3's, and its
        clamp-dropped bad input), sign-off ``bench``
-     - planned
+     - passes
    * - G2
      - The plan did not say that the slacks which U hands to W belong to the
        record that U writes, in the frame of ``now(t+1)``. With a tick
@@ -791,7 +791,7 @@ inputs in ``make unit-checks-cases``.
        with ``now(t)`` from the existing ``previous_now``. The flop count
        (22 fewer) is the synthesized one.
      - ``make unit-checks`` (followers across ticks), sign-off ``bench``
-     - planned
+     - passes
    * - G3
      - The plan said that ``cpl_ready`` selects at the output register's D.
        With ``output_valid`` low, ``cpl_ready`` low and a beat offered, that
@@ -802,7 +802,7 @@ inputs in ``make unit-checks-cases``.
        builds it, and the missing row is added.
      - ``make unit-checks`` (return path against release 1.3's, and the
        ``cpl_ready``-only select as a bad input), sign-off ``bench``
-     - planned
+     - passes
    * - G4
      - The new path from ``cpl_ready`` drives about 278 multiplexer selects
        along the west edge, and the multiplexer sits on the long-axis path
@@ -810,18 +810,20 @@ inputs in ``make unit-checks-cases``.
      - medium
      - Both are read on the grade's routed layout, and the worst-path report
        of the grade names them.
-     - Sign-off ``slack`` on the grade, the grade's worst-path report
-     - planned
+     - Sign-off ``slack`` on the grade, ``make grade-worst-paths`` (run
+       ``grade_full``)
+     - passes (+77.1 ps from ``cpl_ready``, +51.9 ps to ``cpl_valid``)
    * - G5
      - Not every path under +139 ps at 1.25 ns had a figure in the grade:
        the return buffer to the return queue, the MSHR walk, the free-map
        searches, the long axis, other west inputs into gate enables and the
        grade's own new paths.
      - medium
-     - The full-pass record of the grade lists each with its routed slack at
-       1.111 ns.
-     - Run record *900 MHz grade, full pass*
-     - planned
+     - Sign-off times every path, and none is below +51.8 ps at 1.111 ns.
+       The full-pass record lists the five worst endpoints and the risk
+       paths with their routed slack.
+     - Run record *900 MHz grade, full pass*, worst and risk paths
+     - passes (worst +51.3 ps)
    * - G6
      - The plan gave the macros' clock-to-output as 528 ps in the grade and
        240 ps in Clocking, which put the macro-read budget at 508 or 796 ps.
@@ -854,7 +856,7 @@ inputs in ``make unit-checks-cases``.
      - ``make unit-checks`` (scanner copy against the queue registers, and
        the sweep's overdue flag left out as a bad input),
        ``+test=deadline`` seeds 1 to 40 at 1.111 ns
-     - planned
+     - passes
    * - G9
      - The plan did not define a fresh event. With the only, overdue group of
        a queue dequeued in the cycle that an open group is enqueued (CEX-P5),
@@ -864,7 +866,7 @@ inputs in ``make unit-checks-cases``.
        whose only group leaves in that cycle is fresh and replaces the
        minimum and flag, as the 800 MHz RTL already does.
      - ``+test=merge`` (CEX-P5), ``make unit-checks``
-     - planned
+     - passes
    * - G10
      - A visit copied the cycle before a pick, scanned after it, would store
        a candidate from before the dequeues, and with ``READ_TIME`` = 0 the
@@ -873,7 +875,7 @@ inputs in ``make unit-checks-cases``.
      - The plan now says what the RTL does: a visit that is in its copy,
        slack or scan stage in the cycle of its die's pick stores nothing.
      - ``+test=deadline`` seeds 1 to 40 at 1.111 ns
-     - planned
+     - passes
    * - G11
      - The plan gave the minimum reset as 36 core cycles, which is 39.996
        ns, and the interface's upper bounds of 16 and 64 ring cycles as 145
@@ -882,7 +884,8 @@ inputs in ``make unit-checks-cases``.
      - The minimum is 37 core cycles. The testbench, which is locked, counts
        each ring-cycle limit as the fewest whole core cycles that span it,
        so its upper bounds are up to one core cycle loose. The runs'
-       figures lie far inside (13 core cycles for ``req_ready``).
+       figures lie far inside (``req_ready`` 13 ring cycles after both
+       resets in the four-state reset run, against 64).
      - ``make reset-skew`` at 1.111 ns; the looseness stays, listed
      - open (testbench)
    * - G12
@@ -892,11 +895,14 @@ inputs in ``make unit-checks-cases``.
        the request is seen at once after the release and the first credit
        could leave about 4 cycles after it. This holds in both grades.
      - medium
-     - Not fixed in the grade, whose interface stays the 800 MHz block's. A
-       sequencer that releases at most one cycle later still sees every
-       pulse.
-     - none yet
-     - open
+     - Not fixed in the grade, whose interface stays the 800 MHz block's.
+       The RTL bears the case out: the core's synchronizer of the
+       configuration request has no reset, so a request raised during the
+       reset is seen at the first edge after the internal release, two edges
+       after the pin. A sequencer that releases at most one cycle later
+       still sees every pulse, so only the interface's figure is wrong.
+     - read in ``config_sync``, not simulated
+     - open (interface text, both grades)
    * - G13
      - At-speed BIST had no timing figure at 1.111 ns: the wrappers' read
        compare into the sticky bit, the BIST command path to the macro pins
@@ -907,7 +913,7 @@ inputs in ``make unit-checks-cases``.
        estimate.
      - Sign-off ``slack`` in ``mbist``, ``+test=mbist`` and
        ``+test=mbist_fault`` at 1.111 ns, gate-level ``+test=mbist``
-     - planned
+     - passes, macro arcs estimated
    * - G14
      - Sizes and register values were given in cycles while the outside
        latencies are in ns. At 1.111 ns, 128 transfer ids carry a line every
@@ -920,7 +926,7 @@ inputs in ``make unit-checks-cases``.
        notes give the grade's channel latency, the divider for 100 ns ticks
        (89) and how the grades are told apart.
      - none, integration notes
-     - planned
+     - fixed in the notes
    * - G15
      - Power and IR drop at 900 MHz were not derived. The clock power of the
        macros grows by 1.125, and the return path clocks about 278 more
@@ -929,7 +935,7 @@ inputs in ``make unit-checks-cases``.
      - The grade's limits add 0.39 and 1.52 mW to the two SRAM kinds at 900
        MHz, and sign-off's power and IR run on the grade's workload.
      - Sign-off ``power`` and ``ir`` on the grade
-     - planned
+     - passes (68.92 mW, 1.32%)
    * - G16
      - The grade's section mixed releases and layouts, and gave 86.7 ps
        where the read-path table gives 77.8 ps.
@@ -945,4 +951,4 @@ inputs in ``make unit-checks-cases``.
        random inputs and check the scanner's copy against the registers. The
        models are not extended.
      - ``make unit-checks``
-     - planned
+     - passes

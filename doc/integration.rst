@@ -488,3 +488,72 @@ without supply pins, the SPEF and an SDC for each mode (``func``, ``shift``,
 ``test_mode`` and ``scan_en`` held at 0, and there is no typical model.
 The macros have typical-only timing and no layout in the kit, so each arc
 through a macro is an estimate and the GDS holds the macros as empty cells.
+
+900 MHz grade
+-------------
+
+The 900 MHz grade is a second speed grade of the same block, for the faster
+fabric. It has the same outline, the same ports with the same pin shapes,
+layers and order on the same edges, the same ten macros in the same places and
+the same grid and bumps, so it drops into the 800 MHz block's place on the
+chip. Sign-off checks the ports, pins, pin order and outline against the 800
+MHz block's layout. Everything above holds for the grade but for what this
+section gives.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.111 ns (900 MHz) in the functional and memory BIST modes.
+``ring_clk``, scan shift and scan capture stay at 10 ns, and so do the
+uncertainties. The port budgets stay the same in absolute time (west 600 ps,
+east 450 ps, ring 4 ns), so the neighbours keep their own delays and what is
+left inside the block is 139 ps shorter. The test ports get 40% of the period
+in the functional mode, 444 ps. The crossings' data paths are bounded to one
+core period, 1.111 ns. The constraints are ``constraints/grade_900/func.sdc``
+and ``mbist.sdc``, which read the period from ``grade_900/design.json``, and
+the block's ``shift.sdc`` and ``capture.sdc``.
+
+Behaviour
+~~~~~~~~~
+
+Every port behaves cycle for cycle as in the 800 MHz block, and the register
+ring, its addresses and its reset values are the same. The grade cannot be
+told from the 800 MHz block through the ring, since the ``ID`` register is
+part of the interface and stays 0x4C53. The chip must know which grade sits
+in each place from its own build.
+
+Figures that the interface gives in cycles scale with the period:
+
+* ``TICK_DIVIDER`` resets to 79, which gives a tick of 88.9 ns at 900 MHz.
+  Firmware that wants 100 ns ticks writes 89.
+* ``READ_TIME`` counts core cycles, so a page read time must be written as
+  its length in ns divided by 1.111.
+* The 128 transfer ids carry a line every two cycles while a line's round
+  trip, from its column read to its completion, stays under 256 cycles. At
+  900 MHz that is 284 ns, so the channels may take about 272 ns from a
+  column read to the second beat on average, against 300 ns at 800 MHz.
+* The interface's limits in ring cycles (the configuration's effect, the
+  first ``req_ready`` after a reset, the minimum reset of 4 ring cycles) are
+  the same in ns. In core cycles the minimum reset is 37.
+
+Power, SLVT and views
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's repair may use SLVT cells on the paths that need them, 2.74% of
+the cells in run ``grade_full``. The output register of the completion
+channel clocks while a beat is stalled, because ``cpl_ready`` now selects a
+hold multiplexer instead of gating the clock. At the peak workload the grade
+draws 68.92 mW at the typical corner (42.13 mW of it in the macros, against
+60.64 and 37.59 mW at 800 MHz), and its worst rail drops 1.32% (9.26 mV)
+against the limit of 2.4%. Its maps are ``doc/ir_vdd_900.png`` and
+``doc/ir_vss_900.png``. The macros' power is an estimate, as at 800 MHz, and
+the grade's limits add 0.39 and 1.52 mW to each ``fakeram_256x64`` and
+``fakeram7_64x256`` for their power at 900 MHz.
+
+The grade's views are written by ``make grade-views`` into
+``build/grade_900/views/``, with the same files and conventions as the 800
+MHz block's, and its SDC files time ``clk`` at 1.111 ns in ``func`` and
+``mbist``. On the layout of the grade's first full run the slow model's
+clock-to-output lies between 251 and 667 ps, and its minimum periods are
+1,054 and 1,414 ps. A chip that holds both grades uses each grade's own
+views.

@@ -104,5 +104,11 @@ The mutant run caught 25 of 30. Mutants 8, 17 and 95 survive as in the 800 MHz
 block, with their unit proofs. Mutants 1, 23 and 25 lie in the grade's new or
 changed logic: the sweep's queue compare where the scanner folds the overdue
 flag (1), the stale flag of queue 48 (23) and bit 10 of the old critical slack
-that U hands to W (25). The testbench is locked, so the unit checks take them:
-``make unit-checks`` kills mutant 1.
+that U hands to W (25). The testbench is locked, so the unit checks take them.
+Mutant 1 fell to the die tracker's harness as it stood. The other two had
+never been driven there: the die tracker's harness used two to four dies, so
+die 12 carried no traffic, and the group table's harness rarely made a
+follower of a critical request with slack of 1,024 or more. With all 24 dies
+in turn and phases of far deadlines and follower streams, ``make
+unit-checks-cases`` rejects mutant 23 at cycle 73,119 and mutant 25 at cycle
+924, and the unmutated runs pass.
