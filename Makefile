@@ -111,15 +111,20 @@ ECO_CHECK_VARS := CHECK_DEF=$(ECO_FLOW_DIR)/6_final.def CHECK_CHAINS=$(FLOW_DIR)
 own-checks: eco-rtl
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO_CHECK_VARS)
 
-# Every stage from the RTL to GDS and the hand-off views, release 1.1's layout and then the ECO on it, the sign-off
-# command on the ECO's layout, the own checks and the worst-path report from the command's timing. The own checks
-# run also when the command fails, and a failure of any fails the target.
+# Every stage from the RTL to GDS and the hand-off views, release 1.1's layout and then the ECO on it, and the 900
+# MHz grade's layout; the sign-off command on the ECO's layout and on the grade's, each followed by its own checks
+# and its worst-path report from the command's timing. The checks run also when a command fails, and a failure of
+# any fails the target.
 SIGNOFF_ARGS ?=
 
-signoff: gds views eco-gds eco-views eco-rtl eco-tb
+signoff: gds views eco-gds eco-views eco-rtl eco-tb grade-gds grade-rtl
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
-	    $(MAKE) --no-print-directory worst-paths worst-paths-cases || status=1; exit $$status
+	    $(MAKE) --no-print-directory worst-paths worst-paths-cases || status=1; \
+	    $(MAKE) --no-print-directory grade-views || status=1; \
+	    signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	    $(MAKE) --no-print-directory grade-own-checks || status=1; \
+	    $(MAKE) --no-print-directory grade-worst-paths || status=1; exit $$status
 
 # Release 1.1's configuration on the rebuilt layout of release 1.1
 signoff-base: gds views

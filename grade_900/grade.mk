@@ -152,7 +152,8 @@ grade-views-period:
 # stay out: base-unchanged and its case hold release 1.1's rebuilt layout to its hashes, which the grade leaves
 # alone, and ci-place-cases edits common.sdc beside a copy of the mode file, while the grade's mode files read it
 # from the folder above theirs. The grade's placement checks run in CI (grade-ci-place).
-GRADE_OWN_CHECKS = $(filter-out ci-place-cases base-unchanged base-unchanged-cases,$(OWN_CHECKS))
+GRADE_OWN_CHECKS = $(filter-out ci-place-cases base-unchanged base-unchanged-cases,$(OWN_CHECKS)) unit-checks \
+    unit-checks-cases
 
 GRADE_CHECK_VARS = CHECK_DEF=$(GRADE_FLOW_DIR)/6_final.def CHECK_CHAINS=$(GRADE_FLOW_DIR)/4_1_cts.scan_chains.txt \
     CHECK_SETTINGS=$(GRADE)/check_settings.tcl FLOORPLAN_CASE_DIR=$(GRADE_CHECKS_DIR)/floorplan_cases \

@@ -112,3 +112,28 @@ follower of a critical request with slack of 1,024 or more. With all 24 dies
 in turn and phases of far deadlines and follower streams, ``make
 unit-checks-cases`` rejects mutant 23 at cycle 73,119 and mutant 25 at cycle
 924, and the unmutated runs pass.
+
+Held nets
+---------
+
+Run ``grade_held`` rebuilt the grade's layout with ``repair_held_nets`` on
+(``6d17ad6``) and ran sign-off's parasitics, electrical, slack and corners
+checks on it (``--only``, 16 minutes for those four). The clocks check of the
+same run was stopped before its end, to leave the machine to CI. The repair on the global
+routes found 8 slew misses on held nets, resized 6 cells and added 7 buffers
+on 4 nets.
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 948 s
+   FAIL  electrical   25 of 26 items passed, 950 s
+           fail pending/*: nothing fails under the pending row line_scheduler_900:electrical: remove the row
+   PASS  corners      17 of 17 items passed, 959 s
+   PASS  slack        84 of 84 items passed, 960 s
+
+Every slew, load and fanout item passed, and the pending row was removed.
+Setup at SS in ``func`` and ``mbist`` is +47.7 ps and hold at FF +14.4 ps,
+against +51.8 and +14.2 ps in ``grade_full``: the extra repair moved the
+placement and routing that followed it. The flow's own final timing read +12.3
+ps (+39.9 before). The rest of sign-off, and the own checks and views, have not
+run on this layout yet.

@@ -281,3 +281,12 @@ beside this table.
      - 4,085 (as ``grade_trial``)
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 61.4% used, 72,005 cells
+   * - ``grade_held`` (:doc:`grade_900_full`)
+     - grade RTL (``585ead7``), flow ``6d17ad6``
+     - 900 MHz grade to GDS with held nets repaired; sign-off's parasitics, electrical, slack and corners pass
+     - +47.7 (sign-off; flow +12.3)
+     - 0
+     - +14.4 (sign-off)
+     - not counted
+     - 0 router markers
+     - 263.52 x 131.76 um
