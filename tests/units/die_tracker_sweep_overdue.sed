@@ -1,2 +1,2 @@
 # A sweep write's overdue flag is not folded into the scanner's copy
-s/^      overdue = sweep_write_overdue;$/      overdue = held;/
+s/^      overdue = sweep_value;$/      overdue = held;/

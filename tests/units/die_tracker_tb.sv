@@ -185,7 +185,11 @@ module die_tracker_tb;
         copy_event_writes += int'(by_event);
         copy_sweep_writes += int'(by_sweep);
         cancels_in_scan += int'(cancelled);
-        overdue_folds += int'(u_grade.written_overdue(copy_queue, u_grade.queue_overdue[copy_queue])
+        overdue_folds += int'(u_grade.written_overdue(copy_queue, u_grade.queue_overdue[copy_queue],
+                                                      u_grade.sweep_write_taken, u_grade.sweep_write_queue,
+                                                      u_grade.sweep_write_overdue, u_grade.event_valid,
+                                                      u_grade.event_queue, u_grade.event_fresh,
+                                                      u_grade.event_overdue, u_grade.event_overdue_set)
                               != u_grade.queue_overdue[copy_queue]);
         void'(written(slack_queue, by_event, by_sweep, cancelled));
         slack_event_writes += int'(by_event);
