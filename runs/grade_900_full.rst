@@ -137,3 +137,19 @@ against +51.8 and +14.2 ps in ``grade_full``: the extra repair moved the
 placement and routing that followed it. The flow's own final timing read +12.3
 ps (+39.9 before). The rest of sign-off, and the own checks and views, have not
 run on this layout yet.
+
+CI
+--
+
+``HOME= bash .ci/run`` on a fresh clone, alone on the machine, ran the grade's
+function checks on 11 cores and its layout checks on 4. At ``5503fae`` it took
+15.1 minutes (903 s): the function half 401 s, the layout half 897 s, of it
+691 s in the early check, most of that the exceptions audit. It failed on one
+item only: the mutant check, at the RTL of ``3ea0028`` whose text moves
+sign-off's draw, caught 26 of 30 (86.7%), so nothing failed under the pending
+row of the mutants and the row had to go. Its survivors 6 and 24 are the stale
+flag of queue 48 and bit 10 of the old critical slack, the same mutations as
+``grade_full``'s 23 and 25. The pending list was emptied at ``423136b``.
+At ``423136b`` CI passed in 15.7 minutes (940 s): the function half in 413 s,
+with the mutant check at 26 of 30, and the layout half in 933 s, 709 s of it in
+the early check.
