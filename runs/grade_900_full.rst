@@ -135,8 +135,13 @@ Every slew, load and fanout item passed, and the pending row was removed.
 Setup at SS in ``func`` and ``mbist`` is +47.7 ps and hold at FF +14.4 ps,
 against +51.8 and +14.2 ps in ``grade_full``: the extra repair moved the
 placement and routing that followed it. The flow's own final timing read +12.3
-ps (+39.9 before). The rest of sign-off, and the own checks and views, have not
-run on this layout yet.
+ps (+39.9 before). On this layout ``make grade-views`` and ``make
+grade-own-checks`` passed (13 minutes, at ``-j 3``): SLVT 2.74% of 72,025
+cells, utilization 59.2% placed and 61.4% final, sixteen chains flush, the
+four-state reset run at 1.111 ns with ``req_ready`` 13 ring cycles after both
+resets, no unknown captured, the reset-skew runs with no error, the unit
+checks, and every bad input rejected. The rest of sign-off has not run on this
+layout yet.
 
 CI
 --
