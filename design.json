@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/read_bound.sv",
     "rtl/regfile_128x64_wrapper.sv",
     "rtl/sram_256x64_wrapper.sv",
     "rtl/sram_64x256_wrapper.sv",

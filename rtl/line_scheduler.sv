@@ -608,6 +608,7 @@ module line_scheduler
   // Group table macros: bank b holds bits 63:0 in its low half
   regfile_128x64_wrapper u_table_bank0_low (
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (table_read_enable[0]),
     .read_address (table_read_address[0]),
     .read_data    (table_read_data[0][63:0]),
@@ -627,6 +628,7 @@ module line_scheduler
 
   regfile_128x64_wrapper u_table_bank0_high (
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (table_read_enable[0]),
     .read_address (table_read_address[0]),
     .read_data    (table_read_data[0][127:64]),
@@ -646,6 +648,7 @@ module line_scheduler
 
   regfile_128x64_wrapper u_table_bank1_low (
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (table_read_enable[1]),
     .read_address (table_read_address[1]),
     .read_data    (table_read_data[1][63:0]),
@@ -665,6 +668,7 @@ module line_scheduler
 
   regfile_128x64_wrapper u_table_bank1_high (
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (table_read_enable[1]),
     .read_address (table_read_address[1]),
     .read_data    (table_read_data[1][127:64]),
@@ -684,6 +688,7 @@ module line_scheduler
 
   sram_256x64_wrapper u_entries_low (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (entry_enable[0]),
     .write_enable (entry_write_enable[0]),
     .address      (entry_address[0]),
@@ -701,6 +706,7 @@ module line_scheduler
 
   sram_256x64_wrapper u_entries_high (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (entry_enable[1]),
     .write_enable (entry_write_enable[1]),
     .address      (entry_address[1]),
@@ -718,6 +724,7 @@ module line_scheduler
 
   sram_64x256_wrapper u_buffer0 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (buffer_enable[0]),
     .write_enable (buffer_write_enable[0]),
     .address      (buffer_address[0]),
@@ -735,6 +742,7 @@ module line_scheduler
 
   sram_64x256_wrapper u_buffer1 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (buffer_enable[1]),
     .write_enable (buffer_write_enable[1]),
     .address      (buffer_address[1]),
@@ -752,6 +760,7 @@ module line_scheduler
 
   sram_64x256_wrapper u_buffer2 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (buffer_enable[2]),
     .write_enable (buffer_write_enable[2]),
     .address      (buffer_address[2]),
@@ -769,6 +778,7 @@ module line_scheduler
 
   sram_64x256_wrapper u_buffer3 (
     .clk          (clk),
+    .test_mode    (test_mode),
     .enable       (buffer_enable[3]),
     .write_enable (buffer_write_enable[3]),
     .address      (buffer_address[3]),

@@ -169,6 +169,12 @@ package reference_model_pkg;
     int line_request = -1;
     int line_transfer = -1;
 
+    // Test mode. The return buffer then reads all ones, and only the beats
+    // that had already passed it keep their data.
+    bit read_bound = 1'b0;
+    int held_beats = 0;
+    longint bound_beats = 0;
+
     // Credits
     int block_credits = 0;
     int data_credits = 0;
@@ -775,6 +781,15 @@ package reference_model_pkg;
       if (!beat) request.data_arrived_at = arrival.at;
       check(error == arrival.error,
             $sformatf("tag 0x%03x beat %0d has cpl_error %0d, its data beat had data_error %0d", request.tag, beat, error, arrival.error));
+      if (read_bound && held_beats > 0) begin
+        held_beats--;
+      end else if (read_bound) begin
+        bound_beats++;
+        check(data == '1,
+              $sformatf("tag 0x%03x beat %0d: cpl_data has %0d bits that are not 1, the return buffer reads all ones in test mode",
+                        request.tag, beat, 256 - $countones(data)));
+        return;
+      end
       if (!arrival.error) begin
         expected = line_payload(int'(request.fields.die), int'(request.fields.plane), request.fields.row,
                                 int'(request.fields.column), beat);
