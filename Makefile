@@ -4,13 +4,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-# Release 1.2 signs off the ECO's layout. The configuration of release 1.1's layout stays runnable (signoff-base).
-BASE_CONFIG := signoff/line_scheduler.toml
-CONFIG := signoff/line_scheduler_eco.toml
+CONFIG := signoff/line_scheduler.toml
 SIGNOFF_JOBS ?= 8
 
-# The core period that the testbenches run at, from the signed-off configuration
-CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])')
+# The core period that the testbenches run at
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 include tools/tools.mk
 include tools/synth.mk
@@ -26,11 +24,10 @@ include flow/ir.mk
 include tools/mutant_proofs/mutant_proofs.mk
 include tests/formal/formal.mk
 include tests/formal/return_path.mk
-include eco/eco.mk
+include flow/reports.mk
 include grade_900/grade.mk
 
-.PHONY: all model bench mutants function eco-bench base-design early check-floorplan ci ci-function ci-layout own-checks \
-    signoff signoff-base \
+.PHONY: all model bench mutants function design early check-floorplan ci ci-function ci-layout own-checks signoff \
     clean
 
 all: place
@@ -39,21 +36,15 @@ all: place
 model:
 	$(MAKE) -C model
 
-# Function checks of the sign-off command on release 1.1's RTL and bench
+# Function checks of the sign-off command
 bench:
-	signoff run $(BASE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
-	signoff run $(BASE_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
-# Function checks of CI from RTL freeze on, on the released design: the patched bench, its coverage and the
-# mutants of the patched RTL
-function: eco-rtl eco-tb
+function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
-
-# The patched bench alone
-eco-bench: eco-rtl eco-tb
-	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_bench
 
 # Proofs at the unit's boundary of the three mutants that survive the bench, with their bad inputs (tests/formal)
 .PHONY: mutant-unit-proofs
@@ -61,24 +52,17 @@ eco-bench: eco-rtl eco-tb
 mutant-unit-proofs:
 	$(MAKE) --no-print-directory -k unit-proofs unit-proofs-cases formal-return-path formal-return-path-cases
 
-# Lock and design checks of release 1.1's configuration, whose RTL the flow still builds
-base-design:
-	signoff run $(BASE_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/base_design
+design:
+	signoff run $(CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/design
 
 # Constraints and taps on the placed design
 early: $(FLOW_DIR)/3_place.def
-	signoff run $(BASE_CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
-
-# Lock and design checks of the ECO's configuration, whose layout make signoff builds and judges in full
-.PHONY: eco-design
-
-eco-design: eco-rtl eco-tb
-	signoff run $(CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/eco_design
+	signoff run $(CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # CI
 # CI covers the 900 MHz grade: its function checks, and its layout through placement with the checks of
 # constraints, macros, supplies and the floorplan, the placed netlist's equivalence and the early sign-off. The two
-# released 800 MHz configurations get their lock and design checks. The function checks and the layout share no
+# 800 MHz block gets its lock and design checks. The function checks and the layout share no
 # file, so they run side by side. The function checks take most of the time and get most of the cores. The layout
 # part runs its steps one after the other on the rest, which changes its placement from that of a full build, and
 # nothing compares the two.
@@ -89,35 +73,30 @@ ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	@start=$$(date +%s); $(MAKE) --no-print-directory grade-function eco-design SIGNOFF_JOBS=$(CI_FUNCTION_JOBS); \
+	@start=$$(date +%s); $(MAKE) --no-print-directory grade-function design SIGNOFF_JOBS=$(CI_FUNCTION_JOBS); \
 	    status=$$?; echo "ci: function checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-layout:
-	@start=$$(date +%s); $(MAKE) --no-print-directory base-design grade-ci-place grade-equiv-place grade-early \
+	@start=$$(date +%s); $(MAKE) --no-print-directory grade-ci-place grade-equiv-place grade-early \
 	    grade-check-floorplan grade-check-floorplan-cases SIGNOFF_JOBS=$(CI_LAYOUT_THREADS) \
 	    FLOW_THREADS=$(CI_LAYOUT_THREADS) PLACE_THREADS=$(CI_LAYOUT_THREADS) ROUTE_THREADS=$(CI_LAYOUT_THREADS); \
 	    status=$$?; echo "ci: layout checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The project's own checks of what sign-off does not measure, each with the bad inputs that it must reject. They
-# run on the ECO's layout, netlist, views and patched RTL.
+# run on the final layout, netlist and views.
 OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases check-views check-views-cases gate-sim \
     scan-capture reset-skew reset-skew-cases index-cases bench-period-cases \
-    gate-cases ci-place-cases base-unchanged base-unchanged-cases
+    gate-cases ci-place-cases
 
-ECO_CHECK_VARS := CHECK_DEF=$(ECO_FLOW_DIR)/6_final.def CHECK_CHAINS=$(FLOW_DIR)/4_1_cts.scan_chains.txt \
-    CELLS_DEF=$(ECO_FLOW_DIR)/6_final.def $(ECO_VIEWS_VARS) GATE_NETLIST=$(ECO_FLOW_DIR)/6_final.v \
-    GATE_DIR=$(ECO_DIR)/gate RTL_DIR=$(ECO_DIR)/rtl RTL_FILE_LIST=$(ECO_DIR)/rtl/files.f RTL_SIM_DIR=$(ECO_DIR)/rtlsim
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DEF=$(FLOW_DIR)/6_final.def
 
-own-checks: eco-rtl
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO_CHECK_VARS)
-
-# Every stage from the RTL to GDS and the hand-off views, release 1.1's layout and then the ECO on it, and the 900
-# MHz grade's layout; the sign-off command on the ECO's layout and on the grade's, each followed by its own checks
-# and its worst-path report from the command's timing. The checks run also when a command fails, and a failure of
-# any fails the target.
+# Every stage from the RTL to GDS and the hand-off views, of the block and of the 900 MHz grade; the sign-off
+# command on each layout, followed by its own checks and its worst-path report from the command's timing. The
+# checks run also when a command fails, and a failure of any fails the target.
 SIGNOFF_ARGS ?=
 
-signoff: gds views eco-gds eco-views eco-rtl eco-tb grade-gds grade-rtl
+signoff: gds views grade-gds grade-rtl
 	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    $(MAKE) --no-print-directory worst-paths worst-paths-cases || status=1; \
@@ -125,10 +104,6 @@ signoff: gds views eco-gds eco-views eco-rtl eco-tb grade-gds grade-rtl
 	    signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	    $(MAKE) --no-print-directory grade-own-checks || status=1; \
 	    $(MAKE) --no-print-directory grade-worst-paths || status=1; exit $$status
-
-# Release 1.1's configuration on the rebuilt layout of release 1.1
-signoff-base: gds views
-	signoff run $(BASE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/base
 
 clean:
 	rm -rf build/*

@@ -119,8 +119,8 @@ set repair_cap_margin 20
 
 # The timer gives a net that case analysis holds constant in every mode (test_mode and the trees behind it) no
 # slew, so design repair skips it, while sign-off judges its slew. With this set, the repair on the global routes
-# runs once more with every case lifted. Release 1.1's layout was built without it.
-set repair_held_nets 0
+# runs once more with every case lifted. The read bounds' test_mode tree needs it.
+set repair_held_nets 1
 
 # Repair on the routed design
 # Extracted wires leave no detour unseen, so a small margin serves.

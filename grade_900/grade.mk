@@ -1,4 +1,4 @@
-# The 900 MHz grade: release 1.3's RTL with the grade's patch, synthesized and laid out in its own folder, in the
+# The 900 MHz grade: the block's RTL with the grade's patch, synthesized and laid out in its own folder, in the
 # 800 MHz block's outline, pins and floorplan
 
 ifndef PNR
@@ -18,16 +18,14 @@ GRADE_SDC_FILES := constraints/grade_900/func.sdc constraints/grade_900/core_clo
     grade-ci-place grade-equiv-place
 
 # Patched copy
-# Release 1.3's patch goes first, then the grade's own.
 grade-rtl: $(GRADE_DIR)/rtl/files.f
 
 $(GRADE_DIR)/rtl.sha256: FORCE
-	$(call stage_stamp,true,$(sort $(wildcard rtl/*)) eco/rtl.patch $(GRADE)/rtl.patch)
+	$(call stage_stamp,true,$(sort $(wildcard rtl/*)) $(GRADE)/rtl.patch)
 
 $(GRADE_DIR)/rtl/files.f: $(GRADE_DIR)/rtl.sha256
 	rm -rf $(GRADE_DIR)/rtl
 	cp -r rtl $(GRADE_DIR)/rtl
-	patch -s -p1 -d $(GRADE_DIR) < eco/rtl.patch
 	patch -s -p1 -d $(GRADE_DIR) < $(GRADE)/rtl.patch
 	sed -i 's|^rtl/|$(GRADE_DIR)/rtl/|' $@
 
@@ -71,11 +69,11 @@ grade-early: grade-place
 # Function checks of the grade: its lock, design, bench, coverage and mutants
 .PHONY: grade-function grade-bench
 
-grade-function: grade-rtl eco-tb
+grade-function: grade-rtl
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out $(GRADE_DIR)/signoff/function
 
-grade-bench: grade-rtl eco-tb
+grade-bench: grade-rtl
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(GRADE_DIR)/signoff/bench
 
 grade-check-floorplan-cases: grade-place
@@ -84,7 +82,7 @@ grade-check-floorplan-cases: grade-place
 # Sign-off of the grade on its final layout
 .PHONY: grade-signoff
 
-grade-signoff: grade-gds grade-rtl eco-tb
+grade-signoff: grade-gds grade-rtl
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Worst paths of the grade
@@ -117,7 +115,7 @@ $(GRADE_WORST_PATHS_DIR)/%.rpt: scripts/worst_paths.tcl $(SIGNOFF_TIMING_SCRIPT)
 .PHONY: grade-picture
 
 grade-picture: grade-gds
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-floorplan \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) floorplan-picture \
 	    FLOORPLAN_DEF=$(GRADE_FLOW_DIR)/6_final.def FLOORPLAN_PNG=doc/floorplan_900.png
 
 # Hand-off views of the grade
@@ -148,11 +146,10 @@ grade-views-period:
 	done; echo "grade-views: func and mbist time clk at $(GRADE_PERIOD_PS) ps"
 
 # Own checks of the grade
-# The block's own checks on the grade's final layout, netlist, views and RTL copy, at the grade's period. Three
-# stay out: base-unchanged and its case hold release 1.1's rebuilt layout to its hashes, which the grade leaves
-# alone, and ci-place-cases edits common.sdc beside a copy of the mode file, while the grade's mode files read it
-# from the folder above theirs. The grade's placement checks run in CI (grade-ci-place).
-GRADE_OWN_CHECKS = $(filter-out ci-place-cases base-unchanged base-unchanged-cases,$(OWN_CHECKS)) unit-checks \
+# The block's own checks on the grade's final layout, netlist, views and RTL copy, at the grade's period.
+# ci-place-cases stays out: it edits common.sdc beside a copy of the mode file, while the grade's mode files read
+# it from the folder above theirs. The grade's placement checks run in CI (grade-ci-place).
+GRADE_OWN_CHECKS = $(filter-out ci-place-cases,$(OWN_CHECKS)) unit-checks \
     unit-checks-cases
 
 GRADE_CHECK_VARS = CHECK_DEF=$(GRADE_FLOW_DIR)/6_final.def CHECK_CHAINS=$(GRADE_FLOW_DIR)/4_1_cts.scan_chains.txt \
@@ -164,7 +161,7 @@ GRADE_CHECK_VARS = CHECK_DEF=$(GRADE_FLOW_DIR)/6_final.def CHECK_CHAINS=$(GRADE_
     RTL_FILE_LIST=$(GRADE_DIR)/rtl/files.f RTL_SIM_DIR=$(GRADE_DIR)/rtlsim CORE_PERIOD_NS=$(GRADE_PERIOD_NS) \
     PERIOD_DESIGN=$(GRADE)/design.json PERIOD_CASES=$(GRADE_CHECKS_DIR)/period_cases
 
-grade-own-checks: grade-rtl eco-tb
+grade-own-checks: grade-rtl
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(GRADE_OWN_CHECKS) $(GRADE_CHECK_VARS)
 
 # Maps of the drop that the grade's sign-off run solved, for the grid note

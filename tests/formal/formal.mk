@@ -13,18 +13,17 @@ ABC ?= yosys-abc
 # Sources
 # The wrappers and the macro models are cut to one data lane. Every data bit of a model and of its wrapper is
 # handled alike under shared controls, and neither mutant touches a data bit, so one lane with free data stands
-# for all of them. The mutants are made from the patched RTL with their module renamed.
+# for all of them. The mutants are made from the RTL with their module renamed.
 formal-sources: $(FORMAL_SOURCES)/stamp
 
 FORMAL_INPUTS = $(addprefix tests/formal/,lane.sed model_full.sed model_bad.sed m17.sed m17_visible.sed m8.sed \
     m8_visible.sed m17_miter.sv m8_miter.sv probe_regfile.sv probe_ram.sv probe_models.sv m17.sby m8.sby \
     probe_models.sby)
 
-$(FORMAL_SOURCES)/stamp: $(wildcard rtl/*.sv tb/macros/*.sv) eco/rtl.patch $(FORMAL_INPUTS)
+$(FORMAL_SOURCES)/stamp: $(wildcard rtl/*.sv tb/macros/*.sv) $(FORMAL_INPUTS)
 	rm -rf $(FORMAL_DIR)/patched $(FORMAL_SOURCES)
 	mkdir -p $(FORMAL_DIR)/patched $(FORMAL_SOURCES)
 	cp -r rtl $(FORMAL_DIR)/patched/rtl
-	patch -s -p1 -d $(FORMAL_DIR)/patched < eco/rtl.patch
 	cp $(FORMAL_PATCHED)/read_bound.sv $(FORMAL_PATCHED)/mbist_controller.sv $(FORMAL_SOURCES)/
 	sed -f tests/formal/lane.sed $(FORMAL_PATCHED)/regfile_128x64_wrapper.sv > $(FORMAL_SOURCES)/regfile_128x64_wrapper.sv
 	sed -f tests/formal/lane.sed $(FORMAL_PATCHED)/sram_64x256_wrapper.sv > $(FORMAL_SOURCES)/sram_64x256_wrapper.sv

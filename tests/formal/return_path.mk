@@ -14,12 +14,10 @@ SEQUENCER_RTL = rtl/line_scheduler_pkg.sv rtl/clock_gate.sv rtl/lowest_set_bit.s
     rtl/rank_stage.sv rtl/die_rank_tree.sv tests/formal/return_path_icg.sv rtl/column_sequencer.sv
 
 # Sources
-# The return path is not touched by the ECO's patch, so it is read from rtl/. Each mutant changes exactly one line.
-$(RETURN_PATH_DIR)/stamp: $(RETURN_PATH_RTL) $(addprefix tests/formal/,$(RETURN_PATH_FILES) m95.sed m95_shown.sed m95_entry1.sed) \
-    eco/rtl.patch
+# Each mutant changes exactly one line.
+$(RETURN_PATH_DIR)/stamp: $(RETURN_PATH_RTL) $(addprefix tests/formal/,$(RETURN_PATH_FILES) m95.sed m95_shown.sed m95_entry1.sed)
 	rm -rf $(RETURN_PATH_DIR)
 	mkdir -p $(RETURN_PATH_DIR)/src
-	! grep -q '^+++ b/rtl/\(return_path\|clock_gate\|line_scheduler_pkg\)\.sv' eco/rtl.patch
 	cp $(RETURN_PATH_RTL) $(RETURN_PATH_DIR)/src/
 	cp tests/formal/return_path_icg.sv tests/formal/return_path_life.sv tests/formal/return_path_m95.sv \
 	    $(RETURN_PATH_DIR)/src/
