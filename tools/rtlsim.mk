@@ -73,13 +73,11 @@ reset-skew-cases:
 FORCE:
 
 # Testbench runs at one core period
-# Every run of the configuration's bench and both reset-skew runs at PERIOD_NS, on release 1.1's RTL and bench
-# (PERIOD_CONFIG=base) or on the patched ones (eco). PERIOD_BEFORE names a folder of logs at the same period to
-# compare with, line by line.
+# Every run of the configuration's bench and both reset-skew runs at PERIOD_NS. PERIOD_BEFORE names a folder of
+# logs at the same period to compare with, line by line.
 PERIOD_NS ?= $(CORE_PERIOD_NS)
-PERIOD_CONFIG ?= eco
-PERIOD_DIR = build/periods/$(PERIOD_CONFIG)_$(PERIOD_NS)
-PERIOD_DESIGN = $(if $(filter base,$(PERIOD_CONFIG)),design.json,eco/design.json)
+PERIOD_DIR = build/periods/$(PERIOD_NS)
+PERIOD_DESIGN ?= design.json
 PERIOD_RUN = python3 scripts/bench_periods.py run --design $(PERIOD_DESIGN) --jobs 3 \
     --sim "timeout $(RTL_SIM_TIMEOUT_S) $(SIM) -nospecify --timescale 1ns/1ps" \
     --cells $(RTL_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
@@ -87,26 +85,25 @@ PERIOD_RUN = python3 scripts/bench_periods.py run --design $(PERIOD_DESIGN) --jo
 
 .PHONY: bench-period bench-periods bench-period-cases
 
-bench-period: $(if $(filter eco,$(PERIOD_CONFIG)),eco-rtl eco-tb)
+bench-period:
 	$(PERIOD_RUN) --period $(PERIOD_NS) --out $(PERIOD_DIR)
 ifdef PERIOD_BEFORE
 	python3 scripts/bench_periods.py compare --before $(PERIOD_BEFORE) --after $(PERIOD_DIR)
 endif
 
-# The speed grade's periods and the slower one on the patched RTL, and release 1.1's RTL at the core period.
-# Every set runs, and the target fails if any run failed.
-bench-periods: eco-rtl eco-tb
+# The speed grade's period and a slower one beside the core period. Every set runs, and the target fails if any
+# run failed.
+bench-periods:
 	status=0; \
 	for period in $(CORE_PERIOD_NS) 1.111 1.3; do \
-	    $(MAKE) --no-print-directory bench-period PERIOD_CONFIG=eco PERIOD_NS=$$period || status=1; done; \
-	$(MAKE) --no-print-directory bench-period PERIOD_CONFIG=base PERIOD_NS=$(CORE_PERIOD_NS) || status=1; \
+	    $(MAKE) --no-print-directory bench-period PERIOD_NS=$$period || status=1; done; \
 	exit $$status
 
 # Bad inputs: runs without +period_ns, and with a period finer than 1 ps. Every run must end with BENCH FAIL and
 # say why.
 PERIOD_CASES = build/periods/cases
 
-bench-period-cases: eco-rtl eco-tb
+bench-period-cases:
 	rm -rf $(PERIOD_CASES)
 	mkdir -p $(PERIOD_CASES)
 	! $(PERIOD_RUN) --out $(PERIOD_CASES)/none > $(PERIOD_CASES)/none.txt

@@ -1,4 +1,4 @@
-# Unit checks of the 900 MHz grade's return path, group table and die tracker against release 1.3's
+# Unit checks of the 900 MHz grade's return path, group table and die tracker against the block's
 
 ifndef SIM
 include tools/tools.mk
@@ -8,7 +8,7 @@ endif
 
 UNIT_CHECK_DIR := build/units
 UNIT_GRADE_RTL := build/grade_900/rtl
-UNIT_RELEASE_RTL := build/eco/rtl
+UNIT_RELEASE_RTL := rtl
 UNIT_CHECK_SEEDS ?= 1 2 3
 UNIT_CHECK_TIMEOUT_S ?= 300
 UNIT_CHECK_UNITS := return_path group_table die_tracker
@@ -21,7 +21,7 @@ UNIT_LIBRARY_return_path := line_scheduler_pkg.sv clock_gate.sv
 UNIT_LIBRARY_group_table := line_scheduler_pkg.sv clock_gate.sv lowest_set_bit.sv
 UNIT_LIBRARY_die_tracker := line_scheduler_pkg.sv clock_gate.sv lowest_set_bit.sv rank_select.sv
 
-# Release 1.3's units, renamed
+# The block's units, renamed
 # The die tracker's copy takes the grade's scanner hunks, those from line 400 of the old file on, so that it
 # differs from the grade's in the event stage alone.
 UNIT_SOURCE_DIR := $(UNIT_CHECK_DIR)/src
@@ -29,7 +29,7 @@ UNIT_SCANNER_FIRST_LINE := 400
 
 unit-check-sources: $(UNIT_SOURCE_DIR)/stamp
 
-$(UNIT_SOURCE_DIR)/stamp: grade-rtl eco-rtl grade_900/rtl.patch tests/units/scanner_hunks.awk
+$(UNIT_SOURCE_DIR)/stamp: grade-rtl grade_900/rtl.patch tests/units/scanner_hunks.awk
 	rm -rf $(UNIT_SOURCE_DIR)
 	mkdir -p $(UNIT_SOURCE_DIR)/scanner/rtl
 	sed 's/^module return_path$$/module return_path_release/' $(UNIT_RELEASE_RTL)/return_path.sv \
