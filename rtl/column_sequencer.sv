@@ -53,7 +53,9 @@ module column_sequencer
   input  logic transfer_available,
   input  logic [TRANSFER_BITS-1:0] transfer_id,
   output logic transfer_take,
-  output logic [TAG_BITS-1:0] transfer_tag
+  output logic [TAG_BITS-1:0] transfer_tag,
+  input  logic column_sent,
+  input  logic [DIE_BITS-1:0] column_sent_die
 );
 
   function automatic logic [1:0] lowest_plane(input logic [3:0] planes);
@@ -152,8 +154,8 @@ module column_sequencer
   logic [TAG_BITS-1:0] push_tag;
   logic push_last;
 
-  // The tree drops dies that are no longer ready at each stage, and only a take ends a die's ready
-  // state, so the tree's winner is still ready unless it was taken in the last cycle.
+  // The tree's last stage gives no winner whose die has stopped being ready, and only a take ends a die's
+  // ready state, so the tree's winner is still ready unless it was taken in the last cycle.
   assign best_ready = ~(last_take & (last_take_die == best_die));
   assign take_die = best_valid & best_ready & ~fetch_busy;
 
@@ -412,12 +414,9 @@ module column_sequencer
   assign push_tag = critical_phase ? serve_tag[critical_plane] : entry_tag;
   assign push_last = serve_end;
 
-  // The die is idle once its last word has left
-  logic queue_pop_last;
   logic [1:0] remaining_count;
 
   assign queue_pop = transfer_take;
-  assign queue_pop_last = queue_pop & queue_last[0];
   assign remaining_count = queue_count - {1'b0, queue_pop};
 
   always_ff @(posedge clk) begin
@@ -468,16 +467,26 @@ module column_sequencer
   assign transfer_tag = queue_tag[0];
 
   // Die release
+  // The die is idle once its last word is on cmd_data. The command port holds one column word, and a take
+  // while it holds one sends that word in the same cycle, so the flag follows the word in the port.
+  logic port_holds_last;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      port_holds_last <= 1'b0;
       service_done_valid <= 1'b0;
     end else begin
-      service_done_valid <= queue_pop_last;
+      if (transfer_take) begin
+        port_holds_last <= queue_last[0];
+      end else if (column_sent) begin
+        port_holds_last <= 1'b0;
+      end
+      service_done_valid <= column_sent & port_holds_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    service_done_die <= queue_die[0];
+    service_done_die <= column_sent_die;
   end
 
   // Checks

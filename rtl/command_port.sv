@@ -25,6 +25,10 @@ module command_port
   output logic [63:0] cmd_data,
   input  logic cmd_credit,
 
+  output logic column_sent,
+  output logic [DIE_BITS-1:0] column_sent_die,
+  output logic [TRANSFER_BITS-1:0] column_sent_transfer,
+
   output logic issue_done_valid,
   output logic [CMD_DIE_BITS-1:0] issue_done_die
 );
@@ -140,6 +144,13 @@ module command_port
     column_held_word[CMD_COLUMN_LSB +: OFFSET_BITS] = column_offset;
   end
 
+  // Column word leaving for cmd_data
+  // A taken word can wait here for a credit, so the die's release and the transfer id's outstanding state
+  // start only from this move and not from the take.
+  assign column_sent = send_column;
+  assign column_sent_die = column_die;
+  assign column_sent_transfer = column_transfer;
+
   // Output register
   // It holds the union of both words' fields. The two opcodes differ in their lowest two bits only.
   logic output_clk;
@@ -223,5 +234,7 @@ module command_port
   assert property (@(posedge clk) disable iff (!reset_n) !(credits == 6'd63 && credit_returned && !send));
   assert property (@(posedge clk) disable iff (!reset_n) !(send_page && send_column));
   assert property (@(posedge clk) disable iff (!reset_n) multi_plane_open |-> !send_column);
+  page_after_own_column: assert property (@(posedge clk) disable iff (!reset_n)
+    send_page |-> !(column_held && column_die == page_die));
 
 endmodule

@@ -2,8 +2,10 @@
 // is a four-phase request and acknowledge handshake on synchronized single
 // bits, with the whole data word loaded one cycle before the request rises and
 // held until the acknowledge has fallen again. The ring side sends its
-// registers whenever they are written or the core's copy is invalid; the core
-// side sends its status and its copy of the configuration continuously.
+// registers whenever they are written or the core's copy is invalid, and keeps
+// the last word whose request rose as the core's configuration for a ring
+// reset to load back. The core side sends its status continuously, except
+// during the core reset, when the ring side shows the reset status instead.
 module config_sync
   import line_scheduler_pkg::*;
 (
@@ -24,12 +26,6 @@ module config_sync
   output logic config_values_valid,
   input  status_t core_status
 );
-
-  typedef struct packed {
-    status_t status;
-    logic config_valid;
-    config_t configuration;
-  } snapshot_t;
 
   localparam status_t RESET_STATUS = '{
     config_valid: 1'b0,
@@ -69,8 +65,9 @@ module config_sync
   logic status_request_ring;
   logic status_acknowledge_core;
   logic config_valid_ring;
+  logic status_reset_ring_n;
   config_t forward_data;
-  snapshot_t status_data;
+  status_t status_data;
 
   sync_cell u_forward_request_sync (
     .clk     (clk),
@@ -102,18 +99,29 @@ module config_sync
     .data_out(config_valid_ring)
   );
 
+  sync_cell u_status_reset_sync (
+    .clk     (ring_clk),
+    .data_in (status_reset_n),
+    .data_out(status_reset_ring_n)
+  );
+
   assign core_config_invalid = ~config_valid_ring;
 
   // Configuration sender in the ring domain
   phase_t send_phase;
   logic send_pending;
   logic send_load;
-  logic [1:0] restore_countdown;
-  logic restore_fire;
+  logic sent_load;
   logic forward_clk;
+  logic sent_clk;
+  config_t sent_config;
 
+  // No word is loaded while the ring side sees the core reset, because the
+  // core could not take it before the reset ends. A later word also holds the
+  // writes made during the reset.
   assign send_load = (send_phase == PHASE_IDLE) & (send_pending | core_config_invalid)
-                     & (restore_countdown == 2'd0) & ~restore_fire;
+                     & status_reset_ring_n;
+  assign sent_load = send_phase == PHASE_ARM;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
@@ -148,7 +156,9 @@ module config_sync
   end
 
   // The forward data has no reset, so a ring reset never changes it while the
-  // core may still be taking it in.
+  // core may still be taking it in. The gate opens during reset, so the flops
+  // check the enable themselves. Otherwise a ring reset that reached the gate
+  // one edge before them would reload the word outside a transfer.
   clock_gate u_forward_gate (
     .clk        (ring_clk),
     .enable     (send_load),
@@ -158,17 +168,39 @@ module config_sync
   );
 
   always_ff @(posedge forward_clk) begin
-    if (ring_reset_n) begin
+    if (ring_reset_n & send_load) begin
       forward_data <= ring_config;
     end
   end
 
+  // Configuration in the core. The request stays high for at least one ring
+  // cycle, far longer than the core's synchronizer needs, so a word whose
+  // request rose is taken even if a ring reset follows.
+  clock_gate u_sent_gate (
+    .clk        (ring_clk),
+    .enable     (sent_load),
+    .reset_n    (ring_reset_n),
+    .scan_enable(scan_enable),
+    .gated_clk  (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk) begin
+    if (ring_reset_n & sent_load) begin
+      sent_config <= forward_data;
+    end
+  end
+
+  assign restore_valid = config_valid_ring;
+  assign restore_config = sent_config;
+
   // Status receiver in the ring domain
   logic status_capture;
+  logic status_update;
   logic status_clk;
-  snapshot_t status_copy;
+  status_t status_copy;
 
   assign status_capture = status_request_ring & ~status_acknowledge;
+  assign status_update = status_capture | ~status_reset_ring_n;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
@@ -180,43 +212,25 @@ module config_sync
 
   clock_gate u_status_gate (
     .clk        (ring_clk),
-    .enable     (status_capture),
+    .enable     (status_update),
     .reset_n    (ring_reset_n),
     .scan_enable(scan_enable),
     .gated_clk  (status_clk)
   );
 
-  // Like the ring registers, the status copy survives a ring reset alone
+  // No status arrives while the core reset holds the sender, so the copy takes
+  // the reset status instead. This also overwrites a snapshot from before the
+  // reset that the ring side takes in after the request has fallen. BIST
+  // leaves the sender running, and a ring reset alone keeps the copy.
   always_ff @(posedge status_clk) begin
-    if (!ring_reset_n) begin
-      if (core_config_invalid) begin
-        status_copy.status <= RESET_STATUS;
-        status_copy.config_valid <= 1'b0;
-      end
-    end else begin
+    if (!status_reset_ring_n) begin
+      status_copy <= RESET_STATUS;
+    end else if (ring_reset_n) begin
       status_copy <= status_data;
     end
   end
 
-  assign ring_status = status_copy.status;
-  assign restore_config = status_copy.configuration;
-
-  // Restore after a ring reset. The first status after the reset may have
-  // been loaded before it, ahead of a late configuration capture in the core,
-  // so the second one is used.
-  always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
-      restore_countdown <= 2'd2;
-      restore_fire <= 1'b0;
-    end else begin
-      if (status_capture & (restore_countdown != 2'd0)) begin
-        restore_countdown <= restore_countdown - 2'd1;
-      end
-      restore_fire <= status_capture & (restore_countdown == 2'd1);
-    end
-  end
-
-  assign restore_valid = restore_fire & status_copy.config_valid;
+  assign ring_status = status_copy;
 
   // Configuration receiver in the core domain
   logic config_capture;
@@ -296,7 +310,7 @@ module config_sync
 
   always_ff @(posedge snapshot_clk) begin
     if (status_reset_n) begin
-      status_data <= '{status: core_status, config_valid: config_values_valid, configuration: config_values};
+      status_data <= core_status;
     end
   end
 

@@ -1,7 +1,8 @@
 // Pipelined tree that finds the die with the least key among available dies
 // Candidates are ranked four dies at a time, then across the groups in one stage, or in two stages
-// above 32 dies. Every stage drops a candidate whose die has stopped being available, so a die that
-// was taken while its entry was in flight never wins.
+// above 32 dies. The first stage drops dies that are not available. A registered winner whose die has been
+// taken since stays in the later stages, because it still bounds its group's best key from below, and if it
+// wins the last stage the tree gives no winner until the first stage has ranked the group again.
 module die_rank_tree #(
   parameter int NUM_DIES = 32,
   parameter int KEY_BITS = 12,
@@ -33,11 +34,11 @@ module die_rank_tree #(
   logic [FIRST_COUNT-1:0] first_valid;
   logic [FIRST_COUNT-1:0][KEY_BITS-1:0] first_key;
   logic [FIRST_COUNT-1:0][ENTRY_BITS-1:0] first_entry;
-  logic [FIRST_COUNT-1:0] first_available;
 
   logic final_valid;
   logic [KEY_BITS-1:0] final_key;
   logic [ENTRY_BITS-1:0] final_entry;
+  logic final_available;
 
   // Per-die entries
   for (genvar die = 0; die < NUM_DIES; die++) begin : dies
@@ -73,15 +74,17 @@ module die_rank_tree #(
 
   for (genvar index = 0; index < FIRST_COUNT; index++) begin : first_check
     assign first_entry[index] = {INDEX_BITS'(index), first_local[index]};
-    assign first_available[index] = first_valid[index] & die_available[first_entry[index][ENTRY_BITS-1:PAYLOAD_BITS]];
   end
 
   // Across groups
+  // Only the last stage looks at availability, and it takes it along as payload rather than into the compare.
+  logic [ENTRY_BITS:0] final_payload;
+
   if (EXTRA_STAGE) begin : three_stages
     logic [SECOND_COUNT-1:0] second_valid;
     logic [SECOND_COUNT-1:0][KEY_BITS-1:0] second_key;
     logic [SECOND_COUNT-1:0][ENTRY_BITS-1:0] second_entry;
-    logic [SECOND_COUNT-1:0] second_available;
+    logic [SECOND_COUNT-1:0][ENTRY_BITS:0] second_payload;
 
     rank_stage #(
       .COUNT(FIRST_COUNT),
@@ -91,7 +94,7 @@ module die_rank_tree #(
     ) u_second (
       .clk(clk),
       .reset_n(reset_n),
-      .valid(first_available),
+      .valid(first_valid),
       .key(first_key),
       .payload(first_entry),
       .winner_valid(second_valid),
@@ -100,43 +103,51 @@ module die_rank_tree #(
     );
 
     for (genvar index = 0; index < SECOND_COUNT; index++) begin : second_check
-      assign second_available[index] = second_valid[index] & die_available[second_entry[index][ENTRY_BITS-1:PAYLOAD_BITS]];
+      assign second_payload[index] = {die_available[second_entry[index][ENTRY_BITS-1:PAYLOAD_BITS]], second_entry[index]};
     end
 
     rank_stage #(
       .COUNT(SECOND_COUNT),
       .GROUP(SECOND_COUNT),
       .KEY_BITS(KEY_BITS),
-      .PAYLOAD_BITS(ENTRY_BITS)
+      .PAYLOAD_BITS(ENTRY_BITS + 1)
     ) u_final (
       .clk(clk),
       .reset_n(reset_n),
-      .valid(second_available),
+      .valid(second_valid),
       .key(second_key),
-      .payload(second_entry),
+      .payload(second_payload),
       .winner_valid(final_valid),
       .winner_key(final_key),
-      .winner_payload(final_entry)
+      .winner_payload(final_payload)
     );
   end else begin : two_stages
+    logic [FIRST_COUNT-1:0][ENTRY_BITS:0] first_payload;
+
+    for (genvar index = 0; index < FIRST_COUNT; index++) begin : payloads
+      assign first_payload[index] = {die_available[first_entry[index][ENTRY_BITS-1:PAYLOAD_BITS]], first_entry[index]};
+    end
+
     rank_stage #(
       .COUNT(FIRST_COUNT),
       .GROUP(FIRST_COUNT),
       .KEY_BITS(KEY_BITS),
-      .PAYLOAD_BITS(ENTRY_BITS)
+      .PAYLOAD_BITS(ENTRY_BITS + 1)
     ) u_final (
       .clk(clk),
       .reset_n(reset_n),
-      .valid(first_available),
+      .valid(first_valid),
       .key(first_key),
-      .payload(first_entry),
+      .payload(first_payload),
       .winner_valid(final_valid),
       .winner_key(final_key),
-      .winner_payload(final_entry)
+      .winner_payload(final_payload)
     );
   end
 
-  assign best_valid = final_valid;
+  assign final_available = final_payload[ENTRY_BITS];
+  assign final_entry = final_payload[ENTRY_BITS-1:0];
+  assign best_valid = final_valid & final_available;
   assign best_key = final_key;
   assign best_die = final_entry[ENTRY_BITS-1:PAYLOAD_BITS];
   assign best_payload = final_entry[PAYLOAD_BITS-1:0];

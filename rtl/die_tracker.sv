@@ -89,8 +89,18 @@ module die_tracker
   endfunction
 
   // A sticky overdue flag with a positive difference means the deadline is over 2048 ticks late.
+  function automatic logic wrapped(input logic [11:0] difference, input logic late);
+    return late && !not_positive(difference);
+  endfunction
+
   function automatic logic [11:0] pinned_slack(input logic [11:0] difference, input logic late);
-    return (late && !not_positive(difference)) ? SLACK_FLOOR : difference;
+    return wrapped(difference, late) ? SLACK_FLOOR : difference;
+  endfunction
+
+  // The difference turns negative again 4096 ticks after the deadline, so a wrap once seen is kept in a
+  // sticky pin, and the slack stays at -2048 however long the group waits.
+  function automatic logic [11:0] ranking_slack(input logic [11:0] difference, input logic late, input logic pinned);
+    return pinned ? SLACK_FLOOR : pinned_slack(difference, late);
   endfunction
 
   function automatic logic [11:0] step_down(input logic [11:0] slack, input logic step);
@@ -149,11 +159,13 @@ module die_tracker
   logic [QUEUES-1:0][GROUP_BITS-1:0] head;
   logic [QUEUES-1:0][11:0] least_deadline;
   logic [QUEUES-1:0] queue_overdue;
+  logic [QUEUES-1:0] queue_pinned;
   logic [QUEUES-1:0] rebuild_pending;
   logic [QUEUES-1:0] minimum_stale;
   logic [GROUPS-1:0][GROUP_BITS-1:0] link;
   logic [GROUPS-1:0] link_valid;
   logic [GROUPS-1:0] group_overdue;
+  logic [GROUPS-1:0] group_pinned;
 
   // Dequeue, read stage and update stage
   logic [GROUP_BITS-1:0] link_address;
@@ -189,6 +201,7 @@ module die_tracker
   logic [11:0] event_deadline;
   logic [11:0] event_slack;
   logic [11:0] event_queue_slack;
+  logic event_queue_pinned;
   logic event_after_event;
   logic event_after_fresh;
   logic [11:0] event_prior_slack;
@@ -211,6 +224,7 @@ module die_tracker
   logic sweep_arrived_last;
   logic [GROUP_BITS-1:0] sweep_arrived_group;
   logic sweep_arrived_overdue;
+  logic sweep_arrived_pinned;
   logic [11:0] sweep_arrived_deadline;
   logic [11:0] sweep_arrived_difference;
   logic sweep_use_pending;
@@ -220,6 +234,7 @@ module die_tracker
   logic [GROUP_BITS-1:0] sweep_data_group;
   logic sweep_held_valid;
   logic [11:0] sweep_held_slack;
+  logic sweep_held_pinned;
   logic [11:0] sweep_held_deadline;
   logic sweep_finish;
   logic take_group;
@@ -227,11 +242,13 @@ module die_tracker
   logic event_of_sweep;
   logic [11:0] sweep_result_step;
   logic sweep_result_late;
+  logic sweep_result_pinned;
   logic [11:0] sweep_result_deadline;
   logic sweep_write_valid;
   logic [QUEUE_BITS-1:0] sweep_write_queue;
   logic [11:0] sweep_write_slack;
   logic sweep_write_overdue;
+  logic sweep_write_pinned;
   logic [11:0] sweep_write_deadline;
   logic sweep_write_cancel;
   logic sweep_write_effective;
@@ -260,6 +277,7 @@ module die_tracker
     event_deadline <= queue_event_deadline;
     event_slack <= arriving_slack;
     event_queue_slack <= arriving_queue_slack;
+    event_queue_pinned <= queue_pinned[arriving_queue];
     event_after_event <= event_valid & (event_queue == arriving_queue) & (event_fresh | (event_keeps_queue & event_more_urgent));
     event_after_fresh <= event_valid & (event_queue == arriving_queue) & event_fresh;
     event_prior_slack <= event_slack - {11'd0, tick};
@@ -293,7 +311,8 @@ module die_tracker
     end else if (event_after_fresh) begin
       event_more_urgent = less(event_slack, event_prior_slack);
     end else begin
-      event_more_urgent = less(event_slack, event_queue_slack) & (~event_after_event | less(event_slack, event_prior_slack));
+      event_more_urgent = less(event_slack, event_queue_slack) & ~event_queue_pinned
+                        & (~event_after_event | less(event_slack, event_prior_slack));
     end
   end
 
@@ -353,6 +372,8 @@ module die_tracker
   logic [11:0] sweep_difference;
   logic [11:0] sweep_group_slack;
   logic sweep_group_late;
+  logic sweep_group_wrapped;
+  logic sweep_group_pinned;
   logic sweep_data_used;
 
   lowest_set_bit #(
@@ -393,7 +414,9 @@ module die_tracker
   // the subtraction out of the compare path.
   assign sweep_difference = sweep_arrived_difference;
   assign sweep_group_late = not_positive(sweep_difference);
-  assign sweep_group_slack = pinned_slack(sweep_difference, sweep_arrived_overdue);
+  assign sweep_group_wrapped = wrapped(sweep_difference, sweep_arrived_overdue);
+  assign sweep_group_pinned = sweep_arrived_pinned | sweep_group_wrapped;
+  assign sweep_group_slack = ranking_slack(sweep_difference, sweep_arrived_overdue, sweep_arrived_pinned);
   assign sweep_data_used = sweep_active & sweep_arrived & ~sweep_abort;
   assign sweep_finish = sweep_data_used & sweep_arrived_last;
 
@@ -408,14 +431,17 @@ module die_tracker
     if (take_event) begin
       sweep_result_step = step_down(event_slack, tick);
       sweep_result_late = not_positive(step_down(event_slack, tick));
+      sweep_result_pinned = 1'b0;
       sweep_result_deadline = event_deadline;
     end else if (take_group) begin
       sweep_result_step = step_down(sweep_group_slack, tick);
       sweep_result_late = not_positive(step_down(sweep_group_slack, tick));
+      sweep_result_pinned = sweep_group_pinned;
       sweep_result_deadline = sweep_arrived_deadline;
     end else begin
       sweep_result_step = step_down(sweep_held_slack, tick);
       sweep_result_late = not_positive(step_down(sweep_held_slack, tick));
+      sweep_result_pinned = sweep_held_pinned;
       sweep_result_deadline = sweep_held_deadline;
     end
   end
@@ -456,6 +482,7 @@ module die_tracker
     sweep_write_queue <= sweep_queue;
     sweep_write_slack <= sweep_result_step;
     sweep_write_overdue <= sweep_result_late;
+    sweep_write_pinned <= sweep_result_pinned;
     sweep_write_deadline <= sweep_result_deadline;
   end
 
@@ -467,6 +494,7 @@ module die_tracker
     sweep_arrived_last <= sweep_data_last;
     sweep_arrived_group <= sweep_data_group;
     sweep_arrived_overdue <= group_overdue[sweep_data_group] | (event_valid & event_overdue & (event_group == sweep_data_group));
+    sweep_arrived_pinned <= group_pinned[sweep_data_group];
     sweep_arrived_deadline <= sweep_read_deadline;
     sweep_arrived_difference <= slack_ahead(sweep_read_deadline, now, tick);
     if (sweep_start) begin
@@ -477,6 +505,7 @@ module die_tracker
     end else begin
       sweep_held_valid <= sweep_held_valid | sweep_data_used;
       sweep_held_slack <= sweep_result_step;
+      sweep_held_pinned <= sweep_result_pinned;
       sweep_held_deadline <= sweep_result_deadline;
       if (sweep_read_request && sweep_read_grant) begin
         sweep_data_group <= sweep_group;
@@ -495,10 +524,13 @@ module die_tracker
   logic [3:0][11:0] scan_deadline;
   logic [3:0][11:0] scan_difference;
   logic [3:0] scan_overdue;
+  logic [3:0] scan_pinned;
   logic scan_service_overdue;
+  logic scan_service_pinned;
   logic [3:0] scan_fresh;
   logic scan_service_fresh;
   logic [3:0] scan_late;
+  logic [3:0] scan_wrapped;
   logic [3:0] scan_stale;
   logic [3:0][11:0] scan_slack;
   logic [3:0] scan_eligible;
@@ -514,6 +546,7 @@ module die_tracker
   logic [11:0] scan_best_deadline;
   logic [11:0] scan_service_difference;
   logic scan_service_late;
+  logic scan_service_wrapped;
   logic [11:0] scan_service_key;
   logic last_event_write;
   logic [QUEUE_BITS-1:0] last_event_queue;
@@ -523,6 +556,7 @@ module die_tracker
   logic [DIE_BITS-1:0] last_pick_die;
   logic [11:0] service_deadline [NUM_DIES];
   logic [NUM_DIES-1:0] service_overdue;
+  logic [NUM_DIES-1:0] service_pinned;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -538,8 +572,10 @@ module die_tracker
   logic [3:0] copy_multiple;
   logic [3:0][11:0] copy_deadline;
   logic [3:0] copy_overdue;
+  logic [3:0] copy_pinned;
   logic [11:0] copy_service_deadline;
   logic copy_service_overdue;
+  logic copy_service_pinned;
   logic [3:0] copy_fresh;
   logic copy_service_fresh;
   logic [3:0] scan_copy_fresh;
@@ -548,6 +584,11 @@ module die_tracker
   logic copy_issuing;
   logic scan_issuing;
   logic rank_issuing;
+  logic [3:0] scan_beats_stored;
+  logic scan_stored_left_out;
+  logic [3:0] rank_beats_stored;
+  logic rank_stored_left_out;
+  logic rank_keeps_stored;
 
   always_ff @(posedge clk) begin
     copy_die <= scan_die;
@@ -556,9 +597,11 @@ module die_tracker
       copy_multiple[plane] <= multiple[{scan_die, 2'(plane)}];
       copy_deadline[plane] <= least_deadline[{scan_die, 2'(plane)}];
       copy_overdue[plane] <= queue_overdue[{scan_die, 2'(plane)}];
+      copy_pinned[plane] <= queue_pinned[{scan_die, 2'(plane)}];
     end
     copy_service_deadline <= service_deadline[scan_die];
     copy_service_overdue <= service_overdue[scan_die];
+    copy_service_pinned <= service_pinned[scan_die];
     copy_issuing <= die_issuing[scan_die] | (pick_valid & (pick_die == scan_die));
     last_event_write <= event_fresh | (event_valid & event_keeps_queue & event_more_urgent);
     last_event_queue <= event_queue;
@@ -584,12 +627,14 @@ module die_tracker
     scan_multiple <= copy_multiple;
     scan_deadline <= copy_deadline;
     scan_overdue <= copy_overdue;
+    scan_pinned <= copy_pinned;
     scan_copy_fresh <= copy_fresh;
     for (int plane = 0; plane < PLANES; plane++) begin
       scan_difference[plane] <= copy_deadline[plane] - now;
     end
     scan_service_difference <= copy_service_deadline - now;
     scan_service_overdue <= copy_service_overdue;
+    scan_service_pinned <= copy_service_pinned;
     scan_copy_service_fresh <= copy_service_fresh;
     scan_issuing <= copy_issuing | die_issuing[copy_die] | (pick_valid & (pick_die == copy_die));
   end
@@ -604,13 +649,19 @@ module die_tracker
                              & ~(last_sweep_write & (last_sweep_queue == {scan_stage_die, 2'(plane)}));
     assign difference = scan_difference[plane];
     assign scan_late[plane] = not_positive(difference);
-    assign scan_slack[plane] = pinned_slack(difference, scan_overdue[plane]);
+    assign scan_wrapped[plane] = wrapped(difference, scan_overdue[plane]);
+    assign scan_slack[plane] = ranking_slack(difference, scan_overdue[plane], scan_pinned[plane]);
     // A queue whose minimum awaits its rebuild after a dequeue is not due by that stale minimum.
     assign scan_stale[plane] = minimum_stale[{scan_stage_die, 2'(plane)}];
     assign due = ~scan_stale[plane]
                & (scan_slack[plane][11] | ({1'b0, scan_slack[plane][10:0]} <= config_values.issue_margin));
     assign scan_eligible[plane] = scan_fresh[plane] & scan_nonempty[plane] & (scan_multiple[plane] | due | resources_low);
+    assign scan_beats_stored[plane] = less(scan_slack[plane], candidate_slack[scan_stage_die]);
   end
+
+  // A visit that left the stored candidate's queue out keeps that candidate unless it found a more urgent one.
+  // Without this the die would lose its candidate until the next visit.
+  assign scan_stored_left_out = ~scan_fresh[candidate_plane[scan_stage_die]];
 
   always_ff @(posedge clk) begin
     rank_stage_die <= scan_stage_die;
@@ -619,7 +670,11 @@ module die_tracker
     rank_deadline <= scan_deadline;
     rank_service_key <= scan_service_key;
     rank_issuing <= scan_issuing | (pick_valid & (pick_die == scan_stage_die));
+    rank_beats_stored <= scan_beats_stored;
+    rank_stored_left_out <= scan_stored_left_out;
   end
+
+  assign rank_keeps_stored = rank_stored_left_out & ~|(rank_eligible & rank_beats_stored);
 
   // Plane numbers are fixed by position, so they join the payload after the register
   for (genvar plane = 0; plane < PLANES; plane++) begin : rank_payloads
@@ -641,12 +696,14 @@ module die_tracker
 
   assign scan_service_fresh = scan_copy_service_fresh & ~(last_pick & (last_pick_die == scan_stage_die));
   assign scan_service_late = not_positive(scan_service_difference);
-  assign scan_service_key = pinned_slack(scan_service_difference, scan_service_overdue);
+  assign scan_service_wrapped = wrapped(scan_service_difference, scan_service_overdue);
+  assign scan_service_key = ranking_slack(scan_service_difference, scan_service_overdue, scan_service_pinned);
 
   // Queue next state
   logic [QUEUES-1:0] nonempty_next;
   logic [QUEUES-1:0] multiple_next;
   logic [QUEUES-1:0] overdue_next;
+  logic [QUEUES-1:0] pinned_next;
   logic [QUEUES-1:0] pending_next;
   logic [QUEUES-1:0] stale_next;
 
@@ -654,13 +711,17 @@ module die_tracker
     nonempty_next = nonempty;
     multiple_next = multiple;
     overdue_next = queue_overdue;
+    pinned_next = queue_pinned;
     pending_next = rebuild_pending;
     stale_next = minimum_stale;
 
-    // Overdue found by the scanner
+    // Overdue and pins found by the scanner
     for (int plane = 0; plane < PLANES; plane++) begin
       if (scan_fresh[plane] && scan_late[plane] && !scan_stale[plane]) begin
         overdue_next[{scan_stage_die, 2'(plane)}] = 1'b1;
+      end
+      if (scan_fresh[plane] && scan_wrapped[plane] && !scan_stale[plane]) begin
+        pinned_next[{scan_stage_die, 2'(plane)}] = 1'b1;
       end
     end
 
@@ -670,7 +731,7 @@ module die_tracker
 
     // Dequeue. The new head's own successor is known a cycle later, and until then the queue counts as
     // holding one group, which can only delay an issue of a die that is busy anyway.
-    // The held minimum and overdue flag are the dequeued group's until the rebuild writes them.
+    // The held minimum, overdue flag and pin are the dequeued group's until the rebuild writes them.
     if (dequeue_pending) begin
       if (dequeue_last) begin
         nonempty_next[dequeue_queue] = 1'b0;
@@ -688,14 +749,18 @@ module die_tracker
     // Rebuilt minimum
     if (sweep_write_valid && !sweep_write_cancel) begin
       overdue_next[sweep_write_queue] = sweep_write_overdue;
+      pinned_next[sweep_write_queue] = sweep_write_pinned;
       stale_next[sweep_write_queue] = 1'b0;
     end
 
-    // Enqueue or merge. When the only group leaves in this cycle the new group becomes the head.
+    // Enqueue or merge. When the only group leaves in this cycle the new group becomes the head. A request
+    // lies within 1024 ticks of the time base and is never more urgent than a pinned queue, so only a fresh
+    // event clears the pin.
     if (event_fresh) begin
       nonempty_next[event_queue] = 1'b1;
       multiple_next[event_queue] = 1'b0;
       overdue_next[event_queue] = event_overdue;
+      pinned_next[event_queue] = 1'b0;
       stale_next[event_queue] = 1'b0;
     end else if (event_valid && event_keeps_queue) begin
       if (event_open) begin
@@ -716,12 +781,14 @@ module die_tracker
       rebuild_pending <= '0;
       minimum_stale <= '0;
       queue_overdue <= '0;
+      queue_pinned <= '0;
     end else begin
       nonempty <= nonempty_next;
       multiple <= multiple_next;
       rebuild_pending <= pending_next;
       minimum_stale <= stale_next;
       queue_overdue <= overdue_next;
+      queue_pinned <= pinned_next;
     end
   end
 
@@ -808,24 +875,32 @@ module die_tracker
     end
   end
 
-  // Sticky overdue bits of groups
+  // Sticky overdue bits and pins of groups
   logic [GROUPS-1:0] group_overdue_next;
+  logic [GROUPS-1:0] group_pinned_next;
 
   always_comb begin
     group_overdue_next = group_overdue;
+    group_pinned_next = group_pinned;
     if (event_valid) begin
       group_overdue_next[event_group] = event_overdue | (group_overdue[event_group] & ~event_open);
+      group_pinned_next[event_group] = group_pinned[event_group] & ~event_open;
     end
     if (sweep_data_used && sweep_group_late) begin
       group_overdue_next[sweep_arrived_group] = 1'b1;
+    end
+    if (sweep_data_used && sweep_group_wrapped) begin
+      group_pinned_next[sweep_arrived_group] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       group_overdue <= '0;
+      group_pinned <= '0;
     end else begin
       group_overdue <= group_overdue_next;
+      group_pinned <= group_pinned_next;
     end
   end
 
@@ -863,6 +938,7 @@ module die_tracker
     logic finished;
     logic dequeued;
     logic scanned;
+    logic storing;
     logic visited;
 
     assign picked = pick_valid & (pick_die == DIE_BITS'(die));
@@ -871,6 +947,7 @@ module die_tracker
     assign finished = service_done_valid & (service_done_die == DIE_BITS'(die));
     assign dequeued = dequeue_pending & (dequeued_die == DIE_BITS'(die));
     assign scanned = rank_stage_die == DIE_BITS'(die);
+    assign storing = scanned & ~(rank_keeps_stored & candidate_stored[die]);
     assign visited = scan_stage_die == DIE_BITS'(die);
 
     always_ff @(posedge clk) begin
@@ -912,6 +989,7 @@ module die_tracker
 
     logic issue_clock;
     logic scan_clock;
+    logic candidate_clock;
     logic pick_clock;
 
     clock_gate u_issue_gate (
@@ -928,6 +1006,14 @@ module die_tracker
       .reset_n(reset_n),
       .scan_enable(scan_enable),
       .gated_clk(scan_clock)
+    );
+
+    clock_gate u_candidate_gate (
+      .clk(clk),
+      .enable(storing),
+      .reset_n(reset_n),
+      .scan_enable(scan_enable),
+      .gated_clk(candidate_clock)
     );
 
     clock_gate u_pick_gate (
@@ -957,15 +1043,18 @@ module die_tracker
         candidate_stored[die] <= 1'b0;
       end else if (picked) begin
         candidate_stored[die] <= 1'b0;
-      end else if (scanned) begin
+      end else if (storing) begin
         candidate_stored[die] <= scan_best_valid & ~rank_issuing;
       end
     end
 
-    always_ff @(posedge scan_clock) begin
+    always_ff @(posedge candidate_clock) begin
       candidate_slack_value <= scan_best_slack;
       candidate_plane_value <= scan_best_plane;
       candidate_deadline_value <= scan_best_deadline;
+    end
+
+    always_ff @(posedge scan_clock) begin
       service_key_value <= rank_service_key;
     end
 
@@ -1015,6 +1104,17 @@ module die_tracker
         service_overdue[die] <= not_positive(candidate_slack_value);
       end else if (visited && scan_service_fresh && scan_service_late) begin
         service_overdue[die] <= 1'b1;
+      end
+    end
+
+    // A candidate at -2048 is as late or later, so its service deadline is pinned from the pick on.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        service_pinned[die] <= 1'b0;
+      end else if (picked) begin
+        service_pinned[die] <= candidate_slack_value == SLACK_FLOOR;
+      end else if (visited && scan_service_fresh && scan_service_wrapped) begin
+        service_pinned[die] <= 1'b1;
       end
     end
 

@@ -117,9 +117,9 @@ module issue_picker
   logic handoff;
 
   // Pick
-  // The tree drops dies that are no longer idle at each stage, and only a pick ends a die's idle state,
-  // so the winner is idle unless it was picked in the last cycle. Its lead queue cannot empty while the
-  // die is idle.
+  // The tree's last stage gives no winner whose die has stopped being idle, and only a pick ends a die's
+  // idle state, so the winner is idle unless it was picked in the last cycle. Its lead queue cannot empty
+  // while the die is idle.
   logic [3:0] pick_nonempty;
   logic [3:0][GROUP_BITS-1:0] pick_heads;
   logic last_pick;

@@ -448,6 +448,9 @@ module line_scheduler
   logic [TRANSFER_BITS-1:0] transfer_id;
   logic transfer_take;
   logic [TAG_BITS-1:0] transfer_tag;
+  logic column_sent;
+  logic [DIE_BITS-1:0] column_sent_die;
+  logic [TRANSFER_BITS-1:0] column_sent_transfer;
 
   column_sequencer #(
     .NUM_DIES(NUM_DIES)
@@ -487,7 +490,9 @@ module line_scheduler
     .transfer_available            (transfer_available),
     .transfer_id                   (transfer_id),
     .transfer_take                 (transfer_take),
-    .transfer_tag                  (transfer_tag)
+    .transfer_tag                  (transfer_tag),
+    .column_sent                   (column_sent),
+    .column_sent_die               (column_sent_die)
   );
 
   // Command port
@@ -509,6 +514,9 @@ module line_scheduler
     .cmd_valid       (cmd_valid_port),
     .cmd_data        (cmd_data),
     .cmd_credit      (cmd_credit),
+    .column_sent     (column_sent),
+    .column_sent_die (column_sent_die),
+    .column_sent_transfer(column_sent_transfer),
     .issue_done_valid(issue_done_valid),
     .issue_done_die  (issue_done_word_die)
   );
@@ -551,6 +559,8 @@ module line_scheduler
     .transfer_id        (transfer_id),
     .transfer_take      (transfer_take),
     .transfer_tag       (transfer_tag),
+    .transfer_sent      (column_sent),
+    .transfer_sent_id   (column_sent_transfer),
     .stray_beats        (stray_beats),
     .buffer_enable      (buffer_enable),
     .buffer_write_enable(buffer_write_enable),

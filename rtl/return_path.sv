@@ -36,6 +36,8 @@ module return_path
   output logic [TRANSFER_BITS-1:0] transfer_id,
   input  logic transfer_take,
   input  logic [TAG_BITS-1:0] transfer_tag,
+  input  logic transfer_sent,
+  input  logic [TRANSFER_BITS-1:0] transfer_sent_id,
 
   output logic [15:0] stray_beats,
 
@@ -134,15 +136,16 @@ module return_path
     commit_error <= input_error;
   end
 
-  // An id is outstanding from its column read until its beat 1 arrives
+  // An id is outstanding from the edge that puts its column read on cmd_data until its beat 1 arrives, so
+  // a beat for an id whose word still waits in the command port is a stray.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       outstanding <= '0;
       commit_valid <= 1'b0;
       stray_arrived <= 1'b0;
     end else begin
-      if (transfer_take) begin
-        outstanding[transfer_id] <= 1'b1;
+      if (transfer_sent) begin
+        outstanding[transfer_sent_id] <= 1'b1;
       end
       if (input_accepted & input_beat) begin
         outstanding[input_id] <= 1'b0;

@@ -128,11 +128,10 @@ module ring_node
     ring_out_data <= forward_word;
   end
 
-  // Read-write registers. A ring reset alone keeps them, because the core
-  // still runs on these values. They take their reset values only while the
-  // core's copy is invalid as well. Fields written since the ring reset are
-  // marked, so the restore from the core's copy does not undo them.
-  logic [9:0] written_since_reset;
+  // Read-write registers. Throughout a ring reset they load the configuration
+  // that the core holds, so a write that never reached the core is undone
+  // before the first frame is taken. They take their reset values only while
+  // the core's copy is invalid as well.
   logic [9:0] write_select;
 
   always_comb begin
@@ -158,14 +157,6 @@ module ring_node
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
-      written_since_reset <= '0;
-    end else begin
-      written_since_reset <= written_since_reset | write_select;
-    end
-  end
-
-  always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
       if (core_config_invalid) begin
         ring_config.tick_divider <= RESET_TICK_DIVIDER;
         ring_config.read_time <= RESET_READ_TIME;
@@ -175,40 +166,10 @@ module ring_node
         ring_config.plane_mask <= RESET_PLANE_MASK;
         ring_config.low_entries <= RESET_LOW_ENTRIES;
         ring_config.low_groups <= RESET_LOW_GROUPS;
+      end else if (restore_valid) begin
+        ring_config <= restore_config;
       end
     end else begin
-      // Restore
-      if (restore_valid & ~written_since_reset[0]) begin
-        ring_config.tick_divider <= restore_config.tick_divider;
-      end
-      if (restore_valid & ~written_since_reset[1]) begin
-        ring_config.read_time <= restore_config.read_time;
-      end
-      if (restore_valid & ~written_since_reset[2]) begin
-        ring_config.issue_margin <= restore_config.issue_margin;
-      end
-      if (restore_valid & ~written_since_reset[3]) begin
-        ring_config.map_shift <= restore_config.map_shift;
-      end
-      if (restore_valid & ~written_since_reset[4]) begin
-        ring_config.row_limit[15:0] <= restore_config.row_limit[15:0];
-      end
-      if (restore_valid & ~written_since_reset[5]) begin
-        ring_config.row_limit[31:16] <= restore_config.row_limit[31:16];
-      end
-      if (restore_valid & ~written_since_reset[6]) begin
-        ring_config.plane_mask[15:0] <= restore_config.plane_mask[15:0];
-      end
-      if (restore_valid & ~written_since_reset[7]) begin
-        ring_config.plane_mask[31:16] <= restore_config.plane_mask[31:16];
-      end
-      if (restore_valid & ~written_since_reset[8]) begin
-        ring_config.low_entries <= restore_config.low_entries;
-      end
-      if (restore_valid & ~written_since_reset[9]) begin
-        ring_config.low_groups <= restore_config.low_groups;
-      end
-
       // Ring writes
       if (write_select[0]) begin
         ring_config.tick_divider <= ring_in_data;

@@ -56,6 +56,12 @@ from = ["u_config_sync.config_values_valid", "u_config_sync.forward_acknowledge"
 reason = "four-phase requests and acknowledges of the configuration and status transfers, and the core's configuration-valid flag, each through a sync_cell"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.second_stage"]
+to = ["u_config_sync.u_status_reset_sync.first_stage"]
+reason = "the core reset without the BIST hold, taken into ring_clk through a sync_cell, so that the ring's status copy shows the core in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_config_sync.forward_data"]
 to = ["u_config_sync.config_values"]

@@ -1,1 +1,1 @@
-s/^      restore_fire <= status_capture & (restore_countdown == 2'd1);$/      restore_fire <= 1'b0;/
+s/^  assign restore_valid = config_valid_ring;$/  assign restore_valid = 1'b0;/

@@ -78,6 +78,9 @@ module return_path_life #(
     .error_valid                (error_valid),
     .error_tag                  (error_tag),
     .transfer_take              (transfer_take),
+    // The command port is taken to send each column word in the cycle that takes it
+    .transfer_sent              (transfer_take),
+    .transfer_sent_id           (transfer_id),
     .transfer_tag               (transfer_tag),
     .buffer_read_data           (buffer_read_data),
     .transfer_available         (transfer_available),
@@ -146,8 +149,8 @@ module return_path_life #(
   end
 
   // Data channel rule
-  // Of the beats whose id is outstanding on arrival, beat 0 and beat 1 of one transfer come back to back. Beats
-  // of ids that are not outstanding are strays and may come at any time.
+  // Of the beats whose id is outstanding on arrival, no beat of another transfer comes between beat 0 and beat 1 of
+  // one transfer. Beats of ids that are not outstanding are strays and may come at any time.
   logic accepted;
   logic line_open;
   logic [6:0] open_id;

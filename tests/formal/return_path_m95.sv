@@ -50,6 +50,9 @@ module return_path_m95 #(
     .in_error_valid            (error_valid),
     .in_error_tag              (error_tag),
     .in_transfer_take          (transfer_take),
+    // The command port is taken to send each column word in the cycle that takes it
+    .in_transfer_sent          (transfer_take),
+    .in_transfer_sent_id       (transfer_id),
     .in_transfer_tag           (transfer_tag),
     .in_buffer_read_data       (buffer_read_data),
     .trigger                   (differs),
@@ -88,8 +91,8 @@ module return_path_m95 #(
   end
 
   // Data channel rule
-  // Of the beats whose id is outstanding on arrival, beat 0 and beat 1 of one transfer come back to back. Beats
-  // of ids that are not outstanding are strays and may come at any time.
+  // Of the beats whose id is outstanding on arrival, no beat of another transfer comes between beat 0 and beat 1 of
+  // one transfer. Beats of ids that are not outstanding are strays and may come at any time.
   logic accepted;
   logic line_open;
   logic [6:0] open_id;

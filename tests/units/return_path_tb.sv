@@ -1,4 +1,4 @@
-// Grade's return path against release 1.3's (return_path_release), cycle for cycle from reset
+// Grade's return path against the block's (return_path_release), cycle for cycle from reset
 module return_path_tb;
   import line_scheduler_pkg::*;
 
@@ -45,6 +45,7 @@ module return_path_tb;
     .cpl_beat(pins.cpl_beat), .cpl_error(pins.cpl_error), \
     .error_valid, .error_tag, .error_ready(pins.error_ready), \
     .transfer_available(pins.transfer_available), .transfer_id(pins.transfer_id), .transfer_take, .transfer_tag, \
+    .transfer_sent(transfer_take), .transfer_sent_id(pins.transfer_id), \
     .stray_beats(pins.stray_beats), \
     .buffer_enable(pins.buffer_enable), .buffer_write_enable(pins.buffer_write_enable), \
     .buffer_address(pins.buffer_address), .buffer_write_data(pins.buffer_write_data), .buffer_read_data(read_data)
@@ -90,7 +91,7 @@ module return_path_tb;
     if (compared && grade !== release_pins) begin
       mismatches++;
       if (mismatches <= 10) begin
-        $display("ERROR cycle %0d: pins differ, grade %s, release 1.3 %s", cycle, describe(grade),
+        $display("ERROR cycle %0d: pins differ, grade %s, block %s", cycle, describe(grade),
                  describe(release_pins));
       end
     end
@@ -103,7 +104,7 @@ module return_path_tb;
                      pins.stray_beats, pins.buffer_enable, pins.buffer_write_enable);
   endfunction
 
-  // Event counts, taken from release 1.3's copy
+  // Event counts, taken from the block's copy
   int unsigned bypassed = 0;
   int unsigned fifo_reads = 0;
   int unsigned error_beats = 0;
