@@ -80,10 +80,13 @@ $(UNIT_CHECK_RUN_DIR)/%.log: FORCE
 	    %_$(lastword $(subst _, ,$*)),%,$*).sv,+seed=$(lastword $(subst _, ,$*)),$@)
 
 # Bad inputs
-# Each case edits one line of a grade unit with tests/units/CASE.sed, and its seed-1 run must fail with the
-# case's message. The last three cases mimic the sign-off command's mutants 25, 23 and 1 of the grade.
-# After them comes a run too short to see every event, which must fail on the counts.
-# Case, unit and message:
+# Each case edits one line of a grade unit with tests/units/CASE.sed, and its run must fail with the case's
+# message, at seed 1 unless the entry names another. The cases from group_table_critical_slack_bit to
+# die_tracker_sweep_queue_bit mimic the sign-off command's mutants 25, 23 and 1 of the grade's earlier draws.
+# The pinned-equal case needs seed 5, since the queue's pin takes the 4096-tick wrap that seed 1 reached, and
+# only a minimum that falls exactly on the time base still tells the edit apart. After the cases comes a run too
+# short to see every event, which must fail on the counts.
+# Case, unit, message and seed:
 UNIT_CASE_DIR := $(UNIT_CHECK_DIR)/mutants
 UNIT_CASES := \
     return_path_hold_ready:return_path:pins \
@@ -91,24 +94,26 @@ UNIT_CASES := \
     group_table_clamp_dropped:group_table:pins \
     group_table_step_dropped:group_table:pins \
     die_tracker_sweep_overdue:die_tracker:stale \
-    die_tracker_pinned_equal:die_tracker:event_stage \
+    die_tracker_pinned_equal:die_tracker:event_stage:5 \
+    die_tracker_pin_ignored:die_tracker:event_stage \
     group_table_critical_slack_bit:group_table:pins \
     die_tracker_stale_queue_48:die_tracker:event_stage \
     die_tracker_sweep_queue_bit:die_tracker:stale
 UNIT_CASE_MESSAGE_pins := ^ERROR cycle [0-9]*: pins differ
 UNIT_CASE_MESSAGE_stale := ^ERROR cycle [0-9]*: scan copy of die [0-9]* plane [0-9] is stale
-UNIT_CASE_MESSAGE_event_stage := ^ERROR cycle [0-9]*: grade and release 1.3's event stage differ
+UNIT_CASE_MESSAGE_event_stage := ^ERROR cycle [0-9]*: grade's and the block's event stage differ
 
 unit-checks-cases: $(UNIT_SOURCE_DIR)/stamp
 	rm -rf $(UNIT_CASE_DIR)
 	@set -e; for entry in $(UNIT_CASES); do \
-	    IFS=: read -r name unit message <<< "$$entry"; \
+	    IFS=: read -r name unit message seed <<< "$$entry"; \
 	    dir=$(UNIT_CASE_DIR)/$$name; mkdir -p $$dir; \
 	    sed -f tests/units/$$name.sed $(UNIT_GRADE_RTL)/$$unit.sv > $$dir/$$unit.sv; \
 	    test "$$(diff $(UNIT_GRADE_RTL)/$$unit.sv $$dir/$$unit.sv | grep -c '^>')" = 1 \
 	        || { echo "unit-checks-cases: $$name does not change exactly one line"; exit 1; }; \
 	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) unit-check-case UNIT_CASE_UNIT=$$unit \
-	        UNIT_CASE_SOURCE=$$dir/$$unit.sv UNIT_CASE_LOG=$$dir/run.log > $$dir/make.log 2>&1; then \
+	        UNIT_CASE_SOURCE=$$dir/$$unit.sv UNIT_CASE_LOG=$$dir/run.log UNIT_CASE_SEED=$${seed:-1} \
+	        > $$dir/make.log 2>&1; then \
 	        echo "unit-checks-cases: $$name passed, but must fail"; exit 1; fi; \
 	    case $$message in \
 	        pins) pattern='$(UNIT_CASE_MESSAGE_pins)';; \
@@ -127,8 +132,9 @@ unit-checks-cases: $(UNIT_SOURCE_DIR)/stamp
 	@echo "unit-checks-cases: all $(words $(UNIT_CASES)) mutants and the short run were rejected"
 
 UNIT_CASE_ARGS ?=
+UNIT_CASE_SEED ?= 1
 
 .PHONY: unit-check-case
 
 unit-check-case:
-	$(call unit_check_run,$(UNIT_CASE_UNIT),$(UNIT_CASE_SOURCE),+seed=1 $(UNIT_CASE_ARGS),$(UNIT_CASE_LOG))
+	$(call unit_check_run,$(UNIT_CASE_UNIT),$(UNIT_CASE_SOURCE),+seed=$(UNIT_CASE_SEED) $(UNIT_CASE_ARGS),$(UNIT_CASE_LOG))
