@@ -1,4 +1,4 @@
-// Grade's die tracker against release 1.3's event stage, and the scanner's copy against the queue registers
+// Grade's die tracker against the block's event stage, and the scanner's copy against the queue registers
 module die_tracker_tb;
   import line_scheduler_pkg::*;
 
@@ -70,7 +70,7 @@ module die_tracker_tb;
     .queue_head(pins.queue_head), .die_ready(pins.die_ready), .service_slack(pins.service_slack), \
     .joined_mask(pins.joined_mask), .joined_group(pins.joined_group)
 
-  // die_tracker_release is release 1.3's die tracker with only the grade's scanner hunks applied, so the two
+  // die_tracker_release is the block's die tracker with only the grade's scanner hunks applied, so the two
   // differ in the event stage alone and must agree at every pin and queue register.
   die_tracker #(.NUM_DIES(NUM_DIES)) u_grade (`DIE_TRACKER_PINS(grade));
   die_tracker_release #(.NUM_DIES(NUM_DIES)) u_release (`DIE_TRACKER_PINS(release_pins));
@@ -93,7 +93,7 @@ module die_tracker_tb;
                      || u_grade.multiple !== u_release.multiple || u_grade.group_overdue !== u_release.group_overdue)) begin
       mismatches++;
       if (mismatches <= 10) begin
-        $display("ERROR cycle %0d: grade and release 1.3's event stage differ, time %h/%h, sweep %b/%h against %b/%h, candidates %h against %h, queues %h against %h, overdue %h against %h",
+        $display("ERROR cycle %0d: grade's and the block's event stage differ, time %h/%h, sweep %b/%h against %b/%h, candidates %h against %h, queues %h against %h, overdue %h against %h",
                  cycle, grade.time_now, release_pins.time_now, grade.sweep_read_request, grade.sweep_read_group,
                  release_pins.sweep_read_request, release_pins.sweep_read_group, grade.candidate_valid,
                  release_pins.candidate_valid, grade.queue_nonempty, release_pins.queue_nonempty,

@@ -1,4 +1,4 @@
-// Grade's group table against release 1.3's (group_table_release), cycle for cycle
+// Grade's group table against the block's (group_table_release), cycle for cycle
 module group_table_tb;
   import line_scheduler_pkg::*;
 
@@ -152,7 +152,7 @@ module group_table_tb;
     if (compared && grade !== release_pins) begin
       mismatches++;
       if (mismatches <= 10) begin
-        $display("ERROR cycle %0d: pins differ, grade %s, release 1.3 %s", cycle, describe(grade),
+        $display("ERROR cycle %0d: pins differ, grade %s, block %s", cycle, describe(grade),
                  describe(release_pins));
       end
     end
@@ -168,7 +168,7 @@ module group_table_tb;
                      pins.free_groups, pins.request_space, pins.lookup_ready);
   endfunction
 
-  // Event counts, from release 1.3's stage U
+  // Event counts, from the block's stage U
   int unsigned merges = 0;
   int unsigned opens = 0;
   int unsigned followers = 0;
