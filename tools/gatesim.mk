@@ -76,8 +76,8 @@ scan-capture: $(GATE_RUN)/netlist.v
 
 # Each case is a bad input that the simulations must reject: a chain with its last flop cut out, a core reset
 # synchronizer whose reset is tied off, a stuck bit in both MSHR macros, a run without the core period, a scan flop
-# whose data input is open, and a netlist whose read bound of buffer 0 is held off, so that the macro's read port
-# reaches the scan flops unbounded in test mode.
+# whose data input is open, and a netlist whose read bounds are all held off, so that the macros' read ports reach
+# the scan flops unbounded in test mode, as in release 1.1.
 GATE_CASES = $(GATE_DIR)/cases
 GATE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -101,7 +101,7 @@ gate-cases:
 	grep -q 'scan-capture: MISS .* from input pin left open u_ingress.input_line\[34\]$$_DFF_P_/D' \
 	    $(GATE_CASES)/scan_capture_open_data/scan_capture.rpt
 	sed -f tests/cases/scan_capture_unbounded.sed $(GATE_NETLIST) > $(GATE_CASES)/scan_capture_unbounded.v
-	test "$$(diff $(GATE_NETLIST) $(GATE_CASES)/scan_capture_unbounded.v | grep -c '^>')" = 256
+	test "$$(diff $(GATE_NETLIST) $(GATE_CASES)/scan_capture_unbounded.v | grep -c '^>')" = 1408
 	! $(GATE_MAKE) scan-capture GATE_NETLIST=$(GATE_CASES)/scan_capture_unbounded.v GATE_DIR=$(GATE_CASES)
 	grep -q -E '^scan-capture: MISS [0-9]+ flops capture an unknown from macro read port u_buffer0\.u_macro/rd_out$$' \
 	    $(GATE_CASES)/scan_capture_unbounded/scan_capture.rpt
