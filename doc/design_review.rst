@@ -895,14 +895,16 @@ inputs in ``make unit-checks-cases``.
        the request is seen at once after the release and the first credit
        could leave about 4 cycles after it. This holds in both grades.
      - medium
-     - Not fixed in the grade, whose interface stays the 800 MHz block's.
-       The RTL bears the case out: the core's synchronizer of the
+     - The RTL bears the case out: the core's synchronizer of the
        configuration request has no reset, so a request raised during the
        reset is seen at the first edge after the internal release, two edges
        after the pin. A sequencer that releases at most one cycle later
-       still sees every pulse, so only the interface's figure is wrong.
+       still sees every pulse, so only the interface's figure was wrong. The
+       interface (section Data channel and completions) now gives the
+       earliest first pulse, at the fourth edge after the first edge that
+       samples ``rst_n`` high, for both grades.
      - read in ``config_sync``, not simulated
-     - open (interface text, both grades)
+     - closed (interface text)
    * - G13
      - At-speed BIST had no timing figure at 1.111 ns: the wrappers' read
        compare into the sticky bit, the BIST command path to the macro pins

@@ -156,8 +156,13 @@ Requests
 A request carries the line address, a tag and a deadline. The block accepts at
 most one request a cycle. ``req_ready`` is low while the core is in reset,
 while its configuration is not valid (see Resets), while the MSHR file or the
-group table is full, and for single cycles in which the group-table lookup
-yields a bank to the issue picker or the column sequencer.
+group table is full, and while an out-of-range request waits behind another
+whose error completion has not started, which lasts as long as ``cpl_ready``
+stays low. It is also low for one cycle after each cycle in which the
+group-table lookup yields a bank to the issue picker, the column sequencer or
+the sweep. These yields can fall in consecutive cycles, so ``req_ready`` can
+be low for several cycles in a row with the tables far from full, and the
+length of such a run is free.
 
 The line address is split by the address map, whose shift ``S = 8 +
 ADDRESS_MAP[3:0]`` comes from the ring:
@@ -207,8 +212,14 @@ window ``now - 1024`` to ``now + 3071``:
      - already late
      - ``req_deadline``
 
+Until the configuration has arrived after a core reset, ``now`` advances at
+the reset value, every 80 cycles. A write of ``TICK_DIVIDER`` ends the tick in
+progress once its count reaches the new value, or at once if the count is
+already past it.
+
 Slack is ``(deadline - now) mod 4096`` read as a signed 12-bit number. A group
-is due when the least slack of its requests is at most ``ISSUE_MARGIN``. A
+is due when the least slack of its requests is at most ``ISSUE_MARGIN``, which
+is unsigned, so with ``ISSUE_MARGIN`` at 2047 or more every group is due. A
 group becomes overdue when that slack first reaches zero, and stays overdue
 until it is issued, however long the block is held back. Overdue groups rank
 ahead of all other groups, oldest deadline first. Groups more than 2047
@@ -232,11 +243,17 @@ Each plane queue is ranked by the most urgent group anywhere in it, not only by
 its head, so an urgent group behind a relaxed head pulls its die forward (the
 head is then issued, and the urgent group next). Among eligible dies the one
 with the least ranking slack issues first (overdue first). Ties go to the
-lower die number.
+lower die number. Each die's ranking slack is taken when the scanner visits
+the die, once every ``NUM_DIES`` cycles, so dies whose slacks differ by one
+tick can issue in either order, ties included. A die also enters the ranking
+only at its visit, so a die that has just become eligible can issue ahead of a
+more urgent one whose visit comes later in the same round.
 
 One issue is a multi-plane page read of the lead plane's head group, joined
 by the head groups of the die's other planes whose rows equal the lead row in
-each bit that ``PLANE_MASK`` sets. It leaves as one page read word per plane,
+each bit that ``PLANE_MASK`` sets. A head group on another plane that is
+accepted shortly before the pick either joins the read or waits for a later
+one. It leaves as one page read word per plane,
 in increasing plane order, as consecutive words of the command channel (no
 other word between them), the last one marked. The die is then busy. Its
 page registers are ready ``READ_TIME`` cycles after the last page read word
@@ -245,8 +262,11 @@ well as the array read), and the column sequencer then sends one column read
 per request of the joined groups. The critical request of each joined group (the
 one with the least slack, negative slack counted as zero, ties to the earliest
 accepted) goes first, then the rest of each group. The die is idle again once
-its last column read has left. Ready dies are served in deadline order, one
-column read a cycle at most in total.
+its last column read has left on ``cmd_data``. Ready dies are served in
+deadline order, one column read a cycle at most in total. The sequencer takes
+the next ready die while the previous one's column reads still wait for
+transfer ids, so the order holds among the dies that are ready when it takes
+one.
 
 Each column read takes a transfer id (0 to 127) that also reserves one line of
 the return buffer, so at most 128 column reads are outstanding. The id is free
@@ -294,8 +314,12 @@ Data channel and completions
 ----------------------------
 
 The block grants eight data credits, one pulse a cycle, once its
-configuration is valid after the core reset (at least 8 cycles after the
-release), and then one credit for each beat that leaves its input buffer. The
+configuration is valid after the core reset, and then one credit for each beat
+that leaves its input buffer. The first pulse is sampled at the fourth edge
+after the first edge that samples ``rst_n`` high at the earliest, when the ring
+side's configuration request is already up as the reset ends (a long reset, or
+a ring write in transfer). A sequencer whose copy of the reset is released one
+cycle later still sees it. The
 sequencer sends a beat only with a credit. If a credit pulse is sampled at
 edge ``t`` and the beat that uses it is sampled at edge ``t + 4`` or earlier,
 the channel runs at one beat a cycle. The block ignores ``cmd_credit`` while
@@ -322,7 +346,8 @@ Errors
      - Outcome
    * - Request out of range
      - Accepted and completed by two beats with ``cpl_error`` set, the
-       request's tag and zero data, in order with the other completions.
+       request's tag and zero data, in acceptance order among the error
+       completions. Against data lines the alternation below applies.
        Counted in ``RANGE_ERRORS``
    * - Beat with ``data_error``
      - Completed as usual with ``cpl_error`` set on that beat
@@ -330,12 +355,18 @@ Errors
      - Dropped with no completion, since no tag belongs to it. Counted in
        ``STRAY_BEATS`` and flagged in ``STATUS``
 
+A transfer id is outstanding from the edge at which its column read is on
+``cmd_data`` until its beat 1 is sampled.
+
 Error completions take turns with data lines at line boundaries. A waiting
 error completion goes ahead of waiting data lines unless the line before it
 was also an error completion, so when both wait they alternate. With
 ``cpl_ready`` high, the completion of an out-of-range request with no other
 error completion ahead of it starts within 16 cycles of its acceptance,
-however many data lines wait in the return buffer.
+however many data lines wait in the return buffer. A data line whose beat 1
+has not arrived holds the completion channel, because an error completion
+enters only between lines, so the start is delayed by as long as that beat 1
+takes.
 
 Throughput and latency
 ----------------------
@@ -440,7 +471,8 @@ write acknowledge with the same data, and a read leaves as read data with the
 register's value in its data word. A write or read with a non-zero hop count
 leaves with the count less one. Acknowledges and read data pass unchanged.
 Writes to read-only or missing registers are acknowledged and change nothing.
-Reads of missing registers return 0.
+Reads of missing registers return 0. Bits above a register's field read 0, and
+writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +595,13 @@ is low.
      - Every register takes its reset value, and the core receives them as
        after ``rst_n`` alone.
 
-``ring_clk`` and ``clk`` must both run during a reset. A ring frame that is
+During the BIST hold the core's copy of the configuration is not valid, so
+``ring_rst_n`` then acts as both resets do and the ring registers take their
+reset values.
+
+``ring_clk`` and ``clk`` must both run during a reset. ``ring_clk`` may stop
+outside a reset: the core runs on with its configuration, and ring accesses
+and the read-only copies wait for the clock. A ring frame that is
 in flight when either reset asserts may be lost. The first request after
 ``req_ready`` rises is accepted in that cycle. Each reset ends inside the
 block two edges of its clock after the pin rises, when its synchronizer
@@ -590,11 +628,14 @@ behaves as follows:
    * - Case
      - Outcome
    * - Requests
-     - No request merges into an earlier group, so each opens a new one
+     - The lookup's forwards still let a request join the group of the
+       request one or two cycles ahead of it for the same die, plane and row.
+       Every other request opens a new group
    * - Column reads
      - The walk of a group's list repeats one MSHR entry
    * - Completions
-     - Tag 0xFFF and all-ones data
+     - Tag 0xFFF. Beats read from the return buffer carry all-ones data, and
+       beats that bypass it keep the channel's data
    * - Beats held in the return path when ``test_mode`` rises (output and
        skid registers and two queue slots, 4 beats)
      - Leave unchanged
@@ -610,7 +651,8 @@ logic is held in reset from the start. ``mbist_done`` rises within 20,000
 cycles, and ``mbist_fail`` then has one bit per failing macro. Both hold
 until the next start or the next ``rst_n``, so they are read before the reset
 that ends the BIST hold. The functional logic stays in reset until the next
-``rst_n`` pulse.
+``rst_n`` pulse. An ``rst_n`` pulse during a run stops it and clears its
+results, and the block then starts as after any core reset.
 
 A run with ``test_mode`` high reports every macro failed (``mbist_fail`` =
 10'h3FF), because March C- reads zeros and the macros then read all ones.
