@@ -36,28 +36,28 @@ each copy serves six dies on each of its four channels.
 Units at 24 dies
 ~~~~~~~~~~~~~~~~
 
-Synthesis of the current RTL at 24 dies gives 60,760 standard cells, of which
-17,709 are flops, 859 clock gates and 153 buffers, in 9,767.9 um2. The run
+Synthesis of the current RTL at 24 dies gives 64,625 standard cells, of which
+17,956 are flops, 884 clock gates and 118 buffers, in 10,191.3 um2. The run
 record *Synthesis by unit at NUM_DIES = 24* splits them by unit:
 
 ===================  ======  ======  ===========  ==============  ==========
 Unit                 Cells   Flops   Clock gates  Logic per flop  Area (um2)
 ===================  ======  ======  ===========  ==============  ==========
-die_tracker          24,572  8,237   616          1.91            4,254.9
-return_path          13,021  4,690   134          1.75            2,217.7
-group_table          6,556   1,712   96           2.77            1,041.2
-column_sequencer     3,651   644     0            4.67            505.0
-mshr_file            3,643   698     3            4.21            480.2
-issue_picker         3,233   466     0            5.94            454.8
-config_sync          2,030   675     4            2.00            306.8
-mbist_controller     1,403   63      0            21.27           148.8
-ring_node            768     169     0            3.54            113.8
-ingress              663     226     3            1.92            106.4
-command_port         325     123     3            1.62            50.8
-Synchronizers (3)    11      6       0            0.83            2.3
-Macro wrappers (10)  744     0       0                            68.5
-Shared and top glue  140     0       0                            16.7
-Total                60,760  17,709  859          2.38            9,767.9
+die_tracker          27,803  8,632   640          2.15            4,630.7
+return_path          13,110  4,690   134          1.77            2,218.5
+group_table          6,596   1,712   96           2.80            1,053.1
+column_sequencer     3,677   646     0            4.69            513.6
+mshr_file            3,523   698     3            4.04            469.4
+issue_picker         3,262   467     0            5.99            458.0
+config_sync          1,278   534     5            1.38            233.0
+mbist_controller     1,375   63      0            20.83           143.5
+ring_node            707     159     0            3.45            104.3
+ingress              673     226     3            1.96            106.9
+command_port         346     123     3            1.79            51.5
+Synchronizers (3)    9       6       0            0.50            2.2
+Macro wrappers (10)  2,134   0       0                            191.4
+Shared and top glue  132     0       0                            15.2
+Total                64,625  17,956  884          2.55            10,191.3
 ===================  ======  ======  ===========  ==============  ==========
 
 Logic per flop counts every other cell of the unit, buffers included, against
@@ -82,23 +82,23 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
      - Registers
      - Flops
    * - ``die_tracker``
-     - Per queue, 96 x 25 (head 8, least deadline 12 and five flags)
-     - 2,400
+     - Per queue, 96 x 26 (head 8, least deadline 12 and six flags)
+     - 2,496
    * -
-     - Per group, 256 x 10 (link 8, link valid and overdue bit)
-     - 2,560
+     - Per group, 256 x 11 (link 8, link valid, overdue bit and pin)
+     - 2,816
    * -
-     - Per die, 24 x 107 (below)
-     - 2,568
+     - Per die, 24 x 108 (below)
+     - 2,592
    * -
-     - Scanner, copy 106, slack 132 and rank 118
-     - 356
+     - Scanner, copy 111, slack 137 and rank 123
+     - 371
    * -
      - Sweep
-     - 128
+     - 131
    * -
      - Event and dequeue stages, rebuild search
-     - 132
+     - 133
    * -
      - Time base, cycle and issue counts, ready-time adder, low-resource flag
      - 93
@@ -144,18 +144,19 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
      - Free count, bank choice and read bank
      - 12
    * - ``column_sequencer``
-     - Ranking tree, 6 x 15 (valid, key 12, lower die bits 2) and the final 6
-     - 96
+     - Ranking tree, 6 x 15 (valid, key 12, lower die bits 2) and the final 7
+     - 97
    * -
      - Fetch and serve stages, 4 planes x 47 and 46 bits, and control
      - 407
    * -
-     - Walk, output queue, frees and release
-     - 141
+     - Walk, output queue, frees, release and the flag of the port's last
+       word
+     - 142
    * - ``issue_picker``
      - Ranking tree, 6 x 17 (valid, key 12, lower die bits 2, plane 2) and the
-       final 8
-     - 110
+       final 9
+     - 111
    * -
      - Read and send stages, 4 planes x 33 bits (row 25, head 8) each, and
        control
@@ -165,18 +166,17 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
        pick die 5
      - 54
    * - ``config_sync``
-     - Configuration, forward and core copies, 2 x 131
-     - 262
+     - Configuration, forward and sent copies 2 x 131, core copy 124
+     - 386
    * -
-     - Status snapshot and its ring copy, 2 x 195 (status 63, valid and the
-       configuration)
-     - 390
+     - Status snapshot and its ring copy, 2 x 63
+     - 126
    * -
-     - Five synchronizers and the handshakes
-     - 23
+     - Six synchronizers and the handshakes
+     - 22
    * - ``ring_node``
-     - Ring registers 131, output register 17, frame state and written flags
-     - 169
+     - Ring registers 131, output register 17 and frame state
+     - 159
    * - ``ingress``
      - Pin register 77, skid 66, output register 66, ready and error count
      - 226
@@ -192,35 +192,35 @@ die-planes (queues), 256 groups, 512 entries and 128 transfer ids:
      - 6
    * - Total
      -
-     - 17,709
+     - 17,956
 
 Each die holds its state (3 bits), ready time (16), candidate (slack 12, plane
-2, deadline 12 and a valid bit), service key (12), service deadline (12) and
-overdue flag, and its joined mask (4) and joined groups (4 x 8), 107 flops in
-all. With its four queues that makes 207 flops per die in the die tracker, 36
-more for the four open-group pointers and 8 in the two ranking trees, so a die
-costs about 250 flops. At each unit's measured ratio of cells to flops that is
-about 810 cells, against the trial's 885.
+2, deadline 12 and a valid bit), service key (12), service deadline (12) with
+its overdue flag and pin, and its joined mask (4) and joined groups (4 x 8),
+108 flops in all. With its four queues that makes 212 flops per die in the die
+tracker, 36 more for the four open-group pointers and 8 in the two ranking
+trees, so a die costs about 255 flops. At each unit's measured ratio of cells
+to flops that is about 870 cells, against the trial's 885.
 
-The RTL holds 17,852 flops. Synthesis drops the 143 that drive nothing, which
-leaves the 17,709 above. Of those, 108 are in the group table (the die, plane
+The RTL holds 18,106 flops. Synthesis drops the 150 that drive nothing, which
+leaves the 17,956 above. Of those, 108 are in the group table (the die, plane
 and zero bits of the record copies, the bypass's critical deadline and a
 previous-valid flag that only an assertion reads), 31 in the ranking trees'
-unused final keys and constant payload bit, and 4 single bits elsewhere.
+unused final keys and constant payload bit, 7 in the core's copy of
+``PLANE_MASK`` (bits 31 to 25, above the 25-bit row) and 4 single bits
+elsewhere.
 
 Every other register stays, because synthesis keeps each RTL register under
 its own name so that the equivalence and RTL checks can pair them. A flop that
 is constant, duplicate or never read therefore costs its cell and its logic.
 The RTL has shed 248 such flops. Before that, synthesis at ``46b47a1`` gave
-61,692 cells and 17,957 flops in 9,906.5 um2. These 25 remain:
+61,692 cells and 17,957 flops in 9,906.5 um2. These 23 remain:
 
 ==================  =====  =======================================================
 Unit                Flops  Content
 ==================  =====  =======================================================
 die_tracker         16     Issue count, a copy of the cycle count that keeps the
                            ready-time adder off the fan-out of the compares
-config_sync         2      Second copy of the configuration-valid bit in the
-                           status snapshot and its ring copy
 issue_picker        7      Die and plane of the page word, loaded together with
                            and equal to ``dequeue_die`` and ``dequeue_plane``
 ==================  =====  =======================================================
@@ -229,35 +229,37 @@ Logic and the planned size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Logic follows the flops. The units that mostly store (die tracker, return
-path, ``config_sync``, ingress) take about two logic cells per flop, for the
+path, ingress) take about two logic cells per flop, for the
 load select in front of each flop and the read multiplexers behind the tables.
 The group table and MSHR file add their free-map searches (2.8 and 4.2), and
 the picker and sequencer spend five to six per flop on their all-pairs compares
-and plane selects. Over the block the ratio is 2.38, so n flops come to about
-3.4 n cells with the clock gates.
+and plane selects. ``config_sync`` takes 1.4, since most of its flops are
+held copies loaded as a whole. Over the block the ratio is 2.55, with the
+macro wrappers' 1,408 read bound cells, so n flops come to about 3.6 n cells
+with the clock gates.
 
 ==============================  ============  ============  ===============
 Figure                          Cells         Flops         Cell area (um2)
 ==============================  ============  ============  ===============
 Requirements' estimate          about 48,000
 Planned size, 24 dies           about 61,000  about 17,700  about 9,800
-Synthesis, 24 dies              60,760        17,709        9,767.9
+Synthesis, 24 dies              64,625        17,956        10,191.3
 ==============================  ============  ============  ===============
 
 The estimate of about 48,000 cells came before the RTL, and the planned size
 is now about 61,000 cells at 24 dies. The difference has these causes:
 
-* Tables sit in flops rather than in macros, 11,848 flops or two thirds of the
-  total (queue state 2,400, links 2,560, per-die state 2,568, open-group pointers
-  864, tag table 1,536, line records 1,152 and free maps 768). They are read
-  in the cycle of the access, or by several readers at once (the scanner, the
-  dequeue, the sweep and the picker's tree), which the macros, with one or two
-  ports and a registered read, cannot serve.
+* Tables sit in flops rather than in macros, 12,224 flops or two thirds of the
+  total (queue state 2,496, links and group flags 2,816, per-die state 2,592,
+  open-group pointers 864, tag table 1,536, line records 1,152 and free maps
+  768). They are read in the cycle of the access, or by several readers at once
+  (the scanner, the dequeue, the sweep and the picker's tree), which the
+  macros, with one or two ports and a registered read, cannot serve.
 * The return path registers its 256-bit beat six times (input, commit, two
   queue slots, output and skid), 1,536 flops of data alone, for the four-edge
   latency that the interface states and the skid that keeps ``cpl_ready`` off
   the upstream paths.
-* Synthesis keeps every RTL register, so the 25 flops listed above and their
+* Synthesis keeps every RTL register, so the 23 flops listed above and their
   logic stay.
 * The BIST read compare over the 1,408 macro read bits takes about 1,300 cells.
 
@@ -469,11 +471,14 @@ multiple            More than one group, so the head is closed
 least deadline      Deadline of the most urgent group, behind a clock
                     gate per queue
 overdue             Sticky, set when the least slack reaches zero
+pin                 Sticky, set when the least slack reads positive with
+                    overdue set, that is over 2048 ticks late
 rebuild pending     The least deadline must be found again
 stale               Set by a dequeue that leaves groups behind, cleared
                     when the queue's minimum is written again
 link, link valid    Per group, the next group of its queue
 overdue bit         Per group, sticky
+pin bit             Per group, sticky
 ==================  =====================================================
 
 Events update the least deadline in two stages, with a forward of a write to
@@ -485,13 +490,12 @@ cycle that a new group is enqueued, the new group becomes the head (CEX-P5).
 The new head's ``multiple`` flag is set a cycle after the dequeue, which can
 only delay the issue of a die that is busy anyway. A dequeue marks the queue
 for a rebuild unless it emptied it. Until that rebuild is written, the held
-minimum and overdue flag are still the dequeued group's, so the queue is also
-marked stale, and the scanner neither counts a stale queue as due nor sets
-its overdue flag. With many rebuilds waiting, a die can be idle again before
-its queue is rebuilt. Without the stale flag it would issue a relaxed group on
-the old group's urgency (*Design review*, finding P13). A stale queue can
-still issue when its
-head is closed or resources are low.
+minimum, overdue flag and pin are still the dequeued group's, so the queue is
+also marked stale, and the scanner neither counts a stale queue as due nor sets
+its overdue flag or pin. With many rebuilds waiting, a die can be idle again
+before its queue is rebuilt. Without the stale flag it would issue a relaxed
+group on the old group's urgency (*Design review*, finding P13). A stale queue
+can still issue when its head is closed or resources are low.
 
 The sweep walks one queue at a time through the group table. Pending rebuilds
 and a round robin over all queues take turns, and with no rebuild pending every
@@ -501,27 +505,33 @@ same queue folded in. It writes the minimum and the queue's overdue flag in the
 cycle after the last group's data arrives. A dequeue of the queue aborts the
 walk or cancels the write, and a more urgent event in that cycle wins over it.
 The sweep gives way to a dequeue on the link read port. It also sets the
-overdue bit of every group whose slack it finds at zero or below, and a group
-whose bit is set but whose slack reads positive is over 2048 ticks late and is
-pinned to -2048.
+overdue bit of every group whose slack it finds at zero or below. A group whose
+bit is set but whose slack reads positive is over 2048 ticks late, and the
+sweep sets its pin bit. A pinned group counts as -2048 however late it is, also
+once its slack wraps again 4096 ticks after the deadline, and the rebuilt
+minimum takes the pin of the group that holds it. A fresh event clears the
+queue's pin and an open clears the group's. No request is more urgent than a
+pinned queue.
 
 The scanner visits one die a cycle in three stages (copy, slack, scan) and
 registers the die's candidate and its service key. A queue is eligible when it
 is nonempty and its head is closed (``multiple``), its least slack is at most
 ``ISSUE_MARGIN`` or negative, or resources are low (fewer than ``LOW_ENTRIES``
 free entries or ``LOW_GROUPS`` free groups, registered). The candidate is the
-eligible queue with the least slack, saturating at -2048, ties to the lower
-plane. A queue written in the cycle of its copy or in the next one is left for
-the next visit, so the stale copy is never used. The scanner also sets a
-queue's overdue flag when it finds the least slack at zero or below. A stored
-candidate stands only while its queue is nonempty. A pick uses the die's
-candidate up, and a visit whose copy was taken from the pick to the end of the
-die's issue stores none, because that copy saw the queues before their
-dequeues (*Design review*, finding P14). The die then waits for a visit
-whose copy follows its
-issue. The scanner comes round every ``NUM_DIES`` cycles, so a die whose read
-and column reads end sooner than that can wait for up to one round before it
-is picked again.
+eligible queue with the least slack, saturating at -2048 and held there by the
+pin, ties to the lower plane. A queue written in the cycle of its copy or in
+the next one is left for the next visit, so the stale copy is never used. A
+visit that left out the queue of the die's stored candidate keeps that
+candidate unless it found a more urgent one, rather than leave the die without
+a candidate until the next visit. The scanner also sets a queue's overdue flag
+when it finds the least slack at zero or below, and its pin when the flag is
+set and the slack reads positive. A stored candidate stands only while its
+queue is nonempty. A pick uses the die's candidate up, and a visit whose copy
+was taken from the pick to the end of the die's issue stores none, because that
+copy saw the queues before their dequeues (*Design review*, finding P14). The
+die then waits for a visit whose copy follows its issue. The scanner comes
+round every ``NUM_DIES`` cycles, so a die whose read and column reads end
+sooner than that can wait for up to one round before it is picked again.
 
 Each die runs through these states:
 
@@ -537,23 +547,24 @@ READING   ``READ_TIME`` cycles have passed. READY is seen READ_TIME + 2
           read can reach a die whose array read still runs, and the
           sequencer must hold it (CEX-M2).
 READY     The column sequencer takes the die
-SERVING   The command port has taken the die's last column read word
+SERVING   The die's last column read word is on the command pins
 ========  ==============================================================
 
 The ready time is computed once into a register from a copy of the cycle count,
 and each reading die compares it with the count. At a pick the die keeps the
-deadline of its candidate as its service deadline, and the scanner refreshes
-the service key (its slack, pinned as above) on each visit.
+deadline of its candidate as its service deadline, which a candidate at -2048
+pins. The scanner refreshes the service key (its slack, pinned as above) on
+each visit and sets the pin as for a queue.
 
 issue_picker
 ~~~~~~~~~~~~
 
 The picker ranks the candidates of idle dies in a pipelined tree, described
-under Sizes and margins. Every tree stage drops a candidate whose die is no
-longer idle, and a pick ends a die's idle state, so the winner is idle unless
-it was picked in the cycle before. The pick is masked in that case, so no die
-is picked twice (CEX-P8). A pick also needs the read stage free or handing over
-in that cycle.
+under Sizes and margins. The first stage drops dies that are not idle, and the
+last stage gives no winner whose die is no longer idle. Only a pick ends a
+die's idle state, so the winner is idle unless it was picked in the cycle
+before. The pick is masked in that case, so no die is picked twice (CEX-P8). A
+pick also needs the read stage free or handing over in that cycle.
 
 The read stage reads the head row of every nonempty plane of the die, up to one
 read per bank a cycle. Rows are joined from registers only, which costs a cycle
@@ -589,8 +600,10 @@ die then costs one cycle per line and one cycle between dies.
 Words go into a two-word output queue, and each leaves with a transfer id to
 the command port, the tag being written into the tag table. An entry is freed
 as its word is queued, and a group with its last word (its critical word if it
-has no list). The die becomes idle once its last word has been taken. In steady
-state the sequencer waits only for transfer ids.
+has no list). A word can wait in the command port for a credit, so the die
+becomes idle only when its last word is on ``cmd_data``. The port holds one
+column word, and the sequencer keeps a flag that says whether that word is a
+die's last. In steady state the sequencer waits only for transfer ids.
 
 command_port
 ~~~~~~~~~~~~
@@ -606,7 +619,13 @@ page word of a read in the cycle it is on ``cmd_data``, and the die tracker
 starts the die's read time there. A word can wait in the port for a credit,
 so starting the time when the word enters the port would let a column read
 follow the page word too soon (the merge run's CEX-P1 case showed 12 cycles
-against a ``READ_TIME`` of 64).
+against a ``READ_TIME`` of 64). For the same reason the port reports each
+column word, with its die and transfer id, in the cycle that moves it to the
+output register. The sequencer releases the die on its last word in the cycle
+that the word is on ``cmd_data``, and the return path marks the id outstanding
+from the edge that puts it there. A die is therefore picked again only after
+its last column read has left, and an assertion checks that no page word leaves
+while a column word of the same die waits in the port.
 
 return_path
 ~~~~~~~~~~~
@@ -635,19 +654,21 @@ reaches the host two edges later than a bypassed beat.
 Every accepted beat advances the write pointer, also when it bypasses, so the
 two beats of a line share one line record (transfer id and two error bits) in
 an aligned pair of slots. The beat number is taken from the slot's parity. This
-relies on the channel's rule that beat 0 and beat 1 of a transfer come back to
-back (CEX-M4). ``cpl_ready`` gates only the enables of the output and skid
+relies on the channel's rule that no beat of another transfer comes between
+beat 0 and beat 1 of a transfer (CEX-M4). ``cpl_ready`` gates only the enables of the output and skid
 registers, so nothing upstream of the completion queue waits on it, and a full
 queue sends beats into the FIFO.
 
-A transfer id is outstanding from its column read until its beat 1 passes the
-input register. A beat whose id is not outstanding is dropped with no
-completion, counts in ``STRAY_BEATS`` (saturating) and still returns its credit
-(CEX-M3). The check uses the id's state on arrival, because the id can be
-reissued while a stray beat waits behind others. An id goes back to the free
-pool one cycle after beat 1 of its line has left on ``cpl_*``. The pool finds
-the lowest free id in two levels and keeps two ready, so a column read can take
-one every cycle.
+A transfer id is outstanding from the edge at which its column read is on
+``cmd_data`` until its beat 1 passes the input register. Its tag is written
+earlier, when the command port takes the word, but a beat for an id whose
+column read still waits in the port is a stray. A beat whose id is not
+outstanding is dropped with no completion, counts in ``STRAY_BEATS``
+(saturating) and still returns its credit (CEX-M3). The check uses the id's
+state on arrival, because the id can be reissued while a stray beat waits
+behind others. An id goes back to the free pool one cycle after beat 1 of its
+line has left on ``cpl_*``. The pool finds the lowest free id in two levels and
+keeps two ready, so a column read can take one every cycle.
 
 Error completions from ingress wait in a one-entry register and enter the queue
 only between lines (CEX-M1), two beats with ``cpl_error``, zero data and the
@@ -655,9 +676,12 @@ request's tag. When data lines and error completions both wait they alternate.
 
 Eight data credits are owed after the core reset and are paid one a cycle once
 the configuration is valid, then one for each beat that passes the input
-register. The first credits wait for the configuration, which arrives many
-cycles after the reset ends, so a sequencer whose reset synchronizer releases a
-cycle later than the block's still sees every pulse.
+register. The first credits wait for the configuration. When the ring side's
+request is already up as the core reset ends, the core's synchronizer, which
+has no reset, shows it at the first edge after the internal release, and the
+first credit is sampled at the fourth edge after the first edge that samples
+``rst_n`` high. A sequencer whose reset synchronizer releases a cycle later than
+the block's still sees every pulse.
 
 ring_node and config_sync
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -665,28 +689,39 @@ ring_node and config_sync
 The ring node has a single output register, so a word spends one ``ring_clk``
 cycle in each node. The data word of a frame is the valid word in the cycle
 right after a valid header. Read-only registers and ``STATUS`` come from the
-status copy that ``config_sync`` keeps on the ring side.
+status copy that ``config_sync`` keeps on the ring side. Throughout a ring
+reset the ring registers load the sent configuration (below) at every edge, or
+their reset values while the core's copy is invalid.
 
 ``config_sync`` moves the configuration to ``clk`` and the status back in two
-four-phase request and acknowledge channels, with five ``sync_cell`` instances
-(both requests, both acknowledges and the core's configuration-valid flag). The
-ring sender waits in IDLE until a register has been written (a pending flag) or
-it sees the core's copy invalid, loads its data, raises the request in ARM,
-drops it in REQUEST once the acknowledge is seen, and waits in RELEASE for the
-acknowledge to fall. The data is held from one cycle before the request rises
-until the acknowledge has fallen.
+four-phase request and acknowledge channels, with six ``sync_cell`` instances
+(both requests, both acknowledges, the core's configuration-valid flag and the
+core reset without the BIST hold). The ring sender waits in IDLE until a
+register has been written (a pending flag) or it sees the core's copy invalid,
+and it loads nothing while it sees the core reset. It then loads its data,
+raises the request in ARM, drops it in REQUEST once the acknowledge is seen,
+and waits in RELEASE for the acknowledge to fall. The data is held from one
+cycle before the request rises until the acknowledge has fallen. The edge that
+raises the request also copies the word into the sent configuration. The
+request then stays high for at least a ring cycle, far longer than the core's
+synchronizer needs, so while the core's copy is valid the sent configuration is
+the word that the core holds or is taking in.
 
 The core takes the configuration on the synchronized request and sets
 ``config_values_valid``. A ring write during a transfer sets the pending flag
-and goes in the next one. The core's sender runs continuously with its status
-and its copy of the configuration. The forward data has no reset, so a ring
+and goes in the next one. The core's sender runs continuously with its status,
+except in the core reset, which holds it. While the ring side sees that reset,
+its status copy takes the reset status, which is what the core holds in reset.
+This also overwrites a snapshot from before the reset that the ring side takes
+in after the request has fallen. The forward data has no reset, so a ring
 reset can never change it while the core is taking it in. In the reset-skew
-runs of the RTL at ``8939fa2`` (``make reset-skew``), a ring write reached the
-core at most 6.4 ring cycles after its last word, and 10.4 in the bring-up
-after both resets (the interface allows 16). After a core reset alone,
-``config_values_valid`` rose at most 13 core cycles (1.6 ring cycles) after
-the release (64 ring cycles allowed). The status period is 6 ring cycles, so the ring's copy is at most
-about 9 ring cycles old, an estimate.
+runs (``make reset-skew``), a ring write reached the core at most 6.4 ring
+cycles after its last word, and 10.4 in the bring-up after both resets (the
+interface allows 16). After a core reset alone, ``config_values_valid`` rose at
+most 37 core cycles (4.6 ring cycles) after the release (64 ring cycles
+allowed), because the ring side sends only once it sees the reset end. The
+status period is 6 ring cycles, so the ring's copy is at most about 9 ring
+cycles old, an estimate.
 
 mbist_controller
 ~~~~~~~~~~~~~~~~
@@ -719,7 +754,7 @@ on such a read fails in simulation. Macro clock pins are not gated, and
 ``ce_in`` (``ren_in`` and ``wen_in`` on the register file) qualifies each
 access.
 
-From release 1.2 each macro wrapper also has a ``test_mode`` input. The
+Each macro wrapper also has a ``test_mode`` input. The
 macro's read port drives a local ``macro_read_data``, and a ``read_bound``
 instance puts one ``OR2x2_ASAP7_75t_R`` on each bit, with ``test_mode`` on its
 other input, to give the wrapper's ``read_data``. In test mode every read bit
@@ -827,17 +862,25 @@ after which its slack wraps to positive. A deadline of 1000 still waiting at
 ``now = 3049``, for example, reads as +2047. The sticky overdue flags hold the
 rank across the wrap. A queue's flag is set by the scanner within about one
 round of the dies, and a group's bit by the sweep, by an event, or at once for
-a request that arrives late. Overdue queues rank by slack, most negative first,
-and those pinned at -2048 rank among themselves by die number.
+a request that arrives late. From 4096 ticks after the deadline the slack reads
+zero or negative again, as if the group were only just late (the same group
+reads -904 when ``now`` comes round to 1904 again), so a second sticky flag,
+the pin, holds it at -2048. The scanner sets a queue's pin and the sweep a
+group's while the slack reads positive with the overdue flag set, that is 2049
+to 4095 ticks late. A die's service deadline is pinned at the pick of a
+candidate at -2048 or by the scanner. Overdue queues rank by slack, most
+negative first, and those pinned at -2048 rank among themselves by die number.
 
-A group's bit must be set before the group is 2048 ticks late, or a rebuild
-after a dequeue could take its wrapped slack as the queue's minimum. Without
-rebuilds, and with its reads granted, a sweep pass over 96 queues and 256
-groups takes at most 256 + 3 x 96 = 544 cycles, three cycles per queue and one
-per group. Rebuilds take every other turn and lengthen the pass. At the reset
-``TICK_DIVIDER`` of 79, 2048 ticks are 163,840 cycles, far beyond any pass. At
-``TICK_DIVIDER`` = 0 the margin rests on short rebuilds and has not been
-measured.
+A group's bit must be set before the group is 2048 ticks late, and its pin
+before it is 4096 ticks late, or a rebuild after a dequeue could take its
+wrapped slack as the queue's minimum. The pin's window of 2049 to 4095 ticks
+late is about as long as the bit's, so the figures that follow hold for both.
+Without rebuilds, and with its reads granted, a sweep pass over 96 queues and
+256 groups takes at most 256 + 3 x 96 = 544 cycles, three cycles per queue and
+one per group. Rebuilds take every other turn and lengthen the pass. At the
+reset ``TICK_DIVIDER`` of 79, 2048 ticks are 163,840 cycles, far beyond any
+pass. At ``TICK_DIVIDER`` = 0 the margin rests on short rebuilds and has not
+been measured.
 
 Picker and sequencer trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -848,9 +891,19 @@ dies use the same compare. The first stage ranks four dies at a time and is
 registered, and the second takes the rest in one registered stage (six-way at
 24 dies, eight-way at 32). Above 32 dies the tree has three stages (four-way,
 four-way and three-way at 48). The key is the 12-bit signed slack, and ties go
-to the lower die. A newly due group waits up to ``NUM_DIES`` + 4 cycles for the
-scanner's visit, one round more if its queue changed during the copy, and two
-more cycles in the tree. The service key can be as stale.
+to the lower die. Only the first stage drops dies that are not available. A
+registered winner whose die has been taken since stays in the later stages,
+because it still bounds its group's best key from below, and when it wins the
+last stage the tree gives no winner. After a pick or take in cycle t, the old
+winner can still come out in cycle t+1, where the picker and the sequencer mask
+it, and the taken die's group is ranked again from cycle t+3 (t+4 above 32
+dies). In the cycles between, the tree gives no winner where the group's old
+entry would win. Picks and takes are at least three cycles apart (the read and
+fetch stages), so up to 32 dies this costs no cycle, and above 32 dies it can
+cost one when a pick or take would follow the one before as soon as it can. A
+newly due group waits up to ``NUM_DIES`` + 4 cycles for the scanner's visit,
+one round more if its queue changed during the copy, and two more cycles in the
+tree. The service key can be as stale.
 
 Read bound in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -860,7 +913,7 @@ data. In release 1.1's gate-level scan capture simulation (12 captures with
 forced macro reads), 757 of the 17,693 scan flops captured an unknown, all of
 them from the ten read ports, and the read ports' fan-out holds up to 1,231
 scan flops. That is 4 to 7% of the flops, too many for a tester's compression
-to mask, so release 1.2 holds the read data at a constant in test mode (see
+to mask, so the wrappers hold the read data at a constant in test mode (see
 Wrappers).
 
 A constant 1 takes one OR with ``test_mode`` per bit and no control net
@@ -871,41 +924,18 @@ wires brought over to the read side. BIST would be the same in all three
 cases.
 
 ``OR2x2_ASAP7_75t_R`` is 0.087 um2, so the 1,408 cells take about 122 um2,
-1.25% of the cell area from synthesis. The figures under Size and NUM_DIES
-are release 1.1's and leave them out. The layout gains the 1,408 cells, a tree
-of 143 buffers on ``test_mode`` and 413 buffers from the routed repair on the
-bound nets' far branches. Release 1.1's tie cells are held through the repair,
-since in release 1.2 it gave nine write mask pins new tie cells and left the
-old ones without a load.
-
-Each cell is placed at the load nearest its macro pin rather than at the pin.
-The macro's Liberty gives a read delay of 218 to 240 ps whatever the load, so
-the long wire costs nothing while it stays on the macro's output. At the pins
-the 512 cells of each return buffer pair would also crowd the foot of its
-16.2 um channel: a trial placed that way left 3,346 router markers after
-eight passes, nearly all there.
-
-The read paths had at least 65 ps more setup slack than the block's worst
-functional path in release 1.1 (+73.5 ps at SS, with hold +17.6 ps at FF),
-which leaves room for one gate and its wire:
-
-==================================================  ==============  =============  =================
-Read path                                           Setup, SS (ps)  Hold, FF (ps)  Setup, SS (ps)
-                                                    release 1.1     release 1.1    release 1.2
-==================================================  ==============  =============  =================
-Group table to page compare and forward             +138.8          +177.1         +77.8
-MSHR list walk (the read data is the next address)  +200.8          +182.8         +164.9
-Return buffer to return queue                       +190.7          +156.4         +103.3
-==================================================  ==============  =============  =================
-
-Both releases' figures come from the routed layout with the flow's extraction
-(``make read-paths``). The group table's paths lose 61 ps and come within 7 ps
-of the block's worst path. The cell only adds delay to these paths, so their
-hold slack grows.
+1.2% of the cell area from synthesis, and the figures under Size and NUM_DIES
+include them. The flow places them with the rest of the logic. ``test_mode``
+is held constant in every mode's case analysis, so the timer gives its tree no
+slew, and the repair on the global routes runs once more with every case
+lifted to buffer it (``repair_held_nets`` in the layout settings). The cell
+only adds delay to the read paths, so their hold slack grows. The worst-path
+report of each release gives the read paths' setup slack among the risk paths.
 
 With ``test_mode`` high the core keeps running on all-ones reads. A group
-record reads die 63 and row 0x1FFFFFF, which no request matches, so every
-lookup opens a new group. The MSHR walk reads next = 511 with next valid and
+record reads die 63 and row 0x1FFFFFF, which no request matches, so a request
+joins a group only through the lookup's forwards from the one or two requests
+ahead of it, and every other request opens a new group. The MSHR walk reads next = 511 with next valid and
 loops on entry 511. What this means at the pins, and the rule that
 ``test_mode`` changes only while the core is idle or in reset, are given in
 *Line scheduler interface*, section Test mode.
@@ -940,13 +970,14 @@ forward and the merge decision have roughly 850 ps. The MSHR walk has roughly
 the BIST multiplexer. The others are the picker's trees, the dequeue into every
 queue of the die tracker (split over two stages), the read of the 128-entry tag
 table and the 256-bit return path across the long axis. At 24 dies the synthesis
-report still shows the free-map searches (-33 and -13 ps) and the return
-path (-61 ps) short.
+report still shows the free-map searches (-58 and -38 ps) and the return
+path's id allocation (-11 ps) short.
 
-The only crossings between ``clk`` and ``ring_clk`` are the handshakes of
-``config_sync``. Their data paths are bounded to one core period, shorter than
-the two synchronizer stages, so the data has settled before its request is
-seen.
+The only crossings between ``clk`` and ``ring_clk`` are in ``config_sync``:
+its two handshakes, and the core's configuration-valid flag and core reset,
+each through a single synchronizer. The handshakes' data paths are bounded to
+one core period, shorter than the two synchronizer stages, so the data has
+settled before its request is seen.
 
 Resets
 ------
@@ -965,39 +996,47 @@ Reset                 Effect
 ====================  ============================================================
 ``rst_n`` alone       Clears every core unit, the BIST results and the core's
                       copy of the configuration. The ring side sees the copy
-                      invalid and sends its registers again. ``req_ready`` and
-                      the data credits wait for them.
+                      invalid and sends its registers again once it sees the
+                      reset end, so writes made during the reset go with them.
+                      ``req_ready`` and the data credits wait for them. While
+                      the reset lasts, the ring side's status copy holds the
+                      reset status.
 ``ring_rst_n`` alone  Clears the ring node's frame state and both ring-side
-                      handshake ends. The ring registers and the status copy are
-                      kept, because the core still runs on those values. They are
-                      reloaded from the second status transfer after the reset,
-                      except fields written since. The core is untouched.
+                      handshake ends. The status copy is kept. Throughout the
+                      reset the ring registers load the sent configuration,
+                      which is the word that the core runs on. The core is
+                      untouched.
 Both                  The ring registers take their reset values, since they reset
                       only while the core's copy is also invalid, and the core
-                      receives them.
+                      receives them once its reset ends.
 BIST                  Holds the functional logic in reset from the start until
                       ``rst_n``. The status sender keeps running, so the results
                       reach the ring.
 ====================  ============================================================
 
-The first status transfer after a ring reset may have been loaded before it,
-ahead of a late configuration capture in the core, so the restore uses the
-second. A write that had not reached the core when the ring reset asserted is
-then undone by the restore, so the ring and the core agree on the old value.
+A write whose request had not risen when the ring reset acted never reaches the
+core, and the load from the sent configuration undoes it before the first frame
+after the reset is taken. A write whose request had risen is taken by the core
+and stays. Either way a read after the reset returns the value in use. For
+example, with ``READ_TIME`` at 40, a write of 140 whose data word is sampled at
+edge ``t`` raises its request at edge ``t + 2``. A ring reset that acts at
+``t + 1`` or ``t + 2`` leaves 40 in the core and in the register.
 
 A reset in each phase of the configuration transfer ends as follows:
 
 ==============  ==============================================  ================================================
 Ring sender     ``rst_n``                                       ``ring_rst_n``
 ==============  ==============================================  ================================================
-IDLE            The ring side sees the copy invalid and sends   No transfer was running, and the registers are
-                                                                kept
-ARM, REQUEST    If the request is still high when the core      The request falls. The core takes the held data
-                leaves reset, the core takes the held data.     if it saw the request, and the restore then
-                Otherwise the ring side resends.                returns the new value. Otherwise the restore
-                                                                returns the old one.
-RELEASE         The acknowledge falls with the reset, and the   The sender restarts in RELEASE and waits for the
-                ring side resends                               acknowledge to fall
+IDLE            The ring side sees the copy invalid and sends   No transfer was running. The registers load the
+                once it sees the reset end                      sent configuration, which undoes a pending write
+ARM, REQUEST    If the request is still high when the core      In ARM the request never rises, and the
+                leaves reset, the core takes the held data.     registers load the old word. In REQUEST the
+                Otherwise the ring side resends.                request has been high for a ring cycle, so the
+                                                                core takes the held data and the registers load
+                                                                it.
+RELEASE         The acknowledge falls with the reset, and the   The registers load the sent configuration. The
+                ring side resends                               sender restarts in RELEASE and waits for the
+                                                                acknowledge to fall
 ==============  ==============================================  ================================================
 
 Minimum length
@@ -1024,8 +1063,11 @@ by the status and configuration crossings:
        its synchronizer before the ring leaves reset, so that the ring
        registers take their reset values
      - 3 ring cycles
+   * - The core reset reaches the ring side through its synchronizer, so that
+       the status copy takes the reset status (``rst_n``)
+     - 3 ring cycles
 
-The last two rows take 2 to 3 ring edges through a ``sync_cell`` plus the edge
+The last three rows take 2 to 3 ring edges through a ``sync_cell`` plus the edge
 that acts. The fourth ring cycle is margin for the phase between the clocks.
 After both resets, ``req_ready``, which waits for the configuration, rose 13
 ring cycles after the release in the four-state reset simulation of the final
@@ -1055,8 +1097,8 @@ Each mode has its own constraint file, with these values as case analysis. In
 are both timed at 1.25 ns. Stuck-at capture runs at the shift rate, and its
 select is free because the pattern loads it.
 
-``test_mode`` high bypasses the reset synchronizers and, from release 1.2,
-makes every macro read bit 1 (see Read bound in test mode). It is low in
+``test_mode`` high bypasses the reset synchronizers and makes every macro
+read bit 1 (see Read bound in test mode). It is low in
 ``mbist``, so BIST sees the macros' own data.
 
 Scan and clock gating
@@ -1067,19 +1109,19 @@ flops, balanced by length, and chain 15 holds the ``ring_clk`` flops, so no
 chain crosses between the clocks. Flops become ``SDFHx1_ASAP7_75t_R`` after the
 floorplan. The chains are stitched by placement after the first global
 placement, and stitched again in clock-gate and leaf order once the clock tree
-is built, which keeps shift paths between neighbouring leaves. Sixteen flops
+is built, which keeps shift paths between neighbouring leaves. Eighteen flops
 stay out of the chains. The four of the two reset synchronizers keep their
-asynchronous reset, and the twelve of the other synchronizers stay plain flops
+asynchronous reset, and the fourteen of the other synchronizers stay plain flops
 so that each crossing keeps its two-flop structure. In test mode the synchronizers are bypassed, so
 scan capture controls the resets directly.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``clock_gate``, with ``SE`` on
 ``scan_en`` so that all chains shift, and the enable forced during reset. There
-are 859 at 24 dies. The die tracker has 616 (head and least deadline per queue,
-link per group, ready time, candidate and service deadline per die, joined
-group per die-plane), the return path 134 (128 of them on the tag table), the
-group table 96 (one per open-group pointer), and ingress, the MSHR file, the
-command port and ``config_sync`` the other 13, two of which are on
+are 884 at 24 dies. The die tracker has 640 (head and least deadline per queue,
+link per group, ready time, candidate, service key and service deadline per
+die, joined group per die-plane), the return path 134 (128 of them on the tag
+table), the group table 96 (one per open-group pointer), and ingress, the MSHR
+file, the command port and ``config_sync`` the other 14, three of which are on
 ``ring_clk``.
 
 Floorplan
@@ -1234,9 +1276,8 @@ outline of 263.52 x 131.76 um with the same pins in the same order on the same
 edges, the same ten macros in the same places and the same grid. The grade
 therefore drops into the 800 MHz block's place on the chip.
 
-The grade's RTL is release 1.3's (``rtl/`` with the read-bound patch) plus a
-patch of its own, which make applies to a copy after the read-bound patch, so
-``rtl/`` stays as release 1.1 has it. The ports and all that the interface
+The grade's RTL is the block's (``rtl/``) with a patch of its own
+(``grade_900/rtl.patch``), which make applies to a copy. The ports and all that the interface
 states are unchanged, and the testbench runs unchanged at 1.111 ns. The grade
 has its own design description (``grade_900/design.json``), which is the one
 place that holds its core period: its constraints, its layout settings and its
@@ -1248,10 +1289,10 @@ Item                       800 MHz block              900 MHz grade
 ``clk`` in func, mbist     1.25 ns                    1.111 ns
 Constraints of func,       ``constraints/``           ``constraints/grade_900/``,
 mbist                                                 same figures but the period
-RTL                        release 1.3                release 1.3 and the grade's
+RTL                        ``rtl/``                   ``rtl/`` and the grade's
                                                       patch
 Repair flavours            RVT, LVT                   RVT, LVT, SLVT
-Layout                     release 1.1 and the ECO    own build, same floorplan
+Layout                     ``build/flow``             own build, same floorplan
 =========================  =========================  ============================
 
 Path budget at 1.111 ns
@@ -1374,14 +1415,15 @@ t+2    W      Unchanged.
 The forwards, the dequeue races (CEX-P2, CEX-P6) and the merge into a group
 opened in the cycle before are untouched. The group table has 22 flops fewer.
 
-**Die tracker.** Two changes. The event stage's path from the group table's
-W register ran through the 96-way read of the queue's minimum and a
-subtraction into ``event_queue_slack`` (24 levels, +99.6 ps at 1.25 ns in
-release 1.4's worst-path report, and -11.1 ps in the grade's first layout). Stage 1 now registers the queue's raw
-minimum and overdue flag, and stage 2 decides whether the event is more urgent
-from the signs of the event's slack, of the queue's minimum less ``now`` and of
-the event's deadline less the queue's minimum, with the pin of an overdue
-queue to -2048 as before. ``now`` in stage 2 is the time base that stage 1
+**Die tracker.** Two changes. The event stage's path from the group table's W
+register ran through the 96-way read of the queue's minimum and a subtraction
+into ``event_queue_slack`` (24 levels, +99.6 ps at 1.25 ns in release 1.4's
+worst-path report, and -11.1 ps in the grade's first layout). Stage 1 now
+registers the queue's raw minimum, overdue flag and pin, and stage 2 decides
+whether the event is more urgent from the signs of the event's slack, of the
+queue's minimum less ``now`` and of the event's deadline less the queue's
+minimum, with the pin of an overdue queue to -2048 as before. No event is more
+urgent than a pinned queue. ``now`` in stage 2 is the time base that stage 1
 used for the next cycle, so the result is the old compare bit for bit. The
 forwards of a sweep, a fresh event and an event to the same queue are
 unchanged.
@@ -1395,13 +1437,15 @@ copied at the edge that ends cycle t:
 =====  =====  ==============================================================
 Cycle  Stage  Work
 =====  =====  ==============================================================
-t      copy   The minimum and overdue flag of each plane are copied as
-              the queue's registers will hold them after the edge, with
+t      copy   The minimum, overdue flag and pin of each plane are copied
+              as the queue's registers will hold them after the edge, with
               the same write selects. An event that writes the minimum
               (fresh, or more urgent) wins over a sweep write to the same
               queue. A sweep write replaces the overdue flag, a fresh event
               replaces it after that, and any other event of the queue can
-              only set it. A cancelled sweep write is not taken.
+              only set it. A sweep write replaces the pin, and a fresh
+              event clears it after that. A cancelled sweep write is not
+              taken.
 t+1    slack  The writes of cycle t+1 are folded in the same way. The
               difference is the event's slack for an event write (its
               deadline less this cycle's ``now``), the written minimum less
@@ -1409,19 +1453,23 @@ t+1    slack  The writes of cycle t+1 are folded in the same way. The
               otherwise.
 t+2    scan   The copy is current, so no queue is left out. The stale flag
               of finding P13 is read here as before, and a write in this
-              cycle still wins over the scanner's overdue set.
+              cycle still wins over the scanner's set of the overdue flag
+              or pin.
 =====  =====  ==============================================================
 
-So the scan stage holds each queue's minimum and overdue flag as its registers
-hold them in that cycle, and a write in the scan cycle itself acts after the
-scan, as before. ``nonempty`` and ``multiple`` come from the copy as in the 800
-MHz block, so a queue that fills or closes its head in the copy or slack cycle
-is taken at the next visit, and the stale flag is read in the scan stage.
-An event is fresh when it opens a group in a queue that is empty or whose only
-group is dequeued in that cycle (CEX-P5), and it then replaces the queue's
-minimum and overdue flag. A visit that is in its copy, slack or scan stage in
-the cycle of a pick of its die stores no candidate, as finding P14 asks. The merge run gives 482 lines per 1000 cycles at 1.111 ns
-at seeds 1 to 6.
+So the scan stage holds each queue's minimum, overdue flag and pin as its
+registers hold them in that cycle, and a write in the scan cycle itself acts
+after the scan, as before. ``nonempty`` and ``multiple`` come from the copy as
+in the 800 MHz block, so a queue that fills or closes its head in the copy or
+slack cycle is taken at the next visit, and the stale flag is read in the scan
+stage. An event is fresh when it opens a group in a queue that is empty or
+whose only group is dequeued in that cycle (CEX-P5), and it then replaces the
+queue's minimum and overdue flag and clears its pin. A visit that is in its
+copy, slack or scan stage in the cycle of a pick of its die stores no
+candidate, as finding P14 asks. With no queue left out, every other visit
+stores its own result, so the grade has no use for the 800 MHz block's rule
+that keeps a stored candidate whose queue was left out. The merge run gives 482
+lines per 1000 cycles at 1.111 ns at seeds 1 to 6.
 
 **Not changed.** The picker's ranking path was +134 ps at 4_cts in the grade's
 first layout, after synthesis had rebuilt it to 13 levels, and the return lane
