@@ -54,13 +54,13 @@
   "bench": {
     "top": "line_scheduler_tb",
     "files": [
-      "build/eco/tb/bench_pkg.sv",
-      "build/eco/tb/reference_model.sv",
-      "build/eco/tb/host_agent.sv",
-      "build/eco/tb/channel_model.sv",
-      "build/eco/tb/ring_master.sv",
-      "build/eco/tb/scoreboard.sv",
-      "build/eco/tb/line_scheduler_tb.sv"
+      "tb/bench_pkg.sv",
+      "tb/reference_model.sv",
+      "tb/host_agent.sv",
+      "tb/channel_model.sv",
+      "tb/ring_master.sv",
+      "tb/scoreboard.sv",
+      "tb/line_scheduler_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/tb/reference_model.sv",
+  "model": "tb/reference_model.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeram_256x64",

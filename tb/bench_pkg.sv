@@ -3,8 +3,12 @@
 // Bench constants, address map, channel data and check counters
 package bench_pkg;
 
-  // Block sizes
+  // Block sizes. A run at another die count sets BENCH_NUM_DIES, and the top passes it to the block.
+`ifdef BENCH_NUM_DIES
+  localparam int NUM_DIES = `BENCH_NUM_DIES;
+`else
   localparam int NUM_DIES = 24;
+`endif
   localparam int DIE_BITS = $clog2(NUM_DIES);
   localparam int PLANES = 4;
   localparam int ROW_BITS = 40 - 8 - 2 - DIE_BITS;
@@ -73,6 +77,30 @@ package bench_pkg;
   localparam logic [7:0] REG_STRAY_BEATS = 8'h14;
   localparam logic [7:0] REG_RANGE_ERRORS = 8'h15;
   localparam logic [15:0] BLOCK_ID = 16'h4C53;
+
+  // Reset values of the read-only registers, which they hold while the core is in reset
+  function automatic bit read_only_reset_value(logic [7:0] address, output logic [15:0] value);
+    case (address)
+      REG_STATUS, REG_MBIST_FAIL, REG_STRAY_BEATS, REG_RANGE_ERRORS: value = 16'h0000;
+      REG_FREE_ENTRIES: value = 16'(ENTRIES);
+      REG_FREE_GROUPS: value = 16'(GROUPS);
+      default: begin
+        value = 16'h0000;
+        return 1'b0;
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
+  // A ring write or read that the block's node took, with the time at which
+  // the node sampled its data word
+  typedef struct {
+    logic [1:0] kind;
+    logic [7:0] address;
+    logic [15:0] value;
+    realtime sampled_at;
+    bit lost;
+  } ring_access_t;
 
   // Register settings as the bench programmed them
   typedef struct packed {

@@ -43,6 +43,7 @@ module channel_model (
   // Controls set by the tests
   int credit_pool = 32;
   bit credit_hold = 1'b0;
+  bit credit_manual = 1'b0;
   int credit_return_delay = 2;
   int answer_latency = 8;
   int error_per_thousand = 0;
@@ -92,6 +93,26 @@ module channel_model (
 
   function automatic void reseed();
     random = new(seed, 2);
+  endfunction
+
+  // Controls back to their defaults, between the parts of a run
+  function automatic void restore_controls();
+    credit_pool = 32;
+    credit_hold = 1'b0;
+    credit_manual = 1'b0;
+    credit_return_delay = 2;
+    answer_latency = 8;
+    error_per_thousand = 0;
+    gap_per_thousand = 0;
+    hold_data = 1'b0;
+    beat_one_gap = 0;
+    array_read_cycles = 0;
+  endfunction
+
+  // With credit_manual set, command credits come only from here, and words
+  // sent return none
+  function automatic void grant_credits(int count);
+    grantable += count;
   endfunction
 
   function automatic void inject_stray(int transfer, bit beat);
@@ -154,14 +175,14 @@ module channel_model (
       // Commands
       if (cmd_valid === 1'b1) begin
         words_received++;
-        credit_returns.push_back(cycle + credit_return_delay);
+        if (!credit_manual) credit_returns.push_back(cycle + credit_return_delay);
         receive(cmd_data);
       end
 
       // Command credits
       if (start_countdown > 0) begin
         start_countdown--;
-        if (start_countdown == 0) grantable = credit_pool;
+        if (start_countdown == 0 && !credit_manual) grantable = credit_pool;
       end
       while (credit_returns.size() > 0 && credit_returns[0] <= cycle) begin
         void'(credit_returns.pop_front());

@@ -86,6 +86,18 @@ module host_agent (
     ready_random = new(seed, 4);
   endfunction
 
+  // Controls back to their defaults, between the parts of a run
+  function automatic void restore_controls();
+    ready_mode = READY_ALWAYS;
+    ready_per_thousand = 500;
+    burst_on = 20;
+    burst_off = 20;
+    gap_per_thousand = 0;
+    hold_requests = 1'b0;
+    junk_mode = 1'b0;
+    queue.delete();
+  endfunction
+
   function automatic void push(logic [39:0] line, int distance);
     pending_t entry;
     entry.line = line;

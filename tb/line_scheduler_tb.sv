@@ -50,7 +50,11 @@ module line_scheduler_tb;
 
   logic bist_closed = 1'b0;
 
+`ifdef BENCH_NUM_DIES
+  line_scheduler #(.NUM_DIES(NUM_DIES)) dut (
+`else
   line_scheduler dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
@@ -293,6 +297,135 @@ module line_scheduler_tb;
     end
   endtask
 
+  // Register monitor
+  // Every write and read that the node takes is judged here, in every run. A read-write register reads the
+  // value last written, or its reset value after both resets. A ring reset alone restores the value in use,
+  // which is the older one if the last write came less than 16 ring cycles before the reset or its frame was
+  // lost, and the first read after the reset settles which. A read-only register read 16 ring cycles or more
+  // into a core reset returns its reset value.
+  localparam realtime WRITE_IN_CORE_NS = (CONFIG_EFFECT_RING_CYCLES + 1) * RING_PERIOD;
+  localparam realtime READ_ONLY_AGE_NS = CONFIG_EFFECT_RING_CYCLES * RING_PERIOD;
+
+  logic [15:0] register_value[logic [7:0]];
+  logic [15:0] register_older[logic [7:0]];
+  bit register_either[logic [7:0]];
+  string register_source[logic [7:0]];
+  realtime register_written_at[logic [7:0]];
+  realtime core_reset_fell_at = 0.0;
+  realtime core_reset_rose_at = -1.0;
+  bit core_configured = 1'b0;
+  int reset_reads_judged = 0;
+
+  function automatic bit read_write_register(logic [7:0] address);
+    foreach (SETTING_REGISTERS[index]) if (SETTING_REGISTERS[index] == address) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void registers_to_reset_values();
+    foreach (SETTING_REGISTERS[index]) begin
+      register_value[SETTING_REGISTERS[index]] = register_of(RESET_SETTINGS, SETTING_REGISTERS[index]) &
+                                                 register_mask(SETTING_REGISTERS[index]);
+      register_either[SETTING_REGISTERS[index]] = 1'b0;
+      register_source[SETTING_REGISTERS[index]] = "its reset value is";
+      register_written_at[SETTING_REGISTERS[index]] = -1.0e9;
+    end
+  endfunction
+
+  function automatic void judge_ring_access(ring_access_t access);
+    logic [7:0] address;
+    logic [15:0] value;
+    logic [15:0] reset_value;
+    address = access.address;
+    value = access.value;
+    if (access.kind == RING_WRITE && read_write_register(address)) begin
+      register_older[address] = register_value[address];
+      register_either[address] = access.lost;
+      register_value[address] = value & register_mask(address);
+      register_source[address] = "the value written last is";
+      register_written_at[address] = access.sampled_at;
+    end else if (access.kind == RING_READ && !access.lost && read_write_register(address)) begin
+      if (value == register_value[address] || (register_either[address] && value == register_older[address])) begin
+        pass_check();
+      end else if (register_either[address]) begin
+        fail_check($sformatf("register monitor: register 0x%02x reads 0x%04x, the value in use is 0x%04x or 0x%04x",
+                             address, value, register_older[address], register_value[address]));
+      end else begin
+        fail_check($sformatf("register monitor: register 0x%02x reads 0x%04x, %s 0x%04x", address, value,
+                             register_source[address], register_value[address]));
+      end
+      register_value[address] = value;
+      register_either[address] = 1'b0;
+      register_source[address] = "with no write since it read";
+    end else if (access.kind == RING_READ && !access.lost && read_only_reset_value(address, reset_value)) begin
+      if (core_reset_fell_at <= access.sampled_at - READ_ONLY_AGE_NS &&
+          (core_reset_rose_at < core_reset_fell_at || core_reset_rose_at > access.sampled_at)) begin
+        reset_reads_judged++;
+        check(access.value === reset_value,
+              $sformatf("register monitor: read-only register 0x%02x reads 0x%04x %0d ring cycles into a core reset, its reset value 0x%04x is due from %0d",
+                        address, access.value, int'((access.sampled_at - core_reset_fell_at) / RING_PERIOD),
+                        reset_value, CONFIG_EFFECT_RING_CYCLES));
+      end
+    end
+  endfunction
+
+  function automatic void judge_ring_log();
+    while (u_ring.taken_log.size() > 0) judge_ring_access(u_ring.taken_log.pop_front());
+  endfunction
+
+  // Both resets at once give every register its reset value. A ring reset
+  // while the core's copy is not valid yet may do the same.
+  function automatic void ring_reset_rule(bit core_in_reset);
+    if (core_in_reset) begin
+      registers_to_reset_values();
+      return;
+    end
+    foreach (SETTING_REGISTERS[index]) begin
+      if (!core_configured) begin
+        register_older[SETTING_REGISTERS[index]] = register_value[SETTING_REGISTERS[index]];
+        register_value[SETTING_REGISTERS[index]] = register_of(RESET_SETTINGS, SETTING_REGISTERS[index]) &
+                                                   register_mask(SETTING_REGISTERS[index]);
+        register_either[SETTING_REGISTERS[index]] = 1'b1;
+      end else if ($realtime - register_written_at[SETTING_REGISTERS[index]] < WRITE_IN_CORE_NS) begin
+        register_either[SETTING_REGISTERS[index]] = 1'b1;
+      end
+    end
+  endfunction
+
+  initial begin
+    registers_to_reset_values();
+    u_ring.log_taken = 1'b1;
+  end
+
+  always @(posedge ring_clk) begin
+    #(SETTLE_NS);
+    judge_ring_log();
+  end
+
+  // The ring master logs the frames that a ring reset loses at the same time
+  always @(negedge ring_rst_n) begin
+    #(SETTLE_NS / 10.0);
+    judge_ring_log();
+    ring_reset_rule(!rst_n);
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_fell_at = $realtime;
+    core_configured = 1'b0;
+    #(SETTLE_NS / 10.0);
+    judge_ring_log();
+    if (!ring_rst_n) ring_reset_rule(1'b1);
+  end
+
+  always @(posedge rst_n) core_reset_rose_at = $realtime;
+
+  always @(posedge clk) begin
+    if (!rst_n || bist_closed) begin
+      core_configured = 1'b0;
+    end else if (req_ready === 1'b1) begin
+      core_configured = 1'b1;
+    end
+  end
+
   // Waiting. Test processes resume a little after each edge, so that they
   // see what the edge changed and their own changes reach the next edge,
   // whichever order the simulator runs the edge's processes in.
@@ -496,10 +629,11 @@ module line_scheduler_tb;
   endfunction
 
   function automatic void summary();
-    $display("SUMMARY test %s seed %0d: %0d requests, %0d completions, %0d page reads, %0d column reads, %0d data beats, %0d stray beats, %0d ring frames, %0d cycles, %0d checks, %0d errors%s%s",
+    $display("SUMMARY test %s seed %0d: %0d requests, %0d completions, %0d page reads, %0d column reads, %0d data beats, %0d stray beats, %0d ring frames, %0d cycles, %0d checks, %0d errors%s%s%s",
              test_name, seed, model.accepted_total, model.lines_total, model.reads_total, model.column_reads_total,
              model.beats_total, model.strays_total, u_ring.frames_sent, cycle, check_count, error_count,
-             (cases == "") ? "" : {", cases ", cases}, (order_findings == "") ? "" : {", ", order_findings});
+             (cases == "") ? "" : {", cases ", cases}, (order_findings == "") ? "" : {", ", order_findings},
+             part_results());
   endfunction
 
   task automatic finish_run();
@@ -2920,10 +3054,719 @@ module line_scheduler_tb;
     final_checks();
   endtask
 
+  // Interface rules at their corner cases
+
+  // With no command credit the first reads wait in the command port and the
+  // picker's own stages, and every later pick waits until credits come. The
+  // blockers are more urgent than any group of the trials, so any of them
+  // that is still queued goes first.
+  localparam int PICKER_BLOCKERS = 4;
+  localparam int BLOCKER_DISTANCE = -1000;
+
+  task automatic hold_picker();
+    longint accepted_before;
+    accepted_before = u_host.accepted;
+    for (int die = 0; die < PICKER_BLOCKERS; die++) begin
+      u_host.push(line_of(die, PLANES - 1, random_row(), 2), BLOCKER_DISTANCE);
+    end
+    wait_accepted(accepted_before + PICKER_BLOCKERS, 200, "blockers of the picker");
+    wait_cycles(100);
+  endtask
+
+  // Back to the channel's own credit pool, less the credits that the block
+  // still holds
+  function automatic void resume_credits();
+    u_channel.credit_manual = 1'b0;
+    u_channel.grantable = (model.block_credits < u_channel.credit_pool) ?
+                          u_channel.credit_pool - model.block_credits : 0;
+  endfunction
+
+  // The order of the first page reads of the given dies after a cycle, as text
+  function automatic string read_order(int dies[$], logic [31:0] rows[$], int planes[$], longint after,
+                                       output bit complete);
+    longint at[$];
+    int order[$];
+    string text;
+    complete = 1'b1;
+    foreach (dies[index]) begin
+      at.push_back(model.first_page_read_of(dies[index], planes[index], rows[index]));
+      if (at[index] <= after) complete = 1'b0;
+      order.push_back(index);
+    end
+    order.sort(entry) with (at[entry]);
+    text = "";
+    foreach (order[index]) text = {text, (index == 0) ? "" : " ", $sformatf("%0d", dies[order[index]])};
+    return text;
+  endfunction
+
+  // A die's next page read waits until its last column read has left on
+  // cmd_data. Credits come one at a time, far apart, so a die's page read
+  // waits in the command port behind another die's column reads while
+  // requests for the die's other planes arrive.
+  localparam int SPARSE_CREDIT_CYCLES = 200;
+
+  task automatic scarce_credit_traffic(int requests);
+    int waited;
+    offer_streams(requests, 10, 1, 4, -40, -5, 700);
+    waited = 0;
+    while ((model.outstanding() > 0 || !u_host.idle()) && waited < 12000) begin
+      u_channel.grant_credits(1);
+      for (int gap = random.between(8, 60); gap > 0; gap--) begin
+        next_cycle();
+        waited++;
+      end
+    end
+    check(model.outstanding() == 0, $sformatf("scarce credits: %0d requests still outstanding after %0d cycles",
+                                              model.outstanding(), waited));
+  endtask
+
+  task automatic run_scarce_credits();
+    settings_t settings;
+    logic [39:0] first_line;
+    logic [39:0] second_line;
+    logic [39:0] held_line;
+    logic [39:0] next_line;
+    longint held_column_at;
+    longint next_read_at;
+    cycle_limit = cycle + 40000;
+    settings = test_settings();
+    settings.read_time = 16'd4;
+    settings.low_entries = 10'd1023;
+    u_channel.credit_manual = 1'b1;
+    start_block(settings);
+
+    // Two lines of one page of die 19, then a line of die 1
+    first_line = line_of(19, 0, 32'd9, 40);
+    second_line = line_of(19, 0, 32'd9, 41);
+    held_line = line_of(1, 1, 32'd5, 50);
+    next_line = line_of(1, 2, 32'd6, 60);
+    u_host.push(first_line, -20);
+    u_host.push(second_line, -20);
+    wait_cycles(SPARSE_CREDIT_CYCLES);
+    u_host.push(held_line, -20);
+    wait_cycles(SPARSE_CREDIT_CYCLES);
+
+    // The page read of die 19 leaves. Die 1's read and its plane 2 request
+    // then wait for the next credits.
+    u_channel.grant_credits(1);
+    wait_cycles(SPARSE_CREDIT_CYCLES);
+    u_host.push(next_line, -20);
+    for (int credit = 1; credit < 6; credit++) begin
+      wait_cycles(SPARSE_CREDIT_CYCLES);
+      u_channel.grant_credits(1);
+    end
+    wait_cycles(SPARSE_CREDIT_CYCLES);
+    u_channel.grant_credits(8);
+    wait_drained(2000, "scarce credits");
+    held_column_at = model.last_column_read_of(1, 1);
+    next_read_at = model.first_page_read_of(1, 2, 32'd6);
+    check(held_column_at >= 0 && next_read_at >= 0 && held_column_at < next_read_at,
+          $sformatf("scarce credits: die 1's page read of plane 2 left at cycle %0d and the column read of its previous read (plane 1) at cycle %0d; the die is idle only once its last column read has left",
+                    next_read_at, held_column_at));
+
+    // Streams with late deadlines, several planes of a die on one row, one
+    // credit every few dozen cycles
+    for (int round = 0; round < 3; round++) scarce_credit_traffic(40);
+    resume_credits();
+    final_checks();
+  endtask
+
+  // A beat whose transfer id is not outstanding is a stray, even when the
+  // block has already given that id to a column read that still waits for
+  // a command credit. With every id tried, the ids that the waiting column
+  // reads hold are among them.
+  localparam int WAITING_READ_TIME = 400;
+  localparam int WAITING_DIES = 6;
+
+  task automatic run_stray_waiting_id();
+    settings_t settings;
+    longint reads_before;
+    longint columns_before;
+    longint strays_before;
+    int leaked;
+    logic [11:0] leaked_tag;
+    int waited;
+    int after_last;
+    cycle_limit = cycle + 20000;
+    settings = test_settings();
+    settings.read_time = 16'(WAITING_READ_TIME);
+    settings.low_entries = 10'd1023;
+    u_channel.credit_manual = 1'b1;
+    start_block(settings);
+
+    // One credit for each page read, none for the column reads
+    reads_before = model.reads_total;
+    columns_before = model.column_reads_total;
+    u_channel.grant_credits(WAITING_DIES);
+    for (int die = 0; die < WAITING_DIES; die++) u_host.push(line_of(die, 0, 32'd1, 8 * die), -20);
+    for (waited = 0; waited < 2000 && model.reads_total < reads_before + WAITING_DIES; waited++) next_cycle();
+    check(model.reads_total == reads_before + WAITING_DIES,
+          $sformatf("stray beats: %0d of %0d page reads left", model.reads_total - reads_before, WAITING_DIES));
+    wait_cycles(WAITING_READ_TIME + 100);
+
+    // A beat pair for every transfer id while no column read has been on
+    // cmd_data
+    strays_before = u_channel.strays_sent;
+    for (int id = 0; id < TRANSFERS; id++) begin
+      u_channel.inject_stray(id, 1'b0);
+      u_channel.inject_stray(id, 1'b1);
+    end
+    leaked = 0;
+    leaked_tag = '0;
+    after_last = 0;
+    for (waited = 0; waited < 3000 && after_last < 20; waited++) begin
+      next_cycle();
+      if (cpl_valid === 1'b1 && cpl_ready) begin
+        if (leaked == 0) leaked_tag = cpl_tag;
+        leaked++;
+      end
+      if (u_channel.strays_sent == strays_before + 2 * TRANSFERS) after_last++;
+    end
+    check(u_channel.strays_sent == strays_before + 2 * TRANSFERS,
+          $sformatf("stray beats: %0d of %0d sent", u_channel.strays_sent - strays_before, 2 * TRANSFERS));
+    check(model.column_reads_total == columns_before, "stray beats: a column read left without a command credit");
+    check(leaked == 0,
+          $sformatf("stray beats: %0d completion beats left (the first with tag 0x%03x) while no column read had been on cmd_data, so every beat was a stray",
+                    leaked, leaked_tag));
+    wait_ring_cycles(24);
+    ring_expect(REG_STRAY_BEATS, 16'(2 * TRANSFERS), "stray beats before any column read");
+
+    // The waiting column reads leave, and each line completes with its own data
+    resume_credits();
+    wait_drained(3000, "stray beats");
+    final_checks();
+  endtask
+
+  // A ring reset that cuts a write off before it reaches the core: every read
+  // after the reset returns the value that the core uses, which the time from
+  // a page read to its column read shows
+  localparam int CUT_WRITE_TRIALS = 6;
+  localparam int CUT_OLD_READ_TIME = 40;
+  localparam int CUT_NEW_READ_TIME = 140;
+  localparam int CUT_READ_RING_CYCLES = 30;
+
+  task automatic cut_write_trial(int trial);
+    logic [15:0] reply;
+    logic [15:0] values[$];
+    bit lost;
+    longint released;
+    longint page_at;
+    longint gap;
+    logic [31:0] row;
+    logic [39:0] line;
+    model_request probe;
+    real delay;
+    string text;
+    int die;
+    if (programmed.read_time != 16'(CUT_OLD_READ_TIME)) begin
+      ring_write(REG_READ_TIME, 16'(CUT_OLD_READ_TIME));
+      wait_ring_cycles(20);
+    end
+
+    // The reset asserts 0 to 2 ring cycles after the edge that samples the
+    // write's data word
+    void'(u_ring.post(RING_WRITE, 6'd0, REG_READ_TIME, 16'(CUT_NEW_READ_TIME)));
+    while (u_ring.send_queue.size() > 0) next_ring_cycle();
+    next_ring_cycle();
+    delay = real'(trial) * 2.0 * RING_PERIOD / real'(CUT_WRITE_TRIALS) + real'(random.below(300)) / 100.0;
+    #(delay);
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(MIN_RESET_RING_CYCLES);
+    #(0.5 + real'(random.below(800)) / 100.0);
+    ring_rst_n = 1'b1;
+
+    // Reads from the third ring edge after the release
+    next_ring_cycle();
+    next_ring_cycle();
+    released = u_ring.ring_cycle;
+    u_ring.transact(RING_READ, 6'd0, REG_READ_TIME, 16'h0000, reply, lost, 1'b1);
+    values.push_back(reply);
+    while (u_ring.ring_cycle < released + CUT_READ_RING_CYCLES) begin
+      ring_read(REG_READ_TIME, reply);
+      values.push_back(reply);
+    end
+    text = "";
+    foreach (values[index]) text = {text, (index == 0) ? "" : " ", $sformatf("%0d", values[index])};
+    foreach (values[index]) begin
+      if (values[index] != values[0]) begin
+        fail_check($sformatf("cut write, trial %0d (reset %0.1f ns after the write's data word): READ_TIME read %s in the %0d ring cycles after the ring reset; every read must return the value in use",
+                             trial, delay, text, CUT_READ_RING_CYCLES));
+        break;
+      end
+      if (index == values.size() - 1) pass_check();
+    end
+    check(values[0] == 16'(CUT_OLD_READ_TIME) || values[0] == 16'(CUT_NEW_READ_TIME),
+          $sformatf("cut write: READ_TIME reads %0d after the ring reset, neither %0d nor %0d", values[0],
+                    CUT_OLD_READ_TIME, CUT_NEW_READ_TIME));
+
+    // The core's value shows in the time from the page read to the column read
+    die = (trial * 5 + 2) % NUM_DIES;
+    row = random_row();
+    line = line_of(die, trial % PLANES, row, 3);
+    u_host.push(line, -20);
+    wait_drained(2000, "cut write probe");
+    probe = model.request_with_line(line);
+    page_at = model.first_page_read_of(die, trial % PLANES, row);
+    gap = (probe == null || page_at < 0 || probe.column_cycle < 0) ? -1 : probe.column_cycle - page_at;
+    if (values[values.size() - 1] == 16'(CUT_OLD_READ_TIME)) begin
+      check(gap >= CUT_OLD_READ_TIME && gap < CUT_NEW_READ_TIME,
+            $sformatf("cut write, trial %0d: the column read came %0d cycles after its page read, while READ_TIME reads %0d",
+                      trial, gap, CUT_OLD_READ_TIME));
+    end else begin
+      check(gap >= CUT_NEW_READ_TIME,
+            $sformatf("cut write, trial %0d: the column read came %0d cycles after its page read, while READ_TIME reads %0d",
+                      trial, gap, CUT_NEW_READ_TIME));
+    end
+    programmed.read_time = values[values.size() - 1];
+    model.register_written(REG_READ_TIME, programmed.read_time, cycle);
+    $display("cut write, trial %0d: reset %0.1f ns after the write's data word, READ_TIME read %s, column read %0d cycles after its page read",
+             trial, delay, text, gap);
+  endtask
+
+  task automatic run_ring_reset_write();
+    settings_t settings;
+    cycle_limit = cycle + 30000;
+    settings = test_settings();
+    settings.read_time = 16'(CUT_OLD_READ_TIME);
+    start_block(settings);
+    for (int trial = 0; trial < CUT_WRITE_TRIALS; trial++) cut_write_trial(trial);
+    check_settings(programmed, "after the cut writes");
+    final_checks();
+  endtask
+
+  // Groups held back more than 4096 ticks still rank as more than 2047
+  // ticks late, among themselves by die number. One tick a cycle, no credit
+  // until the last group has waited a while.
+  localparam int WRAP_DIES[5] = '{4, 8, 12, 16, 20};
+  localparam int WRAP_DISTANCES[5] = '{-1000, 100, -900, 200, -100};
+  localparam int WRAP_HOLD_CYCLES = 3600;
+  localparam int WRAP_LAST_CYCLES = 160;
+
+  task automatic run_overdue_wrap();
+    settings_t settings;
+    int dies[$];
+    int planes[$];
+    logic [31:0] rows[$];
+    longint released;
+    bit complete;
+    string order;
+    cycle_limit = cycle + 20000;
+    settings = test_settings();
+    settings.tick_divider = 16'd0;
+    settings.read_time = 16'd3000;
+    settings.low_entries = 10'd0;
+    settings.low_groups = 9'd0;
+    settings.issue_margin = 12'd256;
+    u_channel.credit_manual = 1'b1;
+    start_block(settings);
+    hold_picker();
+    foreach (WRAP_DIES[index]) begin
+      dies.push_back(WRAP_DIES[index]);
+      planes.push_back(index % PLANES);
+      rows.push_back(random_row());
+    end
+    for (int index = 0; index < 4; index++) begin
+      u_host.push(line_of(dies[index], planes[index], rows[index], 7), WRAP_DISTANCES[index]);
+    end
+    wait_drained_offers(200, "overdue wrap");
+    wait_cycles(WRAP_HOLD_CYCLES);
+    u_host.push(line_of(dies[4], planes[4], rows[4], 7), WRAP_DISTANCES[4]);
+    wait_drained_offers(200, "overdue wrap");
+    wait_cycles(WRAP_LAST_CYCLES);
+    released = cycle;
+    resume_credits();
+    for (int waited = 0; waited < 2000; waited++) begin
+      order = read_order(dies, rows, planes, released, complete);
+      if (complete) break;
+      next_cycle();
+    end
+    check(complete, $sformatf("overdue wrap: only some of the five groups were read after the credits came: %s",
+                              order));
+    check(order == "4 8 12 16 20",
+          $sformatf("overdue wrap: dies 4, 8, 12 and 16, each held more than 2047 ticks past its deadline, and die 20, 260 ticks late, were read in the order %s; 4 8 12 16 20 expected",
+                    order));
+    drain(8000, "overdue wrap");
+    final_checks();
+  endtask
+
+  // Among eligible dies the least ranking slack issues first, ties to the
+  // lower die. The picker is held while single groups wait on the trial
+  // dies for many scanner rounds, and the credits then come all at once.
+  task automatic pick_order_trial(int dies[$], int slacks[$], string what);
+    int planes[$];
+    logic [31:0] rows[$];
+    int expected[$];
+    int base;
+    longint released;
+    bit complete;
+    string order;
+    string wanted;
+    u_channel.credit_manual = 1'b1;
+    pulse_core_reset(min_reset_cycles);
+    wait_ready(config_after_reset_cycles, what);
+    hold_picker();
+    base = now_ticks();
+    foreach (dies[index]) begin
+      planes.push_back(random.below(PLANES));
+      rows.push_back(random_row());
+      u_host.push_deadline(line_of(dies[index], planes[index], rows[index], 9), 12'(base + slacks[index]));
+      expected.push_back(index);
+    end
+    wait_drained_offers(200, what);
+    wait_cycles(6 * NUM_DIES + random.below(NUM_DIES));
+    // Keys stay positive, because Verilator 5.046 sorts negative keys as unsigned
+    expected.sort(entry) with ((slacks[entry] + 4096) * 64 + dies[entry]);
+    wanted = "";
+    foreach (expected[index]) wanted = {wanted, (index == 0) ? "" : " ", $sformatf("%0d", dies[expected[index]])};
+    released = cycle;
+    resume_credits();
+    for (int waited = 0; waited < 2000; waited++) begin
+      order = read_order(dies, rows, planes, released, complete);
+      if (complete) break;
+      next_cycle();
+    end
+    check(complete, $sformatf("pick order, %s: only some of the trial groups were read after the credits came: %s",
+                              what, order));
+    check(order == wanted, $sformatf("pick order, %s: the dies were read in the order %s; by least slack, %s",
+                                     what, order, wanted));
+    wait_drained(4000, what);
+  endtask
+
+  localparam int PICK_TRIALS = 16;
+
+  task automatic run_pick_order();
+    settings_t settings;
+    int dies[$];
+    int slacks[$];
+    int pick;
+    int swap;
+    cycle_limit = cycle + 30000;
+    settings = test_settings();
+    settings.low_entries = 10'd1023;
+    u_channel.credit_manual = 1'b1;
+    start_block(settings);
+
+    // Four late groups in two ranking groups of four dies
+    pick_order_trial('{4, 5, 12, 13}, '{-900, -850, -800, -700}, "four late groups");
+
+    // Twenty dies, slack from -889 to +1500, in an order that the seed shuffles
+    for (int trial = 0; trial < PICK_TRIALS; trial++) begin
+      dies = {};
+      slacks = {};
+      for (int index = 0; index < 20; index++) begin
+        dies.push_back(PICKER_BLOCKERS + index);
+        slacks.push_back(-889 + index * 125 + random.below(100));
+      end
+      for (int index = 19; index > 0; index--) begin
+        pick = random.below(index + 1);
+        swap = slacks[index];
+        slacks[index] = slacks[pick];
+        slacks[pick] = swap;
+      end
+      pick_order_trial(dies, slacks, $sformatf("twenty dies, trial %0d", trial));
+    end
+    final_checks();
+  endtask
+
+  // Ready dies are served in deadline order among the dies that are ready
+  // when the sequencer takes one. Every transfer id is held by a line that
+  // the host does not take, four dies fill the sequencer, and five more then
+  // become ready one at a time, most urgent first, with die numbers counting
+  // down. They all wait in the sequencer's tree until the host takes lines.
+  localparam int SERVE_FIRST_DIES[4] = '{14, 15, 11, 9};
+  localparam int SERVE_LATER_DIES[5] = '{13, 12, 10, 5, 1};
+  localparam int SERVE_LATER_DISTANCES[5] = '{-1000, -900, -800, -700, -600};
+  localparam int SERVE_LATER_PAIRS = 10;
+
+  // Every die goes from its ready time to the sequencer's tree by the same path (READY is seen two cycles after
+  // the ready time, then two tree stages, three above 32 dies), so a die that was ready no later than another is
+  // ranked in every take that could choose the other, and no allowance is needed.
+  localparam int SERVE_READY_ALLOWANCE = 0;
+
+  // Service keys are refreshed at the scanner's visits, so deadlines one tick apart can be served either way
+  localparam int SERVE_DEADLINE_MARGIN = 2;
+
+  function automatic bit serve_die(int die);
+    foreach (SERVE_FIRST_DIES[index]) if (SERVE_FIRST_DIES[index] == die) return 1'b1;
+    foreach (SERVE_LATER_DIES[index]) if (SERVE_LATER_DIES[index] == die) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic run_serve_order();
+    settings_t settings;
+    int fill_dies[$];
+    int dies[$];
+    logic [31:0] rows[$];
+    int planes[$];
+    logic [39:0] lines[$];
+    logic [31:0] row;
+    model_request request;
+    logic [11:0] deadlines[$];
+    longint ready_at[$];
+    longint column_at[$];
+    longint reads_before;
+    int reads_wanted;
+    int die;
+    int ahead;
+    int judged;
+    int misordered;
+    string order;
+    string finding;
+    cycle_limit = cycle + 20000;
+    settings = test_settings();
+    settings.low_entries = 10'd512;
+    start_block(settings);
+
+    // 128 lines, four to a page, on the other dies
+    for (die = 0; die < NUM_DIES; die++) if (!serve_die(die)) fill_dies.push_back(die);
+    u_host.ready_mode = READY_HELD;
+    for (int index = 0; index < TRANSFERS; index++) begin
+      if (index % 4 == 0) row = random_row();
+      die = fill_dies[(index / 4) % fill_dies.size()];
+      u_host.push(line_of(die, (index / 4 / fill_dies.size()) % PLANES, row, 16 + index % 4), 20);
+    end
+    for (int waited = 0; waited < 4000 && (model.transfers_outstanding() < TRANSFERS || !u_host.idle() ||
+                                           model.waiting_column_reads() > 0); waited++) next_cycle();
+    check(model.transfers_outstanding() == TRANSFERS && model.waiting_column_reads() == 0,
+          $sformatf("serve order: %0d transfer ids held and %0d column reads waiting, %0d and none expected",
+                    model.transfers_outstanding(), model.waiting_column_reads(), TRANSFERS));
+
+    // First dies, taken while the ids are held
+    reads_before = model.reads_total;
+    foreach (SERVE_FIRST_DIES[index]) begin
+      dies.push_back(SERVE_FIRST_DIES[index]);
+      planes.push_back(1);
+      rows.push_back(random_row());
+      lines.push_back(line_of(SERVE_FIRST_DIES[index], 1, rows[index], 30 + index));
+      u_host.push(lines[index], -20);
+    end
+    reads_wanted = $size(SERVE_FIRST_DIES);
+    for (int waited = 0; waited < 1000 && model.reads_total < reads_before + reads_wanted; waited++) next_cycle();
+    wait_cycles(int'(programmed.read_time) + 100);
+
+    // Later dies, one read at a time
+    foreach (SERVE_LATER_DIES[index]) begin
+      dies.push_back(SERVE_LATER_DIES[index]);
+      planes.push_back(2);
+      rows.push_back(random_row());
+      lines.push_back(line_of(SERVE_LATER_DIES[index], 2, rows[rows.size() - 1], 40 + index));
+      u_host.push(lines[lines.size() - 1], SERVE_LATER_DISTANCES[index]);
+      reads_wanted++;
+      for (int waited = 0; waited < 1000 && model.reads_total < reads_before + reads_wanted; waited++) next_cycle();
+    end
+    wait_cycles(int'(programmed.read_time) + 100);
+    check(model.reads_total == reads_before + reads_wanted && model.transfers_outstanding() == TRANSFERS,
+          $sformatf("serve order: %0d of %0d page reads left and %0d transfer ids were held",
+                    model.reads_total - reads_before, reads_wanted, model.transfers_outstanding()));
+    u_host.ready_mode = READY_ALWAYS;
+    wait_drained(4000, "serve order");
+
+    // Ready times and first column reads at the pins
+    order = "";
+    foreach (lines[index]) begin
+      request = model.request_with_line(lines[index]);
+      deadlines.push_back((request == null) ? 12'd0 : request.deadline);
+      column_at.push_back((request == null) ? -1 : request.column_cycle);
+      ready_at.push_back(model.last_page_read_of(dies[index], planes[index], rows[index]));
+      if (ready_at[index] >= 0) ready_at[index] += longint'(programmed.read_time);
+      order = {order, (index == 0) ? "" : ", ",
+               $sformatf("die %0d ready at cycle %0d and served at cycle %0d", dies[index], ready_at[index],
+                         column_at[index])};
+    end
+
+    // Each pair where the more urgent die was ready first
+    judged = 0;
+    misordered = 0;
+    finding = "";
+    foreach (dies[early]) begin
+      foreach (dies[late]) begin
+        ahead = int'($signed(deadlines[late] - deadlines[early]));
+        if (early == late || ready_at[early] < 0 || ready_at[late] < 0 ||
+            ready_at[early] > ready_at[late] - SERVE_READY_ALLOWANCE || ahead < SERVE_DEADLINE_MARGIN) continue;
+        judged++;
+        if (column_at[early] >= 0 && column_at[early] < column_at[late]) continue;
+        misordered++;
+        if (finding == "") begin
+          finding = $sformatf("die %0d, ready at cycle %0d with a deadline %0d ticks earlier, had its first column read at cycle %0d, not before die %0d, ready at cycle %0d, at cycle %0d",
+                              dies[early], ready_at[early], ahead, column_at[early], dies[late], ready_at[late],
+                              column_at[late]);
+        end
+      end
+    end
+    check(judged >= SERVE_LATER_PAIRS,
+          $sformatf("serve order: only %0d pairs of dies were ready in deadline order, %0d expected; column reads went to %s",
+                    judged, SERVE_LATER_PAIRS, order));
+    check(misordered == 0,
+          $sformatf("serve order: %0d of %0d pairs out of deadline order, first %s; column reads went to %s",
+                    misordered, judged, finding, order));
+    final_checks();
+  endtask
+
+  // During a core reset the read-only registers follow the core's state in
+  // reset. The register monitor judges every read from 16 ring cycles after
+  // the assertion.
+  localparam int HELD_RESET_RING_CYCLES = 120;
+  localparam int RESET_RANGE_ERRORS = 5;
+  localparam int RESET_STRAYS = 3;
+  localparam int RESET_WAITING_GROUPS = 8;
+  localparam logic [7:0] READ_ONLY_REGISTERS[6] = '{REG_STATUS, REG_FREE_ENTRIES, REG_FREE_GROUPS, REG_MBIST_FAIL,
+                                                   REG_STRAY_BEATS, REG_RANGE_ERRORS};
+
+  task automatic run_reset_read_only();
+    settings_t settings;
+    logic [15:0] value;
+    realtime asserted_at;
+    int judged_before;
+    int injected;
+    cycle_limit = cycle + 20000;
+    settings = test_settings();
+    settings.row_limit = 32'h0010_0000;
+    start_block(settings);
+
+    // Out-of-range requests, stray beats and groups that wait
+    for (int index = 0; index < RESET_RANGE_ERRORS; index++) begin
+      u_host.push(line_of(index, index % PLANES, programmed.row_limit + 32'(index), index), 20);
+    end
+    wait_drained(2000, "read-only values");
+    injected = 0;
+    for (int id = 0; id < TRANSFERS && injected < RESET_STRAYS; id++) begin
+      if (model.transfer_idle(id, 16)) begin
+        u_channel.inject_stray(id, 1'(injected % 2));
+        injected++;
+      end
+    end
+    for (int index = 0; index < RESET_WAITING_GROUPS; index++) begin
+      u_host.push(line_of(8 + index, 1, random_row(), 5), 1500);
+    end
+    wait_drained_offers(200, "read-only values");
+    wait_cycles(100);
+    wait_ring_cycles(24);
+    ring_expect(REG_STATUS, 16'h0007, "before the core reset");
+    ring_expect(REG_RANGE_ERRORS, 16'(RESET_RANGE_ERRORS), "before the core reset");
+    ring_expect(REG_STRAY_BEATS, 16'(RESET_STRAYS), "before the core reset");
+    ring_expect(REG_FREE_ENTRIES, 16'(ENTRIES - RESET_WAITING_GROUPS), "before the core reset");
+    ring_expect(REG_FREE_GROUPS, 16'(GROUPS - RESET_WAITING_GROUPS), "before the core reset");
+
+    // rst_n held low while the read-only registers are read in turn
+    judged_before = reset_reads_judged;
+    next_cycle();
+    #(0.1 + real'(random.below(100)) / 100.0);
+    rst_n = 1'b0;
+    asserted_at = $realtime;
+    while ($realtime < asserted_at + HELD_RESET_RING_CYCLES * RING_PERIOD) begin
+      foreach (READ_ONLY_REGISTERS[index]) ring_read(READ_ONLY_REGISTERS[index], value);
+    end
+    rst_n = 1'b1;
+    model.set_settings(programmed);
+    check(reset_reads_judged - judged_before >= 2 * $size(READ_ONLY_REGISTERS),
+          $sformatf("read-only values: %0d reads were judged during the core reset",
+                    reset_reads_judged - judged_before));
+    wait_ready(config_after_reset_cycles, "read-only values");
+    final_checks();
+  endtask
+
   // Run start
-  // Each run is a process of its own, which the setup below starts. The simulator inlines every task that a
-  // process calls, and one process that called every run compiled to a single function of 169,000 lines.
-  bit run_started = 1'b0;
+  // Each part of a run is a process of its own, which the setup below starts in turn. The simulator inlines every
+  // task that a process calls, and one process that called every run compiled to a single function of 169,000 lines.
+  // Sign-off takes twelve runs at most, so the latency, deadline, errors and ring runs go on with the corner cases of
+  // their theme, each after both resets and with the bench as at the start of a run. Every part also runs alone by
+  // its own name. A part that stops the run with too many errors would hide the parts after it, so those go last.
+  localparam string PART_NAMES[20] = '{"workload", "latency", "merge", "deadline", "resources", "errors", "ring",
+                                       "reset_core", "reset_ring", "reset_random", "mbist", "mbist_fault",
+                                       "test_mode_bound", "scarce_credits", "stray_waiting_id", "ring_reset_write",
+                                       "overdue_wrap", "pick_order", "serve_order", "reset_read_only"};
+
+  string parts[$];
+  int part_errors[$];
+  int part_running = -1;
+  bit part_finished = 1'b0;
+  int part_first_error = 0;
+
+  function automatic int part_number(string name);
+    foreach (PART_NAMES[index]) if (PART_NAMES[index] == name) return index;
+    return -1;
+  endfunction
+
+  function automatic void plan_parts();
+    case (test_name)
+      "latency": parts = '{"latency", "serve_order", "scarce_credits"};
+      "deadline": parts = '{"deadline", "overdue_wrap", "pick_order"};
+      "errors": parts = '{"errors", "stray_waiting_id"};
+      "ring": parts = '{"ring", "ring_reset_write", "reset_read_only"};
+      default: parts = '{test_name};
+    endcase
+  endfunction
+
+  // Parts and their errors for the summary line of a run with more than one
+  function automatic string part_results();
+    string text;
+    int errors;
+    if (parts.size() < 2) return "";
+    text = ", parts";
+    foreach (parts[index]) begin
+      text = {text, " ", parts[index]};
+      if (index < part_errors.size()) begin
+        errors = part_errors[index];
+      end else if (index == part_errors.size() && part_running == part_number(parts[index])) begin
+        errors = error_count - part_first_error;
+      end else begin
+        text = {text, " (not run)"};
+        continue;
+      end
+      if (errors > 0) text = {text, $sformatf(" (%0d errors)", errors)};
+    end
+    return text;
+  endfunction
+
+  task automatic wait_part(string name);
+    int number;
+    number = part_number(name);
+    wait (part_running == number);
+  endtask
+
+  // Between parts
+  task automatic restart_bench();
+    traffic_on = 1'b0;
+    ring_traffic_on = 1'b0;
+    wait_traffic_stopped();
+    wait_ring_traffic_stopped();
+
+    // Both resets, held until the part's own bring-up releases them
+    next_cycle();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_ring_cycles(MIN_RESET_RING_CYCLES);
+
+    // Bench as at the start of a run
+    measure_latency = 1'b0;
+    test_mode = 1'b0;
+    u_host.restore_controls();
+    u_channel.restore_controls();
+    u_ring.restore_controls();
+    model.clear_lookups();
+    random = new(seed, 0);
+    u_host.reseed();
+    u_channel.reseed();
+    u_ring.reseed();
+  endtask
+
+  task automatic run_parts();
+    int errors_per_part;
+    errors_per_part = max_errors;
+    foreach (parts[index]) begin
+      if (index > 0) begin
+        restart_bench();
+        max_errors = error_count + errors_per_part;
+        $display("part %s from cycle %0d", parts[index], cycle);
+      end
+      part_first_error = error_count;
+      part_finished = 1'b0;
+      part_running = part_number(parts[index]);
+      wait (part_finished);
+      part_errors.push_back(error_count - part_first_error);
+    end
+    finish_run();
+  endtask
 
   initial begin
     bit period_valid;
@@ -2939,118 +3782,133 @@ module line_scheduler_tb;
     $display("run %s, seed %0d", test_name, seed);
     if (!period_valid) begin
       finish_run();
-    end else if (!(test_name inside {"workload", "latency", "merge", "deadline", "resources", "errors", "ring",
-                                     "reset_core", "reset_ring", "reset_random", "mbist", "mbist_fault",
-                                     "test_mode_bound"})) begin
+    end else if (part_number(test_name) < 0) begin
       fail_check($sformatf("no run named %s", test_name));
       finish_run();
     end else begin
-      run_started = 1'b1;
+      plan_parts();
+      run_parts();
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "workload") begin
-      run_workload();
-      finish_run();
-    end
+    wait_part("workload");
+    run_workload();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "latency") begin
-      run_latency();
-      finish_run();
-    end
+    wait_part("latency");
+    run_latency();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "merge") begin
-      run_merge();
-      finish_run();
-    end
+    wait_part("merge");
+    run_merge();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "deadline") begin
-      run_deadline();
-      finish_run();
-    end
+    wait_part("deadline");
+    run_deadline();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "resources") begin
-      run_resources();
-      finish_run();
-    end
+    wait_part("resources");
+    run_resources();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "errors") begin
-      run_errors();
-      finish_run();
-    end
+    wait_part("errors");
+    run_errors();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "ring") begin
-      run_ring();
-      finish_run();
-    end
+    wait_part("ring");
+    run_ring();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "reset_core") begin
-      run_reset_core();
-      finish_run();
-    end
+    wait_part("reset_core");
+    run_reset_core();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "reset_ring") begin
-      run_reset_ring();
-      finish_run();
-    end
+    wait_part("reset_ring");
+    run_reset_ring();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "reset_random") begin
-      run_reset_random();
-      finish_run();
-    end
+    wait_part("reset_random");
+    run_reset_random();
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "mbist") begin
-      run_mbist(1'b0);
-      finish_run();
-    end
+    wait_part("mbist");
+    run_mbist(1'b0);
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "mbist_fault") begin
-      run_mbist(1'b1);
-      finish_run();
-    end
+    wait_part("mbist_fault");
+    run_mbist(1'b1);
+    part_finished = 1'b1;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "test_mode_bound") begin
-      run_test_mode_bound();
-      finish_run();
-    end
+    wait_part("test_mode_bound");
+    run_test_mode_bound();
+    part_finished = 1'b1;
+  end
+
+  initial begin
+    wait_part("scarce_credits");
+    run_scarce_credits();
+    part_finished = 1'b1;
+  end
+
+  initial begin
+    wait_part("stray_waiting_id");
+    run_stray_waiting_id();
+    part_finished = 1'b1;
+  end
+
+  initial begin
+    wait_part("ring_reset_write");
+    run_ring_reset_write();
+    part_finished = 1'b1;
+  end
+
+  initial begin
+    wait_part("overdue_wrap");
+    run_overdue_wrap();
+    part_finished = 1'b1;
+  end
+
+  initial begin
+    wait_part("pick_order");
+    run_pick_order();
+    part_finished = 1'b1;
+  end
+
+  initial begin
+    wait_part("serve_order");
+    run_serve_order();
+    part_finished = 1'b1;
+  end
+
+  initial begin
+    wait_part("reset_read_only");
+    run_reset_read_only();
+    part_finished = 1'b1;
   end
 
 endmodule

@@ -9,6 +9,11 @@ package reference_model_pkg;
   // may have joined either the picked group or a new one.
   localparam int PICK_ALLOWANCE = 64;
 
+  // The interface gives no time from a cmd_credit pulse to the word that
+  // uses it, so a cycle counts as idle only once a credit has been held this
+  // long, four times the four cycles that a sequencer has for a data credit.
+  localparam int CREDIT_USE_CYCLES = 16;
+
   // Cycles after a register write frame within which either value may be used
   localparam int SETTING_MARGIN = 8;
 
@@ -177,6 +182,7 @@ package reference_model_pkg;
 
     // Credits
     int block_credits = 0;
+    longint credit_pulses[$];
     int data_credits = 0;
     longint last_idle = 0;
 
@@ -196,6 +202,7 @@ package reference_model_pkg;
     longint page_reads_by_row[longint];
     longint first_page_read_at[longint];
     longint last_page_read_at[longint];
+    longint last_column_read_at[longint];
 
     function new();
       read_time.reset_to(32'(RESET_SETTINGS.read_time));
@@ -247,6 +254,7 @@ package reference_model_pkg;
       last_beat_transfer = -1;
       in_line = 1'b0;
       block_credits = 0;
+      credit_pulses.delete();
       data_credits = 0;
       last_idle = cycle;
       stray_since_reset = 0;
@@ -322,12 +330,17 @@ package reference_model_pkg;
     endfunction
 
     // Command channel
+    // Each word uses the oldest credit, so the head of credit_pulses is the
+    // pulse of the oldest credit still held
     function void command_idle();
-      if (block_credits > 0 && !sequence_open) last_idle = cycle;
+      if (credit_pulses.size() > 0 && credit_pulses[0] <= cycle - CREDIT_USE_CYCLES && !sequence_open) begin
+        last_idle = cycle;
+      end
     endfunction
 
     function void command_credit();
       block_credits++;
+      credit_pulses.push_back(cycle);
     endfunction
 
     function void command(logic [63:0] word);
@@ -337,6 +350,7 @@ package reference_model_pkg;
         pass_check();
       end
       block_credits--;
+      if (credit_pulses.size() > 0) void'(credit_pulses.pop_front());
       case (word[63:60])
         OPCODE_PAGE_READ: page_read(word);
         OPCODE_COLUMN_READ: begin
@@ -610,6 +624,7 @@ package reference_model_pkg;
       end
       row = 32'd0;
       candidate = null;
+      last_column_read_at[{16'(die), 16'(plane), 32'd0}] = cycle;
       if (die >= NUM_DIES || reads[die] == null) begin
         fail_check($sformatf("column read for die %0d, which has no page read", die));
       end else begin
@@ -903,6 +918,24 @@ package reference_model_pkg;
       longint key;
       key = {16'(die), 16'(plane), row};
       return last_page_read_at.exists(key) ? last_page_read_at[key] : -1;
+    endfunction
+
+    // Last column read that named a die and plane, whatever its page
+    function longint last_column_read_of(int die, int plane);
+      longint key;
+      key = {16'(die), 16'(plane), 32'd0};
+      return last_column_read_at.exists(key) ? last_column_read_at[key] : -1;
+    endfunction
+
+    // Between the parts of a run, so that a part's queries find only its own
+    // requests and reads
+    function void clear_lookups();
+      history.delete();
+      last_with_line.delete();
+      page_reads_by_row.delete();
+      first_page_read_at.delete();
+      last_page_read_at.delete();
+      last_column_read_at.delete();
     endfunction
 
     function model_request request_with_line(logic [39:0] line);

@@ -17,6 +17,7 @@ module ring_master (
     logic [15:0] mask;
     logic capture;
     logic last;
+    logic taken;
     logic [31:0] frame;
   } outgoing_t;
 
@@ -25,8 +26,20 @@ module ring_master (
     logic [15:0] mask;
     logic capture;
     logic last;
+    logic taken;
     logic [31:0] frame;
   } expected_t;
+
+  // Writes and reads that the node takes (hop count 0), for the bench's
+  // register monitor. Each is logged when its reply has left or the frame
+  // is lost. A lost write may or may not have reached the register.
+  bit log_taken = 1'b0;
+  ring_access_t taken_log[$];
+  logic [1:0] frame_kind[int];
+  logic [7:0] frame_address[int];
+  logic [15:0] frame_data[int];
+  realtime previous_edge_at = 0.0;
+  realtime edge_at = 0.0;
 
   outgoing_t send_queue[$];
   expected_t expected[longint];
@@ -60,6 +73,12 @@ module ring_master (
     random = new(seed, 3);
   endfunction
 
+  // Controls back to their defaults, between the parts of a run
+  function automatic void restore_controls();
+    junk_mode = 1'b0;
+    release_delay = 2;
+  endfunction
+
   // Reply of this node to each word of a frame
   function automatic void queue_frame(logic [1:0] kind, logic [5:0] hop, logic [7:0] address, logic [15:0] data,
                                       int frame, bit first_now);
@@ -69,6 +88,8 @@ module ring_master (
     header.capture = 1'b0;
     header.last = 1'b0;
     header.frame = 32'(frame);
+    header.taken = 1'b0;
+    payload.taken = 1'b0;
     payload.word = data;
     payload.capture = 1'b0;
     payload.last = 1'b1;
@@ -79,6 +100,10 @@ module ring_master (
       payload.reply = data;
       payload.mask = (kind == RING_WRITE) ? 16'hFFFF : 16'h0000;
       payload.capture = (kind == RING_READ);
+      payload.taken = 1'b1;
+      frame_kind[frame] = kind;
+      frame_address[frame] = address;
+      frame_data[frame] = data;
     end else if (kind == RING_WRITE || kind == RING_READ) begin
       header.reply = {kind, hop - 6'd1, address};
       header.mask = 16'hFFFF;
@@ -109,6 +134,7 @@ module ring_master (
     expectation.mask = entry.mask;
     expectation.capture = entry.capture;
     expectation.last = entry.last;
+    expectation.taken = entry.taken;
     expectation.frame = entry.frame;
 
     // Between edges ring_cycle already holds the number of the next edge
@@ -167,10 +193,31 @@ module ring_master (
     busy = 1'b0;
   endtask
 
+  function automatic void log_frame(int frame, logic [15:0] value, realtime sampled_at, bit lost);
+    ring_access_t entry;
+    if (!frame_kind.exists(frame)) return;
+    entry.kind = frame_kind[frame];
+    entry.address = frame_address[frame];
+    entry.value = value;
+    entry.sampled_at = sampled_at;
+    entry.lost = lost;
+    if (log_taken) taken_log.push_back(entry);
+    frame_kind.delete(frame);
+    frame_address.delete(frame);
+    frame_data.delete(frame);
+  endfunction
+
   // A ring reset may lose every frame in flight
   always @(negedge ring_rst_n) begin
     foreach (expected[at]) frame_lost[int'(expected[at].frame)] = 1'b1;
     foreach (send_queue[index]) frame_lost[int'(send_queue[index].frame)] = 1'b1;
+    foreach (expected[at]) begin
+      if (expected[at].taken) log_frame(int'(expected[at].frame), frame_data[int'(expected[at].frame)], $realtime, 1'b1);
+    end
+    foreach (send_queue[index]) begin
+      if (send_queue[index].taken) log_frame(int'(send_queue[index].frame), frame_data[int'(send_queue[index].frame)],
+                                             $realtime, 1'b1);
+    end
     expected.delete();
     send_queue.delete();
     release_edges = 0;
@@ -184,6 +231,8 @@ module ring_master (
     expected_t expectation;
     outgoing_t entry;
     ring_cycle <= ring_cycle + 1;
+    previous_edge_at = edge_at;
+    edge_at = $realtime;
     if (!ring_rst_n) begin
       check(ring_out_valid === 1'b0, "ring_out_valid is high during ring reset");
       if (junk_mode) begin
@@ -208,6 +257,12 @@ module ring_master (
           pass_check();
         end
         if (expectation.capture && ring_out_valid === 1'b1) frame_reply[int'(expectation.frame)] = ring_out_data;
+
+        // The node sampled the data word at the edge before this one
+        if (expectation.taken) begin
+          log_frame(int'(expectation.frame), expectation.capture ? ring_out_data : frame_data[int'(expectation.frame)],
+                    previous_edge_at, ring_out_valid !== 1'b1);
+        end
         if (expectation.last && frame_done.exists(int'(expectation.frame))) begin
           frame_done[int'(expectation.frame)] = 1'b1;
         end
@@ -224,6 +279,7 @@ module ring_master (
         expectation.mask = entry.mask;
         expectation.capture = entry.capture;
         expectation.last = entry.last;
+        expectation.taken = entry.taken;
         expectation.frame = entry.frame;
         expected[ring_cycle + 2] = expectation;
         if (entry.last) begin
