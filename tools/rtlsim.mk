@@ -157,3 +157,42 @@ index-cases:
 	    echo "index-cases: $$name fails on $$assertion"; \
 	done
 	@echo "index-cases: all $(words $(INDEX_CASES)) edits were caught"
+
+# Bench runs that design.json does not list, at the core period and the 900 MHz grade's. The interface's corner
+# cases run as later parts of the listed runs latency, deadline, errors and ring, so only test_mode_bound is left.
+# Its steps also run inside +test=mbist after that run's own, and here they start from a fresh block. Every run is
+# made, and the target fails if any run fails or ends without BENCH PASS.
+EXTRA_BENCH_RUNS := test_mode_bound
+EXTRA_BENCH_PERIODS ?= $(CORE_PERIOD_NS) $(GRADE_PERIOD_NS)
+EXTRA_BENCH_DIR = $(RTL_SIM_DIR)/extra_bench
+
+# Run $(1) at period $(2) with more simulator arguments $(3) into log $(4), and print its result
+define extra_bench_run
+	if $(RTL_SIM) $(3) -f $(RTL_FILE_LIST) $(INDEX_BENCH) --top line_scheduler_tb +test=$(1) +period_ns=$(2) \
+	    > $(4) 2>&1 && grep -q '^BENCH PASS' $(4) && ! grep -q '^BENCH FAIL' $(4); then echo "PASS $(1) at $(2) ns"; \
+	else echo "FAIL $(1) at $(2) ns ($(4))"; grep -m 5 -E '^ERROR|ProcAssertFail' $(4); status=1; fi
+endef
+
+.PHONY: extra-bench pick-order-48 serve-order-48
+
+extra-bench:
+	@mkdir -p $(EXTRA_BENCH_DIR)
+	@status=0; for period in $(EXTRA_BENCH_PERIODS); do for run in $(EXTRA_BENCH_RUNS); do \
+	    $(call extra_bench_run,$$run,$$period,,$(EXTRA_BENCH_DIR)/$$run.$$period.log); done; done; exit $$status
+
+# The ranking of eligible dies with the block at 48 dies, where the picker's tree has three stages. The bench takes
+# the die count from its BENCH_NUM_DIES define and passes it to the block, so this run needs a build of its own and
+# stays out of the listed runs, whose deadline run has the same part at the design's 24 dies.
+pick-order-48:
+	@mkdir -p $(EXTRA_BENCH_DIR)
+	@status=0; for period in $(EXTRA_BENCH_PERIODS); do \
+	    $(call extra_bench_run,pick_order,$$period,+define+BENCH_NUM_DIES=48,$(EXTRA_BENCH_DIR)/pick_order_48.$$period.log); \
+	done; exit $$status
+
+# The order in which ready dies are served, with the block at 48 dies. The sequencer's tree then has three stages,
+# so a take can come before the group of the die taken last has been ranked again.
+serve-order-48:
+	@mkdir -p $(EXTRA_BENCH_DIR)
+	@status=0; for period in $(EXTRA_BENCH_PERIODS); do \
+	    $(call extra_bench_run,serve_order,$$period,+define+BENCH_NUM_DIES=48,$(EXTRA_BENCH_DIR)/serve_order_48.$$period.log); \
+	done; exit $$status
