@@ -60,9 +60,9 @@ early: $(FLOW_DIR)/3_place.def
 	signoff run $(CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # CI
-# CI covers the 900 MHz grade: its function checks, and its layout through placement with the checks of
-# constraints, macros, supplies and the floorplan, the placed netlist's equivalence and the early sign-off. The two
-# 800 MHz block gets its lock and design checks. The function checks and the layout share no
+# CI covers the 900 MHz grade: its function checks, and its layout through placement with the checks of constraints,
+# macros, supplies and the floorplan, the placed netlist's equivalence and the early sign-off. The 800 MHz block
+# gets its lock and design checks, and the bench's two runs at 48 dies. The function checks and the layout share no
 # file, so they run side by side. The function checks take most of the time and get most of the cores. The layout
 # part runs its steps one after the other on the rest, which changes its placement from that of a full build, and
 # nothing compares the two.
@@ -73,7 +73,8 @@ ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:
-	@start=$$(date +%s); $(MAKE) --no-print-directory grade-function design SIGNOFF_JOBS=$(CI_FUNCTION_JOBS); \
+	@start=$$(date +%s); $(MAKE) --no-print-directory grade-function design pick-order-48 serve-order-48 \
+	    SIGNOFF_JOBS=$(CI_FUNCTION_JOBS); \
 	    status=$$?; echo "ci: function checks took $$(( $$(date +%s) - start )) s"; exit $$status
 
 ci-layout:
@@ -86,7 +87,7 @@ ci-layout:
 # run on the final layout, netlist and views.
 OWN_CHECKS := check-floorplan check-floorplan-cases check-cells check-cells-cases check-views check-views-cases gate-sim \
     scan-capture reset-skew reset-skew-cases index-cases bench-period-cases \
-    gate-cases ci-place-cases
+    gate-cases ci-place-cases extra-bench pick-order-48 serve-order-48
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CHECK_DEF=$(FLOW_DIR)/6_final.def
