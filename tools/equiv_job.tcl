@@ -9,8 +9,8 @@ set liberty [lrange $argv 6 end]
 # tools/README.rst.
 set reads_past_end {
     rtl/group_table.sv {open_valid open_group}
-    rtl/die_tracker.sv {least_deadline queue_overdue nonempty head multiple service_deadline service_overdue
-        minimum_stale die_issuing}
+    rtl/die_tracker.sv {least_deadline queue_overdue queue_pinned nonempty head multiple service_deadline
+        service_overdue service_pinned minimum_stale die_issuing}
     rtl/die_rank_tree.sv {die_available}
     rtl/issue_picker.sv {queue_nonempty queue_head}
     rtl/column_sequencer.sv {joined_mask joined_group}
