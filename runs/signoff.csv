@@ -1,23 +1,23 @@
 name,figure,value
-line_scheduler,bench_cycles,14610
+line_scheduler,bench_cycles,14682
 line_scheduler,bench_lines_per_kcycle,500
 line_scheduler,bench_requests_per_kcycle,1000
 line_scheduler,bench_return_latency_cycles,4
-line_scheduler,bench_steady_end_ns,15587
-line_scheduler,bench_steady_start_ns,3087
-line_scheduler,cell_area_um2,12186.3
+line_scheduler,bench_steady_end_ns,15507
+line_scheduler,bench_steady_start_ns,3007
+line_scheduler,cell_area_um2,12662.9
 line_scheduler,core_area_um2,34721.4
 line_scheduler,die_area_um2,34721.4
-line_scheduler,excepted_endpoints,36338
+line_scheduler,excepted_endpoints,35696
 line_scheduler,exceptions,10
-line_scheduler,hold_slack_ns,0.017604
+line_scheduler,hold_slack_ns,0.014114
 line_scheduler,max_delays_ns,11.25
 line_scheduler,period_ns,1.25
-line_scheduler,power_mw,60.5515
-line_scheduler,setup_slack_ns,0.07346
-line_scheduler,synth_cells,60760
-line_scheduler,timed_endpoints,152508
-line_scheduler,wire_length_um,794546
+line_scheduler,power_mw,61.2209
+line_scheduler,setup_slack_ns,0.018415
+line_scheduler,synth_cells,64625
+line_scheduler,timed_endpoints,154577
+line_scheduler,wire_length_um,828694
 line_scheduler_900,bench_cycles,14961
 line_scheduler_900,bench_lines_per_kcycle,500
 line_scheduler_900,bench_requests_per_kcycle,1000
