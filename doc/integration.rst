@@ -99,30 +99,31 @@ it only through these bumps.
 Power
 ~~~~~
 
-These figures come from the sign-off power and IR run on the routed database
-of commit ``bea93a3``. The run takes the steady part of the testbench's
-workload run (``+test=workload``, 3,087 to 15,587 ns), in which a request is
+These figures come from the sign-off power and IR checks of run
+``record_1_5`` (run record *Release 1.5*), on the final layout of commit
+``4c2445f``. The power check takes the steady part of the testbench's
+workload run (``+test=workload``, 3,007 to 15,507 ns), in which a request is
 offered every cycle over all dies and lines return at the full rate. It runs
 in the functional mode at the typical corner (0.7 V), with switching activity
-annotated on all 309,323 pins.
+annotated on all 324,271 pins.
 
 =========================  ===========
 Part                       Power (mW)
 =========================  ===========
-Sequential cells           9.43
-Combinational cells        8.66
-Clock network              4.80
-Macros                     37.66
-Total                      60.55
+Sequential cells           9.82
+Combinational cells        8.98
+Clock network              4.83
+Macros                     37.60
+Total                      61.22
 =========================  ===========
 
-By kind, internal power is 42.37 mW, switching power 10.77 mW and leakage
-1.31 mW. These add up to the Liberty power of cells and macros. The remaining
+By kind, internal power is 42.85 mW, switching power 10.95 mW and leakage
+1.32 mW. These add up to the Liberty power of cells and macros. The remaining
 6.10 mW is the macros' stated power that sign-off adds to their Liberty
 (0.35 mW for each MSHR SRAM and 1.35 mW for each buffer SRAM).
 
-At 0.7 V the total is 86.5 mA per rail, on average about 12.4 mA per VDD bump
-and 10.8 mA per VSS bump, and 1.74 W/mm2 over the outline. The figures are
+At 0.7 V the total is 87.5 mA per rail, on average about 12.5 mA per VDD bump
+and 10.9 mA per VSS bump, and 1.76 W/mm2 over the outline. The figures are
 estimates for three reasons. The activity comes from a run without cell
 delays, so glitch power is left out. The macros count only what their
 Liberty and their stated figures give. Only the functional mode was analysed,
@@ -140,7 +141,7 @@ for VDD and 72 for VSS.
 ====  ==========  ========  =====  =======  ==============================================
 Rail  Worst drop  Of 0.7 V  Limit  Verdict  Worst place (um)
 ====  ==========  ========  =====  =======  ==============================================
-VDD   8.31 mV     1.19%     2.4%   pass     ``u_table_bank1_low.u_macro`` at (116.78, 115.10)
+VDD   8.34 mV     1.19%     2.4%   pass     ``u_table_bank1_low.u_macro`` at (116.78, 115.10)
 VSS   8.27 mV     1.18%     2.4%   pass     ``u_table_bank0_low.u_macro`` at (91.42, 114.72)
 ====  ==========  ========  =====  =======  ==============================================
 
@@ -192,20 +193,23 @@ needs no frequency or phase relation between them and need not balance one
 against the other. Each synchronous port belongs to one clock, so no path
 through a port crosses between them.
 
-Inside the block the only crossings are the configuration and status
-transfers of ``config_sync``. Each is a four-phase request and acknowledge
-handshake through two-stage synchronizers, five in all, with the data word
-held stable from before the request until the acknowledge falls. The
+Inside the block the only crossings are those of ``config_sync``. The
+configuration and status transfers are four-phase request and acknowledge
+handshakes, with the data word held stable from before the request until the
+acknowledge falls. ``config_sync`` has six two-stage synchronizers: the four
+of the two handshakes, one for the core's configuration-valid flag and one
+that takes the core reset without the BIST hold into ``ring_clk``. The
 constraints bound the data paths to one core period (1.25 ns), shorter than
 the two synchronizer stages, and drop their hold checks. ``mbist_start`` and
 both resets are synchronized inside as well (see Resets and Memory BIST).
 
 Port budgets count from the mean arrival of each clock at the block's port
 registers. The Liberty views give the insertion delay from the ``clk`` and
-``ring_clk`` pins to those registers as clock tree paths (278 ps for ``clk``
-at the slow corner), and the port registers of ``clk`` lie within 24.7 ps of
-their mean arrival (run of record at ``bea93a3``, *Sign-off closure*). The chip's tree must bring
-the neighbours' registers into step with the mean arrival, and any skew
+``ring_clk`` pins to those registers as clock tree paths. At the slow corner
+``clk`` reaches its port registers at 252 ps on average and ``ring_clk`` at
+164 ps, and the port registers of ``clk`` lie within 28.5 ps of their mean
+arrival (run ``record_1_5``, run record *Release 1.5*). The chip's tree must
+bring the neighbours' registers into step with the mean arrival, and any skew
 between the two sides comes out of the budgets below.
 
 Port budgets
@@ -283,9 +287,9 @@ Reset              Released on   Clears
 ``rst_n``          ``clk``       all requests, groups, credits and transfers, the
                                  BIST results and the core's copy of the
                                  configuration
-``ring_rst_n``     ``ring_clk``  the ring node and the ring side of the
-                                 configuration transfer, while the ring
-                                 registers keep the values in use
+``ring_rst_n``     ``ring_clk``  the ring node and the ring side of both
+                                 transfers, while the ring registers keep the
+                                 values in use
 both               both clocks   all registers, which take their reset values
 =================  ============  ==============================================
 
@@ -363,24 +367,25 @@ those of the chain list written with the final netlist
 (``build/flow/4_1_cts.scan_chains.txt``), and the polarity is the one that the
 gate-level scan flush measured (*Gate-level simulations*, section Scan flush).
 
-============================  ============  ======  ================
-Chains                        Clock         Flops   ``scan_out``
-============================  ============  ======  ================
-0 to 14                       ``clk``       1,146   true
-15                            ``ring_clk``  503     inverted
-============================  ============  ======  ================
+===================================  ============  ======  ================
+Chains                               Clock         Flops   ``scan_out``
+===================================  ============  ======  ================
+0 to 2, 4 to 6, 8 to 10, 12 and 13   ``clk``       1,163   inverted
+3, 7, 11 and 14                      ``clk``       1,164   true
+15                                   ``ring_clk``  489     inverted
+===================================  ============  ======  ================
 
-That is 17,693 scan flops, as the scan flush of the run at ``bea93a3``
-measured them. The scan flop ``SDFHx1_ASAP7_75t_R`` has only an
-inverted output, so a chain's output is true when its flops and inverters add
-up to an even number. An inverted chain shows at ``scan_out`` the inverse of
-the bit shifted in as many cycles earlier as it has flops.
+That is 17,938 scan flops, as the scan flush of run ``record_1_5`` (run
+record *Release 1.5*) measured them. The scan flop ``SDFHx1_ASAP7_75t_R`` has
+only an inverted output, so a chain's output is true when its flops and
+inverters add up to an even number. An inverted chain shows at ``scan_out``
+the inverse of the bit shifted in as many cycles earlier as it has flops.
 
 Both clocks shift at 100 MHz, and since no chain crosses, the two shift clocks
 need no phase relation. In test mode the reset synchronizers are bypassed, so
 ``rst_n`` and ``ring_rst_n`` act directly and scan capture controls the
-resets. Sixteen flops stay out of the chains: the four of the two reset
-synchronizers, which keep their asynchronous reset, and the twelve of the
+resets. Eighteen flops stay out of the chains: the four of the two reset
+synchronizers, which keep their asynchronous reset, and the fourteen of the
 other synchronizers. The RTL drives ``scan_out`` low, because the chains exist
 only in the final netlist and the views.
 
@@ -390,26 +395,29 @@ clears and to the clock gates' enables. The constraints bound these paths to
 one period and drop their hold checks, as for the resets in every mode, so
 the tester must set the reset pins during the load and hold them through the
 capture pulse. Timed as ordinary test inputs instead (40% budget, minimum
-delay 0 from the mean clock arrival), those paths keep at least 80.9 ps of
-hold slack at FF on release 1.0's layout, which release 1.1 keeps (``make
-test-paths``, run record *Scan capture and the test-mode paths*).
+delay 0 from the mean clock arrival), those paths kept at least 80.9 ps of
+hold slack at FF on release 1.0's layout (``make test-paths``, run record
+*Scan capture and the test-mode paths*). That report is not part of the
+sign-off or the own checks, and it has not been run again on the current
+layout.
 
 Unknowns in scan capture
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ten macros are not in the chains, so their read data is unknown to a
-tester. From release 1.2 every read bit passes an OR cell with ``test_mode``
-and reads 1 in test mode (*Line scheduler specification*, section Read bound
-in test mode). In the gate-level scan capture run on the ECO netlist, with the
-macro reads forced unknown at 12 capture edges, no flop captured an unknown.
-The 1,408 unknown read nets all stopped at the bound cells, and no other
-source (input, constant, flop without scan or clock-gate latch) brought an
-unknown in. ``make scan-capture`` fails on any unknown captured, and release
-1.1's final netlist is now one of its bad inputs.
+tester. Every read bit passes an OR cell with ``test_mode`` and reads 1 in
+test mode (*Line scheduler specification*, section Read bound in test mode).
+In the gate-level scan capture run on the final netlist of run
+``record_1_5``, with the macro reads forced unknown at 12 capture edges, no
+flop captured an unknown. The 1,408 unknown read nets all stopped at the bound
+cells, and no other source (input, constant, flop without scan or clock-gate
+latch) brought an unknown in. ``make scan-capture`` fails on any unknown
+captured. One of its bad inputs (``make gate-cases``) is the same netlist with
+every read bound held off, in which 721 of the 17,938 scan flops take an
+unknown from all ten read ports.
 
-In release 1.1, which had no bound, 757 of the 17,693 scan flops took an
-unknown in the same run. The read ports reach these scan flops through logic,
-whatever the values:
+Without the bound, the read ports can reach these numbers of scan flops
+through logic, whatever the values:
 
 ================================================  ==================================
 Source                                            Scan flops it can reach
@@ -441,7 +449,8 @@ logic, since no ATPG was run:
 
 BIST covers the other faults of the OR cells (the read input, the output and
 the ``test_mode`` input stuck at 1). None of these classes is a loss against
-release 1.1, where the whole fan-out of the read ports sat behind an unknown.
+a block without the bound, in which the whole fan-out of the read ports would
+sit behind an unknown.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -474,7 +483,10 @@ start or the next ``rst_n``. The results can also be read over the ring, in
 ``STATUS`` (bit 3 done, bit 4 failed) and ``MBIST_FAIL`` (address 0x13). After
 BIST the core stays in reset until the next ``rst_n`` pulse, which the
 sequencers share, so the credits of both sides start again together. That
-pulse clears the results, so they must be read before it.
+pulse clears the results, so they must be read before it. A
+``ring_rst_n`` pulse during this hold acts as both resets, so the ring
+registers take their reset values (*Line scheduler interface*, section
+Resets).
 
 Hand-off views
 --------------
@@ -482,9 +494,9 @@ Hand-off views
 The views are the GDS, the abstract, Liberty models at the slow corner (SS,
 0.63 V, 100 C) and the fast corner (FF, 0.77 V, 0 C), the netlist with and
 without supply pins, the SPEF and an SDC for each mode (``func``, ``shift``,
-``mbist`` and ``capture``), as described in *Hand-off views*. From release
-1.2 they are written from the ECO's database into ``build/eco/views/`` by
-``make eco-views``. The Liberty models cover the functional mode only, with
+``mbist`` and ``capture``), as described in *Hand-off views*. ``make
+views`` writes them from the flow's final layout in ``build/flow/`` into
+``build/views/``. The Liberty models cover the functional mode only, with
 ``test_mode`` and ``scan_en`` held at 0, and there is no typical model.
 The macros have typical-only timing and no layout in the kit, so each arc
 through a macro is an estimate and the GDS holds the macros as empty cells.
@@ -497,8 +509,10 @@ fabric. It has the same outline, the same ports with the same pin shapes,
 layers and order on the same edges, the same ten macros in the same places and
 the same grid and bumps, so it drops into the 800 MHz block's place on the
 chip. Sign-off checks the ports, pins, pin order and outline against the 800
-MHz block's layout. Everything above holds for the grade but for what this
-section gives.
+MHz block's layout. The grade's RTL is ``rtl/`` with the grade's own patch
+(``grade_900/rtl.patch``) applied, and the units that the patch changes keep
+the block's behaviour at the pins. Everything above holds for the grade but
+for what this section gives.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
@@ -539,21 +553,26 @@ Figures that the interface gives in cycles scale with the period:
 Power, SLVT and views
 ~~~~~~~~~~~~~~~~~~~~~
 
+The grade's figures in this section come from run ``grade_full``, whose
+layout was built from the grade's RTL at ``585ead7``. That RTL predates
+release 1.5's corrections at the pins, and the grade has not been laid out or
+measured again since, so these figures are of the older layout.
+
 The grade's repair may use SLVT cells on the paths that need them, 2.74% of
-the cells in run ``grade_full``. The output register of the completion
-channel clocks while a beat is stalled, because ``cpl_ready`` now selects a
-hold multiplexer instead of gating the clock. At the peak workload the grade
-draws 68.92 mW at the typical corner (42.13 mW of it in the macros, against
-60.64 and 37.59 mW at 800 MHz), and its worst rail drops 1.32% (9.26 mV)
-against the limit of 2.4%. Its maps are ``doc/ir_vdd_900.png`` and
-``doc/ir_vss_900.png``. The macros' power is an estimate, as at 800 MHz, and
-the grade's limits add 0.39 and 1.52 mW to each ``fakeram_256x64`` and
-``fakeram7_64x256`` for their power at 900 MHz.
+the cells of that layout. The output register of the completion channel
+clocks while a beat is stalled, because ``cpl_ready`` selects a hold
+multiplexer instead of gating the clock. At the peak workload the grade draws
+68.92 mW at the typical corner (42.13 mW of it in the macros, against 60.64
+and 37.59 mW for release 1.4's 800 MHz layout), and its worst rail drops
+1.32% (9.26 mV) against the limit of 2.4%. Its maps are
+``doc/ir_vdd_900.png`` and ``doc/ir_vss_900.png``. The macros' power is an
+estimate, as at 800 MHz, and the grade's limits add 0.39 and 1.52 mW to each
+``fakeram_256x64`` and ``fakeram7_64x256`` for their power at 900 MHz.
 
 The grade's views are written by ``make grade-views`` into
 ``build/grade_900/views/``, with the same files and conventions as the 800
 MHz block's, and its SDC files time ``clk`` at 1.111 ns in ``func`` and
-``mbist``. On the layout of the grade's first full run the slow model's
+``mbist``. On the layout of ``grade_full`` the slow model's
 clock-to-output lies between 251 and 667 ps, and its minimum periods are
 1,054 and 1,414 ps. A chip that holds both grades uses each grade's own
 views.

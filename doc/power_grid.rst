@@ -44,8 +44,8 @@ How the sizes follow from the current
 -------------------------------------
 
 The limit is 3% per rail at 1.25 times the peak workload's power, which is
-the same as 2.4% at the workload's power. At 1.25 x 60.55 mW each rail
-carries 108 mA, so a VDD bump carries 15.4 mA and a VSS bump 13.5 mA. We give
+the same as 2.4% at the workload's power. At 1.25 x 61.22 mW each rail
+carries 109 mA, so a VDD bump carries 15.6 mA and a VSS bump 13.7 mA. We give
 M8 and M9 M7's 0.401 ohm per square, because the kit gives them none. One
 net's M8 straps then act as a sheet of 0.401 x 5.0 / 1.5 = 1.34 ohm per
 square, against 7.5 ohm per square for its M7 straps, so M8 and M9 carry the
@@ -54,22 +54,22 @@ current sideways and M7 only brings it down.
 Power at the peak workload
 --------------------------
 
-The figures come from the sign-off power and IR run on the routed database
-of commit ``bea93a3`` (the run of *Sign-off closure*), at the peak workload
-window. That is the steady part
-of the workload run (3,087 to 15,587 ns, 10,000 cycles of clk at 1.25 ns), in
-which a request is offered every cycle over all dies and lines return at the
-full rate. Activity covers every one of the 309,323 pins.
+The figures come from the sign-off power and IR run of release 1.5's layout
+(run ``record_1_5``, run record *Release 1.5*), at the peak workload window.
+That is the steady part of the workload run (3,007 to 15,507 ns, 10,000 cycles
+of clk at 1.25 ns), in which a request is offered every cycle over all dies
+and lines return at the full rate. Activity covers every one of the 324,271
+pins.
 
 =========================  ========
 Group                      mW
 =========================  ========
-Registers (sequential)     9.43
-Logic (combinational)      8.66
-Clock network              4.80
-Macros, as counted         37.66
-Total                      60.55
-Of it leakage              1.31
+Registers (sequential)     9.82
+Logic (combinational)      8.98
+Clock network              4.83
+Macros, as counted         37.60
+Total                      61.22
+Of it leakage              1.32
 =========================  ========
 
 Each macro counts its Liberty power plus the ``power.macro_mw`` figure of
@@ -93,7 +93,7 @@ Static drop
 ====  ==========  ========  =====  =======  ==================================
 Rail  Worst drop  Of 0.7 V  Limit  Verdict  Worst place
 ====  ==========  ========  =====  =======  ==================================
-VDD   8.31 mV     1.19%     2.4%   pass     ``u_table_bank1_low.u_macro``
+VDD   8.34 mV     1.19%     2.4%   pass     ``u_table_bank1_low.u_macro``
 VSS   8.27 mV     1.18%     2.4%   pass     ``u_table_bank0_low.u_macro``
 ====  ==========  ========  =====  =======  ==================================
 

@@ -2,22 +2,15 @@ Hand-off views
 ==============
 
 Chip integration gets ``line_scheduler`` as a hard block, described by the
-views below. ``make views`` writes them into ``build/views/`` from the routed
-database, its extracted parasitics and the streamed GDS, and then reads each
-view other than the GDS back in a fresh process, so a view that does not load
-fails the target.
+views below. ``make views`` writes them into ``build/views/`` from the flow's
+routed database in ``build/flow/``, its extracted parasitics and the streamed
+GDS, and then reads each view other than the GDS back in a fresh process, so a
+view that does not load fails the target.
 The inputs default to the flow's final results and can be pointed elsewhere
 with ``VIEWS_FROM`` (or ``VIEWS_ODB``, ``VIEWS_SPEF`` and ``VIEWS_GDS``).
 ``make check-views`` then compares the timing models with the routed block.
-
-From release 1.2 on, the views handed over are written from the ECO's
-database, which adds the macro read bound to release 1.1's routed layout.
-``make eco-views`` runs the same view steps with ``VIEWS_FROM`` set to the
-ECO's results and writes them into ``build/eco/views/``, and the project's
-own checks read them there. The flow still rebuilds release 1.1's database from
-the RTL byte for byte, and ``make base-unchanged`` compares its DEF, GDS and
-netlist with the hashes of release 1.1's run. ``make views`` still writes that
-database's views into ``build/views/``.
+The views in ``build/views/`` are the ones handed over, and the project's own
+checks read them there.
 
 The 900 MHz grade gets the same views and checks from its own routed layout
 with ``make grade-views``, which writes them into ``build/grade_900/views/``.
@@ -89,24 +82,25 @@ How they are written
 --------------------
 
 Each timing model is written by a separate process that loads only its
-corner's libraries. We tried a fast model written in a process that held the
-slow corner as well. Its arcs came out right, but it carried the slow minimum
-periods (1,219 and 1,336 ps in place of 978 and 804 ps for ``clk`` and
-``ring_clk``). The read-back check catches that case, since it requires the
-fast model's latest clock-to-output and its minimum periods to lie below the
-slow model's.
+corner's libraries. On the layout of the first routing run (``route_24``) we
+tried a fast model written in a process that held the slow corner as well. Its
+arcs came out right, but it carried the slow minimum periods (1,219 and 1,336
+ps in place of 978 and 804 ps for ``clk`` and ``ring_clk``). The trial was not
+repeated on the current layout. The read-back check catches that case, since
+it requires the fast model's latest clock-to-output and its minimum periods to
+lie below the slow model's.
 
 Each mode's SDC is also written by a separate process, at the slow corner,
 with the tree marked built. The SDC then refers each port budget to one
 register clock pin near the mean clock arrival (``-reference_pin``), as the
 block is signed off. ``constraints/views.sdc`` reads the functional
 constraints without their ``set_driving_cell`` line, and
-``constraints/views_shift.sdc``, ``views_mbist.sdc`` and
-``views_capture.sdc`` do the same for the other three modes. A driving cell on
-the clock port can be counted into every arc of a model, which would make the
-top's hold checks against the block optimistic. On the routed design, models written with and without the driving
-cell came out identical, so the filter is a safeguard. The top gives its own
-drivers and loads.
+``constraints/views_shift.sdc``, ``views_mbist.sdc`` and ``views_capture.sdc``
+do the same for the other three modes. A driving cell on the clock port can be
+counted into every arc of a model, which would make the top's hold checks
+against the block optimistic. On the layout of ``route_24``, models written
+with and without the driving cell came out identical, so the filter is a
+safeguard. The top gives its own drivers and loads.
 
 The abstract is written with every layer in use blocked over the die, and the
 M8 and M9 blockages are then replaced with the supply nets' shapes on those
@@ -140,8 +134,9 @@ The asynchronous inputs (``rst_n``, ``ring_rst_n`` and ``mbist_start``) are
 bounded inside the block to one period without clock latency. A model folds
 the clock insertion into every check, so it cannot state such a bound. Each
 of these inputs gets one setup arc, which at the slow corner comes out
-looser than the bound by the insertion of its registers (at ``f2037ee``, 160 ps for
-``rst_n``, 141 ps for ``ring_rst_n`` and 185 ps for ``mbist_start``), and the
+looser than the bound by the insertion of its registers (160 ps for
+``rst_n``, 141 ps for ``ring_rst_n`` and 185 ps for ``mbist_start`` on the
+older layout of ``f2037ee``, not measured again on the current one), and the
 resets' recovery checks at their synchronizers have no arc. The
 block's sign-off holds these bounds, so the top must not read them from
 the model.
@@ -182,24 +177,25 @@ asynchronous inputs are not compared, for the reason given above. Their reset
 arcs to the outputs are.
 
 Note that the slacks in these tables are not sign-off slacks. With the budgets
-counted from the clock port, an input's hold slack is negative by about the
-clock insertion, on both sides alike.
+counted from the clock port, the clock insertion counts against an input's
+hold slack, which comes out negative on nearly every input, on both sides
+alike.
 
-The largest differences below come from the run of record at commit
-``bea93a3`` (model minus block, in ps). Each corner compares 1,473 figures:
+The largest differences below come from run ``record_1_5`` (run record
+*Release 1.5*), in ps, model minus block. Each corner compares 1,473 figures:
 366 setup and 366 hold slacks, and 373 late and 368 early arrivals.
 
 ========  ======  =====================  ==========  ==========  ==========
 Corner    Figure  Port                   Block       Model       Difference
 ========  ======  =====================  ==========  ==========  ==========
-slow      setup   ``ring_in_data[10]``   5,383.571   5,383.160   -0.411
-slow      hold    ``data_payload[8]``    -135.855    -135.860    -0.005
-slow      late    ``cpl_beat``           747.278     748.198     0.920
-slow      early   ``cpl_beat``           650.035     649.583     -0.452
-fast      setup   ``ring_in_data[9]``    5,555.137   5,554.970   -0.167
-fast      hold    ``data_payload[123]``  -106.165    -106.160    0.005
-fast      late    ``cmd_valid``          454.602     455.158     0.556
-fast      early   ``scan_out[14]``       335.688     335.415     -0.273
+slow      setup   ``ring_in_data[8]``    5,332.492   5,332.190   -0.302
+slow      hold    ``data_payload[138]``  -78.865     -78.870     -0.005
+slow      late    ``cpl_data[175]``      655.966     656.925     0.959
+slow      early   ``scan_out[13]``       587.705     587.193     -0.512
+fast      setup   ``ring_in_data[8]``    5,537.339   5,537.210   -0.129
+fast      hold    ``data_id[5]``         -84.475     -84.480     -0.005
+fast      late    ``cpl_error``          441.626     442.162     0.536
+fast      early   ``scan_out[10]``       360.775     360.506     -0.269
 ========  ======  =====================  ==========  ==========  ==========
 
 The full tables are ``build/views/liberty/liberty_slow.rpt`` and
@@ -248,9 +244,8 @@ read back.
 Results
 -------
 
-The figures below come from ``make views`` in the run of record, on the
-routed design of commit ``bea93a3`` at 24 dies (*Sign-off closure*). They
-are release 1.1's and predate the ECO.
+The figures below come from ``make views`` in run ``record_1_5`` (run record
+*Release 1.5*), on the routed design of commit ``4c2445f`` at 24 dies.
 
 .. list-table::
    :header-rows: 1
@@ -259,32 +254,33 @@ are release 1.1's and predate the ECO.
      - Slow
      - Fast
    * - Clock-to-output, smallest slew and load (ps)
-     - 300 to 751
-     - 157 to 418
+     - 252 to 723
+     - 136 to 449
    * - Minimum period, ``clk`` / ``ring_clk`` (ps)
-     - 1,171 / 1,289
-     - 800 / 771
+     - 1,164 / 1,206
+     - 799 / 752
    * - Setup / hold WNS of the writing process, no driving cell (ps)
-     - 72.7 / 24.9
-     - 320.2 / 13.5
+     - 27.5 / 24.9
+     - 256.9 / 8.5
    * - Signal pins in LEF and model
      - 755
      - 755
 
 Timing through the macros in these figures is an estimate. The plain netlist
-holds 69,999 instances (448,825 fill and tap cells left out) and the netlist
-with supplies 518,824.
+holds 73,860 instances (433,045 fill and tap cells left out) and the netlist
+with supplies 506,905.
 
 Each mode's SDC reads back on the plain netlist with the WNS of its writing
 process, at the slow corner and without the driving cell:
 
-=====  ===============  ==============
-Mode   Setup WNS (ps)   Hold WNS (ps)
-=====  ===============  ==============
-func   72.67            24.92
-shift  4,851.01         24.92
-mbist  72.67            24.92
-=====  ===============  ==============
+=======  ===============  ==============
+Mode     Setup WNS (ps)   Hold WNS (ps)
+=======  ===============  ==============
+func     27.51            24.90
+shift    5,063.82         24.90
+mbist    27.51            24.90
+capture  5,063.82         24.90
+=======  ===============  ==============
 
 .. list-table::
    :header-rows: 1
@@ -292,25 +288,27 @@ mbist  72.67            24.92
    * - File
      - Size (bytes)
    * - ``line_scheduler.gds``
-     - 144,033,384
+     - 149,644,456
    * - ``line_scheduler.lef``
      - 127,955
    * - ``line_scheduler_slow.lib``
-     - 1,930,320
+     - 1,890,559
    * - ``line_scheduler_fast.lib``
-     - 2,018,541
+     - 1,961,442
    * - ``line_scheduler.v``
-     - 9,702,110
+     - 10,192,944
    * - ``line_scheduler.pg.v``
-     - 40,435,952
+     - 40,038,924
    * - ``line_scheduler.spef``
-     - 123,251,291
+     - 129,533,176
    * - ``line_scheduler_func.sdc``
-     - 285,594
+     - 282,594
    * - ``line_scheduler_shift.sdc``
-     - 286,524
+     - 283,524
    * - ``line_scheduler_mbist.sdc``
-     - 285,514
+     - 282,514
+   * - ``line_scheduler_capture.sdc``
+     - 283,524
 
 No typical-corner model was written, since the flow times only the slow and
 fast corners.
