@@ -290,3 +290,30 @@ beside this table.
      - not counted
      - 0 router markers
      - 263.52 x 131.76 um
+   * - ``trial_1_4`` (:doc:`release_1_5`)
+     - release 1.4's RTL folded into ``rtl/`` (``b9c2641``)
+     - the block laid out anew by the flow in a side folder, sign-off without bench, coverage and mutants: 24 checks pass, goals fail for want of the bench's figures
+     - +39.5 (sign-off; flow +17.4)
+     - 0
+     - +14.2 (sign-off)
+     - not counted
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um
+   * - ``trial_1_5`` (:doc:`release_1_5`)
+     - mended RTL (``544b533``)
+     - the block laid out anew in a side folder, flow timing only; the same final DEF as ``record_1_5``
+     - +13.2 (flow)
+     - 0
+     - +15.1 (flow, fast)
+     - not counted
+     - 0 router markers
+     - 263.52 x 131.76 um
+   * - ``record_1_5`` (:doc:`release_1_5`)
+     - mended RTL (``544b533``), fresh clone of ``4c2445f``
+     - whole sign-off of ``signoff/line_scheduler.toml`` with ``--record``, PASS (28 checks); own checks pass; the worst-path report misses its 1 ps tolerance in shift and capture (1.56 ps)
+     - +18.4 (sign-off; capture +5,077)
+     - 0
+     - +14.1 (sign-off, every mode)
+     - not counted
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 62.1% used, 73,850 cells
