@@ -147,7 +147,11 @@ Own checks and the worst-path report
 final, the floorplan check, the views' read-back and timing-model check, scan
 flush through all sixteen chains, scan capture with no unknown captured, the
 reset and BIST run of the final netlist (BIST done after 4,484 cycles), the
-reset-skew runs, the index cases, the runs at 48 dies and every bad input.
+reset-skew runs, the index cases, the runs at 48 dies and every bad input. The
+scan capture's new bad input, the final netlist with all 1,408 read bounds held
+off, captured an unknown in 721 flops from all ten read ports (the message of
+``8c59e04`` gives 2,457, which counts each flop once for every port that
+reaches it).
 
 ``make worst-paths`` read func and mbist setup at SS 0.91 ps below sign-off
 and every hold figure within 0.03 ps, but shift and capture setup at SS 1.56
