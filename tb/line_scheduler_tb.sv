@@ -3468,6 +3468,96 @@ module line_scheduler_tb;
     final_checks();
   endtask
 
+  // The lead plane of a page read is the die's most urgent plane. We give die
+  // LEAD_DIE a group on plane P and a less urgent one on plane Q, 12 to 127
+  // ticks later, and die LEAD_OTHER_DIE a group between the two. A more urgent
+  // request then merges into P's group, at a different phase of the scanner in
+  // each trial. When its queue write lands in the copy of LEAD_DIE, the visit
+  // leaves P out and has to keep the stored candidate, because Q does not beat
+  // it. The credits come half a round later, so the die is picked before its
+  // next visit.
+  localparam int LEAD_DIE = 9;
+  localparam int LEAD_OTHER_DIE = 22;
+  localparam int LEAD_SETTLE_CYCLES = 5 * NUM_DIES;
+  localparam int LEAD_RELEASE_CYCLES = 6 + NUM_DIES / 2;
+
+  task automatic lead_plane_trial(int phase, longint origin);
+    int planes[2];
+    logic [31:0] rows[2];
+    int other_plane;
+    logic [31:0] other_row;
+    int lead_slack;
+    int gap;
+    int base;
+    longint released;
+    longint lead_at;
+    longint trailing_at;
+    longint other_at;
+    string what;
+    what = $sformatf("lead plane, phase %0d", phase);
+
+    // Lead slacks below 128, with bit 7 clear
+    planes[0] = random.below(PLANES);
+    planes[1] = (planes[0] + 1 + random.below(PLANES - 1)) % PLANES;
+    rows[0] = random_row();
+    rows[1] = rows[0] ^ (32'd1 << random.below(ROW_BITS));
+    other_plane = random.below(PLANES);
+    other_row = random_row();
+    lead_slack = 24 + random.below(80);
+    gap = 12 + random.below(116);
+    base = now_ticks();
+    u_host.push_deadline(line_of(LEAD_DIE, planes[0], rows[0], 1), 12'(base + lead_slack));
+    u_host.push_deadline(line_of(LEAD_DIE, planes[1], rows[1], 2), 12'(base + lead_slack + gap));
+    u_host.push_deadline(line_of(LEAD_OTHER_DIE, other_plane, other_row, 3), 12'(base + lead_slack + gap / 2));
+    wait_drained_offers(200, what);
+    wait_cycles(LEAD_SETTLE_CYCLES);
+
+    // Merge into P's group at the trial's phase of the scanner
+    while ((cycle - origin) % NUM_DIES != phase) next_cycle();
+    u_host.push_deadline(line_of(LEAD_DIE, planes[0], rows[0], 4), 12'(base + lead_slack - 2 - random.below(8)));
+    wait_cycles(LEAD_RELEASE_CYCLES);
+    released = cycle;
+    resume_credits();
+    for (int waited = 0; waited < 2000; waited++) begin
+      lead_at = model.first_page_read_of(LEAD_DIE, planes[0], rows[0]);
+      trailing_at = model.first_page_read_of(LEAD_DIE, planes[1], rows[1]);
+      other_at = model.first_page_read_of(LEAD_OTHER_DIE, other_plane, other_row);
+      if (lead_at > released && trailing_at > released && other_at > released) break;
+      next_cycle();
+    end
+    check(lead_at > released && trailing_at > released && other_at > released,
+          $sformatf("%s: only some of the three groups were read after the credits came", what));
+    check(lead_at < trailing_at,
+          $sformatf("%s: die %0d read plane %0d (slack %0d) at cycle %0d and plane %0d (slack %0d) at cycle %0d; the more urgent plane leads",
+                    what, LEAD_DIE, planes[0], lead_slack, lead_at, planes[1], lead_slack + gap, trailing_at));
+    check(lead_at < other_at,
+          $sformatf("%s: die %0d (slack %0d) was read at cycle %0d, after die %0d (slack %0d) at cycle %0d",
+                    what, LEAD_DIE, lead_slack, lead_at, LEAD_OTHER_DIE, lead_slack + gap / 2, other_at));
+    wait_drained(4000, what);
+  endtask
+
+  task automatic run_lead_plane();
+    settings_t settings;
+    longint origin;
+    cycle_limit = cycle + 2000 * NUM_DIES;
+    settings = test_settings();
+    u_channel.credit_manual = 1'b1;
+    start_block(settings);
+
+    // One trial for each phase of the scanner, each from a core reset
+    for (int phase = 0; phase < NUM_DIES; phase++) begin
+      u_channel.credit_manual = 1'b1;
+      pulse_core_reset(min_reset_cycles);
+
+      // The scanner's phase counts from the first edge with rst_n high
+      origin = cycle + 1;
+      wait_ready(config_after_reset_cycles, "lead plane");
+      hold_picker();
+      lead_plane_trial(phase, origin);
+    end
+    final_checks();
+  endtask
+
   // Ready dies are served in deadline order among the dies that are ready
   // when the sequencer takes one. Every transfer id is held by a line that
   // the host does not take, four dies fill the sequencer, and five more then
@@ -3671,10 +3761,11 @@ module line_scheduler_tb;
   // Sign-off takes twelve runs at most, so the latency, deadline, errors and ring runs go on with the corner cases of
   // their theme, each after both resets and with the bench as at the start of a run. Every part also runs alone by
   // its own name. A part that stops the run with too many errors would hide the parts after it, so those go last.
-  localparam string PART_NAMES[20] = '{"workload", "latency", "merge", "deadline", "resources", "errors", "ring",
+  localparam string PART_NAMES[21] = '{"workload", "latency", "merge", "deadline", "resources", "errors", "ring",
                                        "reset_core", "reset_ring", "reset_random", "mbist", "mbist_fault",
                                        "test_mode_bound", "scarce_credits", "stray_waiting_id", "ring_reset_write",
-                                       "overdue_wrap", "pick_order", "serve_order", "reset_read_only"};
+                                       "overdue_wrap", "pick_order", "serve_order", "reset_read_only",
+                                       "lead_plane"};
 
   string parts[$];
   int part_errors[$];
@@ -3690,7 +3781,7 @@ module line_scheduler_tb;
   function automatic void plan_parts();
     case (test_name)
       "latency": parts = '{"latency", "serve_order", "scarce_credits"};
-      "deadline": parts = '{"deadline", "overdue_wrap", "pick_order"};
+      "deadline": parts = '{"deadline", "overdue_wrap", "pick_order", "lead_plane"};
       "errors": parts = '{"errors", "stray_waiting_id"};
       "ring": parts = '{"ring", "ring_reset_write", "reset_read_only"};
       default: parts = '{test_name};
@@ -3908,6 +3999,12 @@ module line_scheduler_tb;
   initial begin
     wait_part("reset_read_only");
     run_reset_read_only();
+    part_finished = 1'b1;
+  end
+
+  initial begin
+    wait_part("lead_plane");
+    run_lead_plane();
     part_finished = 1'b1;
   end
 
