@@ -69,7 +69,9 @@ early: $(FLOW_DIR)/3_place.def
 CI_FUNCTION_JOBS ?= 11
 CI_LAYOUT_THREADS ?= 4
 
+# Both parts read the grade's RTL copy, which is made first so that they never make it together.
 ci:
+	$(MAKE) --no-print-directory grade-rtl
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
 
 ci-function:

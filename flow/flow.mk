@@ -19,11 +19,11 @@ FLOW_GRADE_SETTINGS ?=
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_GRADE_SETTINGS)
 
 # A stamp holds the hashes of a stage's inputs, settings and upstream stamp, and is rewritten only when they
-# change, so a stage is redone when content changes and not when dates do.
+# change, so a stage is redone when content changes and not when dates do. The new hashes go to a file of the
+# shell's own, since CI's two parts stamp the grade's RTL copy at the same time.
 define stage_stamp
 	@mkdir -p $(@D)
-	@{ $(1); sha256sum $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { $(1); sha256sum $(2); } > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 define run_stage
