@@ -3472,16 +3472,17 @@ module line_scheduler_tb;
   // LEAD_DIE a group on plane P and a less urgent one on plane Q, 12 to 127
   // ticks later, and die LEAD_OTHER_DIE a group between the two. A more urgent
   // request then merges into P's group, at a different phase of the scanner in
-  // each trial. When its queue write lands in the copy of LEAD_DIE, the visit
-  // leaves P out and has to keep the stored candidate, because Q does not beat
-  // it. The credits come half a round later, so the die is picked before its
-  // next visit.
+  // each trial, and Q takes each of the four planes in turn, since each plane
+  // has its own compare with the stored candidate. When the request's queue
+  // write lands in the copy of LEAD_DIE, the visit leaves P out and has to keep
+  // the stored candidate, because Q does not beat it. The credits come half a
+  // round later, so the die is picked before its next visit.
   localparam int LEAD_DIE = 9;
   localparam int LEAD_OTHER_DIE = 22;
   localparam int LEAD_SETTLE_CYCLES = 5 * NUM_DIES;
   localparam int LEAD_RELEASE_CYCLES = 6 + NUM_DIES / 2;
 
-  task automatic lead_plane_trial(int phase, longint origin);
+  task automatic lead_plane_trial(int trailing_plane, int phase, longint origin);
     int planes[2];
     logic [31:0] rows[2];
     int other_plane;
@@ -3494,11 +3495,11 @@ module line_scheduler_tb;
     longint trailing_at;
     longint other_at;
     string what;
-    what = $sformatf("lead plane, phase %0d", phase);
+    what = $sformatf("lead plane, trailing plane %0d, phase %0d", trailing_plane, phase);
 
     // Lead slacks below 128, with bit 7 clear
-    planes[0] = random.below(PLANES);
-    planes[1] = (planes[0] + 1 + random.below(PLANES - 1)) % PLANES;
+    planes[1] = trailing_plane;
+    planes[0] = (planes[1] + 1 + random.below(PLANES - 1)) % PLANES;
     rows[0] = random_row();
     rows[1] = rows[0] ^ (32'd1 << random.below(ROW_BITS));
     other_plane = random.below(PLANES);
@@ -3539,21 +3540,23 @@ module line_scheduler_tb;
   task automatic run_lead_plane();
     settings_t settings;
     longint origin;
-    cycle_limit = cycle + 2000 * NUM_DIES;
+    cycle_limit = cycle + 2000 * NUM_DIES * PLANES;
     settings = test_settings();
     u_channel.credit_manual = 1'b1;
     start_block(settings);
 
-    // One trial for each phase of the scanner, each from a core reset
-    for (int phase = 0; phase < NUM_DIES; phase++) begin
-      u_channel.credit_manual = 1'b1;
-      pulse_core_reset(min_reset_cycles);
+    // One trial for each trailing plane and phase of the scanner, each from a core reset
+    for (int trailing_plane = 0; trailing_plane < PLANES; trailing_plane++) begin
+      for (int phase = 0; phase < NUM_DIES; phase++) begin
+        u_channel.credit_manual = 1'b1;
+        pulse_core_reset(min_reset_cycles);
 
-      // The scanner's phase counts from the first edge with rst_n high
-      origin = cycle + 1;
-      wait_ready(config_after_reset_cycles, "lead plane");
-      hold_picker();
-      lead_plane_trial(phase, origin);
+        // The scanner's phase counts from the first edge with rst_n high
+        origin = cycle + 1;
+        wait_ready(config_after_reset_cycles, "lead plane");
+        hold_picker();
+        lead_plane_trial(trailing_plane, phase, origin);
+      end
     end
     final_checks();
   endtask
