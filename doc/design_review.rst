@@ -881,7 +881,7 @@ inputs in ``make unit-checks-cases``.
        ns, and the interface's upper bounds of 16 and 64 ring cycles as 145
        and 577 core cycles, which are 161.1 and 641.0 ns.
      - low
-     - The minimum is 37 core cycles. The testbench, which is locked, counts
+     - The minimum is 37 core cycles. The testbench counts
        each ring-cycle limit as the fewest whole core cycles that span it,
        so its upper bounds are up to one core cycle loose. The runs'
        figures lie far inside (``req_ready`` 13 ring cycles after both

@@ -139,10 +139,42 @@ rerun on this RTL and passing). Survivor 24 inverts bit 7 of the stored
 candidate's slack in the scanner's compare that decides whether a visit that
 left out the candidate's queue keeps it, which is new logic of this release.
 
+Release run
+-----------
+
+Run ``release_1_5`` was ``make gds views`` on a fresh clone of ``8d42216``
+with ``build/`` empty (6.8 minutes), then ``signoff run
+signoff/line_scheduler.toml --release`` (42 minutes at ``-j 8``), ``make
+own-checks`` and ``make worst-paths worst-paths-cases``. A first attempt with
+``--release --record`` together stopped at once, since a release run compares
+with the record and does not write it, which is why ``record_1_5`` came first.
+The layout equals ``record_1_5``'s, and every figure that both runs give is the
+same.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed, 2172 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS line_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant draw is the same as ``record_1_5``'s, and part ``lead_plane``,
+added in ``8d42216`` to kill survivor 24, did not catch it there: the part drew
+its trailing plane from the seed, and each plane has its own compare with the
+stored candidate. A copy of the RTL with the mutation in a single plane's
+compare was caught for planes 1 and 2 and passed for planes 0 and 3.
+``61bb654`` sweeps the trailing plane over all four at every phase, and then
+catches all four copies. Run ``mutants_1_5``, ``signoff run
+signoff/line_scheduler.toml --only lock,design,bench,coverage,mutants`` on a
+fresh clone of ``61bb654``, caught 28 of 30 (93.3%), with survivors 8, 18 and
+96.
+
 Own checks and the worst-path report
 ------------------------------------
 
-``make own-checks`` on the same clone passed in 16 minutes: SLVT 0.02% of
+``make own-checks`` passed on the clone of ``record_1_5`` in 16 minutes and
+again in the release run in 15.5 minutes: SLVT 0.02% of
 73,850 cells, no cell without a load, utilization 60.0% placed and 62.1%
 final, the floorplan check, the views' read-back and timing-model check, scan
 flush through all sixteen chains, scan capture with no unknown captured, the
@@ -159,8 +191,11 @@ ps below sign-off, over the report's tolerance of 1 ps, so the target fails
 there. Both worst paths run from ``ring_in_valid`` into the ring registers and
 are limited by the port budget, whose reference is the ring registers' mean
 clock arrival. That arrival is taken by the layout tool in the report and by
-the sign-off command's own timer, and the two differ by that amount. The
-cause has not been traced further.
+the sign-off command's own timer, and the two differ by that amount. The cause
+has not been traced further. The release run's report gave the same figures.
+Its bad inputs then fail in a way the target does not expect: the case that
+moves shift's figure by 5 ps reads 6.56 ps, where it looks for 4 to 5 ps, so
+``make worst-paths-cases`` fails as well.
 
 .. code-block:: text
 
@@ -187,3 +222,14 @@ assertions that guard them, and ``668da4c`` lists them. ``HOME= bash .ci/run``
 on a fresh clone of ``668da4c`` then passed in 761 s (12.7 minutes) while the
 sign-off run above shared the machine: the function part in 472 s (the grade's
 mutants 26 of 30) and the layout part in 756 s.
+
+A run on ``8d42216`` stopped at once: with release 1.1's design check gone
+from the layout part, both parts stamped the grade's RTL copy at the same time
+(``mv: cannot stat 'build/grade_900/rtl.sha256.new'``). ``6001690`` makes the
+copy before the two parts start and gives each stamp's new hashes a file of
+the writing shell's own. CI on a fresh clone of ``6001690`` passed in 778 s
+(13.0 minutes) beside the release run above: 519 s for the function part (the
+grade's mutants 26 of 30, survivors 6, 8, 18, 24 and 95) and 772 s for the
+layout part. On a fresh clone of ``61bb654``, beside the release run's own
+checks, CI passed in 672 s (11.2 minutes): 438 s for the function part and 666
+s for the layout part.

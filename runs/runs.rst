@@ -317,3 +317,21 @@ beside this table.
      - not counted
      - 0 (drc, lvs pass)
      - 263.52 x 131.76 um, 62.1% used, 73,850 cells
+   * - ``release_1_5`` (:doc:`release_1_5`)
+     - mended RTL, fresh clone of ``8d42216``
+     - whole sign-off of ``signoff/line_scheduler.toml`` with ``--release``, PASS (29 checks, record compared); own checks pass; the worst-path report misses its tolerance in shift and capture
+     - +18.4 (sign-off; capture +5,077)
+     - 0
+     - +14.1 (sign-off, every mode)
+     - not counted
+     - 0 (drc, lvs pass)
+     - 263.52 x 131.76 um, 62.1% used, 73,850 cells
+   * - ``mutants_1_5`` (:doc:`release_1_5`)
+     - mended RTL, fresh clone of ``61bb654``
+     - sign-off's lock, design, bench, coverage and mutants with the widened ``lead_plane`` part: mutants 28 of 30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
