@@ -265,8 +265,8 @@ accepted) goes first, then the rest of each group. The die is idle again once
 its last column read has left on ``cmd_data``. Ready dies are served in
 deadline order, one column read a cycle at most in total. The sequencer takes
 the next ready die while the previous one's column reads still wait for
-transfer ids, so the order holds among the dies that are ready when it takes
-one.
+transfer ids, so the order holds among the dies that became ready at least
+two cycles before it takes one (three cycles above 32 dies).
 
 Each column read takes a transfer id (0 to 127) that also reserves one line of
 the return buffer, so at most 128 column reads are outstanding. The id is free
@@ -355,8 +355,9 @@ Errors
      - Dropped with no completion, since no tag belongs to it. Counted in
        ``STRAY_BEATS`` and flagged in ``STATUS``
 
-A transfer id is outstanding from the edge at which its column read is on
-``cmd_data`` until its beat 1 is sampled.
+A transfer id is outstanding from the edge that puts its column read on
+``cmd_data``, one edge before the sequencer samples it there, until its beat 1
+is sampled.
 
 Error completions take turns with data lines at line boundaries. A waiting
 error completion goes ahead of waiting data lines unless the line before it

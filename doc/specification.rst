@@ -659,7 +659,7 @@ beat 0 and beat 1 of a transfer (CEX-M4). ``cpl_ready`` gates only the enables o
 registers, so nothing upstream of the completion queue waits on it, and a full
 queue sends beats into the FIFO.
 
-A transfer id is outstanding from the edge at which its column read is on
+A transfer id is outstanding from the edge that puts its column read on
 ``cmd_data`` until its beat 1 passes the input register. Its tag is written
 earlier, when the command port takes the word, but a beat for an id whose
 column read still waits in the port is a stray. A beat whose id is not

@@ -22,7 +22,7 @@ legal input on release 1.4's RTL (``rtl/`` with ``eco/rtl.patch``, folded into
    * - A stray beat completed a request whose column read still waited in
        the port
      - The id was outstanding from the take. It is now outstanding from the
-       port's report, the edge at which the column read is on ``cmd_data``.
+       port's report, the edge that puts the column read on ``cmd_data``.
      - ``stray_waiting_id`` in ``+test=errors``
    * - Reads after ``ring_rst_n`` cut a write off returned the lost value
      - The ring register kept the write until the second status transfer.
@@ -233,3 +233,32 @@ grade's mutants 26 of 30, survivors 6, 8, 18, 24 and 95) and 772 s for the
 layout part. On a fresh clone of ``61bb654``, beside the release run's own
 checks, CI passed in 672 s (11.2 minutes): 438 s for the function part and 666
 s for the layout part.
+
+Interface wording
+-----------------
+
+After the release, two sentences of *Line scheduler interface* were found to
+be a little loose at one edge or a few cycles, and now state the edge and the
+cycle. The RTL, the testbench and the layout are unchanged, so every figure
+above still holds.
+
+* *Errors* said that an id is outstanding from the edge at which its column
+  read is on ``cmd_data``. Since the interface counts the edge at which a pin
+  is sampled, a reader took that to be the sequencer's edge. The block marks
+  the id one edge earlier, when the word is loaded into the command port's
+  output register, and a beat sampled at that edge counts as the id's. With
+  command credits scarce, a stray pair for id 48 with beat 0 at edge E and
+  beat 1 at E+1, while the column read of id 48 is sampled at E+1, completes
+  that request with the stray data, and the real beats are then dropped as
+  strays. Only a faulty sequencer sends such a beat. The sentence now says
+  "from the edge that puts its column read on ``cmd_data``, one edge before
+  the sequencer samples it there", as the specification's sections on the
+  command port and the return path do.
+* *Grouping and issue* said that the serve order holds among the dies that
+  are ready when the sequencer takes one. The ranking tree registers each
+  stage, so a die joins the ranking two cycles after it becomes ready, three
+  above 32 dies. At 48 dies, with every transfer id held by a stalled
+  completion channel and the sequencer full, die 10 (slack -800) is taken
+  and served before die 12 (slack -900) when die 12 becomes ready in the
+  cycle of the take. The sentence now names the two cycles (three above 32
+  dies).
